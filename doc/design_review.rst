@@ -1,0 +1,75 @@
+Kaersutite-HA design review
+===========================
+
+The plan was reviewed against the requirements by working concrete cases through it, step by step, in ordinary traffic, at the limits, across mode changes and against the budgets at each boundary and corner. Only faults that could be shown with a failing case are listed. Rows D1 to D9 come from the first pass. R1 and R2 come from a second pass over the corrected plan, and both hold for it. Every fix below is in the `design plan`_, and no requirement was relaxed.
+
+.. _design plan: plan.rst
+
+Bench runs are given as `+test=NAME`, the ordering models as `make model`, and sign-off checks by name. The testbench and its runs are still being written, so the names in the last column are the planned ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - High
+     - The free entry was chosen a cycle ahead from the valid vector alone. A header allocated in cycle n is not yet valid during n, so the header of cycle n+1 gets the same entry and overwrites it.
+     - The choice also excludes the entry being allocated in the current cycle (plan, Ordering, rule 6).
+     - `+test=ordering` with back-to-back headers and few free entries. Pipeline model.
+   * - D2
+     - High
+     - The only live entry of a stream completes in the cycle in which the next header of that stream allocates. The new entry is linked behind the freed one, never becomes head, and the stream stops.
+     - The new entry becomes both head and tail of the stream (rule 3).
+     - Pipeline model. `+test=ordering` with the completion and the allocation in one cycle.
+   * - D3
+     - High
+     - Completions went out one per entry. A late ack that releases ten committed writes of one stream gives the last completion after 13 cycles or more, against 8.
+     - Completions are cumulative per stream. Each entry counts the older uncommitted writes of its stream, and every ack decrements the younger counts in parallel. Ready streams are served oldest first, and credits return as a count on `w_credit` (rules 4 and 5).
+     - `+test=latency` (`ack_to_completion_cycles` goal). `+test=acks` with acks out of order within a stream and a late ack that releases a long run.
+   * - D4
+     - Medium
+     - An entry is held for the round trip plus about 14 cycles. With 192 entries at R = 383 the slice takes about 2.07 cycles per line, against 2.0.
+     - `TRACKER_ENTRIES` >= (R + 14)/2, so 200 to 224, and the sustained workload runs at R = 383 (plan, Tracker size).
+     - `+test=workload` (`cycles_per_line` goal).
+   * - D5
+     - Medium
+     - A successor waited for the last east beat of its predecessor, so writes to one line moved at one every 6 cycles (11.2 GB/s).
+     - A successor may be picked right after its predecessor, and the pick order is the east order (rules 1 and 2).
+     - `+test=ordering` with one line written every two cycles and the east order checked. `+test=workload`.
+   * - D6
+     - High
+     - With each chain inside its group, the scan port registers sat in four groups spread over 3 to 6.5 ns. `scan_in` into group 3 failed hold by up to 2.7 ns at SS, `scan_out` from group 3 failed setup, and the port registers were far from their mean clock arrival.
+     - Every port register is in group 0. Each chain has a head and a tail register in group 0, and the head feeds a group g chain through a data delay line of g steps plus about 0.7 ns (plan, Stagger groups and scan).
+     - Sign-off `slack` and `clocks` in `shift` at SS and FF on every scan port. The project's stagger report of group edges and data delay margins. Scan shift simulation.
+   * - D7
+     - High
+     - At SS the group 3 edge comes about 6.5 ns after the `clk` edge, after the 5 ns high phase. A change of `scan_en` while `clk` runs gives group 3 an extra or a lost edge, which no timing run can see.
+     - `clk` is held low for at least one skipped pulse around every change of `scan_en`, as part of the test protocol.
+     - TAP-driven scan shift simulation on the final netlist, with shift, capture and shift again.
+   * - D8
+     - Medium
+     - `tap_tdo` is launched on the falling edge of `tck`. A 10 ns output delay against the rising edge leaves the slice no time, and the port fails by about 0.13 ns at SS.
+     - The output delay is set against the falling edge, with the reason beside it in the constraints.
+     - Sign-off `slack` on `tap_tdo` in every mode at SS and FF.
+   * - D9
+     - High
+     - After `rst_n` alone in mid-traffic, acks still owed by memory arrive with tags that new entries now hold, and complete writes that memory has not committed.
+     - `rst_n` discards every tracked write, and the memory controller's write path and the I/O agent's credit count are reset with it. Acks during reset are ignored, an ack for an entry that has not been sent east is dropped and counted, and the ack tag carries `seq[7:0]` as a check byte.
+     - `+test=resets` with `rst_n` alone in mid-traffic, the memory model reset with it, a stray ack after reset and an access in the first cycle after reset. `+test=reset_min`. `+test=acks`.
+   * - R1
+     - High
+     - An ack applied in the cycle that allocates a younger write of the same stream does not reach the new entry. Its count stays at 1 for ever, and the stream hangs.
+     - The initial count excludes a write whose ack is applied in the allocation cycle (rule 4).
+     - Pipeline model, and its variant without the exclusion, which shows the hang. `+test=acks` with the ack and the allocation in one cycle.
+   * - R2
+     - High
+     - A beat with an uncorrectable error in the write buffer would be written to memory as good data.
+     - Bit 90 of `e_req_hdr` marks a poisoned beat. It is set per beat on an uncorrectable error or when the header carried poison, and the controller stores the beat poisoned and still acks. Completion status bit 6 reports it.
+     - `+test=ecc`.
+
+The same passes found no fault in the floorplan area, the pin count of each edge, the search path under the SLVT cap, the hold buffer and SLVT shares, the IR budget or the cell count. These are measured at the first synthesis and the first placement. A later change to the architecture is reviewed in the same way.

@@ -1,0 +1,324 @@
+Kaersutite-HA design plan
+=========================
+
+Kaersutite-HA is one slice of the inbound write path of the server I/O die. It sits between the I/O agent's mesh stop on its west edge and a DDR5 memory controller on its east edge. Every line write that it takes is held in a tracker entry and in the write buffer until memory has committed it. Writes to one line are sent east in arrival order, and a write is reported west in a cumulative completion once it and every earlier write of its stream have been committed. The slice is built flat as one level, `kaersutite_ha`, on ASAP7 at 1.05 GHz (0.952 ns), with about 82,000 cells, 21 SRAM macros and full scan with a staggered four-group shift. What you see at the ports and registers is given in the `interface specification`_, and this plan does not repeat it.
+
+.. _interface specification: interface.rst
+.. _ordering models: ordering_models.rst
+
+Units
+-----
+
+Each unit is one module in one file. SRAMs, clock gates, clock muxes, delay lines and synchronizers are used only through the wrappers in the second table.
+
+=================== ================================================================ ===========================================
+Module              Function                                                         State
+=================== ================================================================ ===========================================
+`ha_conflict_table` Line address and line tail flag of every entry, one-cycle search Flops, 47 bits per entry
+`ha_tracker`        Entry state, predecessor and stream links, free entry choice,     Flops, per entry and per stream
+                    ack check and update
+`ha_ingress`        West header and beat ports, stream limits, header queue,         Flops
+                    SEC-DED encode, error injection, beat slot alignment
+`ha_write_buffer`   Two beat banks and their write and read slots                    18 `ha_sram_256x32`
+`ha_payload`        160-bit header of every entry                                    2 `ha_sram_256x64`, 1 `ha_sram_256x32`
+`ha_scheduler`      Pick of ready entries, payload and beat reads, east request and  Flops
+                    skid buffer
+`ha_egress`         SEC-DED check and correct, poison, ECC events per entry          Flops
+`ha_completion`     Run ends, ready stream queue, completion register, credit count  Flops
+`ha_csr`            AHB-Lite slave and registers, configuration crossing, counters,  Flops on `hclk` and `clk`
+                    read snapshots
+`ha_tap`            IEEE 1149.1 TAP controller, instruction register, BYPASS,        Flops on `tck`, not scanned
+                    IDCODE, `TESTCFG`
+`ha_clock_ctrl`     Test clock mux for `hclk`, group clock muxes and delay lines,    Wrappers only
+                    reset synchronizers
+=================== ================================================================ ===========================================
+
+================== ==========================================================================================
+Wrapper            Contents
+================== ==========================================================================================
+`ha_sram_256x32`   Single-port 256 x 32 SRAM macro (8.36 x 42 um)
+`ha_sram_256x64`   Single-port 256 x 64 SRAM macro (16.72 x 42 um)
+`ha_clock_gate`    Integrated clock gate, test enable tied to `scan_en`, so every gate is open in shift
+`ha_clock_mux`     Clock mux cell with a static select
+`ha_delay_line`    Chain of delay cells of a given number of steps, used for group clocks and scan data
+`ha_sync`          Two-stage synchronizer
+`ha_reset_sync`    Asynchronous assertion, release through two stages, bypassed to `rst_n` in test mode
+================== ==========================================================================================
+
+The write buffer line index is the tracker index. Bank b holds beat b of every line, and slice k of a bank (one `ha_sram_256x32`) holds bits 32k to 32k+31 of the 288-bit encoded beat. Every SRAM is single-port and is accessed at most once per cycle.
+
+The tracker keeps the following state for every entry. The conflict table adds the 46-bit line address and the tail flag.
+
+============== ===== ====================================================================
+Field          Bits  Meaning
+============== ===== ====================================================================
+valid          1     Entry is live, from allocation to the pick of its completion
+stream         5     Ordering stream
+ordinal        9     Arrival ordinal within the stream, modulo 512
+seq            16    Sequence number, low byte checks the ack, full value for completions
+predecessor    8     Older live write of the same line, if any
+wait           1     Predecessor not yet picked
+line_done      1     Both beats are in the write buffer
+picked         1     Sent to the read pipeline
+committed      1     Valid ack applied
+older          8     Older writes of the stream that are not yet committed
+next           8     Next entry of the stream list
+error flags    3     Header poison, corrected word, uncorrectable word
+============== ===== ====================================================================
+
+Each stream holds a head and a tail pointer, its next ordinal, its count of uncommitted writes and its count of live writes for the limit check.
+
+Pipeline
+--------
+
+Cycles are counted from the cycle in which the transfer happens at the port. The table assumes that beat 0 arrives with its header and beat 1 in the next cycle, as the sustained workload sends them. A later beat delays the write by the same number of cycles.
+
+===== =============================================================== ===================================================
+Cycle Header and beats                                                Commit ack
+===== =============================================================== ===================================================
+0     Header and beat 0 registered at the west ports                  Ack registered
+1     Search and allocate, free entry chosen for the next header,     Ack checked, committed flag set, younger counts
+      beat 0 encoded, beat 1 registered                               decremented
+2     Beat 0 and payload written (bank 0, phase 0), beat 1 encoded    Run ends registered, stream queued as ready
+3     Beat 1 written (bank 1, phase 1), line done                     Completion picked, run freed
+4     Pick (phase 0)                                                  `w_cpl_valid` and `w_credit`
+5     Payload and bank 0 read
+6     SRAM outputs registered, bank 1 read
+7     Check and correct beat 0
+8     `e_req_valid` with beat 0
+===== =============================================================== ===================================================
+
+The first east beat is valid in cycle 8. When cycle 2 falls in phase 1, beat 0 waits one cycle for its slot and the beat is valid in cycle 9. Both are within the limit of 10 cycles. An ack gives its completion in cycle 4 against the limit of 8, provided that the completion channel is ready. A late ack that releases a long run of committed writes still takes 4 cycles, because the whole run goes out as one completion.
+
+A free-running phase bit divides the cycles into two slots. Bank 0 is written in phase 0 and read in phase 1, and bank 1 is written in phase 1 and read in phase 0. The payload SRAMs follow bank 0, so the header that waits in the ingress queue is written together with beat 0 and read together with it. The scheduler picks only in phase 0, so that its bank 0 read falls in phase 1. At full rate every bank is accessed in every cycle, and the slice moves one 64-byte line in and one out every two cycles (33.6 GB/s at 1.05 GHz).
+
+The scheduler picks among entries that are live, line done, not picked and not waiting, in round-robin order from the last pick, while bit 1 of `CTRL` is set. It stops picking while the skid buffer in front of the east port lacks room for every beat still in the read pipeline, which is about four lines (estimate, sized in the RTL from the read latency).
+
+Ordering
+--------
+
+The rules below keep writes to one line in order at memory and completions in order within a stream.
+
+1. The conflict table compares the new line address with every live entry whose tail flag is set. At most one entry can match. The match becomes the predecessor of the new entry and loses its tail flag, and the new entry takes the tail flag, all at the end of the search cycle. The next header sees this state in flops, so back-to-back headers need no bypass.
+2. The new entry waits only if its predecessor has not yet been picked. Picking an entry clears the wait flag of every entry whose predecessor it is. A waiting entry is never picked, and the read pipeline, the skid buffer and the east channel all keep pick order. Writes to one line therefore reach memory in arrival order, and a successor can still be picked in the pick slot right after its predecessor.
+3. Each stream keeps its live entries in a list in arrival order (head and tail per stream, next link per entry). A new entry is appended at the tail, or becomes both head and tail when the stream has no live entry left at the end of the cycle.
+4. Each entry counts the older writes of its stream that are not yet committed. A new entry takes the stream's uncommitted count, and an applied ack decrements the count of every younger live entry of its stream in parallel. Entry e is younger than entry a when (ordinal(e) - ordinal(a)) modulo 512 lies between 1 and 255. The live writes of a stream are its most recent allocations, at most 224, so their ordinals differ by less than 256 in either direction and the test is exact. With 8-bit ordinals an entry 223 places older would look younger.
+5. An entry is completable when it is live, committed and its count is zero. The completable entries of a stream always form the head of its list. The run end is the completable entry whose successor is not committed, or which is the tail. The completion unit registers run ends, queues each stream with a run ready in the order in which the runs became ready, and serves one stream per cycle. It frees every completable entry of that stream at once and presents one completion with their number and the sequence number of the run end. The number can be taken from the ordinals (run end minus the oldest live ordinal of the stream, plus one, modulo 512), which avoids a population count. One ack readies at most one stream, so the queue drains as fast as the ack port fills it while `w_cpl_ready` is high.
+6. The entry for the next header is chosen one cycle ahead, by a priority encoder over the entries that are neither valid nor being allocated in the current cycle. Entries freed by a completion can be chosen from the following cycle.
+
+Acks are checked as the interface specification states. An ack that fails the check is dropped and counted, and it changes no entry.
+
+Several of these steps can meet in one cycle. Each case below has a fixed outcome.
+
+=========================================================== ==================================================================================
+Same-cycle case                                             Outcome
+=========================================================== ==================================================================================
+Back-to-back headers                                        The second header cannot get the first one's entry (rule 6)
+Header to the line of the entry allocated the cycle before  The new tail flag is already in flops, so the search finds it
+Predecessor picked in the search cycle                      The new entry starts with its wait flag clear
+Matching entry freed in the search cycle                    It still matches, but it was picked long before, so the new entry does not wait
+Ack of stream s applied while a header of s allocates       The new entry's count excludes that ack
+Last entry of stream s freed while a header of s allocates  The new entry becomes head and tail of s
+Part of stream s freed while a header of s allocates        The new entry is appended after the old tail, which stays live
+Ack of stream s while a completion of s is picked           The acked entry is younger than the freed run and joins a later completion
+Header of stream s while the previous header of s allocates The limit check counts that allocation, so the limit is never exceeded by one
+=========================================================== ==================================================================================
+
+The count exclusion is needed because the parallel decrement reaches only entries that are already live. Without it the new entry keeps a count of 1 for ever, and its stream never completes again. This case was found by reasoning through the plan after the first review.
+
+The rules are model-checked in Murphi, with one model of the messages and one of the pipeline cycle by cycle, as described in `ordering models`_. You run both with `make model`. Every same-cycle case in the table except the limit check is reachable in the pipeline model, and the count exclusion has a model variant that shows the hang.
+
+Tracker size
+------------
+
+An entry is held from allocation to completion. That is the 8 cycles before its first east beat, the commit round trip R, 4 cycles from ack to completion and about 2 cycles for the returned credit to come back as a new header, so about R + 14 cycles. At one line every two cycles the slice therefore needs `TRACKER_ENTRIES` >= (R + 14)/2.
+
+========================= ========= ==========================================
+Round trip R (cycles)     Needed    Note
+========================= ========= ==========================================
+383                       198.5     Sustained workload
+384                       199       Round trip named in the requirements
+402                       208       Longest round trip that 208 entries carry
+========================= ========= ==========================================
+
+`TRACKER_ENTRIES` is therefore kept between 200 and 224. The sustained workload runs at R = 383 and must measure at most 2.0 cycles per line.
+
+=============================== ======================== ==================================================
+Figure                          Value                    Status
+=============================== ======================== ==================================================
+`TRACKER_ENTRIES` at start      208                      Planning value
+`TRACKER_ENTRIES` final         (set at first synthesis) Chosen to come nearest 82,000 cells
+Cells at the final value        (set at first synthesis) Measured on the synthesized netlist
+Scan flops at the final value   (set at first synthesis) Measured on the synthesized netlist
+=============================== ======================== ==================================================
+
+Errors
+------
+
+Every 64-bit word of a beat is protected by a (72,64) SEC-DED code, so a beat is stored as 288 bits. The ingress encodes each beat before it is written, and the egress checks and corrects each beat after it is read. A single-bit error in a word is corrected and counted. An error that the code detects but cannot correct is counted, and the beat is sent east with its poison bit set. The memory controller stores that beat poisoned and still acks the write. The beat also goes east poisoned when the header of its write carried the poison bit.
+
+The egress reports its events for each entry, and the tracker keeps them in the three error flags. A completion ORs the flags of every write in its run into its status bits. The AHB error injection corrupts one beat after encoding, so that the correction, the poison and the counters can be tested from the ports. The `interface specification`_ gives the bits, counters and injection rules.
+
+Clocks and crossings
+--------------------
+
+`clk` runs the datapath and the ordering logic. `hclk` runs the AHB side of `ha_csr` and `tck` runs `ha_tap`. The three clocks are asynchronous to each other. Every crossing uses one of the schemes below, and no other signal crosses.
+
+========================== ================ ===========================================================================
+Crossing                   Direction        Scheme
+========================== ================ ===========================================================================
+Configuration and events   `hclk` to `clk`  Held data. The `hclk` side copies `CTRL`, `STREAM_LIMIT` and pending
+                                            injection and clear requests into a transfer register, then raises a
+                                            four-phase request. The `clk` side loads the held data when it sees the
+                                            synchronized request. The transfer register is stable while the request
+                                            is high, and the transfer repeats without pause.
+Counters and `STATUS`      `clk` to `hclk`  Snapshot. A read sends the address with a four-phase request. The `clk`
+                                            side copies the register into a hold register and raises the ack, and the
+                                            `hclk` side samples the hold register when it sees the synchronized ack.
+`clk` domain in reset      `clk` to `hclk`  Two-stage synchronizer. An access to a `clk` register that meets it gets
+                                            an ERROR response instead of waiting.
+`TESTCFG` outputs          `tck` to `clk`   Static. They select the clock muxes and change only while `clk` is
+                                            stopped, so they are held by case analysis in every mode.
+Resets                     port to domain   Asynchronous assertion, release through a two-stage synchronizer on the
+                                            domain's own clock.
+========================== ================ ===========================================================================
+
+Each side of a four-phase handshake acts only on the level it sees. A reset of either side therefore returns both to idle, and at worst the same transfer is loaded twice. A repeated configuration load or counter clear is harmless, and a repeated injection request still corrupts only one beat.
+
+A round trip of the configuration handshake takes about 17 ns (3 `clk` cycles for each request edge and 3 `hclk` cycles for each ack edge). A register write that just misses a transfer is therefore loaded in the `clk` domain within about 21 ns, which is about 22 `clk` cycles against the 32 that the interface specification allows (estimate). The `+test=ahb` and `+test=resets` runs check the limit.
+
+Every path into a synchronizer or from a held register is bounded by a datapath-only maximum delay of one `clk` period rather than cut, because every path between clocks must have a bounded delay.
+
+Resets
+------
+
+Every flop of a domain is cleared asynchronously as soon as its reset is asserted, so the minimum length of a reset is set by what another domain, or a partner outside the slice, must see of it.
+
+=========== ================ ======================================================================================
+Reset       Minimum length   Why it is long enough
+=========== ================ ======================================================================================
+`rst_n`     8 `clk` cycles   The `hclk` side must see the `clk` domain in reset through its two-stage
+                             synchronizer, which takes at most 3 `hclk` cycles (5.0 ns). 8 `clk` cycles are 7.6 ns,
+                             so a waiting AHB access always ends with ERROR and its handshake restarts from idle.
+`hresetn`   8 `hclk` cycles  The `clk` side must see the configuration request fall through its two-stage
+                             synchronizer, at most 3 `clk` cycles (2.9 ns). 8 `hclk` cycles are 13.3 ns.
+`trst_n`    2 `tck` cycles   No other domain has to see it, because `TESTCFG` is static. The two cycles cover the
+                             release of the TAP's own synchronizer.
+=========== ================ ======================================================================================
+
+A reset of one domain leaves the others running. After `rst_n` alone every tracked write is discarded. No ack can be owed across that reset, because the memory controller's write path and the I/O agent's credit count must be reset with `rst_n`. Acks during the reset are ignored, and an ack that arrives later for an entry that has not been picked is dropped and counted. When the `clk` domain leaves reset it runs with the reset configuration until the next transfer from the `hclk` side arrives. After `hresetn` alone the `hclk` registers take their reset values, and the next transfer carries them to the `clk` domain, which keeps running with its old configuration until then. After `trst_n` alone the TAP is in Test-Logic-Reset and `TESTCFG` is 0, which in functional operation changes nothing else.
+
+Note that `trst_n` clears `TESTCFG` and so switches the group clock muxes. In test mode you must assert it only while `clk` is stopped.
+
+In test mode the reset synchronizers of the `clk` and `hclk` domains are bypassed to `rst_n`. The tester then controls every asynchronous reset directly and can hold it inactive through shift and capture.
+
+Modes
+-----
+
+=========== ============ ===================== ======== =========== ============ ========= =============================
+Mode        `clk`        `hclk` domain         `tck`    Test mode   Stagger on   `scan_en` Group clocks
+=========== ============ ===================== ======== =========== ============ ========= =============================
+`func`      0.952 ns     `hclk`, 1.666 ns      20 ns    0           0            0         `clk` directly
+`shift`     10 ns        `clk` (group 0)       20 ns    1           1            1         Delay line of g steps
+`capture`   10 ns        `clk` (group 0)       20 ns    1           1            0         `clk` directly
+=========== ============ ===================== ======== =========== ============ ========= =============================
+
+Test mode and stagger on are the two `TESTCFG` bits. The constraints of each mode hold them and `scan_en` by case analysis. In test mode the `hclk` domain is clocked from `clk` through the test clock mux and belongs to group 0, so that every functional flop is scanned. The TAP flops, `TESTCFG` and the reset synchronizers are not scanned, because shifting them would change the test setup itself.
+
+Stagger groups and scan
+-----------------------
+
+Scan is full and muxed-D. Every scan flop is in one of four stagger groups, and each group holds 22 to 28% of the scan flops. The clock of group g is `clk` through its own group clock mux (`clk_sg0` to `clk_sg3` in the constraints). In shift the mux of group g selects a delay line of g steps, and in `func` and `capture` every mux selects `clk`. The earliest clock edge at the flops of group g must come at least 1 ns after the latest edge at group g-1, at both corners.
+
+The step is set at the fast corner, where the delay line is shortest. 1 ns plus the skew between group trees and the OCV derate gives a step of about 1.1 ns at FF. The same cells take about twice as long at SS, so the step is about 2.2 ns there and group 3 lags `clk` by about 6.5 ns. These figures are estimates and are refreshed from the measured delay cell after placement.
+
+Groups are assigned by unit. The tracker, conflict table and completion entries are split into four index ranges, and the other units are spread over the groups to balance the counts. Every register on a port path, functional or scan, is in group 0, which has no delay line, so that every port is timed against one clock arrival in every mode. Each SRAM takes the group of the registers that drive its inputs.
+
+There are 16 chains, four per group. Each chain starts at a head register in group 0 behind its `scan_in` bit and ends at a tail register in group 0 in front of its `scan_out` bit, and in between stays inside its own group. The head of a group g chain feeds the first flop through a data delay line of g steps, built from the same cells as the clock delay line, plus about 0.7 ns (estimate) to cover OCV between the two lines. The data therefore changes after the edge of group g in the same cycle and well before its next edge. The tail takes the last bit of the chain on the next group 0 edge. That is a path from a late edge to an early one, which is safe for hold and leaves about 3.5 ns for setup at SS.
+
+In shift only the scan paths are timed across groups. A functional path between groups ends at the D input of a scan flop, and the scan flop's select, held at 1 by `scan_en`, blocks it. Any other path between groups that the shift analysis still sees must be blocked in the same way, with a written reason, or it must meet hold.
+
+The group clock muxes change over only while `clk` is stopped. At SS the delayed edge of group 3 comes after the 5 ns high phase of `clk`, so a change of `scan_en` while `clk` runs would give that group an extra or a lost edge. The test protocol therefore holds `clk` low for at least one skipped pulse around every change of `scan_en`, as the interface specification states, and the scan shift simulation follows that protocol.
+
+IEEE Std 1149.1 launches `tap_tdo` on the falling edge of `tck`. Its output delay of 10 ns is set against the falling edge, with that reason beside it in the constraints. Against the rising edge the same 10 ns would leave the slice no time at all, and `tap_tdo` fails by about 0.13 ns at SS.
+
+Floorplan
+---------
+
+The first outline is derived from the cell estimate at 208 entries. It is recomputed from the first synthesis and fixed at RTL freeze.
+
+=============================================================== =================
+Item                                                            Area (um2)
+=============================================================== =================
+About 24,000 scan flops                                         8,700
+About 58,000 other cells                                        5,200
+Clock tree and repair, 10% of the cells                         1,390
+SRAMs, 19 x (8.36 x 42) + 2 x (16.72 x 42)                      8,076
+Total                                                           23,366
+Core at 62% utilization                                         about 37,700
+Outline at 2:1                                                  about 275 x 137 um
+=============================================================== =================
+
+The data flow runs west to east. The write buffer lies along the south edge as nine face-to-face pairs. Bank 0 of slice k is placed in MY beside bank 1 of slice k in R0, so that the pins of both face a common pin channel. Slice k carries bits 32k to 32k+31 of both beats, so one write data bus and one read mux serve each pair. With a pin channel of about 6 um, the nine pairs take about 210 um of the 275 um width (estimate), and the row is centred to leave a cell strip at each end. The beat path runs in a band just north of the SRAM row, from the west beat ports through encode and slot alignment, and back from the read muxes through check and correct to the east request ports.
+
+The conflict table and tracker are placed in the centre of the north half, so that the search array and the 288-bit beat band do not cross. Ingress and completion logic lie to the west of the array and the scheduler to the east. The payload SRAMs are placed along the north edge east of centre in MY, with their pins facing the scheduler. The north pins are spread over the part of that edge that the payload SRAMs leave free.
+
+============== ================================================================================ ======
+Edge           Pins                                                                             Count
+============== ================================================================================ ======
+West, upper    `w_hdr*`, `w_cpl*`, `w_credit`                                                   204
+West, lower    `w_beat*`                                                                        258
+East, upper    `e_req_hdr`, `e_req_valid`, `e_req_ready`, `e_req_last`, `e_ack*`                116
+East, lower    `e_req_data`, `e_req_be`                                                         288
+North          `ahb_*`, `hclk`, `hresetn`, `tap_*`, `tck`, `trst_n`, `scan_*`, `clk`, `rst_n`   135
+============== ================================================================================ ======
+
+The densest side is the lower east half, with 288 pins on about 68 um, which is a pitch of about 0.24 um.
+
+Signals are routed on M1 to M7, and M8 and M9 carry power only. Macros are placed by script from queries, on the manufacturing grid, with halos and soft blockages at the channel mouths. A channel narrower than 14 um holds no cells, because its rows would get no tap cells. The pin channels of the write buffer pairs are routing channels of that kind.
+
+Power grid
+----------
+
+Supply enters from bumps at 50 um pitch on M9, alternating VDD and VSS, with bump centres at (25 + 50i, 25 + 50j) um from the slice origin. M9 carries interleaved VDD and VSS straps, and each bump feeds the straps of its own net under its pad. Those feed points are the power sources for sign-off. The mesh runs down through M8 to M5 and M3 to the M1 and M2 rails.
+
+The static drop must stay within 3% per rail at 1.25 times the heavier of the two workloads. Because the drop scales with the current, the limit is 2.4% at the workload itself. The SRAMs are counted at 2 mW for each 256x32 and 3 mW for each 256x64 when accessed every cycle, and 0.1 mW when idle, scaled by their access rate.
+
+============ ================================================================================ ==========================
+Workload     Activity                                                                         SRAM power (estimate)
+============ ================================================================================ ==========================
+Functional   Back-to-back full-line writes with random data. Every write buffer bank and       44 mW
+             every payload SRAM is accessed in every cycle.
+Shift        Every chain loading random data with every clock gate open, at 100 MHz.          about 4 mW
+             Every SRAM is counted as accessed in every shift cycle.
+============ ================================================================================ ==========================
+
+The logic power of the functional workload comes from the sustained bench run on the final netlist. The shift workload's drop is computed by the project's own script from a gate-level shift simulation. Every figure that rests on the SRAM power numbers is an estimate, because the SRAM models are typical-only.
+
+Timing budgets
+--------------
+
+The setup uncertainty is 30 ps, so a `clk` path has 922 ps. The search path is the hardest. The header register drives the 46-bit search bus to the comparators of every entry, the one-hot match is reduced by an OR tree to the predecessor index, and the wait flag is formed from it. That path is budgeted at about 600 ps at SS (estimate), with OCV and the scan mux included, and is checked on the first placement.
+
+============================== ========= ============= ===============================
+Ports                          Clock     External      Left inside the slice
+============================== ========= ============= ===============================
+West (`w_*`)                   `clk`     430 ps        492 ps
+East (`e_*`)                   `clk`     380 ps        542 ps
+AHB (`ahb_*`)                  `hclk`    900 ps        736 ps
+TAP (`tap_*`)                  `tck`     10 ns         10 ns, `tap_tdo` from the falling edge
+Scan (`scan_in`, `scan_out`)   `clk`     4 ns, shift   about 6 ns
+============================== ========= ============= ===============================
+
+Every port has its own register in group 0. Those registers must lie within 5% of the period (48 ps in `func`) of the mean clock arrival, although the ports lie on three edges about 275 um apart, so the clock tree balances the port registers as one set. The design is flat, so sign-off timing is flat timing of the whole slice.
+
+Known weaknesses
+----------------
+
+- The search array and the beat band both pass through the middle of the die, and both must close under the 35% SLVT cap.
+- SRAM inputs need about 50 ps of hold at every corner (estimate), which works against the 7% cap on hold buffer area.
+- The stagger makes every path between groups a hold path in shift.
+- With every gate open, every flop and the whole clock tree switch on each shift edge.
+- The power density is high for a grid fed only from bumps, so the grid is checked against the limit from the first placement.
+- The state listed in this plan comes to about 31,000 flops at 208 entries (estimate), above the 24,000 used for the first outline. The outline and `TRACKER_ENTRIES` are set again from the first synthesis.
+- The header-to-data bound holds only while the beats follow their header without a gap.
