@@ -1,0 +1,268 @@
+Verification
+============
+
+The slice is verified at its ports by a self-checking testbench,
+``tb/kaersutite_ha_tb.sv``, which was written from the `interface
+specification`_ alone. The bench plays the I/O agent, the memory controller,
+an AHB-Lite master and a TAP controller. A reference model,
+``model/ha_reference.sv``, predicts what the ports must show and serves as the
+scoreboard. The bench never looks inside the slice and never overrides its
+parameters, so the same runs apply to the RTL and to every netlist.
+
+.. _interface specification: interface.rst
+
+Running the bench
+-----------------
+
+You build the bench with Verilator and run it from the project root, once for
+each run. The runs are selected with ``+test``.
+
+.. code-block:: sh
+
+   verilator --binary --timing --top-module kaersutite_ha_tb -Mdir build/tb/obj \
+       model/ha_reference.sv tb/ahb_master.sv tb/tap_driver.sv tb/kaersutite_ha_tb.sv \
+       rtl/*.v sim/models/*.v
+   build/tb/obj/Vkaersutite_ha_tb +test=workload +period_ns=0.952
+
+``tb/files.f`` lists the same sources for the four-state simulator, whose
+command line is given in ``tools/``. Both simulators draw the same random
+sequence from ``+seed``, so a run gives the same cycle count in either.
+
+=================== ========== ================================================================
+Plusarg             Default    Meaning
+=================== ========== ================================================================
+``+test=NAME``      workload   The run, from the table below
+``+period_ns=P``    0.952      ``clk`` period in ns. ``hclk`` runs at 1.666 ns and ``tck`` at 20 ns
+``+seed=N``         1          Seed of the bench's own random generator
+``+error_limit=N``  10         Errors after which the run stops
+``+trace``          off        Prints every ``clk`` cycle and every header taken
+=================== ========== ================================================================
+
+A run prints its progress and ends with ``BENCH PASS`` or with ``BENCH FAIL``
+and the first error. Every error line starts with ``ERROR`` and gives the
+time and the ``clk`` cycle. A watchdog ends a run that has not finished after
+30 us of simulated time (40 us for the TAP run).
+
+How the bench drives and samples
+--------------------------------
+
+All three clocks run free and start at different phases. The bench drives
+every input a quarter period after the rising edge of its clock and samples
+the outputs at three quarters, so a transfer is counted in the cycle in which
+valid and ready are both high at the sample point. Cycle numbers in messages
+and figures count ``clk`` rising edges.
+
+The agent sends a header only while it holds a credit, and it adds
+``w_credit`` back in every cycle. It can send a header in every cycle and a
+beat in the same cycle as its header. While a channel is idle its payload is
+random, so that the slice cannot rely on data without valid.
+
+The memory model stores every east beat in a line image with a poison flag
+for each half line. It acks each write once, after the second beat, at a
+fixed or random round trip R counted from the transfer of beat 0. Tests can
+hold acks and release them in order, in reverse or at random, and can send
+stray acks with any tag.
+
+Each reset is asserted at a drive point and held for the stated number of
+cycles. The bench treats a domain as in reset from the assertion until the
+second rising edge of its clock after the release. In that time
+``w_hdr_ready``, ``w_beat_ready``, ``e_req_valid``, ``w_cpl_valid`` and
+``w_credit`` must be low, and an ack presented there is ignored. An ack
+presented in the cycle after that second edge is applied or counted. The
+agent's credits and the memory model are reset together with ``rst_n``.
+
+Checks
+------
+
+The reference model checks every run, not only the run that aims at a case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Port
+     - Checked rule
+   * - ``e_req_*``
+     - For each line, writes leave in arrival order. Address, check byte,
+       attributes, stream, byte enables and data match the write, with both
+       beats of one write on consecutive transfers and one entry below
+       ``TRACKER_ENTRIES`` that no other live write holds. The poison bit
+       follows the header poison and the injected double-bit errors. Beat 0
+       comes at least 8 cycles after its header, and at most 10 when the line
+       has no live write, no other write waits to go east and ``e_req_ready`` stays
+       high. The payload holds while ``e_req_ready`` is low.
+   * - ``e_ack``
+     - An ack applies only to an entry that is live, has gone east and is not
+       yet acked, with a matching check byte. Every other ack is counted as
+       dropped.
+   * - ``w_cpl``
+     - A completion covers the oldest uncompleted writes of its stream, all
+       of them acked in an earlier cycle. Count, newest sequence number and
+       the three status bits match. It comes at most 8 cycles after the ack
+       that made it ready, plus one cycle for each cycle in which the channel
+       carried another completion or ``w_cpl_ready`` was low. The payload
+       holds under back-pressure.
+   * - ``w_credit``
+     - Equal to the count of a completion in its first cycle, and zero in
+       every other cycle. The agent never holds more than
+       ``TRACKER_ENTRIES`` credits and holds all of them when the slice is
+       idle.
+   * - ``w_hdr_ready``
+     - No header is taken while ``INGRESS_EN`` is 0. No more writes of a
+       stream are taken and not completed than its limit plus the two
+       registers of the input stage, and no more are in flight east than its
+       limit. Exactly ten headers are taken ahead of their beats.
+   * - Memory image
+     - After each drain the memory model holds the image that the writes give
+       in arrival order, with poison for each half line.
+   * - AHB
+     - Read data, OKAY and ERROR responses as the register map gives them.
+       An ERROR takes two cycles. No access has more than 16 wait states, and
+       ``ahb_hreadyout`` is high with no transfer, high while ``hresetn`` is
+       low and low until the ``hclk`` domain leaves reset.
+   * - TAP
+     - IDCODE, instruction capture, BYPASS and ``TESTCFG`` values.
+       ``tap_tdo`` is low outside Shift-IR and Shift-DR.
+   * - All outputs
+     - No control output is unknown once its domain has left reset. Counters
+       read as the model counts them, and ``CONFLICT_COUNT`` lies between the
+       writes that surely met a live write to their line and those that could
+       have.
+
+Runs
+----
+
+The design review items are listed in the `design review`_. The cases named
+in the last column are the rows of the table "Where requests meet" in the
+interface specification.
+
+.. _design review: design_review.rst
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 18 30
+
+   * - Run
+     - What it covers
+     - Review item or case
+     - Not covered
+   * - ``workload``
+     - About 7,200 cycles of full-line writes to 4,096 lines on 32 streams,
+       acked exactly R = 383 cycles after beat 0, with both ready channels
+       high. Measures ``cycles_per_line`` over 5,000 cycles after a warm-up
+       of 1,500. This run is the activity for power.
+     - D4, D5
+     - Partial masks, back-pressure
+   * - ``latency``
+     - 40 single writes with an idle scheduler and acks one cycle after the
+       second beat. Gives ``header_to_data_cycles`` and
+       ``ack_to_completion_cycles``.
+     - D3
+     - Latency under load
+   * - ``ordering``
+     - Single partial writes to three lines. A run of 64 writes to one line
+       at full rate. Four streams on six lines with acks out of order and
+       sequence numbers wrapping. A second write to a line at header gaps of
+       1 to 8 cycles. The last completion of a stream swept across the
+       allocation of its next header.
+     - D2, D5. Two writes to one line, writes to different lines, two
+       writes of one stream, a line whose last write is issued, last
+       completion against the next allocation
+     - The exact allocation cycle, which no port shows, so the sweep covers
+       every cycle in which it can lie
+   * - ``acks``
+     - Reverse and random acks in one stream, a late ack that releases 40
+       writes, an in-order burst, six streams released together. The ack of
+       an elder swept across the allocation of a younger write of its
+       stream. Acks for entries that have not gone east, with a wrong check
+       byte, repeated, for free entries and above ``TRACKER_ENTRIES``.
+       Clearing of the dropped-ack counter.
+     - D3, D9, R1. Ack against the allocation, ack for a free, unissued or
+       acked entry or with a wrong check byte
+     - Counter saturation
+   * - ``full``
+     - The tracker filled to 4 and to 1 free entries, then back-to-back
+       headers to distinct and to equal lines until it is full. A header sent
+       without a credit. Entries freed one at a time. Stream limits of 3 and
+       1, with a header of another stream behind the limited one, which must
+       not go east before the limited stream frees a write.
+     - D1. Back-to-back headers, a header at its stream's limit
+     - Limit changes while the stream is busy, which the specification
+       forbids
+   * - ``backpressure``
+     - 1,000 writes with random ``e_req_ready`` and ``w_cpl_ready``, stalls
+       on both west channels, partial masks, header poison and 24 or 3 common
+       lines. Headers sent far ahead of their beats.
+     - Payload stability, ``w_hdr_ready`` with ten headers waiting for
+       beats
+     - Latency bounds, which need ready channels
+   * - ``ecc``
+     - Single-bit, double-bit and combined requests on beat 0 and beat 1, a
+       second request replacing the first, header poison alone and merged
+       with clean writes, errors merged into one completion, conflicts, and
+       each counter cleared alone.
+     - R2. Two injection requests before a beat
+     - Errors that are not injected
+   * - ``ahb``
+     - Reset values, write and read back of every register, unused bits,
+       pipelined transfers, ERROR for every bad size, unaligned and unmapped
+       address, transfers without ``hsel``, both enables, and ``clk``
+       registers while the ``clk`` domain is in reset.
+     - AHB access to a ``clk`` register during reset
+     - BUSY and SEQ transfers, writes to read-only registers
+   * - ``tap``
+     - IDCODE after ``trst_n`` and after five TMS ones, a scan with a pause,
+       BYPASS for 1111 and every unlisted code, ``TESTCFG`` loads and
+       readback with ``clk`` stopped, and ``trst_n`` clearing it.
+     - IEEE 1149.1 state machine and instruction register
+     - What test mode and the stagger do, which the scan shift simulation
+       covers
+   * - ``reset_mid``
+     - ``rst_n`` alone in mid-traffic with the memory model reset, a header
+       in the first cycle after it and stray acks in the first three cycles,
+       then the limits reloaded. ``hresetn`` alone in mid-traffic with a
+       write in the first ``hclk`` cycle after it. ``trst_n`` alone during a
+       scan, with traffic running.
+     - D9. Ack during ``clk`` reset
+     - A reset while an error injection request is pending
+   * - ``reset_min``
+     - Each reset at its minimum length (8 ``clk``, 8 ``hclk``, 2 ``tck``
+       cycles) alone and all together, each twice, after random traffic
+       stopped at a random point, then recovery and the register, counter
+       and IDCODE values.
+     - Minimum reset lengths
+     - A start from random flop states, which only the gate-level runs give
+   * - ``reset_cross``
+     - ``rst_n`` at each of 20 ``clk`` offsets after a ``CTRL`` write, and at
+       five offsets after a ``STREAM_LIMIT`` write. ``hresetn`` at each of 20
+       offsets after a ``CTRL`` write. ``rst_n`` and ``hresetn`` at each of
+       20 offsets into a counter read, ``rst_n`` held across a read, and all
+       resets together.
+     - AHB write and ``clk`` reset
+     - ``hresetn`` across a ``STREAM_LIMIT`` write
+
+Figures
+-------
+
+================================== ============ =========
+Figure                             Run          Limit
+================================== ============ =========
+``cycles_per_line``                workload     2.0
+``header_to_data_cycles``          latency      10
+``ack_to_completion_cycles``       latency      8
+``same_line_cycles_per_line``      ordering     2.1
+``cycles``                         every run
+================================== ============ =========
+
+The workload also prints ``window_start_ns`` and ``window_end_ns``, the
+measured window, for the power analysis.
+
+What the bench does not cover
+-----------------------------
+
+Scan and the test modes are left to the scan shift simulation, and the
+timing items D6 to D8 to sign-off. The counters are never driven to their
+saturation at 0xFFFF, because that takes 65,535 events. The bench runs with
+the ``TRACKER_ENTRIES`` that the RTL is built with and reads it from the
+``ID`` register. Writes of the ``ECC_INJECT`` request across a reset and
+limit changes while a stream is busy are not tried.
