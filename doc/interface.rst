@@ -73,14 +73,14 @@ Bits         Field   Meaning
 
 Every write is one header followed by exactly two beats. Beat 0 carries bytes 0 to 31 of the line and beat 1 carries bytes 32 to 63, with byte k of a beat in bits 8k+7 to 8k. The beats of a write transfer in order, and in the same cycle as their header or later, never earlier. Beats of successive writes follow the order of their headers. The agent may send the next header before the beats of the previous one.
 
-A header of stream s is not taken while s has as many live writes as its limit in `STREAM_LIMIT[s]`. Headers are taken in arrival order, so such a header also holds back every header behind it. A live write is one that has been taken and whose completion has not yet been presented.
+Taken headers pass through an input stage of two registers and are allocated a tracker entry in arrival order. A header of stream s is not allocated while s has as many live writes as its limit in `STREAM_LIMIT[s]`, so it waits in the input stage and holds back every header behind it. A live write is one that has been allocated and whose completion has not yet been presented. At the port you therefore see at most the limit plus two writes of a stream taken and not yet completed.
 
 The agent starts with `TRACKER_ENTRIES` credits, spends one for each header it sends and gets back the number on `w_credit` in every cycle. A header sent without a credit is a protocol error, and the slice then holds it until an entry is free.
 
 Ready and reset
 ~~~~~~~~~~~~~~~
 
-`w_hdr_ready` and `w_beat_ready` come from registers. `w_hdr_ready` is low while the `clk` domain is in reset, while `CTRL.INGRESS_EN` is 0, while a taken header waits for its stream's limit or for a free entry, and while eight taken headers still wait for their beats. `w_beat_ready` is low in reset and while the beat input stage is full. Beats of headers already taken are still accepted when `CTRL.INGRESS_EN` is 0.
+`w_hdr_ready` and `w_beat_ready` come from registers. `w_hdr_ready` is low while the `clk` domain is in reset, while `CTRL.INGRESS_EN` is 0, while a taken header waits for its stream's limit or for a free entry, and while ten taken headers still wait for their beats (eight allocated in the beat queue and two in the input stage). `w_beat_ready` is low in reset and while the beat input stage is full. Beats of headers already taken are still accepted when `CTRL.INGRESS_EN` is 0.
 
 East request
 ------------

@@ -1,0 +1,24 @@
+#!/usr/bin/env bash
+# Continuous integration run
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+step() { echo; echo "=== $* ($(date -u +%H:%M:%S))"; }
+
+# Check lock, design description and bench
+step "sign-off: lock, design, bench, mutants"
+signoff run signoff/kaersutite_ha.toml --only lock,design,bench,mutants
+
+# Run the flow at full size as far as it goes
+step "flow: synthesis, floorplan, placement"
+make synth
+make place
+
+# Hold the placed design to its constraints, taps and floorplan targets
+step "sign-off: early checks on the placed design"
+make signoff-early
+step "floorplan, SLVT and stagger group checks"
+make check-floorplan check-slvt check-groups
+make check-bad-inputs
+
+step "CI passed"
