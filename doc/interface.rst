@@ -11,7 +11,7 @@ Parameters
 =================== ======= ==========================================================
 Parameter           Value   Meaning
 =================== ======= ==========================================================
-`TRACKER_ENTRIES`   208     Tracker entries, write buffer lines in use, initial credits
+`TRACKER_ENTRIES`   200     Tracker entries, write buffer lines in use, initial credits
 =================== ======= ==========================================================
 
 `TRACKER_ENTRIES` may lie between 200 and 224. The ID register reports it, so a testbench can read it instead of assuming it.

@@ -1,7 +1,7 @@
 // Commit tracking and ordered completion
 
 module ha_completion #(
-    parameter TRACKER_ENTRIES = 208,
+    parameter TRACKER_ENTRIES = 200,
     parameter GROUP1_FIRST    = 18,
     parameter GROUP2_FIRST    = 81,
     parameter GROUP3_FIRST    = 144

@@ -1,7 +1,7 @@
 // Line conflict table
 
 module ha_conflict_table #(
-    parameter TRACKER_ENTRIES = 208,
+    parameter TRACKER_ENTRIES = 200,
     parameter GROUP1_FIRST    = 18,
     parameter GROUP2_FIRST    = 81,
     parameter GROUP3_FIRST    = 144

@@ -1,7 +1,7 @@
 // AHB-Lite registers
 
 module ha_csr #(
-    parameter TRACKER_ENTRIES = 208
+    parameter TRACKER_ENTRIES = 200
 ) (
     input  wire         hclk,
     input  wire         hrst_n,

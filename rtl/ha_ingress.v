@@ -2,6 +2,7 @@
 
 module ha_ingress (
     input  wire         clk,
+    input  wire         queue_clk,
     input  wire         rst_n,
     input  wire         scan_en,
 
@@ -233,8 +234,9 @@ module ha_ingress (
         reg  [7:0]   entry;
         wire         slot_clk;
 
+        // Clock the queue from stagger group 1 to balance the groups' scan flop counts
         ha_clock_gate gate (
-            .clk         (clk),
+            .clk         (queue_clk),
             .enable      (alloc_valid & (queue_write == ID)),
             .test_enable (scan_en),
             .gated_clk   (slot_clk)

@@ -1,7 +1,7 @@
 // Issue scheduler and east request
 
 module ha_scheduler #(
-    parameter TRACKER_ENTRIES = 208
+    parameter TRACKER_ENTRIES = 200
 ) (
     input  wire                       clk,
     input  wire                       rst_n,

@@ -1,7 +1,7 @@
 // Kaersutite-HA slice top
 
 module kaersutite_ha #(
-    parameter TRACKER_ENTRIES = 208
+    parameter TRACKER_ENTRIES = 200
 ) (
     input  wire         clk,
     input  wire         rst_n,
@@ -184,10 +184,10 @@ module kaersutite_ha #(
 
     // ---- ordering core begin ----
 
-    // Entry stagger groups, scaled from 18, 81 and 144 at 208 entries
-    localparam ENTRY_GROUP1_FIRST = TRACKER_ENTRIES * 18 / 208;
-    localparam ENTRY_GROUP2_FIRST = TRACKER_ENTRIES * 81 / 208;
-    localparam ENTRY_GROUP3_FIRST = TRACKER_ENTRIES * 144 / 208;
+    // Entry stagger groups, set at 8, 63 and 131 of 200 entries to balance the scan flop counts
+    localparam ENTRY_GROUP1_FIRST = TRACKER_ENTRIES * 8 / 200;
+    localparam ENTRY_GROUP2_FIRST = TRACKER_ENTRIES * 63 / 200;
+    localparam ENTRY_GROUP3_FIRST = TRACKER_ENTRIES * 131 / 200;
 
     wire [TRACKER_ENTRIES-1:0] alloc_onehot;
     wire [TRACKER_ENTRIES-1:0] alloc_clk;
@@ -298,6 +298,7 @@ module kaersutite_ha #(
 
     ha_ingress u_ingress (
         .clk                (group_clk[0]),
+        .queue_clk          (group_clk[1]),
         .rst_n              (rst_sync_n),
         .scan_en            (scan_en),
         .w_hdr_valid        (w_hdr_valid),
