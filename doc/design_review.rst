@@ -5,7 +5,7 @@ The plan was reviewed against the requirements by working concrete cases through
 
 .. _design plan: plan.rst
 
-Bench runs are given as `+test=NAME`, the ordering models as `make model`, and sign-off checks by name. The testbench and its runs are still being written, so the names in the last column are the planned ones.
+Bench runs are given as `+test=NAME`, the ordering models as `make model`, and sign-off checks by name.
 
 .. list-table::
    :header-rows: 1
@@ -20,7 +20,7 @@ Bench runs are given as `+test=NAME`, the ordering models as `make model`, and s
      - High
      - The free entry was chosen a cycle ahead from the valid vector alone. A header allocated in cycle n is not yet valid during n, so the header of cycle n+1 gets the same entry and overwrites it.
      - The choice also excludes the entry being allocated in the current cycle (plan, Ordering, rule 6).
-     - `+test=ordering` with back-to-back headers and few free entries. Pipeline model.
+     - `+test=full` with back-to-back headers and few free entries. Pipeline model.
    * - D2
      - High
      - The only live entry of a stream completes in the cycle in which the next header of that stream allocates. The new entry is linked behind the freed one, never becomes head, and the stream stops.
@@ -60,7 +60,7 @@ Bench runs are given as `+test=NAME`, the ordering models as `make model`, and s
      - High
      - After `rst_n` alone in mid-traffic, acks still owed by memory arrive with tags that new entries now hold, and complete writes that memory has not committed.
      - `rst_n` discards every tracked write, and the memory controller's write path and the I/O agent's credit count are reset with it. Acks during reset are ignored, an ack for an entry that has not been sent east is dropped and counted, and the ack tag carries `seq[7:0]` as a check byte.
-     - `+test=resets` with `rst_n` alone in mid-traffic, the memory model reset with it, a stray ack after reset and an access in the first cycle after reset. `+test=reset_min`. `+test=acks`.
+     - `+test=reset_mid` with `rst_n` alone in mid-traffic, the memory model reset with it, a stray ack after reset and an access in the first cycle after reset. `+test=reset_min`, `+test=reset_cross`. `+test=acks`.
    * - R1
      - High
      - An ack applied in the cycle that allocates a younger write of the same stream does not reach the new entry. Its count stays at 1 for ever, and the stream hangs.
