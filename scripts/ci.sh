@@ -21,4 +21,8 @@ step "floorplan, SLVT and stagger group checks"
 make check-floorplan check-slvt check-groups
 make check-bad-inputs
 
+# Prove the synthesized and the newest layout netlist equal to the RTL
+step "equivalence: synthesized and layout netlists against the RTL"
+make eqcheck-synth eqcheck
+
 step "CI passed"
