@@ -185,16 +185,24 @@ interface specification.
        headers to distinct and to equal lines until it is full. A header sent
        without a credit. Entries freed one at a time. Stream limits of 3 and
        1, with a header of another stream behind the limited one, which must
-       not go east before the limited stream frees a write.
+       not go east before the limited stream frees a write. Stream s then
+       gets the limit 65 + s, and the streams are filled two at a time with
+       acks held, so that every stream passes 64 live writes and must stop
+       with exactly its limit out east.
      - D1. Back-to-back headers, a header at its stream's limit
      - Limit changes while the stream is busy, which the specification
        forbids
    * - ``backpressure``
      - 1,000 writes with random ``e_req_ready`` and ``w_cpl_ready``, stalls
        on both west channels, partial masks, header poison and 24 or 3 common
-       lines. Headers sent far ahead of their beats.
+       lines. Headers sent far ahead of their beats. All 32 streams made
+       ready within 32 cycles while ``w_cpl_ready`` is low, then drained at
+       30 % ready while their younger writes are acked. Every tracker entry,
+       up to ``TRACKER_ENTRIES`` from the ``ID`` register, filled with a
+       write whose beats come at least 24 cycles after its header.
      - Payload stability, ``w_hdr_ready`` with ten headers waiting for
-       beats
+       beats, completions of every stream waiting at once, beats that lag
+       their header in every entry
      - Latency bounds, which need ready channels
    * - ``ecc``
      - Single-bit, double-bit and combined requests on beat 0 and beat 1, a
@@ -266,3 +274,12 @@ saturation at 0xFFFF, because that takes 65,535 events. The bench runs with
 the ``TRACKER_ENTRIES`` that the RTL is built with and reads it from the
 ``ID`` register. Writes of the ``ECC_INJECT`` request across a reset and
 limit changes while a stream is busy are not tried.
+
+A payload SRAM clocked on the falling edge of ``clk`` is not visible in a
+zero-delay simulation, and no run in functional operation can show it. Every
+input of the macro comes from a rising-edge flop, so the macro makes the same
+accesses half a cycle early and only its read data changes sooner. The header
+register behind it captures once, on the second edge after each read, and
+header reads are at least two cycles apart, which leaves that register with
+the same value. Such a fault shows only in static timing, as paths of half a
+cycle.

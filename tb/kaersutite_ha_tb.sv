@@ -728,6 +728,35 @@ module kaersutite_ha_tb;
     ack_held = kept;
   endfunction
 
+  // Release the held ack of the oldest live write of every stream, streams in random order
+  function automatic int release_heads(int spacing);
+    int streams[$];
+    int released = 0;
+    for (int s = 0; s < 32; s++)
+      streams.push_back(s);
+    for (int i = streams.size() - 1; i > 0; i--) begin
+      int j = rand_range(0, i);
+      int swap = streams[i];
+      streams[i] = streams[j];
+      streams[j] = swap;
+    end
+    foreach (streams[n]) begin
+      int s = streams[n];
+      if (model.stream_queue[s].size() == 0)
+        continue;
+      foreach (ack_held[k])
+        if (ack_held[k].id == model.stream_queue[s][0]) begin
+          ack_t a = ack_held[k];
+          ack_held.delete(k);
+          a.due = cycle + 1 + released * spacing;
+          ack_schedule.push_back(a);
+          released++;
+          break;
+        end
+    end
+    return released;
+  endfunction
+
   function automatic bit release_write(int id, longint due);
     foreach (ack_held[i])
       if (ack_held[i].id == id) begin
@@ -1250,12 +1279,64 @@ module kaersutite_ha_tb;
     drain(400);
     set_limit(9, 255);
     set_limit(10, 255);
+
+    // Give stream s the limit 65 + s, so that every stream passes 64 live writes
+    note("limits of 65 to 96, two streams at a time");
+    for (int s = 0; s < 32; s++)
+      reg_write(REG_STREAM_LIMIT + s * 4, 65 + s);
+    cycles(SETTLE);
+    for (int s = 0; s < 32; s++)
+      model.limit[s] = 65 + s;
+    for (int pair = 0; pair < 16; pair++) begin
+      int a;
+      int b;
+      longint start;
+      a = 2 * pair;
+      b = 2 * pair + 1;
+      hold_stream[a] = 1'b1;
+      hold_stream[b] = 1'b1;
+
+      // Interleave the streams up to their limits, then put three more of stream a behind
+      for (int i = 0; i < model.limit[b]; i++) begin
+        if (i < model.limit[a])
+          void'(queue_full(rand_line(1 << 20), a));
+        void'(queue_full(rand_line(1 << 20), b));
+      end
+      for (int i = 0; i < 3; i++)
+        void'(queue_full(rand_line(1 << 20), a));
+
+      // Wait for both limits, with acks held
+      start = cycle;
+      while ((model.stream_issued_live(a) < model.limit[a] || model.stream_issued_live(b) < model.limit[b]) &&
+             cycle - start < 1000)
+        @(sampled);
+      cycles(30);
+      if (model.stream_issued_live(a) != model.limit[a] || model.stream_issued_live(b) != model.limit[b])
+        error($sformatf("streams %0d and %0d have %0d and %0d writes out, limits %0d and %0d", a, b,
+                        model.stream_issued_live(a), model.stream_issued_live(b), model.limit[a], model.limit[b]));
+      if (pair % 4 == 0)
+        note($sformatf("streams %0d and %0d at limits %0d and %0d, %0d and %0d writes taken", a, b, model.limit[a],
+                       model.limit[b], model.stream_live(a), model.stream_live(b)));
+
+      // Release the acks in random order
+      hold_stream = '0;
+      release_acks(2, 1);
+      drain(1000);
+    end
+    for (int s = 0; s < 32; s++)
+      reg_write(REG_STREAM_LIMIT + s * 4, 32'hFF);
+    cycles(SETTLE);
+    for (int s = 0; s < 32; s++)
+      model.limit[s] = 255;
     check_counters();
   endtask
 
   // Back-pressure on every channel
   task automatic test_backpressure();
     int taken_before;
+    int completions_before;
+    int released;
+    int ids[$];
     note("random back-pressure, beats behind headers, poison");
     ack_mode = ACK_RANDOM;
     ack_r_min = 2;
@@ -1287,6 +1368,75 @@ module kaersutite_ha_tb;
       error($sformatf("only %0d headers taken ahead of their beats, 10 expected", model.taken_total - taken_before));
     beat_budget = -1;
     drain(400);
+
+    note("every stream ready at once behind a stalled completion channel");
+    ack_mode = ACK_HOLD;
+    ids.delete();
+    for (int i = 0; i < 3; i++)
+      for (int s = 0; s < 32; s++)
+        ids.push_back(queue_full(rand_line(1 << 20), s));
+    wait_issued(ids[ids.size() - 1], 600);
+
+    // Ack the oldest write of every stream while w_cpl_ready is low, then the rest at random
+    cpl_ready_pct = 0;
+    completions_before = model.completions_total;
+    released = release_heads(1);
+    cycles(released + 20);
+    note($sformatf("%0d streams acked, %0d completions presented, channel stalled", released,
+                   model.completions_total - completions_before));
+    cpl_ready_pct = 30;
+    release_acks(2, 1);
+    ack_mode = ACK_FIXED;
+    drain(1000);
+    cpl_ready_pct = 100;
+
+    note("every tracker entry with its beats lagging the header");
+    ack_mode = ACK_HOLD;
+    ids.delete();
+    // Send ten headers at a time and hold their beats back for 24 cycles
+    while (ids.size() < entries) begin
+      int batch;
+      longint start;
+      batch = entries - ids.size() < 10 ? entries - ids.size() : 10;
+      start = cycle;
+      taken_before = model.taken_total;
+      beat_budget = 0;
+      for (int i = 0; i < batch; i++) begin
+        bit [45:0] line;
+        int stream;
+        line = rand_line(1 << 20);
+        stream = rand_range(0, 31);
+        ids.push_back(queue_full(line, stream));
+      end
+      while (model.taken_total - taken_before < batch && cycle - start < 200)
+        @(sampled);
+      cycles(24);
+      beat_budget = 2 * batch;
+      while (beat_budget != 0 && cycle - start < 400)
+        @(sampled);
+      if (beat_budget != 0)
+        break;
+    end
+    beat_budget = -1;
+    wait_issued(ids[ids.size() - 1], 300);
+    begin
+      bit used[int];
+      longint lag;
+      lag = 1000;
+      foreach (ids[i])
+        if (ids[i] < model.pool.size() && model.pool[ids[i]].entry >= 0) begin
+          used[model.pool[ids[i]].entry] = 1;
+          if (model.pool[ids[i]].beat0_cycle - model.pool[ids[i]].hdr_cycle < lag)
+            lag = model.pool[ids[i]].beat0_cycle - model.pool[ids[i]].hdr_cycle;
+        end
+      note($sformatf("%0d of %0d entries held a write with beats at least %0d cycles behind its header",
+                     used.size(), entries, lag));
+      if (used.size() != entries)
+        error($sformatf("lagging beats reached %0d of %0d entries", used.size(), entries));
+    end
+    release_acks(2, 1);
+    ack_mode = ACK_FIXED;
+    drain(1000);
     check_counters();
   endtask
 
