@@ -11,6 +11,7 @@ all: bench
 include tools/sim.mk
 include tools/flow.mk
 include tools/eqcheck.mk
+include tools/scan.mk
 include flow/checks.mk
 
 # Ordering models, outside CI
