@@ -12,6 +12,7 @@ include tools/sim.mk
 include tools/flow.mk
 include tools/eqcheck.mk
 include tools/scan.mk
+include tools/power.mk
 include flow/checks.mk
 
 # Ordering models, outside CI
