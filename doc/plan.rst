@@ -42,7 +42,7 @@ Wrapper            Contents
 `ha_clock_mux`     Clock mux cell with a static select
 `ha_delay_line`    Chain of delay cells of a given number of steps, used for group clocks and scan data
 `ha_sync`          Two-stage synchronizer
-`ha_reset_sync`    Asynchronous assertion, release through two stages, bypassed to `rst_n` in test mode
+`ha_reset_sync`    Asynchronous assertion, release through two stages
 ================== ==========================================================================================
 
 The write buffer line index is the tracker index. Bank b holds beat b of every line, and slice k of a bank (one `ha_sram_256x32`) holds bits 32k to 32k+31 of the 288-bit encoded beat. Every SRAM is single-port and is accessed at most once per cycle.
@@ -143,14 +143,17 @@ Round trip R (cycles)     Needed    Note
 
 `TRACKER_ENTRIES` is therefore kept between 200 and 224. The sustained workload runs at R = 383 and must measure at most 2.0 cycles per line.
 
-=============================== ======================== ==================================================
-Figure                          Value                    Status
-=============================== ======================== ==================================================
-`TRACKER_ENTRIES` at start      208                      Planning value
-`TRACKER_ENTRIES` final         (set at first synthesis) Chosen to come nearest 82,000 cells
-Cells at the final value        (set at first synthesis) Measured on the synthesized netlist
-Scan flops at the final value   (set at first synthesis) Measured on the synthesized netlist
-=============================== ======================== ==================================================
+====================================== ========== ==================================================
+Figure                                 Value      Source
+====================================== ========== ==================================================
+`TRACKER_ENTRIES` at start             208        Planning value
+Cells at 208 entries                   98,252     First synthesis (registers 29,101)
+`TRACKER_ENTRIES` final                200        The lowest value of the range, nearest 82,000 cells
+Cells at 200 entries                   95,069     Synthesis of the frozen RTL (registers 28,269)
+Scan flops at 200 entries              28,218     Placed design, after the scan swap
+====================================== ========== ==================================================
+
+The cell count stays about 16% above the planned 82,000 across the whole range, because the per-entry state in flops (about 103 flops an entry, 46 of them for the line address) is larger than the first estimate. Neither padding nor cutting function was used to move it. Every figure here comes from the synthesis runs recorded in `runs/`.
 
 Errors
 ------
@@ -210,7 +213,7 @@ A reset of one domain leaves the others running. After `rst_n` alone every track
 
 Note that `trst_n` clears `TESTCFG` and so switches the group clock muxes. In test mode you must assert it only while `clk` is stopped.
 
-In test mode the reset synchronizers of the `clk` and `hclk` domains are bypassed to `rst_n`. The tester then controls every asynchronous reset directly and can hold it inactive through shift and capture.
+The reset synchronizers of the `clk` and `hclk` domains are not bypassed in test mode. They are not scanned, and the tester holds `rst_n` and `hresetn` high through shift and capture, so their outputs stay inactive.
 
 Modes
 -----
@@ -245,7 +248,7 @@ IEEE Std 1149.1 launches `tap_tdo` on the falling edge of `tck`. Its output dela
 Floorplan
 ---------
 
-The first outline is derived from the cell estimate at 208 entries. It is recomputed from the first synthesis and fixed at RTL freeze.
+The first outline is derived from the cell estimate at 208 entries. It was recomputed from the synthesis at 200 entries (17,570 um2 of standard cells with scan flops and 8,076 um2 of SRAMs give a core of 288.360 x 144.180 um at 61.7%, and a die of 292.680 x 148.500 um), and is fixed at RTL freeze.
 
 =============================================================== =================
 Item                                                            Area (um2)

@@ -4,22 +4,30 @@ Kaersutite-HA is one inbound write-ordering home agent slice of a server I/O die
 
 ![Placed layout](runs/layout.png)
 
-**Status: not signed off.** The figures below come from the runs named in each row. What is open is listed under Open items and in `signoff/pending`.
+**Status: not signed off.** The last whole sign-off run (routed layout of the 200-entry RTL at commit 4fafb00, flow run `route_200`) ended in FAIL. Its misses are listed in `signoff/pending` and below. RTL freeze is declared at commit 4fafb00, and the outline is fixed at a die of 292.680 x 148.500 um (43,463 um2), with a core of 288.360 x 144.180 um.
 
 ## Targets and results
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock | 1.05 GHz (0.952 ns) at SS | see runs | |
-| Cells | about 82,000 | see runs | |
+| Setup, func, SS | no negative slack at 0.952 ns | +2.5 ps | sign-off, `route_200` |
+| Hold, func, FF | no negative slack | +14.6 ps | sign-off, `route_200` |
+| Hold, shift | no negative slack | -20 ps on 15 scan hops (open) | sign-off, `route_200` |
+| Hold, capture, FF | no negative slack | -0.5 ps on one AHB input (open) | sign-off, `route_200` |
+| Cells | about 82,000 | 95,069 synthesized at 200 entries | synthesis, `place_200` |
 | Sustained throughput | at most 2.0 cycles per line | 2.000 | bench `+test=workload` |
 | Header to first east beat | at most 10 cycles | 9 | bench `+test=latency` |
 | Ack to ordered completion | at most 8 cycles | 4 | bench `+test=latency` |
-| SLVT share | at most 35% of cells | see runs | |
-| Hold buffers | under 7% of cell area | see runs | |
-| Scan flops per stagger group | 22 to 28% | see runs | |
-| Group shift edge separation | at least 1 ns, SS and FF | see runs | |
-| Static IR drop | 2.4% per rail at the workload | see runs | |
+| SLVT share | at most 35% of cells | 9.7% | `scripts/slvt_share.py` on the final DEF |
+| Hold buffers | under 7% of cell area | 6.23% | `scripts/hold_share.py` on the final DEF |
+| Scan flops per stagger group | 22 to 28% | 25.8, 24.6, 24.6, 24.9% | `scripts/scan_map.py` on the final DEF |
+| Group shift edge separation | at least 1 ns, SS and FF | 2,042 ps at SS, 1,009 ps at FF | `scripts/stagger_report.tcl`, 10:01 routed layout |
+| Static IR drop, functional | 2.4% per rail | 4.90% VDD, 3.25% VSS (open) | sign-off `ir`, SRAM power from Liberty |
+| Static IR drop, shift | 2.4% per rail | 0.33% VDD, 0.39% VSS | `scripts/shift_ir.tcl` |
+| Scan shift simulation | every bit of 16 chains | passes | `make shift-sim`, routed netlist |
+| Equivalence, layout to RTL | proved | proved | `make eqcheck` |
+
+The SRAM power and every IR figure rest on typical-only SRAM models and are estimates.
 
 ## Using the repository
 
@@ -47,4 +55,10 @@ You need the tools listed in `tools/README.rst` (synthesis, place and route, sim
 
 ## Open items
 
-See `signoff/pending`.
+- The functional workload's static drop is over the limit in the write buffer row. A trial with M8 and M9 straps at 5 um per net read 1.9% on both rails, but it is not in the flow yet.
+- Shift-mode hold on scan hops between hclk and clk registers, and one capture-mode hold path, are repaired by `flow/eco.tcl` but no whole sign-off run has seen that yet.
+- The four-state check (`make xcheck`) finds `e_req_last` unknown after reset while `e_req_valid` is low. The interface defines it only with `e_req_valid`, and it stays a listed miss.
+- The FF separation between groups 0 and 1 is met by about 9 to 14 ps, and an ECO that adds nets without parasitics read 983 ps.
+- One mutant (the payload SRAM clocked on its falling edge) survives because a zero-delay simulation cannot see it. `doc/verification.rst` explains why.
+
+`signoff/pending` holds each miss with its figure.
