@@ -1,7 +1,8 @@
 # Synthesis and layout commands
 #
 # Included by the top Makefile, which runs from the project root. Targets:
-# synth, floorplan, place, place-report, cts.
+# synth, floorplan, place, place-report, cts, grt, route, finish, eco,
+# final-def.
 
 SYNTH_EXE ?= gatesyn
 ROUTER_EXE ?= $(shell command -v laypnr)
@@ -22,7 +23,15 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(ROUTER_EXE) \
 	SYNTH_NETLIST_FILES=$(SYNTH_DIR)/kaersutite_ha.v
 
-.PHONY: synth floorplan place place-report cts
+# Stages after placement start from the saved results and always run, since
+# the flow does not follow changes of the hook scripts. The flow otherwise
+# copies the netlist again and redoes every stage, and the scan stitch, which
+# writes the floorplan's constraints during placement, would make placement
+# look out of date.
+FLOW_MAKE_ON = $(FLOW_MAKE) -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc \
+	-o $(FLOW_RESULTS)/2_floorplan.sdc
+
+.PHONY: synth floorplan place place-report cts grt route finish eco final-def
 
 # Synthesis, 8 threads
 synth: $(SYNTH_DIR)/kaersutite_ha.v
@@ -49,6 +58,33 @@ place-report:
 	FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) QT_QPA_PLATFORM=offscreen \
 		$(VIEWER_EXE) -no_splash -exit flow/pictures.tcl 2>&1 | tee $(FLOW_LOGS)/3_pictures.log
 
-# Clock tree, with the repair of flow/post_cts.tcl
-cts: place
-	$(FLOW_MAKE) cts
+# Clock tree of flow/cts.tcl, with the repair of flow/post_cts.tcl
+cts:
+	$(FLOW_MAKE_ON) do-cts
+
+# Global route with repair alone, to judge a change before detailed routing
+grt:
+	$(FLOW_MAKE_ON) do-grt
+
+# Global route with repair, detailed route and fill
+route:
+	$(FLOW_MAKE_ON) do-route
+
+# Final report at both corners, the final DEF and the GDS
+finish:
+	$(FLOW_MAKE_ON) do-finish do-gds
+
+# Timing repair of flow/eco.tcl on the routed database, then the GDS again.
+# Shift and capture go first, for the hold paths that the flow's constraints
+# do not see, and the flow's constraints last.
+ECO_MODES ?= constraints/kaersutite_ha_shift.sdc constraints/kaersutite_ha_capture.sdc flow
+eco:
+	for sdc in $(ECO_MODES); do \
+		$(FLOW_MAKE_ON) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl \
+			RUN_LOG_NAME_STEM=7_eco_$$(basename $$sdc .sdc) ECO_SDC=$$sdc || exit 1; \
+	done
+	$(FLOW_MAKE_ON) do-gds
+
+# Write the final DEF again from the database
+final-def:
+	FLOW_RESULTS=$(FLOW_RESULTS) $(ROUTER_EXE) -threads 8 -exit flow/write_def.tcl 2>&1 | tee $(FLOW_LOGS)/6_def.log

@@ -69,3 +69,8 @@ eqcheck-fault: $(EQ_REFERENCE) $(SYNTH_DIR)/kaersutite_ha.v
 	$(EQ_PROVE) check --work $(EQ_DIR)/fault_layout --label "$$stage netlist with a fault" --fault \
 		--golden $(EQ_FLOW_NETLIST) --candidate $$layout_netlist --budget $(EQ_BUDGET_S) || fail; \
 	echo "eqcheck: VERDICT fault injection: PASS, both proofs rejected their faulty copy"
+
+# Tool-neutral names for the top Makefile and CI
+.PHONY: equivalence equivalence-synth
+equivalence: eqcheck
+equivalence-synth: eqcheck-synth
