@@ -84,10 +84,14 @@ foreach group {0 1 2 3} {
     }
 }
 
-# The hclk test mux passes group 0's clock in test mode and hclk otherwise
+# The hclk test mux passes group 0's clock in test mode and hclk otherwise.
+# The flow leaves both inputs open (hclk_mux_free), so that the hclk
+# registers are also timed on clk and the scan hops between them and the clk
+# registers get hold repair, as shift and capture time them.
+set hclk_mux_held [expr {![info exists hclk_mux_free] || !$hclk_mux_free}]
 set unselected [expr {$test_mode ? "A1" : "B1"}]
 foreach cell [get_cells -hierarchical {u_clock_ctrl*hclk_mux*}] {
-    if {![get_property $cell is_hierarchical] && ![get_property $cell is_inverter]} {
+    if {$hclk_mux_held && ![get_property $cell is_hierarchical] && ![get_property $cell is_inverter]} {
         # Cut the input that the held select leaves unused
         set_disable_timing -from $unselected -to Y $cell
     }

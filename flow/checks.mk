@@ -1,12 +1,13 @@
-# Floorplan, threshold and stagger checks
+# Floorplan, threshold, stagger and hold cell checks
 #
 # Included by the top Makefile, which runs from the project root. Targets:
-# check-floorplan, check-slvt, check-groups, check-bad-inputs.
+# check-floorplan, check-slvt, check-groups, check-hold, check-bad-inputs.
 
 PLACED_DEF ?= build/flow/results/asap7/kaersutite_ha/base/3_place.def
 SYNTH_NETLIST ?= build/synth/kaersutite_ha.v
+FINAL_DEF ?= build/flow/results/asap7/kaersutite_ha/base/6_final.def
 
-.PHONY: check-floorplan check-slvt check-groups check-bad-inputs
+.PHONY: check-floorplan check-slvt check-groups check-hold check-bad-inputs
 
 check-floorplan:
 	python3 scripts/check_floorplan.py $(PLACED_DEF) --config flow/config.mk
@@ -18,11 +19,15 @@ check-slvt:
 check-groups:
 	python3 scripts/group_balance.py $(PLACED_DEF)
 
+check-hold:
+	python3 scripts/hold_share.py $(FINAL_DEF)
+
 # Each check must fail on its bad input in tests/cases
 check-bad-inputs:
 	@for run in "scripts/check_floorplan.py tests/cases/floorplan_bad.def --config flow/config.mk" \
 	            "scripts/slvt_share.py tests/cases/slvt_heavy.v" \
-	            "scripts/group_balance.py tests/cases/group_unbalanced.v"; do \
+	            "scripts/group_balance.py tests/cases/group_unbalanced.v" \
+	            "scripts/hold_share.py tests/cases/hold_heavy.v"; do \
 		echo "Expecting a failure: $$run"; \
 		if python3 $$run; then echo "ERROR: passed on a bad input"; exit 1; fi; \
 	done

@@ -71,8 +71,50 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 
 # Clock tree
 #
-# The stock repair after the tree is skipped, and the hook repairs setup and
-# hold once the port budgets follow the tree. Hold gets 15 ps of margin.
+# The hook builds the tree itself, so the stock step only keeps it. The stock
+# repair after the tree is skipped, and the second hook repairs setup and
+# hold once the port budgets follow the tree.
+#
+# Hold gets 15 ps of margin after the tree, where the repair may use the
+# small HB delay cells, and 5 ps at global routing, where it takes buffers.
+# With 15 ps at both, global routing added about 4,000 buffers for margin
+# alone, and the hold cells came to 6.7% of the cell area.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts.tcl
+export CTS_ARGS = -keep_tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
-export HOLD_SLACK_MARGIN = 15
+export CTS_HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 5
+
+# Routing
+#
+# Signals stay on M2 to M7 (set above). ASAP7 has no antenna rules, so the
+# stock antenna repair after global and detailed routing finds nothing, and
+# is kept to show that.
+export SKIP_REPORT_METRICS = 1
+
+# Fill
+#
+# Only plain fillers go in after routing, because the decap cells carry M1
+# shapes that the router has not seen.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+
+# Final report
+#
+# The hook times both corners on the extracted wires. The stock drop analysis
+# is left out: M8 and M9 have no resistance in the platform, and sign-off
+# computes the drop from the bump feed points instead.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_report.tcl
+
+# Repair on the routed layout
+#
+# The ECO stage aims at 5 ps of setup slack on extracted wires, which
+# sign-off read within a few ps of the flow in the first runs. Hold is only
+# mended where it misses, because a margin of 5 ps took 1,500 more cells.
+# Shift and capture, which the flow does not time, get 5 ps of hold margin,
+# since sign-off found misses of up to 20 ps there on a handful of paths.
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 0
+export ECO_TEST_HOLD_MARGIN = 5

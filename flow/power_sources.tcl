@@ -49,7 +49,8 @@ for {set i 0} {$offset + $i * $pitch < $die_x1} {incr i} {
     }
 }
 
-set path $::env(RESULTS_DIR)/power_sources.toml
+# Write them where sign-off's configuration includes them
+set path $::env(PROJECT_DIR)/signoff/power_sources.toml
 set out [open $path w]
 puts $out "# Bump feed points on M9, written by flow/power_sources.tcl"
 puts $out ""

@@ -16,9 +16,12 @@ if {$step_count == 0} {
 }
 set delay_master [[lindex $step_cells 0] getMaster]
 
-# A step is 1.2 ns at the fast corner. The margin of about 0.7 ns covers the
-# early derate and the mismatch of the group trees.
-set margin_cells [expr {int(ceil(0.7 / 1.2 * $step_count))}]
+# A step is 1.2 ns at the fast corner. The margin covers the early derate
+# and the mismatch of the group trees. A data delay cell drives less wire
+# than a cell of the clock steps and was about 15% faster, so the margin is a
+# whole step: at 0.7 ns, chain 12 missed hold into group 3 by 17 ps at the
+# slow corner.
+set margin_cells $step_count
 puts "Scan stitch: $step_count [$delay_master getName] cells a step, $margin_cells more as margin"
 
 # Walk a clock net back to the group clock mux that drives it
@@ -214,6 +217,7 @@ proc new_inst {master name} {
 # that the data arrives after group g's delayed edge. The tail samples the
 # chain on the next group 0 edge.
 set flop_master [$db findMaster DFFHQNx1_ASAP7_75t_R]
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
 set map_file [open $::env(RESULTS_DIR)/scan_map.tsv w]
 puts $map_file "chain\tposition\tgroup\tpolarity\tinstance"
 set scan_en_net [[$block findBTerm scan_en] getNet]
@@ -228,7 +232,7 @@ foreach group {0 1 2 3} {
         set head [new_inst $flop_master scan_head_$chain]
         [$head findITerm CLK] connect $group_clock
         [$head findITerm D] connect [port_net "scan_in\[$chain\]"]
-        set data [new_net scan_head_$chain]
+        set data [new_net scan_chain_${chain}_head]
         [$head findITerm QN] connect $data
         puts $map_file "$chain\thead\t0\tsame\tscan_head_$chain"
 
@@ -237,7 +241,7 @@ foreach group {0 1 2 3} {
         for {set cell 0} {$cell < $cells} {incr cell} {
             set delay [new_inst $delay_master scan_delay_${chain}_$cell]
             [$delay findITerm A] connect $data
-            set data [new_net scan_delay_${chain}_$cell]
+            set data [new_net scan_chain_${chain}_delay_$cell]
             [$delay findITerm Y] connect $data
             $delay setDoNotTouch 1
         }
@@ -266,9 +270,16 @@ foreach group {0 1 2 3} {
             $out_term disconnect
             drop_dead $old_net
         }
+        set tail_net [new_net scan_chain_${chain}_tail]
+        [$tail findITerm QN] connect $tail_net
+
+        # Buffer the port, as every other output has its buffer
+        set port_buffer [new_inst $buffer_master scan_out_buffer_$chain]
+        [$port_buffer findITerm A] connect $tail_net
         set out_net [new_net scan_out_$chain]
+        [$port_buffer findITerm Y] connect $out_net
+        $port_buffer setDoNotTouch 1
         $out_term connect $out_net
-        [$tail findITerm QN] connect $out_net
         set polarity [expr {$position % 2 ? "same" : "inverted"}]
         puts $map_file "$chain\ttail\t0\t$polarity\tscan_tail_$chain"
         puts [format "  chain %2d group %d: %5d flops, %3d delay cells" $chain $group [llength $flops] $cells]

@@ -1,0 +1,58 @@
+# Timing repair on the routed layout
+
+set results $::env(RESULTS_DIR)
+set platform $::env(PLATFORM_DIR)
+
+# Read the slow and fast corners, with the SRAMs' one view in each
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+    foreach file $::env([string toupper $corner]_LIB_FILES) {
+        read_liberty -corner $corner $file
+    }
+}
+
+# Time one mode: the flow's constraints, or a sign-off mode's after the tree
+read_db $results/6_final.odb
+set sdc $::env(ECO_SDC)
+if {$sdc eq "flow"} {
+    read_sdc $results/6_final.sdc
+} else {
+    set ::clock_tree_built 1
+    read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+puts "ECO with the constraints of $sdc"
+source $::env(SET_RC_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Take the fillers out, so that new cells find room
+remove_fillers
+
+# Repair on extracted wires, route the changes and extract again
+#
+# Hold repair may take the HB delay cells here too, as after the clock tree.
+set hold_cells {}
+foreach size {1 2 3 4} {
+    foreach vt {R L SL} {
+        lappend hold_cells HB${size}xp67_ASAP7_75t_$vt
+    }
+}
+unset_dont_use $hold_cells
+set hold_margin [expr {$sdc eq "flow" ? $::env(ECO_HOLD_MARGIN) : $::env(ECO_TEST_HOLD_MARGIN)}]
+repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $::env(RCX_RULES)]
+set_dont_use $hold_cells
+
+# Fill the rows again and tie the new cells to the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# Save the database, and the DEF that sign-off reads
+write_db $results/6_final.odb
+write_def $results/6_final.def
+puts "ECO written to $results/6_final.odb and 6_final.def"
