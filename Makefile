@@ -10,7 +10,7 @@ all: bench
 
 include tools/sim.mk
 include tools/flow.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tools/scan.mk
 include tools/power.mk
 include flow/checks.mk

@@ -21,8 +21,15 @@ step "floorplan, SLVT and stagger group checks"
 make check-floorplan check-slvt check-groups
 make check-bad-inputs
 
+# Take the flow on through the tree, routing and the GDS
+step "flow: clock tree, routing, final report and GDS"
+make cts
+make route
+make finish
+make check-hold
+
 # Prove the synthesized and the newest layout netlist equal to the RTL
 step "equivalence: synthesized and layout netlists against the RTL"
-make eqcheck-synth eqcheck
+make equivalence-synth equivalence
 
 step "CI passed"

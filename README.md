@@ -25,7 +25,7 @@ Kaersutite-HA is one inbound write-ordering home agent slice of a server I/O die
 | Static IR drop, functional | 2.4% per rail | 4.90% VDD, 3.25% VSS (open) | sign-off `ir`, SRAM power from Liberty |
 | Static IR drop, shift | 2.4% per rail | 0.33% VDD, 0.39% VSS | `scripts/shift_ir.tcl` |
 | Scan shift simulation | every bit of 16 chains | passes | `make shift-sim`, routed netlist |
-| Equivalence, layout to RTL | proved | proved | `make eqcheck` |
+| Equivalence, layout to RTL | proved | proved | `make equivalence` |
 
 The SRAM power and every IR figure rest on typical-only SRAM models and are estimates.
 
