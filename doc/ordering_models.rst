@@ -6,9 +6,9 @@ which they arrived, because each new write links to the tail entry of its
 line and is never picked before that predecessor. Completions of one stream
 return in arrival order, because each entry counts the older writes of its
 stream that memory has not yet committed, and only a committed entry whose
-count is zero can complete. Two Murphi models check these rules, as the
-Kaersutite-HA architecture states them in its sections Ordering rules and
-Pipeline at 1.05 GHz, before the tracker RTL is written.
+count is zero can complete. Two Murphi models check these rules, as the specification states them in
+the specification (sections Ordering and Pipeline), and were run before the
+tracker RTL was written.
 
 Running the models
 ------------------
@@ -115,7 +115,7 @@ and, in the stall run, whether ``w_cpl_ready`` is low. The model holds these tab
      - the slice
      - ``w_credit``
 
-The cycles map to the pipeline of the architecture as follows.
+The cycles map to the pipeline of the specification as follows.
 
 .. list-table::
    :header-rows: 1

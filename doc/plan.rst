@@ -188,7 +188,7 @@ Resets                     port to domain   Asynchronous assertion, release thro
 
 Each side of a four-phase handshake acts only on the level it sees. A reset of either side therefore returns both to idle, and at worst the same transfer is loaded twice. A repeated configuration load or counter clear is harmless, and a repeated injection request still corrupts only one beat.
 
-A round trip of the configuration handshake takes about 17 ns (3 `clk` cycles for each request edge and 3 `hclk` cycles for each ack edge). A register write that just misses a transfer is therefore loaded in the `clk` domain within about 21 ns, which is about 22 `clk` cycles against the 32 that the interface specification allows (estimate). The `+test=ahb` and `+test=resets` runs check the limit.
+A round trip of the configuration handshake takes about 17 ns (3 `clk` cycles for each request edge and 3 `hclk` cycles for each ack edge). A register write that just misses a transfer is therefore loaded in the `clk` domain within about 21 ns, which is about 22 `clk` cycles against the 32 that the interface specification allows (estimate). The `+test=ahb` and `+test=reset_cross` runs check the limit.
 
 Every path into a synchronizer or from a held register is bounded by a datapath-only maximum delay of one `clk` period rather than cut, because every path between clocks must have a bounded delay.
 

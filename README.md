@@ -31,7 +31,7 @@ The SRAM power and every IR figure rest on typical-only SRAM models and are esti
 
 ## Using the repository
 
-You need the tools listed in `tools/README.rst` (synthesis, place and route, simulation and equivalence checking), OpenROAD-flow-scripts with its ASAP7 platform, and the `signoff` command, which is the project's sign-off: only its `SIGNOFF PASS` counts as signed off.
+You need the tools listed in `tools/README.rst`, which also says which tool runs each step, (synthesis, place and route, simulation and equivalence checking), OpenROAD-flow-scripts with its ASAP7 platform, and the `signoff` command, which is the project's sign-off: only its `SIGNOFF PASS` counts as signed off.
 
 | Command | What it does |
 |---|---|
@@ -59,6 +59,8 @@ You need the tools listed in `tools/README.rst` (synthesis, place and route, sim
 - Shift-mode hold on scan hops between hclk and clk registers, and one capture-mode hold path, are repaired by `flow/eco.tcl` but no whole sign-off run has seen that yet.
 - The four-state check (`make xcheck`) finds `e_req_last` unknown after reset while `e_req_valid` is low. The interface defines it only with `e_req_valid`, and it stays a listed miss.
 - The FF separation between groups 0 and 1 is met by about 9 to 14 ps, and an ECO that adds nets without parasitics read 983 ps.
+- CI takes the flow through routing and the GDS, but does not yet hold the router's violation count and negative slack against `signoff/pending` itself. The whole sign-off run does.
+- The planned size of 82,000 cells is not reached anywhere in the allowed range of 200 to 224 entries (95,069 at 200), because the per-entry state in flops is larger than first estimated.
 - One mutant (the payload SRAM clocked on its falling edge) survives because a zero-delay simulation cannot see it. `doc/verification.rst` explains why.
 
 `signoff/pending` holds each miss with its figure.
