@@ -4,7 +4,7 @@ Kaersutite-HA is one inbound write-ordering home agent slice of a server I/O die
 
 ![Placed layout](runs/layout.png)
 
-**Status: not signed off.** The last whole sign-off run (routed layout of the 200-entry RTL at commit 4fafb00, flow run `route_200`) ended in FAIL. Its misses are listed in `signoff/pending` and below. RTL freeze is declared at commit 4fafb00, and the outline is fixed at a die of 292.680 x 148.500 um (43,463 um2), with a core of 288.360 x 144.180 um.
+**Status: not signed off.** The last whole sign-off run (routed layout of the 200-entry RTL at commit 4fafb00 with the flow scripts of commit 532d54f, flow runs `route_200` and `eco_v4`) ended in FAIL. Its misses are listed in `signoff/pending` and below. RTL freeze is declared at commit 4fafb00, and the outline is fixed at a die of 292.680 x 148.500 um (43,463 um2), with a core of 288.360 x 144.180 um.
 
 ## Targets and results
 
