@@ -43,3 +43,21 @@ The shift and capture passes added 2,438 and 652 hold cells, and took func setup
 Other figures of ``v4``: 130,063 cells in the final DEF, SLVT 9.7%, 68% utilization, global routing with 83 gcell edges over the adjusted capacity (all with free tracks), no router violation, stagger separation 1014.4 ps at FF between groups 0 and 1 (983.4 ps before).
 
 Not run on ``v4``: a sign-off run. The IR drop at the write buffer row is unchanged, since the grid was not touched.
+
+Partial sign-off of v4
+----------------------
+
+The ``v4`` layout was copied to ``base`` and checked with ``--only crossings,structure,electrical,slack`` at 8 cores (22 minutes). Every item of the four checks passed; the only failures were pending rows under which nothing failed any more, which were then removed. Slack from that run:
+
+============ ========== ==========
+Mode, corner Setup (ps) Hold (ps)
+============ ========== ==========
+func, SS     +18.8      +34.8
+func, TT     +145.5     +28.2
+func, FF     +210.6     +15.0
+shift, SS    +599.6     +29.6
+shift, TT    +658.2     +21.2
+shift, FF    +690.3     +12.5
+============ ========== ==========
+
+The crossing entries for ``hresetn`` to ``ahb_hreadyout`` and for the TESTCFG registers matched no crossing that the search reports (a port-to-port gate, and registers held by case analysis), so they were taken out. Not run on ``v4``: every other check, including ir, clocks, sdc, constrained, exceptions, drc and lvs.

@@ -12,8 +12,8 @@ Kaersutite-HA is one inbound write-ordering home agent slice of a server I/O die
 |---|---|---|---|
 | Setup, func, SS | no negative slack at 0.952 ns | +2.5 ps | sign-off, `route_200` |
 | Hold, func, FF | no negative slack | +14.6 ps | sign-off, `route_200` |
-| Hold, shift | no negative slack | -20 ps on 15 scan hops (open) | sign-off, `route_200` |
-| Hold, capture, FF | no negative slack | -0.5 ps on one AHB input (open) | sign-off, `route_200` |
+| Hold, shift | no negative slack | +12.5 ps at FF | sign-off `--only slack`, `eco_v4` |
+| Hold, capture, FF | no negative slack | +15.0 ps | sign-off `--only slack`, `eco_v4` |
 | Cells | about 82,000 | 95,069 synthesized at 200 entries | synthesis, `place_200` |
 | Sustained throughput | at most 2.0 cycles per line | 2.000 | bench `+test=workload` |
 | Header to first east beat | at most 10 cycles | 9 | bench `+test=latency` |
@@ -56,7 +56,8 @@ You need the tools listed in `tools/README.rst`, which also says which tool runs
 ## Open items
 
 - The functional workload's static drop is over the limit in the write buffer row. A trial with M8 and M9 straps at 5 um per net read 1.9% on both rails, but it is not in the flow yet.
-- Shift-mode hold on scan hops between hclk and clk registers, and one capture-mode hold path, are repaired by `flow/eco.tcl` but no whole sign-off run has seen that yet.
+- No whole sign-off run has completed on the final layout: the timing audits `clocks`, `sdc`, `constrained`, `exceptions`, `goals` and `record` have never finished on a routed layout (the early run passes `sdc`, `constrained` and `exceptions` on the placed one). On the final layout only `crossings`, `structure`, `electrical` and `slack` were run, and all passed.
+- `6_final.v` and `6_final.spef` in the build folder predate the routed ECO and must be written again before the next whole run.
 - The four-state check (`make xcheck`) finds `e_req_last` unknown after reset while `e_req_valid` is low. The interface defines it only with `e_req_valid`, and it stays a listed miss.
 - The FF separation between groups 0 and 1 is met by about 9 to 14 ps, and an ECO that adds nets without parasitics read 983 ps.
 - CI takes the flow through routing and the GDS, but does not yet hold the router's violation count and negative slack against `signoff/pending` itself. The whole sign-off run does.
