@@ -149,7 +149,7 @@ Reset      Domain      Minimum length   What it does
 `trst_n`   `tck`       2 `tck` cycles   Puts the TAP in Test-Logic-Reset, selects IDCODE and clears `TESTCFG`
 ========== =========== ================ ================================================================
 
-While the `clk` domain is in reset, `w_hdr_ready`, `w_beat_ready`, `w_cpl_valid`, `e_req_valid` and `w_credit` are low, and acks are ignored. A write is taken in the first cycle in which `w_hdr_ready` is high after reset. The I/O agent's credit count and the memory controller's write path must be reset with `rst_n`.
+While the `clk` domain is in reset, `w_hdr_ready`, `w_beat_ready`, `w_cpl_valid`, `e_req_valid`, `e_req_last` and `w_credit` are low, and acks are ignored. `e_req_last` stays low after reset until the first beat of the first write is presented. A write is taken in the first cycle in which `w_hdr_ready` is high after reset. The I/O agent's credit count and the memory controller's write path must be reset with `rst_n`.
 
 A reset of one domain alone leaves the other domains running. After `rst_n` alone the `clk` domain loads `CTRL` and `STREAM_LIMIT` again from the AHB registers within 32 `clk` cycles after it leaves reset, and takes headers in the meantime with the reset values (both enables set, every limit 255). After `hresetn` alone the AHB registers hold their reset values, and the `clk` domain takes them within 32 `clk` cycles after `hclk` leaves reset. Traffic in the `clk` domain continues across an `hresetn`, and counters keep their values.
 

@@ -112,6 +112,9 @@ The reference model checks every run, not only the run that aims at a case.
        stream are taken and not completed than its limit plus the two
        registers of the input stage, and no more are in flight east than its
        limit. Exactly ten headers are taken ahead of their beats.
+   * - ``e_req_last``
+     - Low while ``rst_n`` is low and from the end of a reset until the
+       first beat after it.
    * - Memory image
      - After each drain the memory model holds the image that the writes give
        in arrival order, with poison for each half line.

@@ -217,7 +217,8 @@ module ha_scheduler #(
     end
 
     // East port register, from the skid queue or straight from the check stage
-    reg  [384:0] out_beat;
+    reg  [383:0] out_beat;
+    reg          out_last;
     wire         out_load = out_open & (~skid_empty | check_valid);
 
     always @(posedge clk) begin
@@ -249,12 +250,21 @@ module ha_scheduler #(
     end
 
     always @(posedge out_clk)
-        out_beat <= skid_empty ? beat : skid_head;
+        out_beat <= skid_empty ? beat[383:0] : skid_head[383:0];
+
+    // The last-beat flag is reset, so that it is known while no beat is
+    // valid after reset, like the valid it belongs to.
+    always @(posedge clk) begin
+        if (!rst_n)
+            out_last <= 1'b0;
+        else if (out_load)
+            out_last <= skid_empty ? beat[384] : skid_head[384];
+    end
 
     assign e_req_valid = out_valid;
     assign e_req_data = out_beat[255:0];
     assign e_req_hdr = out_beat[351:256];
     assign e_req_be = out_beat[383:352];
-    assign e_req_last = out_beat[384];
+    assign e_req_last = out_last;
 
 endmodule

@@ -106,6 +106,7 @@ module kaersutite_ha #(
     wire       hdr_ready_reg;
     wire       beat_ready_reg;
     wire       req_valid_reg;
+    wire       req_last_reg;
     wire       cpl_valid_reg;
     wire [7:0] credit_reg;
 
@@ -114,6 +115,7 @@ module kaersutite_ha #(
     assign w_hdr_ready = hdr_ready_reg & rst_sync_n;
     assign w_beat_ready = beat_ready_reg & rst_sync_n;
     assign e_req_valid = req_valid_reg & rst_sync_n;
+    assign e_req_last = req_last_reg & rst_sync_n;
     assign w_cpl_valid = cpl_valid_reg & rst_sync_n;
     assign w_credit = credit_reg & {8{rst_sync_n}};
 
@@ -380,7 +382,7 @@ module kaersutite_ha #(
         .e_req_hdr           (e_req_hdr),
         .e_req_data          (e_req_data),
         .e_req_be            (e_req_be),
-        .e_req_last          (e_req_last)
+        .e_req_last          (req_last_reg)
     );
 
     ha_egress u_egress (

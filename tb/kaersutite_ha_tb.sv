@@ -184,6 +184,7 @@ module kaersutite_ha_tb;
   int rst_edges = 0;
   bit rst_request = 1'b1;
   bit clk_armed = 1'b0;
+  bit expect_last_low = 1'b0;
   longint busy = 0;
   int errors = 0;
   string first_error = "";
@@ -436,6 +437,12 @@ module kaersutite_ha_tb;
   function automatic void sample_clk();
     int expected_credit;
     bit first_cpl;
+    // Check e_req_last low from reset to the first east beat
+    if (e_req_valid === 1'b1)
+      expect_last_low = 0;
+    if (clk_armed && (expect_last_low || !rst_n) && e_req_last !== 1'b0)
+      error($sformatf("e_req_last %b in or after reset before the first east beat", e_req_last));
+
     if (in_reset()) begin
       if (trace)
         $display("%0d: in reset: ready %b%b east %b cpl %b credit %0d", cycle, w_hdr_ready, w_beat_ready, e_req_valid,
@@ -533,8 +540,10 @@ module kaersutite_ha_tb;
       cycle++;
       if (rst_n)
         rst_edges = rst_edges < 1000 ? rst_edges + 1 : rst_edges;
-      else
+      else begin
         rst_edges = 0;
+        expect_last_low = 1;
+      end
       if (cycle == 3 && !rst_n)
         clk_armed = 1;
       #(period_ns * 0.25);
