@@ -1,7 +1,7 @@
 // Clocks and resets
 
 module ha_clock_ctrl #(
-    parameter STEP_CELLS = 30
+    parameter STEP_CELLS = 33
 ) (
     input  wire       clk,
     input  wire       hclk,
@@ -19,10 +19,12 @@ module ha_clock_ctrl #(
     // Stagger select, only in shift
     wire shift_select = test_mode & stagger_on & scan_en;
 
-    // Cascaded delay steps. 30 hold buffers make a step of at least
-    // 1.20 ns at FF (40 ps a cell unloaded) and 2.47 ns at SS (82 ps), so
-    // the 1 ns separation at FF survives the 5% early derate with about
-    // 140 ps left for mismatch between the group trees.
+    // Cascaded delay steps. 33 hold buffers make a step of about 1.1 ns at
+    // FF and 2.7 ns at SS on the routed layout. The group trees spread by up
+    // to 260 ps at FF, so 30 cells left the 1 ns separation between groups 0
+    // and 1 only 9 ps (983 ps, a miss, on one layout); 33 add about 110 ps
+    // there and cost the group 3 chain tails about 0.8 ns of their 1.5 ns
+    // setup slack in shift at SS.
     wire clk_step_1;
     wire clk_step_2;
     wire clk_step_3;
