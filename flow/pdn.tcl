@@ -12,16 +12,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The rails on M1 and M2 are tied by M3 straps and by stacks up to M5. M5
 # and M6 keep the platform's pitch, M7 doubles it, and M8 and M9 carry power
 # only. The M9 straps are laid out for the bumps (50 um pitch, a
-# checkerboard of VDD and VSS from 25 um): VSS centres at 7.5 + 10k um and
-# VDD centres at 12.5 + 10k um from the block origin, so that each 16 um pad
-# covers two straps of its own net.
+# checkerboard of VDD and VSS from 25 um): VSS centres at 2.5 + 5.4k um and
+# VDD centres at 5.2 + 5.4k um from the block origin, so that each 16 um pad
+# covers two or three straps of its own net. At a 10 um pitch the functional
+# workload dropped 4.9% of VDD at the write buffer row, against 2.4% allowed.
+# Straps 1.6 um wide need 1.0 um of spacing on M8 and M9, so the pitch is
+# 5.4 um rather than 5.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_x0 [expr {double([[$block getCoreArea] xMin]) / $dbu}]
 set core_y0 [expr {double([[$block getCoreArea] yMin]) / $dbu}]
 
 set top_width 1.6
-set top_pitch 10.0
+set top_pitch 5.4
 # pdngen measures a strap's offset to its centre, from the core's corner
 proc strap_offset {centre origin pitch} {
     set offset [expr {$centre - $origin}]
@@ -36,10 +39,10 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width $top_width -spacing [expr {$top_pitch / 2 - $top_width}] \
-    -pitch $top_pitch -offset [strap_offset 7.5 $core_y0 $top_pitch] \
+    -pitch $top_pitch -offset [strap_offset 2.5 $core_y0 $top_pitch] \
     -starts_with GROUND -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width $top_width -spacing [expr {$top_pitch / 2 - $top_width}] \
-    -pitch $top_pitch -offset [strap_offset 7.5 $core_x0 $top_pitch] \
+    -pitch $top_pitch -offset [strap_offset 2.5 $core_x0 $top_pitch] \
     -starts_with GROUND -extend_to_boundary
 
 add_pdn_connect -grid core -layers {M1 M2}
