@@ -75,15 +75,17 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 # repair after the tree is skipped, and the second hook repairs setup and
 # hold once the port budgets follow the tree.
 #
-# Hold gets 15 ps of margin after the tree, where the repair may use the
+# Hold gets 10 ps of margin after the tree, where the repair may use the
 # small HB delay cells, and 5 ps at global routing, where it takes buffers.
 # With 15 ps at both, global routing added about 4,000 buffers for margin
-# alone, and the hold cells came to 6.7% of the cell area.
+# alone, and the hold cells came to 6.7% of the cell area. With 15 ps after
+# the tree, the layout of the stagger step of 33 cells took 7.2% and still
+# ended 12.8 ps above zero after the routed ECO.
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts.tcl
 export CTS_ARGS = -keep_tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
-export CTS_HOLD_SLACK_MARGIN = 15
+export CTS_HOLD_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 5
 
 # Routing
