@@ -52,7 +52,20 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# Save the database, and the DEF that sign-off reads
+# Write the worst slacks of the last round, which CI holds against the
+# pending list
+if {$sdc eq "flow"} {
+    set result [open $::env(REPORTS_DIR)/7_eco_slack.txt w]
+    puts $result [format "setup_ps %.1f" [sta::worst_slack -max]]
+    puts $result [format "hold_ps %.1f" [sta::worst_slack -min]]
+    close $result
+}
+
+# Save the database, the DEF that sign-off reads, and the netlist and
+# parasitics of the repaired layout
 write_db $results/6_final.odb
 write_def $results/6_final.def
-puts "ECO written to $results/6_final.odb and 6_final.def"
+write_verilog $results/6_final.v
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/6_final.spef
+puts "ECO written to $results/6_final.odb, .def, .v and .spef"

@@ -22,11 +22,12 @@ make check-floorplan check-slvt check-groups
 make check-bad-inputs
 
 # Take the flow on through the tree, routing and the GDS
-step "flow: clock tree, routing, final report and GDS"
+step "flow: clock tree, routing, final report, ECO and GDS"
 make cts
 make route
 make finish
-make check-hold
+make eco
+make check-hold check-route
 
 # Prove the synthesized and the newest layout netlist equal to the RTL
 step "equivalence: synthesized and layout netlists against the RTL"
