@@ -2,7 +2,7 @@
 #
 # Included by the top Makefile, which runs from the project root. Targets:
 # synth, floorplan, place, place-report, cts, grt, route, finish, eco,
-# final-def.
+# final-def, final-pictures.
 
 SYNTH_EXE ?= gatesyn
 ROUTER_EXE ?= $(shell command -v laypnr)
@@ -31,7 +31,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_MAKE_ON = $(FLOW_MAKE) -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc \
 	-o $(FLOW_RESULTS)/2_floorplan.sdc
 
-.PHONY: synth floorplan place place-report cts grt route finish eco final-def
+.PHONY: synth floorplan place place-report cts grt route finish eco final-def final-pictures
 
 # Synthesis, 8 threads
 synth: $(SYNTH_DIR)/kaersutite_ha.v
@@ -88,3 +88,10 @@ eco:
 # Write the final DEF again from the database
 final-def:
 	FLOW_RESULTS=$(FLOW_RESULTS) $(ROUTER_EXE) -threads 8 -exit flow/write_def.tcl 2>&1 | tee $(FLOW_LOGS)/6_def.log
+
+# Pictures of the final layout, and the README's small copy
+final-pictures:
+	mkdir -p $(FLOW_REPORTS)
+	FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) REPORT_STAGE=6_final QT_QPA_PLATFORM=offscreen \
+		$(VIEWER_EXE) -no_splash -exit flow/pictures.tcl 2>&1 | tee $(FLOW_LOGS)/6_pictures.log
+	convert $(FLOW_REPORTS)/6_final_cells.png -resize 700x runs/layout.png
