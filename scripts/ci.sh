@@ -29,6 +29,10 @@ make finish
 make eco
 make check-hold check-route
 
+# Check the routed layout's macros, supplies and nets, and the coverage
+step "sign-off: coverage, macros, grid and routing on the routed design"
+signoff run signoff/kaersutite_ha.toml --only coverage,macros,grid,routing --out build/signoff/ci_layout
+
 # Prove the synthesized and the newest layout netlist equal to the RTL
 step "equivalence: synthesized and layout netlists against the RTL"
 make equivalence-synth equivalence
