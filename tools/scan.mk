@@ -41,8 +41,8 @@ SCAN_MODELS := sim/models/asap7_netlist_cells.v sim/models/fakeram7_256x32.v sim
 POPPY_NETLIST = $(SCAN_SIM) sim --threads $(SCAN_THREADS) -nospecify --seed $(SCAN_SEED) \
 	$(SCAN_MODELS) $(SCAN_CELL_ARGS)
 
-.PHONY: scan-netlist scan-map stagger-map shift-sim shift-sim-running xcheck xcheck-withheld stagger-report \
-	stagger-report-forced
+.PHONY: scan-netlist scan-map stagger-map shift-sim shift-sim-running shift-sim-stuck-step xcheck xcheck-withheld \
+	stagger-report stagger-report-forced
 
 $(SCAN_CELL_DIR)/L_%.v: $(KIT_CELL_DIR)/%.v
 	mkdir -p $(SCAN_CELL_DIR)
@@ -83,6 +83,20 @@ shift-sim: scan-map $(SCAN_CELLS_L) $(SCAN_CELLS_SL)
 # The same with scan_en changed while clk runs, which must fail
 shift-sim-running:
 	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) shift-sim SCAN_PROTOCOL=running
+
+# The same with the input of the second stagger step stuck at 1, which
+# leaves groups 2 and 3 without a shift clock and must fail on data
+STUCK_DIR := $(SCAN_WORK)/stuck_step
+shift-sim-stuck-step: scan-map $(SCAN_CELLS_L) $(SCAN_CELLS_SL)
+	mkdir -p $(STUCK_DIR)
+	sed -e 's/\(u_step_2\.g_stage\[0\]\.u_cell  (\.A(\)[^)]*)/\11'"'"'b1)/' $(SCAN_NETLIST) > $(STUCK_DIR)/kaersutite_ha.v
+	grep -c "u_step_2.g_stage\[0\].u_cell  (.A(1'b1)" $(STUCK_DIR)/kaersutite_ha.v
+	@echo "shift-sim-stuck-step: expecting SHIFT FAIL, log $(STUCK_DIR)/shift.log"
+	$(POPPY_NETLIST) +incdir+$(SCAN_WORK) tb/tap_driver.sv tb/scan/kaersutite_ha_shift_tb.sv $(STUCK_DIR)/kaersutite_ha.v \
+		--top kaersutite_ha_shift_tb +map=$(SCAN_MAP) +protocol=stopped \
+		+stagger_cell_ns=$(STAGGER_CELL_NS) +seed=$(SCAN_SEED) > $(STUCK_DIR)/shift.log 2>&1 || true
+	grep -m1 "SHIFT FAIL" $(STUCK_DIR)/shift.log
+	! grep -q "SHIFT PASS" $(STUCK_DIR)/shift.log
 
 # Functional outputs known after the resets, from X
 xcheck: scan-netlist $(SCAN_CELLS_L) $(SCAN_CELLS_SL)
