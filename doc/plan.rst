@@ -233,11 +233,18 @@ Stagger groups and scan
 
 Scan is full and muxed-D. Every scan flop is in one of four stagger groups, and each group holds 22 to 28% of the scan flops. The clock of group g is `clk` through its own group clock mux (`clk_sg0` to `clk_sg3` in the constraints). In shift the mux of group g selects a delay line of g steps, and in `func` and `capture` every mux selects `clk`. The earliest clock edge at the flops of group g must come at least 1 ns after the latest edge at group g-1, at both corners.
 
-The step is set at the fast corner, where the delay line is shortest. 1 ns plus the skew between group trees and the OCV derate gives a step of about 1.1 ns at FF. The same cells take about twice as long at SS, so the step is about 2.2 ns there and group 3 lags `clk` by about 6.5 ns. These figures are estimates and are refreshed from the measured delay cell after placement.
+The step is set at the fast corner, where the delay line is shortest. It must cover 1 ns, the OCV derate and the spread of the group trees, which reaches about 280 ps at FF in the routed layout. A step is 33 HB4 delay cells, about 1.2 ns at FF and 2.4 ns at SS, so group 3 lags `clk` by about 7.2 ns at SS. With 30 cells the separation between groups 0 and 1 was 1009 ps at FF on one layout and 983 ps on another. The stagger report (`make stagger-report`) measures the final layout as follows.
+
+====== ====================== ====================== ======================
+Corner Groups 0 and 1 (ps)    Groups 1 and 2 (ps)    Groups 2 and 3 (ps)
+====== ====================== ====================== ======================
+SS     2251.2                 2320.7                 2291.4
+FF     1105.6                 1141.2                 1117.2
+====== ====================== ====================== ======================
 
 Groups are assigned by unit. The tracker, conflict table and completion entries are split into four index ranges, and the other units are spread over the groups to balance the counts. Every register on a port path, functional or scan, is in group 0, which has no delay line, so that every port is timed against one clock arrival in every mode. Each SRAM takes the group of the registers that drive its inputs.
 
-There are 16 chains, four per group. Each chain starts at a head register in group 0 behind its `scan_in` bit and ends at a tail register in group 0 in front of its `scan_out` bit, and in between stays inside its own group. The head of a group g chain feeds the first flop through a data delay line of g steps, built from the same cells as the clock delay line, plus about 0.7 ns (estimate) to cover OCV between the two lines. The data therefore changes after the edge of group g in the same cycle and well before its next edge. The tail takes the last bit of the chain on the next group 0 edge. That is a path from a late edge to an early one, which is safe for hold and leaves about 3.5 ns for setup at SS.
+There are 16 chains, four per group. Each chain starts at a head register in group 0 behind its `scan_in` bit and ends at a tail register in group 0 in front of its `scan_out` bit, and in between stays inside its own group. The head of a group g chain feeds the first flop through a data delay line of g steps, built from the same cells as the clock delay line, plus one more step to cover OCV between the two lines. A data delay cell drives less wire than a clock delay cell and is about 15% faster, so a margin of 0.7 ns missed hold into group 3 by 17 ps at SS on an early layout. The data therefore changes after the edge of group g in the same cycle and well before its next edge. The tail takes the last bit of the chain on the next group 0 edge. That is a path from a late edge to an early one, which is safe for hold and left the group 3 tails 0.99 ns of setup slack at SS in the last sign-off run.
 
 In shift only the scan paths are timed across groups. A functional path between groups ends at the D input of a scan flop, and the scan flop's select, held at 1 by `scan_en`, blocks it. Any other path between groups that the shift analysis still sees must be blocked in the same way, with a written reason, or it must meet hold.
 

@@ -286,3 +286,13 @@ register behind it captures once, on the second edge after each read, and
 header reads are at least two cycles apart, which leaves that register with
 the same value. Such a fault shows only in static timing, as paths of half a
 cycle.
+
+The stagger delay lines drive group clocks only in shift, which no
+functional run enters, so a mutant that ties the input of the second step
+high survives the bench. A bench run that counted the edges of each group
+clock on the RTL caught it, but it had to name the group clock net, which
+the flattened netlists of the gate-level and mutant runs do not keep, so it
+is not part of the bench. The scan shift simulation catches this fault
+instead. ``make shift-sim-stuck-step`` ties that input high in the final
+netlist, and chains 8 to 15 then unload unknown bits (SHIFT FAIL with 10
+errors).
