@@ -1,6 +1,10 @@
 include = ["signoff/kaersutite_ha.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
+# The timing audits trace every one of the 1,000 ports, twice, on the flat
+# routed layout, and none ended within the default hour
+patience = 3
+
 [files]
 synth = "build/synth/kaersutite_ha.v"
 def = "build/flow/results/asap7/kaersutite_ha/base/6_final.def"

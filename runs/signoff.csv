@@ -1,0 +1,17 @@
+name,figure,value
+kaersutite_ha,bench_ack_to_completion_cycles,4
+kaersutite_ha,bench_cycles,7143
+kaersutite_ha,bench_cycles_per_line,2
+kaersutite_ha,bench_header_to_data_cycles,9
+kaersutite_ha,bench_same_line_cycles_per_line,2
+kaersutite_ha,bench_window_end_ns,6262.6
+kaersutite_ha,bench_window_start_ns,1502.6
+kaersutite_ha,cell_area_um2,20188.2
+kaersutite_ha,core_area_um2,41575.7
+kaersutite_ha,die_area_um2,43463
+kaersutite_ha,hold_slack_ns,0.009464
+kaersutite_ha,period_ns,0.952
+kaersutite_ha,power_mw,97.4872
+kaersutite_ha,setup_slack_ns,0.0171
+kaersutite_ha,synth_cells,95039
+kaersutite_ha,wire_length_um,1.03587e+06
