@@ -92,31 +92,32 @@ the activity file and the share of pins that it annotated.
 ============================= ============ ========
 Power (mW)                    Functional   Shift
 ============================= ============ ========
-Registers and logic           28.40        9.90
-Clock tree                    8.69         2.64
+Registers and logic           28.60        10.08
+Clock tree                    8.56         2.80
 SRAMs, budget figures         40.15        2.10
-Total                         77.24        14.64
+Total                         77.31        14.98
 ============================= ============ ========
 
 ========== ================== ==================
 Rail       Functional         Shift
 ========== ================== ==================
-VDD        16.76 mV, 2.395%   2.33 mV, 0.33%
-VSS        19.47 mV, 2.78%    2.72 mV, 0.39%
+VDD        9.82 mV, 1.40%     1.41 mV, 0.20%
+VSS        12.65 mV, 1.81%    1.55 mV, 0.22%
 ========== ================== ==================
 
 The functional workload is the heavier one, by a factor of about 5 in
 power, because its clock runs 10.5 times faster and its SRAMs are busy.
 Shift moves every flop, but at 100 MHz.
 
-The functional workload is over the limit on VSS, by 0.38 points, and VDD
-is 0.04 mV under it. The worst drop lies in the row of write buffer SRAMs
-along the south edge, which draws 36 mW of the 40 mW of SRAM power, and the
-worst VSS pin lies in the south-west corner, where the nearest bump is a VDD
-bump. With M8 and M9 made ideal in a trial on an earlier clock tree
-database, the worst drop fell below 0.9% on both rails.
+Both workloads are within the limit on the grid as built, with M8 and M9
+straps 1.6 um wide at 5.4 um a net. The worst drop lies in the row of write
+buffer SRAMs along the south edge, which draws 36 mW of the 40 mW of SRAM
+power.
 
-Trials rebuilt only the grid of the routed database and solved it again with
+The first grid had the M8 and M9 straps at 10 um a net, and the functional
+workload read 2.395% on VDD and 2.78% on VSS there. With M8 and M9 made
+ideal in a trial on an earlier clock tree database, the worst drop fell
+below 0.9% on both rails, so the top straps were the cause. Trials rebuilt only the grid of the routed database and solved it again with
 the same activity, once with the budget figures and once with the SRAMs'
 Liberty power (see below). Where the M9 straps moved, the feed points were
 written again by the flow's own script into a scratch folder. The trials were
@@ -126,7 +127,7 @@ on M7, and none of them is part of the flow.
 ============================================ ============ ============ ============ ============
 Grid                                         VDD, budget  VSS, budget  VDD, Liberty VSS, Liberty
 ============================================ ============ ============ ============ ============
-As built (M8 and M9 at 10 um a net, 1.6 um)  2.395%       2.78%        3.39%        3.36%
+First grid, M8 and M9 at 10 um a net, 1.6 um 2.395%       2.78%        3.39%        3.36%
 M8 and M9 straps 2.0 um, the layers' widest  2.03%        2.35%        2.88%        2.84%
 The same, and M7 at 5.4 um pitch             1.83%        2.15%        2.59%        2.51%
 M8 and M9 at 5 um a net, 1.6 um              1.33%        1.62%        1.89%        1.97%
@@ -136,7 +137,9 @@ M8 and M9 at 5 um a net, 2.0 um              1.10%        1.35%        1.58%    
 Halving the pitch of the top straps is the strongest remedy, because most of
 the drop builds up while the current spreads from the bumps along M8 and M9.
 It also puts three or four straps of its own net under every pad, against
-two before.
+two before. At 5 um a net the straps stand 0.9 um apart, and the router
+found 172 spacing violations on M8 and M9, because straps of 1.6 um need
+1.0 um. The flow therefore uses 5.4 um a net.
 
 Sign-off's power and IR checks
 ------------------------------
@@ -163,11 +166,9 @@ so it must not be set for these SRAMs. Set to the budget figures, it would
 count the SRAMs twice, at about 103 mW in place of 40.15. The proposed
 functional setting is therefore no ``macro_mw`` entry at all.
 
-With the Liberty power, the functional workload totals 99.69 mW, and the
-script reads 3.39% on VDD and 3.36% on VSS with ``POWER_SRAM=liberty``.
-Sign-off's own IR check is therefore expected to fail on the grid as built.
-Of the trial grids, only those with M8 and M9 at 5 um a net stay within
-2.4% with the Liberty power. Note also that sign-off measures the whole
+On the first grid, with the Liberty power, sign-off read 4.90% on VDD and
+3.25% on VSS. On the grid as built, the whole sign-off run at commit 460adb2
+read 97.49 mW, and 1.81% on VDD and 1.90% on VSS. Note also that sign-off measures the whole
 ``workload`` run unless ``[power] from_ns`` and ``to_ns`` name the
 ``window_start_ns`` and ``window_end_ns`` figures that the bench prints.
 
