@@ -76,7 +76,7 @@ The whole run (``signoff run signoff/kaersutite_ha.toml --record -j 8``, 86 minu
 
 The other passing checks were lock, size, placement, design, structure, grid, bench, crossings, coverage, rtl, macros, parasitics, corners, routing and goals.
 
-Clocks, sdc, constrained and exceptions share one audit session for each mode at SS. Each session traces the paths between every pair of clocks and from every one of the 1,000 ports, once before and once after the constraints' exceptions. When the hour ran out, the func session had traced 841 ports of the first pass and the capture session 547, and the shift session was still tracing between its six clocks. At the rates seen, func and capture need about 2.5 to 3 hours and shift 4 to 5. The configuration now sets ``patience = 3``, and the four checks stand in ``signoff/pending``. The early run on the placed layout passed sdc, constrained and exceptions in under 4 minutes each.
+Clocks, sdc, constrained and exceptions share one audit session for each mode at SS. Each session traces the paths between every pair of clocks and from every one of the 1,000 ports, once before and once after the constraints' exceptions. When the hour ran out, the func session had traced 841 ports of the first pass and the capture session 547, and the shift session was still tracing between its six clocks. At the rates seen, func and capture need about 2.5 to 3 hours and shift 4 to 5. The configuration now sets ``patience = 6``, and the four checks stand in ``signoff/pending``. The early run on the placed layout passed sdc, constrained and exceptions in under 4 minutes each.
 
 Two mutants survived, as the bars allow. The payload SRAM clocked on its falling edge cannot be seen at zero delay. The second stagger step's input stuck at 1 cannot be seen by a bench that never shifts. A bench run that counted group clock edges caught it on the RTL, but it named the group clock net, which the flattened netlists of gatesim and the mutant runs do not have, so it was not kept. ``make shift-sim-stuck-step`` shows that the scan shift simulation catches the same fault in the final netlist.
 

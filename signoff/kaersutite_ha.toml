@@ -2,8 +2,9 @@ include = ["signoff/kaersutite_ha.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 # The timing audits trace every one of the 1,000 ports, twice, on the flat
-# routed layout, and none ended within the default hour
-patience = 3
+# routed layout. None ended within the default hour, and at the rates seen
+# the shift audit takes 4 to 5 hours
+patience = 6
 
 [files]
 synth = "build/synth/kaersutite_ha.v"

@@ -63,7 +63,7 @@ You need the tools listed in `tools/README.rst`, which also says which tool runs
 
 ## Open items
 
-- The timing audits `clocks`, `sdc`, `constrained` and `exceptions` have no verdict on the routed layout. Each mode's audit traces every one of the 1,000 ports twice, and none ended within the hour. The configuration now sets `patience = 3`. From the rates seen, the shift audit needs 4 to 5 hours, which is more than that. The early run passes `sdc`, `constrained` and `exceptions` on the placed layout.
+- The timing audits `clocks`, `sdc`, `constrained` and `exceptions` have no verdict on the routed layout. Each mode's audit traces every one of the 1,000 ports twice, and none ended within the hour. From the rates seen, the shift audit needs 4 to 5 hours, so the configuration now sets `patience = 6`, and a whole run is expected to take 5 to 6 hours. The early run passes `sdc`, `constrained` and `exceptions` on the placed layout.
 - The planned size of 82,000 cells is not reached anywhere in the allowed range of 200 to 224 entries (95,039 at 200), because the per-entry state in flops is larger than first estimated.
 - Two mutants survive, within the bars. The payload SRAM clocked on its falling edge cannot be seen at zero delay. The second stagger step stuck at 1 is seen only in shift, which the bench never enters, while the scan shift simulation catches it (`make shift-sim-stuck-step`). `doc/verification.rst` explains both.
 - CI (about 22 minutes) leaves out the checks that take longest: slack, IR, DRC, LVS, gate-level simulation and the timing audits. Only a whole run makes them.
