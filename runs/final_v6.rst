@@ -43,7 +43,7 @@ Router DRC violations                0                0
 
 The sign-off IR figures come from the whole run below. A run with ``--only power,ir`` on the first layout with the new grid read 1.83% and 1.86%. The own figures come from ``make shift-ir`` and ``make functional-ir``, with the SRAMs at their budget figures. Overflow is counted on edges that still had free tracks, and detailed routing ended without a violation.
 
-On the final netlist the scan shift simulation (``make shift-sim``) passes, the four-state check (``make xcheck``) passes, and the equivalence checks prove the synthesized netlist and the routed netlist equal to the RTL (``make equivalence-synth equivalence``).
+On the final netlist the scan shift simulation (``make shift-sim``) passes, the four-state check (``make xcheck``) passes, and the equivalence checks prove the synthesized netlist and the routed netlist equal to the RTL (``make equivalence-synth equivalence``). The must-fail variants fail as they should: the shift simulation with ``clk`` running across the changes of ``scan_en`` (``make shift-sim-running``) and with the second stagger step stuck at 1 (``make shift-sim-stuck-step``), the four-state check with ``rst_n`` withheld (``make xcheck-withheld``), and the stagger report with group 2 forced onto ``clk`` (``make stagger-report-forced``).
 
 Whole sign-off run
 ------------------
