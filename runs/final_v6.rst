@@ -80,6 +80,6 @@ Clocks, sdc, constrained and exceptions share one audit session for each mode at
 
 Two mutants survived, as the bars allow. The payload SRAM clocked on its falling edge cannot be seen at zero delay. The second stagger step's input stuck at 1 cannot be seen by a bench that never shifts. A bench run that counted group clock edges caught it on the RTL, but it named the group clock net, which the flattened netlists of gatesim and the mutant runs do not have, so it was not kept. ``make shift-sim-stuck-step`` shows that the scan shift simulation catches the same fault in the final netlist.
 
-A second run of the four checks alone (``--only clocks,sdc,constrained,exceptions`` at ``patience = 3``) was stopped after 1 hour 40 minutes, before any verdict. By then func had traced 888 ports of its first pass, capture 585, and shift was still tracing between its clocks. The port rows that the traces marked so far are the resets and ``scan_out``, which the constraints bound by ``set_max_delay`` and which the early run accepts.
+A second run of the four checks alone (``--only clocks,sdc,constrained,exceptions`` at ``patience = 3``) was stopped after 1 hour 40 minutes, before any verdict. By then func had traced 888 ports of its first pass, capture 585, and shift was still tracing between its clocks. The only ports that the traces marked so far are the resets and ``scan_out``, which the constraints bound by ``set_max_delay``, and ``hclk`` in shift and capture, where it clocks nothing. The early run accepts all of them.
 
 Not run on this layout: the timing audits to a verdict, and the release run (``--release``).
