@@ -6,13 +6,7 @@ This layout was built from commit e2d21e1 (synthesis to the routed ECO in 7 minu
 Causes and fixes
 ----------------
 
-The functional IR drop was 4.90% of VDD at the write buffer row, against 2.4%. The M8 and M9 straps stood at 10 um per net. They now stand at 5.4 um per net, 1.6 um wide. A first try at 5 um left 0.9 um between the straps, and the router reported 172 spacing violations on M8 and M9 (wide metal needs 1.0 um there):
-
-.. code-block:: text
-
-   [INFO DRT-0199]   Number of violations = 172.
-   Viol/Layer          M8     M9
-   Metal Spacing       57    115
+The functional IR drop was 4.90% of VDD at the write buffer row, against 2.4%. The M8 and M9 straps stood at 10 um per net. They now stand at 5.4 um per net, 1.6 um wide. A first try at 5 um left 0.9 um between the straps, and the router ended with 172 metal spacing violations between VDD and VSS straps, 57 on M8 and 115 on M9, because wide metal needs 1.0 um there.
 
 The stagger separation between groups 0 and 1 at FF was met by 9 ps (983 ps, a miss, on an earlier layout), because the group trees spread by up to 280 ps. The stagger step went from 30 to 33 delay cells, which is an RTL change after freeze with the stagger report as its reason.
 
