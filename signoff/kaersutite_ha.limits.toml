@@ -3,8 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size 82,000 cells, doubled as a ceiling for synthesis settings
-cells = 164000
+# Planned size 95,000 cells, corrected from 82,000 to the synthesis at 200
+# tracker entries, doubled as a ceiling for synthesis settings
+cells = 190000
 
 [limits]
 # 3% per rail at 1.25 times the workload power, so 3 / 1.25 at the workload itself
@@ -109,3 +110,9 @@ max = 10
 [[goal]]
 figure = "bench_ack_to_completion_cycles"
 max = 8
+
+# Outline fixed at RTL freeze: 292.680 x 148.500 um from 62% utilization at 2:1
+[[goal]]
+figure = "die_area_um2"
+min = 43460
+max = 43466
