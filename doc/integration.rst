@@ -1,0 +1,313 @@
+Kaersutite-HA integration guide
+===============================
+
+Kaersutite-HA is one slice of the inbound write path of the I/O die, built flat as `kaersutite_ha` on ASAP7. The chip takes it twelve times, once for each DDR5 channel. Each copy has the I/O agent's mesh stop on its west edge and the memory controller of its channel on its east edge, and it takes its clocks, resets, AHB-Lite registers, TAP and scan ports on its north edge. Supply comes from the bumps above it. The fields of the ports and registers are given in the interface specification (Kaersutite-HA interface) and are not repeated here.
+
+The slice is not signed off. On the final layout the whole sign-off run passed 24 checks, among them slack in every mode and corner, IR drop, DRC, LVS and equivalence. The timing audits `clocks`, `sdc`, `constrained` and `exceptions` ended without a verdict, as the run record Final layout and whole sign-off run explains.
+
+Outline and pins
+----------------
+
+The die is 292.680 x 148.500 um (43,463 um2) with a core of 288.360 x 144.180 um, and the outline is fixed. The slice has 1,001 signal pins and the two supply nets. Signal pins lie on the west, east and north edges, and the south edge, along which the write buffer SRAMs are placed, has none. West and east pins are on M4 (0.084 x 0.024 um), north pins on M5 (0.024 x 0.084 um), and the smallest pitch on every edge is 0.096 um. Inside the slice signals are routed on M2 to M7, and M8 and M9 carry the slice's power straps only.
+
+The pins in the table were counted from the final routed DEF of the layout built from commit 61fdb2d. A position is the pin centre along its edge, measured from the south end of the west and east edges and from the west end of the north edge.
+
+====== ====== ======================================================== ===== ===================
+Edge   Layer  Ports                                                    Pins  Position (um)
+====== ====== ======================================================== ===== ===================
+West   M4     `w_beat`, `w_beat_valid`, `w_beat_ready`                 258   18.828 to 59.436
+West   M4     `w_cpl`, `w_cpl_valid`, `w_cpl_ready`                    34    74.316 to 145.836
+West   M4     `w_credit`                                               8     89.196 to 90.924
+West   M4     `w_hdr`, `w_hdr_valid`, `w_hdr_ready`                    162   96.012 to 147.660
+East   M4     `e_req_data`                                             256   0.780 to 53.964
+East   M4     `e_req_be`                                               32    47.916 to 74.220
+East   M4     `e_req_valid`, `e_req_ready`, `e_req_last`               3     74.796 to 74.988
+East   M4     `e_req_hdr`                                              96    74.316 to 146.508
+East   M4     `e_ack`, `e_ack_valid`                                   17    94.860 to 146.220
+North  M5     `ahb_*` used by the slave                                61    0.780 to 7.692
+North  M5     `tap_tms`, `tap_tdi`, `tap_tdo`                          3     2.988 to 6.924
+North  M5     `hresetn`, `hclk`, `tck`, `trst_n`, `rst_n`              5     5.292 to 6.828
+North  M5     `clk`                                                    1     30.924
+North  M5     `scan_out`                                               16    31.308 to 33.708
+North  M5     `scan_en`                                                1     148.332
+North  M5     `scan_in`                                                16    287.148 to 288.588
+North  M5     `ahb_hburst`, `ahb_hprot`, `ahb_htrans[0]`,              32    288.684 to 291.852
+              `ahb_hwdata[31:8]`, which the slave does not read
+====== ====== ======================================================== ===== ===================
+
+================ ======= ======= =======
+Edge             M4      M5      Total
+================ ======= ======= =======
+West             462             462
+East             404             404
+North                    135     135
+South                            0
+All              866     135     1,001
+================ ======= ======= =======
+
+Within the upper half of each side edge the pins of different ports are interleaved, so `w_cpl` and `w_credit` pins lie among the `w_hdr` pins and `e_ack` pins among the `e_req_hdr` pins. The densest stretch is the lower east half, with the 288 pins of `e_req_data` and `e_req_be` between 0.780 and 74.220 um.
+
+VDD and VSS are pins on M9 and M8. On M9 they are the vertical straps over the whole die height, 1.6 um wide at 5.4 um for each net, with 53 VDD straps centred at 5.2 + 5.4k um and 54 VSS straps centred at 2.5 + 5.4k um from the west edge. On M8 the horizontal straps at the same pitch end at the west and east edges, where each net has 27 pins on each edge.
+
+Clocks
+------
+
+============== ======== ======================== ========================================== ==========================================
+Clock          Port     Period                   Source                                     What it clocks
+============== ======== ======================== ========================================== ==========================================
+`clk`          `clk`    0.952 ns (1.05 GHz) in   The chip's functional clock, which the     The datapath and ordering flops, through
+                        `func`, 10 ns in shift   west and east neighbours must also use.    the four group clock muxes
+                        and capture              The tester drives it in test modes
+`hclk`         `hclk`   1.666 ns (600 MHz)       The chip's AHB clock, asynchronous to      The AHB side of the register block in
+                                                 `clk`                                      `func`
+`tck`          `tck`    20 ns (50 MHz)           The chip's TAP                             The TAP controller and `TESTCFG`, which
+                                                                                            are not scanned
+Group clocks   none     as `clk`                 The group clock muxes inside the slice,    Stagger groups 0 to 3 in shift and capture
+                                                 `clk_sg0` to `clk_sg3` in the constraints
+============== ======== ======================== ========================================== ==========================================
+
+Every port except `hclk`, `tck` and their interfaces is synchronous to the rising edge of `clk`. The three port clocks are asynchronous to each other, and every crossing inside the slice goes through a synchronizer or a held-data handshake, so you need no phase relation between them.
+
+In `func` and capture every group clock mux passes `clk`. In shift the mux of group g selects a delay line of g steps, each of 33 HB4 delay cells, and the select of group 0's mux is tied low, so group 0 and the port registers always take `clk` directly. In test mode the `hclk` domain is clocked from group 0 through the `hclk` test mux, and the `hclk` port then clocks nothing. Each mux is an AND-OR cell, which is not glitch free, so its select must change only while both of its clock inputs are low. For the group muxes this is the clock stop of the test protocol. For the `hclk` test mux you must also hold `hclk` low while `TESTCFG` changes.
+
+Resets
+------
+
+Each reset is asserted asynchronously and clears its domain at once. The release of `rst_n` and `hresetn` goes through a two-stage synchronizer, and the domain leaves reset on the second edge of its clock after the port rises. `trst_n` has no synchronizer and clears the TAP flops directly, so you must release it while `tck` is stopped.
+
+=========== ======== ================ ================================================================================
+Reset       Domain   Minimum length   What it does
+=========== ======== ================ ================================================================================
+`rst_n`     `clk`    8 `clk` cycles   Clears the tracker, write buffer state, scheduler, completions, credits and
+                                      counters, and discards every tracked write
+`hresetn`   `hclk`   8 `hclk` cycles  Returns every AHB register to its reset value
+`trst_n`    `tck`    2 `tck` cycles   Puts the TAP in Test-Logic-Reset, selects IDCODE and clears `TESTCFG`
+=========== ======== ================ ================================================================================
+
+A reset of one domain alone leaves the other domains running. After `rst_n` alone the `clk` domain takes headers with the reset configuration (both enables set, every stream limit 255) and loads `CTRL` and `STREAM_LIMIT` again from the AHB registers within 32 `clk` cycles after it leaves reset. While the `clk` domain is in reset, `w_hdr_ready`, `w_beat_ready`, `w_cpl_valid`, `e_req_valid`, `e_req_last` and `w_credit` are low and acks are ignored. After `hresetn` alone the AHB registers hold their reset values, and the `clk` domain takes them within 32 `clk` cycles after the `hclk` domain leaves reset. Traffic continues across an `hresetn`, and the counters keep their values. While `hresetn` is low `ahb_hreadyout` is high and no transfer is taken, and it stays low until the `hclk` domain has left reset. After `trst_n` alone nothing else changes in functional operation.
+
+The I/O agent's credit count and the memory controller's write path must be reset with `rst_n` of the same copy, so that no credit is lost and no ack is owed across a reset. In test mode `trst_n` switches the group clock muxes, because it clears `TESTCFG`, so you must assert it there only while `clk` is stopped. The tester holds `rst_n` and `hresetn` high through shift and capture. The interface specification, section Resets, gives the whole behaviour, and the design plan (Kaersutite-HA design plan), section Resets, derives the minimum lengths.
+
+Port budgets
+------------
+
+Each budget is the external delay of a port, the part of the cycle that belongs to the neighbour and the wires between. The setup uncertainty of 30 ps is taken inside the slice.
+
+================================ ================ ============= ======= =======================================
+Ports                            Clock            External      Minimum Left inside the slice
+================================ ================ ============= ======= =======================================
+West (`w_*`)                     `clk`            430 ps        0       492 ps
+East (`e_*`)                     `clk`            380 ps        0       542 ps
+AHB (`ahb_*`)                    `hclk`           900 ps        0       736 ps
+`tap_tms`, `tap_tdi`             `tck`, rising    10 ns         0       10 ns
+`tap_tdo`                        `tck`, falling   10 ns         0       10 ns
+`scan_in`, `scan_out`, shift     `clk_sg0`        4 ns          0       about 6 ns
+================================ ================ ============= ======= =======================================
+
+A budget counts from the clock arrival inside the slice, not from the clock port. The constraints measure the mean arrival of the active edge over the registers of the port's clock at every corner, and time each port against the register whose arrival lies nearest that mean. The port registers are all in group 0, and the plan holds them within 5% of the period of the mean (48 ps in `func`). That spread is checked by the `clocks` audit of sign-off, which had no verdict on the final layout. At chip level the budget therefore counts from the arrival at the slice's port registers, which lies one insertion delay of the slice's clock tree after the edge at `clk`. A neighbour's register must be clocked by the same chip clock and balanced against that arrival.
+
+The minimum external delay is 0 on all budgeted ports. An input must therefore not change before the clock edge at the slice's port registers, and the slice promises no hold time at an output beyond that edge, so a neighbour register that captures a slice output must meet hold through its wiring. `tap_tdo` is launched on the falling edge of `tck`, as IEEE Std 1149.1 asks, and its budget counts from that edge.
+
+In shift and capture the functional ports keep their budgets of 430, 380 and 900 ps, against group 0's clock at the 10 ns test period. Outside shift the tester holds `scan_in` low, and `scan_out` carries only the chain tails, which are bounded to one `clk` period. The resets have no budget. Each must reach the clear pins of its synchronizer within one period of its own domain (952 ps, 1,666 ps and 20 ns from the port), and none has a removal check.
+
+The constraints drive each input with `BUFx4_ASAP7_75t_R` and load each output with 4 fF. A weaker driver or a heavier load at chip level moves the boundary paths, and you must time them again with your own values.
+
+What the slice expects from its neighbours
+------------------------------------------
+
+Both neighbours use valid/ready channels on `clk`. A transfer happens in a cycle in which valid and ready are both high, and the sender holds its valid and payload stable until then. The slice does the same on its own outputs.
+
+I/O agent
+~~~~~~~~~
+
+Every write is one header on `w_hdr` followed by exactly two beats on `w_beat`. The beats of a write transfer in order, in the cycle of their header or later and never earlier, and beats of successive writes follow the order of their headers. The agent may send the next header before the beats of the previous one.
+
+The agent starts with `TRACKER_ENTRIES` credits (200 in this layout, also reported in bits 7 to 0 of the `ID` register), spends one for each header and adds `w_credit` back in every cycle. A header sent without a credit is a protocol error, and the slice holds it until an entry is free. Credits return in the first cycle of the completion that covers their writes, and `w_credit` is zero in every other cycle.
+
+Completions on `w_cpl` are cumulative for each stream. One completion may cover any run of committed writes at the head of a stream, so the agent must not expect a particular grouping. Completions of one stream come in arrival order, and the order between streams is free. `w_cpl` stays stable while `w_cpl_valid` is high and `w_cpl_ready` low.
+
+The agent sets bit 159 of the header (`poison`) when the data of a write is already known to be bad.
+
+Memory controller
+~~~~~~~~~~~~~~~~~
+
+Each write goes east as two beats on consecutive transfers, beat 0 with `e_req_last` low and beat 1 with it high, and the beats of different writes never interleave. `e_req_be` carries the byte enables of each beat. Writes to one line leave in the order of their headers, and writes to different lines may leave in any order.
+
+The controller returns exactly one ack for each write, with `e_ack` equal to the 16-bit tag `e_req_hdr[61:46]` (the check byte, `seq[7:0]`, in the high byte and the tracker entry in the low byte). Acks may come in any order, and `e_ack_valid` is always accepted, so the slice gives no back-pressure on acks. An ack is applied only when its entry is below `TRACKER_ENTRIES`, is live, has been sent east and not yet acked, and its check byte matches. Every other ack is dropped and counted in `ACK_DROPPED`, and acks that arrive while the `clk` domain is in reset are ignored and not counted.
+
+Bit 90 of `e_req_hdr` is the poison bit of a beat. It is set when the header carried `poison`, or when the write buffer copy of that beat had an error that the SEC-DED code could not correct. The controller must store such a beat as poisoned and still ack the write. Only the poison bit may differ between the headers of the two beats of one write.
+
+The slice sustains one 64-byte line every two cycles (33.6 GB/s) as long as the commit round trip, from the transfer of beat 0 to the cycle in which its ack is presented, stays at or below 383 cycles.
+
+Test
+----
+
+The slice has full muxed-D scan in 16 chains, four in each of four stagger groups. The TAP and `TESTCFG`, which set up the test, and the reset synchronizers are not scanned.
+
+============ ======== ============== ========== ==============================================
+Mode         `clk`    `TESTCFG`      `scan_en`  Group clocks
+============ ======== ============== ========== ==============================================
+`func`       0.952 ns 0b00           0          `clk` directly
+shift        10 ns    0b11           1          Group g behind a delay line of g steps
+capture      10 ns    0b11           0          `clk` directly
+============ ======== ============== ========== ==============================================
+
+Bit 0 of `TESTCFG` is test mode and bit 1 is stagger on. With test mode set the `hclk` domain runs on group 0's clock. In shift all clock gates are open, because their test enables are tied to `scan_en`. In capture the gates follow their enables, so a flop behind a closed gate keeps its value. In functional operation `TESTCFG` must be 0, which `trst_n` sets, and you must tie `scan_en` and `scan_in` low.
+
+Protocol
+~~~~~~~~
+
+1. Stop `clk` low and hold `hclk` low. Keep `rst_n` and `hresetn` high for the whole test.
+2. Load `TESTCFG` through the TAP. Shift the instruction 1000 into the 4-bit instruction register, then shift 0b11 into the 2-bit data register, least significant bit first. The outputs change in Update-DR. The IR captures 0b0001, and `TESTCFG` captures its current value in Capture-DR, so a second scan reads it back.
+3. With `clk` held low for at least 20 ns (one skipped pulse) before and after the change, set `scan_en` high.
+4. Shift at 100 MHz. A chain of n flops takes n + 2 cycles, for its head and tail registers, so a full load of the longest chain (1,823 flops) takes 1,825 cycles.
+5. Stop `clk` for 20 ns, set `scan_en` low, wait 20 ns and give the capture pulses at 10 ns, with `scan_in` low.
+6. Stop `clk` for 20 ns, set `scan_en` high, wait 20 ns and unload while you load the next pattern.
+7. To leave test mode, stop `clk`, set `scan_en` low and clear `TESTCFG` by a TAP load of 0 or by `trst_n`.
+
+The clock stop around every change of `scan_en` is required because the group clock muxes change over when `scan_en` changes. At SS the delayed edge of group 3 comes after the 5 ns high phase of `clk`, so a change while `clk` runs gives that group an extra or a lost edge. No timing analysis can see this. The scan shift simulation of the final netlist follows this protocol and passes, and its variant with `clk` running across the changes of `scan_en` fails, as it should. The interface specification, section Scan, and the design plan, section Stagger groups and scan, give the reasons in full.
+
+Stagger groups
+~~~~~~~~~~~~~~
+
+Every scan flop is in one of four groups. Each chain starts at a head register in group 0 behind its `scan_in` bit and ends at a tail register in group 0 in front of its `scan_out` bit, and in between stays in its own group. In groups 1 to 3 the head of a group g chain feeds its first flop through a data delay line of g + 1 steps, so the data changes after the group's delayed edge.
+
+====== ======== ========== ======= ====================== ======================
+Group  Chains   Scan flops Share   Clock delay in shift   Data delay at the head
+====== ======== ========== ======= ====================== ======================
+0      0 to 3   7,290      25.8%   none                   none
+1      4 to 7   6,954      24.6%   1 step                 66 cells
+2      8 to 11  6,936      24.6%   2 steps                99 cells
+3      12 to 15 7,038      24.9%   3 steps                132 cells
+====== ======== ========== ======= ====================== ======================
+
+The earliest edge of group g must come at least 1 ns after the latest edge of group g-1 at both corners. The stagger report (`make stagger-report`) measured the final layout as follows.
+
+====== ==================== ==================== ====================
+Corner Groups 0 and 1 (ps)  Groups 1 and 2 (ps)  Groups 2 and 3 (ps)
+====== ==================== ==================== ====================
+SS     2251.2               2320.7               2291.4
+FF     1105.6               1141.2               1117.2
+====== ==================== ==================== ====================
+
+Reading the group map
+~~~~~~~~~~~~~~~~~~~~~
+
+The group map `stagger_group_map.tsv` lists every scan flop with its chain, position, group and polarity. It is a tab-separated file. Lines that begin with `#` are comments, which give the DEF that the chains were traced from with the first 16 hex digits of its SHA-256, a map id, the flops and chains of each group, and for each chain its group, its length, the delay cells at its head and the polarity of `scan_out` against `scan_in`. The hash in the hand-off map, c22ea2f56d476a75, is that of the final DEF from which the pins above were counted, so the map belongs to this layout.
+
+The body has a header line and the columns below. Each chain has a `head` row, rows 0 to n-1 for its scan flops, a `tail` row and an `out` row, in that order from `scan_in` to `scan_out`. The map has 28,218 scan flop rows in all.
+
+=========== ========================================================================================
+Column      Meaning
+=========== ========================================================================================
+chain       Chain 0 to 15, which is also the bit of `scan_in` and `scan_out`
+position    `head`, a position from 0 (the flop next to the head) to n-1, `tail`, or `out` for the pin
+group       Stagger group of the stage. Heads, tails and pins are in group 0
+polarity    `same` or `inverted`, what the stage holds against the bit that entered `scan_in`
+instance    Instance name in the flat final netlist, or `scan_out[c]` on the `out` row
+=========== ========================================================================================
+
+To load a value into the flop at position p, you drive it on `scan_in` at the (p + 2)th shift edge counted back from the last edge of the load, inverted when its polarity is `inverted`. The last edge loads the head. To unload, `scan_out` shows the tail first, and the value that the flop at position p captured appears after n - p shift edges. It is inverted at the pin when exactly one of the flop's polarity and the `out` row's polarity is `inverted`. These are the rules that the scan shift simulation uses against the map.
+
+IDCODE and TAP output
+~~~~~~~~~~~~~~~~~~~~~
+
+The TAP follows IEEE Std 1149.1 and reports IDCODE 0x14B41001. The manufacturer field (bits 11 to 1) is 0, and the interface specification asks for it to be set at chip integration. The value is a parameter of the TAP and not a port, so in the hardened slice every copy reports the same IDCODE, and another value needs a new layout. `tap_tdo` changes on the falling edge of `tck` and is low outside Shift-IR and Shift-DR. The slice has no output enable for it, so your TAP multiplexing must give the inactive state that the standard asks for.
+
+Power
+-----
+
+The slice is fed from bumps at 50 um pitch on M9, with centres at (25 + 50i, 25 + 50j) um from the slice origin, VDD where i + j is even and VSS where it is odd. Each bump feeds the M9 straps of its net that lie under its 16 um pad, at the bump's centre line, and these feed points are the voltage sources of the IR analysis and of sign-off. The table gives each bump's net and the number of its feed points.
+
+========== ========= ========= ========= ========= ========= =========
+y (um)     x = 25    x = 75    x = 125   x = 175   x = 225   x = 275
+========== ========= ========= ========= ========= ========= =========
+125        VDD, 3    VSS, 4    VDD, 3    VSS, 3    VDD, 3    VSS, 4
+75         VSS, 3    VDD, 3    VSS, 3    VDD, 4    VSS, 3    VDD, 3
+25         VDD, 3    VSS, 4    VDD, 3    VSS, 3    VDD, 3    VSS, 4
+========== ========= ========= ========= ========= ========= =========
+
+That is 18 bumps with 28 VDD and 31 VSS feed points. The grid runs from the M9 and M8 straps (1.6 um wide, 5.4 um a net) through M7 (10.8 um pitch), M6 and M5 (5.4 um) and M3 (10.8 um) to the M1 and M2 rails. The SRAMs' M4 supply bars are tied to the M5 straps.
+
+The chip's bumps must follow this pattern over each copy. A copy whose bumps do not fall at these positions from its origin, each with the net given here, does not get the feed points that were analysed, and its drop must be solved again. Note that the die width of 292.680 um is not a multiple of 50 um, so copies abutted in a row cannot all keep the pattern.
+
+Static drop of the slice
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two workloads were analysed at the typical corner (TT, 0.70 V, 25 C) with the parasitics extracted from the routed layout. The functional workload is back-to-back full-line writes at 1.05 GHz from the bench's sustained run on the routed netlist. The shift workload is the scan shift simulation on the routed netlist at 100 MHz, with every clock gate open. The slice's own analysis counts the SRAMs at their budget figures, and sign-off takes their Liberty power, which is higher. All figures in the table are estimates, because the SRAM models are typical-only.
+
+========================== ================ =========== =================== ===================
+Workload                   SRAM power       Power (mW)  VDD                 VSS
+========================== ================ =========== =================== ===================
+Functional, sign-off       Liberty          97.49       12.7 mV, 1.81%      13.3 mV, 1.90%
+Functional, own analysis   Budget figures   77.31       9.82 mV, 1.40%      12.65 mV, 1.81%
+Shift, own analysis        Budget figures   14.98       1.41 mV, 0.20%      1.55 mV, 0.22%
+========================== ================ =========== =================== ===================
+
+The functional workload is the heavier one. In the sign-off run the worst VDD drop lies at the write buffer SRAM `u_write_buffer.bank1_slice_4.ram` (154.588, 23.328) and the worst VSS drop at `rebuffer13666` (28.701, 21.06), both near the south edge. At 0.70 V the sign-off power is a current of about 139 mA for each copy (estimate). The power document (Power and IR drop), sections Results and Sign-off's power and IR checks, gives the breakdown.
+
+Share left to the die-level grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The static drop must stay within 3% of the supply on each rail at 1.25 times the power of the heavier workload. The slice's drop counts from its bump feed points, and the drop of the die-level grid, from the supply to those bumps, adds to it. The table takes the sign-off figures of the functional workload, which are the higher ones, and scales them by 1.25, since a static drop scales with the current. These shares are estimates for the same reason as the drops.
+
+====== ================== ================ ======================= ==================================
+Rail   Slice, workload    Slice, x 1.25    Left of 3%, x 1.25      Left of 2.4%, at the workload
+====== ================== ================ ======================= ==================================
+VDD    1.81% (12.7 mV)    2.26% (15.8 mV)  0.74% (5.2 mV)          0.59% (4.1 mV)
+VSS    1.90% (13.3 mV)    2.38% (16.7 mV)  0.62% (4.3 mV)          0.50% (3.5 mV)
+====== ================== ================ ======================= ==================================
+
+The die-level grid must meet these shares at every bump of every copy with all twelve copies drawing their current at once. The drop is static, so the stagger of the shift groups and the peak current of a clock edge are not seen, only the typical corner was analysed, and current density was not checked, since ASAP7 gives no limit for it.
+
+Hand-off views
+--------------
+
+`make handoff` writes the views into `build/handoff/` from the final routed database. The views were not built or opened for this guide. The pin counts above were taken from the final routed DEF with a script, and the other figures come from the project's documents, the run record and the hand-off files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - File
+     - View
+     - How it is made
+   * - `kaersutite_ha.gds`
+     - Layout
+     - The final GDS of the flow. Sign-off's DRC and LVS passed on the final GDS of this layout
+   * - `kaersutite_ha.lef`
+     - Abstract
+     - OpenROAD's `write_abstract_lef` on the final routed database
+   * - `kaersutite_ha_func_ss.lib`, `kaersutite_ha_func_ff.lib`
+     - Timing models
+     - OpenROAD's `write_timing_model` in `func` mode, each corner in an OpenROAD run of its own, from the functional
+       constraints without `set_driving_cell`
+   * - `kaersutite_ha.v`
+     - Netlist
+     - The flat netlist written from the final routed database
+   * - `kaersutite_ha_ss.spef`, `kaersutite_ha_ff.spef`, `kaersutite_ha_tt.spef`
+     - Parasitics
+     - The parasitics of the routed layout, one file for each corner. ASAP7 has one set of extraction
+       rules, so all three rest on the same rules
+   * - SDC of `func`, shift and capture
+     - Constraints
+     - Copies of the constraints of the three modes
+   * - `stagger_group_map.tsv`
+     - Scan
+     - Copy of the group map, traced from the final DEF
+   * - `ir_functional.txt`, `ir_shift.txt`
+     - IR drop
+     - Copies of the slice's own IR results of the two workloads
+
+The timing models are written without `set_driving_cell`, so their input arcs follow the transition of your own driver, not the `BUFx4_ASAP7_75t_R` of the slice's constraints. They cover `func` only. To time shift and capture at chip level you use the netlist, the parasitics and the constraints of those modes. In the constraints, each port budget counts from the reference register described in Port budgets, which the constraints find on the slice's own netlist and clock tree.
+
+The scan shift simulation, the four-state check and equivalence checking ran on the final netlist of this layout, and equivalence checking proved it equal to the RTL.
+
+Estimates
+~~~~~~~~~
+
+The SRAMs have a typical view only, and the figures below rest on it. Each is an estimate.
+
+- Every path through an SRAM, in the flat sign-off timing at SS and FF and in any analysis with the netlist and parasitics, uses the typical SRAM view with twice the cell derate (10% early and late in place of 5%). The timing models are written with the same view.
+- Every power figure that includes the SRAMs, with their budget figures (2 mW for each 256x32 and 3 mW for each 256x64 accessed in every cycle, 0.1 mW idle) or with their Liberty power (1.345 pJ for each edge of `clk` and 0.129 mW of leakage), the current of each copy derived from it, and the two IR results.
+- The slice's static drop on both rails and the share of the 3% limit left to the die-level grid.
