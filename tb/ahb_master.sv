@@ -65,6 +65,10 @@ module ahb_master #(
 
   bit [31:0] noise = 32'h1357_9bdf;
 
+  // Writes presented in turn while hresetn is low, with no ticket
+  request_t reset_writes[$];
+  int reset_write_index = 0;
+
   function automatic void error(string text);
     errors++;
     if (errors == 1)
@@ -184,6 +188,10 @@ module ahb_master #(
 
   function automatic void drive();
     bit [31:0] n;
+    if (!hresetn && reset_writes.size() > 0) begin
+      drive_reset_write();
+      return;
+    end
     if (accept) begin
       data_valid = 1;
       data_request = address_request;
@@ -213,6 +221,31 @@ module ahb_master #(
       hprot = n[7:4];
     end else
       drive_idle();
+  endfunction
+
+  // Present the next reset write, with the data of the one before it
+  function automatic void drive_reset_write();
+    request_t r;
+    r = reset_writes[reset_write_index % reset_writes.size()];
+    hwdata = reset_writes[(reset_write_index + reset_writes.size() - 1) % reset_writes.size()].wdata;
+    reset_write_index++;
+    hsel = 1'b1;
+    haddr = r.addr;
+    htrans = 2'b10;
+    hwrite = 1'b1;
+    hsize = 3'd2;
+    hburst = 3'd0;
+    hprot = 4'b0011;
+  endfunction
+
+  function automatic void add_reset_write(bit [11:0] addr, bit [31:0] wdata);
+    request_t r;
+    r.addr = addr;
+    r.write = 1'b1;
+    r.wdata = wdata;
+    r.size = 3'd2;
+    r.select = 1'b1;
+    reset_writes.push_back(r);
   endfunction
 
   function automatic void finish(int ticket, bit [31:0] rdata, int resp, int count);

@@ -1806,6 +1806,8 @@ module kaersutite_ha_tb;
     stop_traffic();
     clk_reset_assert();
     model.limit_known = 0;
+    for (int i = 1; i < 10; i++)
+      send_stray(old_tag, cycle + i);
     cycles(10);
     // The domain leaves reset at the second edge after the rise, so the acks
     // of the first two cycles are ignored and the third one is counted
@@ -1846,6 +1848,10 @@ module kaersutite_ha_tb;
       random_traffic(300, 8, 32, 0, 1);
     join_none
     cycles(rand_range(200, 400));
+    // Writes to CTRL and STREAM_LIMIT[6] are presented in every hclk cycle
+    // of the reset and must all be ignored
+    ahb.add_reset_write(REG_CTRL, 32'h0);
+    ahb.add_reset_write(REG_STREAM_LIMIT + 6 * 4, 32'h0);
     ahb.reset_assert();
     model.limit_known = 0;
     #(HCLK_PERIOD * 10);
@@ -1853,28 +1859,47 @@ module kaersutite_ha_tb;
       int ticket;
       bit [31:0] rdata;
       int resp;
-      ticket = ahb.post(REG_CTRL, 1'b1, 32'h3, 3'd2, 1'b1);
+      ticket = ahb.post(REG_STREAM_LIMIT + 30 * 4, 1'b1, 32'h5A, 3'd2, 1'b1);
       ahb.reset_release();
       ahb.collect(ticket, rdata, resp);
       if (resp != 0)
         error($sformatf("write in the first hclk cycle after hresetn gave response %0d", resp));
     end
+    note($sformatf("%0d writes presented while hresetn was low", ahb.reset_write_index));
+    ahb.reset_writes.delete();
     reg_expect(REG_CTRL, 32'h3);
     reg_expect(REG_STREAM_LIMIT + 6 * 4, 32'hFF);
+    reg_expect(REG_STREAM_LIMIT + 30 * 4, 32'h5A);
     reg_expect(REG_ACK_DROPPED, model.dropped);
     cycles(SETTLE);
     for (int s = 0; s < 32; s++)
       model.limit[s] = 255;
+    model.limit[30] = 8'h5A;
     model.limit_known = 1;
     wait (traffic_active == 0);
     drain(1000);
     check_counters();
+
+    // The clk domain must have dropped the limit of 3 for the reset value
+    note("stream 6 takes the reset limit after hresetn");
+    hold_stream[6] = 1'b1;
+    for (int i = 0; i < 6; i++)
+      void'(queue_full(rand_line(1 << 20), 6));
+    cycles(60);
+    if (model.stream_issued_live(6) != 6)
+      error($sformatf("stream 6 has %0d of 6 writes out after hresetn, as if its limit of 3 held",
+                      model.stream_issued_live(6)));
+    hold_stream = '0;
+    release_acks(0, 1);
+    drain(400);
+    set_limit(30, 255);
 
     note("trst_n alone during a scan, with traffic");
     fork
       random_traffic(200, 8, 32, 0, 1);
     join_none
     tap.to_idle();
+    tap_load(4'b1111);
     tap.move(1'b1);
     tap.move(1'b0);
     tap.move(1'b0);
@@ -1882,8 +1907,15 @@ module kaersutite_ha_tb;
       tap.move(1'b0);
     #(TCK_PERIOD * 0.3);
     tap.reset_assert();
-    #(TCK_PERIOD * 2);
+    begin
+      bit unused;
+      tap.step(1'b0, 1'b1, unused);
+      tap.step(1'b1, 1'b0, unused);
+    end
+    // Hold TMS high through the two tck cycles counted as reset, then
+    // leave Test-Logic-Reset in the first cycle after them
     tap.reset_release();
+    tap.move(1'b1);
     tap.move(1'b0);
     tap_expect_idcode("after trst_n in a scan");
     tap_load(4'b1111);
