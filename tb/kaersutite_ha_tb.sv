@@ -2006,27 +2006,54 @@ module kaersutite_ha_tb;
     int errors_seen;
     int okay_seen;
 
+    // Time a CTRL write from its post into the clk domain
+    begin
+      longint posted;
+      ticket = ahb.post(REG_CTRL, 1'b1, 32'h2, 3'd2, 1'b1);
+      posted = cycle;
+      while (w_hdr_ready !== 1'b0 && cycle - posted < 64)
+        @(sampled);
+      note($sformatf("CTRL write reached w_hdr_ready %0d cycles after it was posted", cycle - posted));
+      ahb.collect(ticket, rdata, resp);
+      reg_write(REG_CTRL, 32'h3);
+      cycles(SETTLE);
+    end
+
+    // The clk copy holds 3 before each write of 2, and INGRESS_EN at 0
+    // differs from the reset value, so every offset shows whether the clk
+    // domain took the new value. The offsets start before the address
+    // phase and end after the 32 cycles that the write may take.
     note("rst_n across a CTRL write");
-    for (int k = 0; k < 20; k++) begin
-      bit [31:0] ctrl = k % 2 ? 32'h2 : 32'h3;
-      reg_write(REG_CTRL, ctrl);
+    for (int k = 0; k < 40; k++) begin
+      reg_write(REG_CTRL, 32'h3);
+      cycles(SETTLE);
+      ticket = ahb.post(REG_CTRL, 1'b1, 32'h2, 3'd2, 1'b1);
       cycles(k);
       clk_reset(8);
+      ahb.collect(ticket, rdata, resp);
+      if (resp != 0)
+        error($sformatf("offset %0d: CTRL write across rst_n gave response %0d", k, resp));
       cycles(38);
-      if (w_hdr_ready !== ctrl[0])
-        error($sformatf("offset %0d: w_hdr_ready %b after rst_n with CTRL %h", k, w_hdr_ready, ctrl));
-      reg_expect(REG_CTRL, ctrl);
+      if (w_hdr_ready !== 1'b0)
+        error($sformatf("offset %0d: w_hdr_ready %b after rst_n with CTRL 2", k, w_hdr_ready));
+      reg_expect(REG_CTRL, 32'h2);
     end
     reg_write(REG_CTRL, 32'h3);
     cycles(SETTLE);
 
+    // The write is either reset with its data phase or taken and then
+    // reset, and CTRL must come back as 3 in both domains
     note("hresetn across a CTRL write");
-    for (int k = 0; k < 20; k++) begin
-      reg_write(REG_CTRL, 32'h2);
+    for (int k = 2; k < 42; k++) begin
+      reg_write(REG_CTRL, 32'h3);
+      cycles(SETTLE);
+      ticket = ahb.post(REG_CTRL, 1'b1, 32'h2, 3'd2, 1'b1);
       cycles(k);
+      ahb.next_cycle();
       ahb.reset_assert();
       repeat (8) @(posedge hclk);
       ahb.reset_release();
+      ahb.collect(ticket, rdata, resp);
       ahb.wait_ready();
       cycles(36);
       if (w_hdr_ready !== 1'b1)
