@@ -866,11 +866,43 @@ module kaersutite_ha_tb;
     bit [31:0] id;
     for (int s = 0; s < 32; s++)
       seq_next[s] = rand32();
-    tap.reset_pulse(2);
-    wait (ahb.hcycle >= 10);
-    ahb.reset_release();
-    rst_request = 0;
-    wait (rst_n === 1'b1);
+    if (test_name == "reset_min") begin
+      // A reset held low from time zero is no edge to a two-state simulator
+      // with random starts, so the asynchronous resets would not act before
+      // the first clock edge. Each reset is raised for 10 ps and asserted
+      // again before any clock edge.
+      note("first resets at their minimum length");
+      rst_n = 1'b1;
+      ahb.hresetn = 1'b1;
+      tap.trst_n = 1'b1;
+      #0.01;
+      rst_n = 1'b0;
+      ahb.hresetn = 1'b0;
+      tap.trst_n = 1'b0;
+
+      // Release each after the minimum number of edges of its own clock
+      fork
+        begin
+          repeat (2) @(posedge tck);
+          tap.reset_release();
+        end
+        begin
+          wait (ahb.hcycle >= 8);
+          ahb.reset_release();
+        end
+        begin
+          wait (cycle >= 8);
+          rst_request = 0;
+          wait (rst_n === 1'b1);
+        end
+      join
+    end else begin
+      tap.reset_pulse(2);
+      wait (ahb.hcycle >= 10);
+      ahb.reset_release();
+      rst_request = 0;
+      wait (rst_n === 1'b1);
+    end
     cycles(4);
     ahb.wait_ready();
     reg_read(REG_ID, id);
@@ -1941,7 +1973,9 @@ module kaersutite_ha_tb;
       bit tck_side = kind == 2 || kind == 3;
       int stop;
       note($sformatf("%s at minimum length", names[kind]));
-      reg_write(REG_STREAM_LIMIT + 20 * 4, 32'h40);
+      if (hclk_side)
+        for (int s = 0; s < 32; s++)
+          reg_write(REG_STREAM_LIMIT + s * 4, s < 8 ? 32'hF0 + s : 32'h40 + s);
       if (tck_side) begin
         tap.to_idle();
         tap_load(4'b1111);
@@ -1954,13 +1988,19 @@ module kaersutite_ha_tb;
       join_none
       cycles(stop);
       stop_traffic();
-      if (clk_side) begin
-        clk_reset_assert();
-      end
-      if (hclk_side)
-        ahb.reset_assert();
-      if (tck_side)
+
+      // Assert each reset at a drive point of its clock, slowest first, so
+      // that every pulse lasts exactly its minimum and all of them overlap
+      if (tck_side) begin
+        @(negedge tck);
         tap.reset_assert();
+      end
+      if (hclk_side) begin
+        ahb.next_cycle();
+        ahb.reset_assert();
+      end
+      if (clk_side)
+        clk_reset_assert();
       fork
         if (clk_side) begin
           cycles(8);
@@ -1980,7 +2020,8 @@ module kaersutite_ha_tb;
       if (hclk_side) begin
         ahb.wait_ready();
         reg_expect(REG_CTRL, 32'h3);
-        reg_expect(REG_STREAM_LIMIT + 20 * 4, 32'hFF);
+        for (int s = 0; s < 32; s++)
+          reg_expect(REG_STREAM_LIMIT + s * 4, 32'hFF);
         reg_expect(REG_ECC_INJECT, 0);
       end
       cycles(4);
