@@ -229,28 +229,171 @@ interface specification.
      - What test mode and the stagger do, which the scan shift simulation
        covers
    * - ``reset_mid``
-     - ``rst_n`` alone in mid-traffic with the memory model reset, a header
-       in the first cycle after it and stray acks in the first three cycles,
-       then the limits reloaded. ``hresetn`` alone in mid-traffic with a
-       write in the first ``hclk`` cycle after it. ``trst_n`` alone during a
-       scan, with traffic running.
+     - ``rst_n`` alone in mid-traffic with the memory model reset, stray acks
+       in every cycle of the reset and in the first three cycles after it, a
+       header in the first cycle after it, then the limits reloaded.
+       ``hresetn`` alone in mid-traffic with writes presented in every
+       ``hclk`` cycle of the reset, a write of a new value in the first
+       ``hclk`` cycle after it and the reset limit taken by the ``clk``
+       domain. ``trst_n`` alone during a BYPASS scan, with traffic running.
      - D9. Ack during ``clk`` reset
      - A reset while an error injection request is pending
    * - ``reset_min``
-     - Each reset at its minimum length (8 ``clk``, 8 ``hclk``, 2 ``tck``
-       cycles) alone and all together, each twice, after random traffic
+     - The first resets from the unknown state at their minimum length (8
+       ``clk``, 8 ``hclk``, 2 ``tck`` cycles). Then each reset alone and all
+       together at exactly that length, each twice, after random traffic
        stopped at a random point, then recovery and the register, counter
        and IDCODE values.
      - Minimum reset lengths
-     - A start from random flop states, which only the gate-level runs give
+     - Random flop states, which the four-state simulator does not give
    * - ``reset_cross``
-     - ``rst_n`` at each of 20 ``clk`` offsets after a ``CTRL`` write, and at
-       five offsets after a ``STREAM_LIMIT`` write. ``hresetn`` at each of 20
-       offsets after a ``CTRL`` write. ``rst_n`` and ``hresetn`` at each of
-       20 offsets into a counter read, ``rst_n`` held across a read, and all
-       resets together.
+     - ``rst_n`` at each of 40 ``clk`` offsets from the post of a ``CTRL``
+       write, and at five offsets after a ``STREAM_LIMIT`` write. ``hresetn``
+       at each of 40 offsets from the post of a ``CTRL`` write. ``rst_n`` and
+       ``hresetn`` at each of 20 offsets into a counter read, ``rst_n`` held
+       across a read, and all resets together.
      - AHB write and ``clk`` reset
      - ``hresetn`` across a ``STREAM_LIMIT`` write
+
+Reset coverage
+--------------
+
+The reset requirement asks for each reset alone in mid-traffic,
+an access in the first cycle after each reset ends, each reset at its
+minimum length alone and together, a start from a random state, and a reset
+in each cycle of a transfer between clocks. The table gives the runs that do
+and check each clause. Reset lengths and what each reset clears are those
+of the reset section of the interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Clause
+     - ``rst_n``
+     - ``hresetn``
+     - ``trst_n``
+   * - Alone in mid-traffic
+     - Covered by ``reset_mid``. The ready outputs, ``e_req_valid``,
+       ``w_cpl_valid`` and ``w_credit`` are checked low in every cycle of
+       the reset, and stray acks in every cycle of it are checked not to be
+       counted. Tracked writes and counters are cleared, and the limits come
+       back from the AHB registers.
+     - Covered by ``reset_mid``. Writes of 0 to ``CTRL`` and
+       ``STREAM_LIMIT[6]`` are presented in every cycle of the reset and
+       must not be taken. Traffic and ``ACK_DROPPED`` run on, the registers
+       read their reset values and stream 6 gets more writes out than its
+       old limit of 3.
+     - Covered by ``reset_mid``, during a scan with BYPASS selected and TMS
+       moving in the reset. IDCODE must be selected afterwards and the
+       traffic must drain.
+   * - First cycle after the reset ends
+     - Covered by ``reset_mid``. A header presented from the rise is taken
+       in the third cycle after it, the first in which the domain is out of
+       reset. Of three stray acks from the rise, only the third is counted.
+     - Covered by ``reset_mid``. A write of 0x5A to ``STREAM_LIMIT[30]``
+       from the rise must wait while ``ahb_hreadyout`` is low, end OKAY and
+       read back.
+     - Covered by ``reset_mid``. TMS falls in the first ``tck`` cycle after
+       the two that count as reset, and an IDCODE scan follows.
+   * - Minimum length, alone
+     - Covered by ``reset_min`` (8 ``clk`` cycles, twice) and
+       ``reset_cross``
+     - Covered by ``reset_min`` (8 ``hclk`` cycles, twice, every
+       ``STREAM_LIMIT`` register checked) and ``reset_cross``
+     - Covered by ``reset_min`` (2 ``tck`` cycles, twice) and ``tap``
+       (``TESTCFG`` cleared)
+   * - Minimum length, together
+     - Covered by ``reset_min`` (twice, and from the unknown state) and
+       ``reset_cross``
+     - As for ``rst_n``
+     - As for ``rst_n``
+   * - Random start state
+     - ``reset_min`` starts from the unknown state of the four-state
+       simulator with every reset at its minimum length, and every control
+       output must be known from the cycle its domain leaves reset. Random
+       starts were run by hand (see below)
+     - As for ``rst_n``
+     - As for ``rst_n``
+   * - Each cycle of a transfer between clocks
+     - Covered by ``reset_cross``, with ``rst_n`` at 40 ``clk`` offsets from
+       the post of a ``CTRL`` write of 2 over 3. The ``clk`` domain must take
+       2 again after every reset.
+     - Covered by ``reset_cross``, with ``hresetn`` at 40 offsets from the
+       post of a ``CTRL`` write of 2. Both domains must return to 3.
+     - Not applicable. The TAP takes no part in the channel, and its only
+       outputs into the other domains belong to ``TESTCFG``, which may change
+       only while ``clk`` is stopped.
+
+A ``CTRL`` write reaches ``w_hdr_ready`` 11 cycles after it is posted, and
+the specification allows 32 cycles after its data phase, so the 40 offsets
+run from before the address phase to past the end of the transfer. Because
+``hclk`` is slower than ``clk``, every ``hclk`` cycle of the transfer holds
+at least one of these offsets. The offsets of ``rst_n`` and ``hresetn``
+across a counter read cover the same channel in the other direction.
+
+The specification lets the TAP leave Test-Logic-Reset at the first ``tck``
+edge, as IEEE 1149.1 does, while its reset section counts two ``tck`` cycles
+after the rise as reset. The bench therefore holds TMS high in those two
+cycles and does not try other TMS values there. The specification also asks
+the tester to assert ``trst_n`` only while ``clk`` is stopped. The
+mid-traffic ``trst_n`` of ``reset_mid`` goes beyond that and is safe only
+because ``TESTCFG`` is 0, so its outputs do not change.
+
+The ``reset_min`` pulses last exactly their minimum. The pulses of
+``reset_mid`` are longer (10 ``clk``, 10 ``hclk`` and 2.2 ``tck`` cycles), and
+its resets are applied only alone.
+
+Random starts
+~~~~~~~~~~~~~
+
+The four-state simulator starts every flop unknown, which covers a random
+start only as far as unknown values propagate. ``reset_min`` was therefore
+also run under Verilator with random starts (``+verilator+rand+reset+2`` and
+``+verilator+seed+N`` for N from 1 to 10) and with all ones
+(``+verilator+rand+reset+1``), and every one of these passed. These runs
+are not part of ``make bench`` or of the sign-off bench check. The whole
+sign-off run repeats every bench run on the netlists from three random
+starts and from all ones, and that was not run for these changes.
+
+A reset held low from time zero gives no falling edge in a two-state
+simulator, so ``reset_min`` raises each reset for 10 ps and asserts it again
+before the first clock edge. Without that step, seeds 1, 3 and 5 failed with
+``hreadyout is 1 while the hclk domain is still in reset`` at ``hclk``
+cycle 9, one cycle early. The likely cause is that ``TESTCFG`` started at 1,
+was cleared only at the first falling ``tck`` edge (13.3 ns), and the
+``hclk`` mux switched after ``hresetn`` had risen at 13.28 ns. A real
+``trst_n`` held low at power-up clears ``TESTCFG`` at once, so this is taken
+as a limit of the simulation and not as a miss of the design. Note that the
+specification does not require ``hresetn`` to outlast ``trst_n``.
+
+Results
+~~~~~~~
+
+Every run of ``make bench`` passes in the four-state simulator, and the
+twelve runs together take about 17 s under Verilator. No reset run is a
+miss. The sign-off design and bench checks were run alone on the committed
+bench, and both passed (design 14 of 14 items, bench 17 of 17 items, SIGNOFF
+PARTIAL because the other checks were left out). Each new check was seen
+to fail once on a deliberately broken copy of the bench, as the table below
+gives. The copies were not committed.
+
+================================== ===========================================================
+Broken input                       Result
+================================== ===========================================================
+9 more dropped acks expected       ``ACK_DROPPED 1, expected 10``
+0x5B expected in STREAM_LIMIT[30]  ``read of 178 gave 0000005a, expected 0000005b``
+The reset write's 0 expected       ``read of 118 gave 000000ff, expected 00000000``
+``hresetn`` pulse left out         ``stream 6 has 3 of 6 writes out after hresetn, as if its limit of 3 held``
+``trst_n`` pulse left out          ``IDCODE 00000000 after trst_n in a scan, expected 14b41001``
+``w_hdr_ready`` high expected      Fails at every offset shown (``offset 0: w_hdr_ready 0 after rst_n with CTRL 2``)
+``hresetn`` left out, two rounds   ``read of 100 gave 000000f0, expected 000000ff``
+================================== ===========================================================
+
+Not covered: ``hresetn`` across a ``STREAM_LIMIT`` write, ``rst_n`` across
+a ``STREAM_LIMIT`` write at more than five offsets, a reset while an error
+injection request is pending, and ``rst_n`` or ``hresetn`` alone from a
+random start, since at power-up every domain needs its reset.
 
 Figures
 -------
