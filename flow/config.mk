@@ -93,6 +93,11 @@ export HOLD_SLACK_MARGIN = 5
 # Signals stay on M2 to M7 (set above). ASAP7 has no antenna rules, so the
 # stock antenna repair after global and detailed routing finds nothing, and
 # is kept to show that.
+#
+# Global routing gets its own capacity by layer, which placement does not
+# see, and writes the usage of every gcell for the congestion map.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/congestion_dump.tcl
 export SKIP_REPORT_METRICS = 1
 
 # Fill
