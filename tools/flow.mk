@@ -2,11 +2,12 @@
 #
 # Included by the top Makefile, which runs from the project root. Targets:
 # synth, floorplan, place, place-report, cts, grt, route, finish, eco,
-# final-def, final-pictures.
+# final-def, final-pictures, congestion-map.
 
 SYNTH_EXE ?= gatesyn
 ROUTER_EXE ?= $(shell command -v laypnr)
 VIEWER_EXE ?= openroad
+PYTHON_EXE ?= python3
 
 PROJECT_DIR := $(CURDIR)
 SYNTH_DIR := $(PROJECT_DIR)/build/synth
@@ -31,7 +32,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_MAKE_ON = $(FLOW_MAKE) -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc \
 	-o $(FLOW_RESULTS)/2_floorplan.sdc
 
-.PHONY: synth floorplan place place-report cts grt route finish eco final-def final-pictures
+.PHONY: synth floorplan place place-report cts grt route finish eco final-def final-pictures congestion-map
 
 # Synthesis, 8 threads
 synth: $(SYNTH_DIR)/kaersutite_ha.v
@@ -95,3 +96,7 @@ final-pictures:
 	FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) REPORT_STAGE=6_final QT_QPA_PLATFORM=offscreen \
 		$(VIEWER_EXE) -no_splash -exit flow/pictures.tcl 2>&1 | tee $(FLOW_LOGS)/6_pictures.log
 	convert $(FLOW_REPORTS)/6_final_cells.png -resize 700x runs/layout.png
+
+# Global route congestion by gcell, horizontal layers left and vertical right
+congestion-map:
+	$(PYTHON_EXE) scripts/congestion_map.py $(FLOW_REPORTS)/5_1_grt_usage.tsv runs/congestion.png
