@@ -4,7 +4,7 @@ SHELL := /bin/bash
 TESTS := workload latency ordering acks full backpressure ecc ahb tap reset_mid reset_min reset_cross
 CONFIG := signoff/kaersutite_ha.toml
 
-.PHONY: all model bench lint ci signoff signoff-quick signoff-early
+.PHONY: all model bench lint ci signoff signoff-quick signoff-early handoff
 
 all: bench
 
@@ -13,6 +13,7 @@ include tools/flow.mk
 include tools/equivalence.mk
 include tools/scan.mk
 include tools/power.mk
+include tools/handoff.mk
 include flow/checks.mk
 
 # Ordering models, outside CI
