@@ -1,7 +1,7 @@
 Kaersutite-HA design plan
 =========================
 
-Kaersutite-HA is one slice of the inbound write path of the server I/O die. It sits between the I/O agent's mesh stop on its west edge and a DDR5 memory controller on its east edge. Every line write that it takes is held in a tracker entry and in the write buffer until memory has committed it. Writes to one line are sent east in arrival order, and a write is reported west in a cumulative completion once it and every earlier write of its stream have been committed. The slice is built flat as one level, `kaersutite_ha`, on ASAP7 at 1.05 GHz (0.952 ns), with about 82,000 cells, 21 SRAM macros and full scan with a staggered four-group shift. What you see at the ports and registers is given in the `interface specification`_, and this plan does not repeat it.
+Kaersutite-HA is one slice of the inbound write path of the server I/O die. It sits between the I/O agent's mesh stop on its west edge and a DDR5 memory controller on its east edge. Every line write that it takes is held in a tracker entry and in the write buffer until memory has committed it. Writes to one line are sent east in arrival order, and a write is reported west in a cumulative completion once it and every earlier write of its stream have been committed. The slice is built flat as one level, `kaersutite_ha`, on ASAP7 at 1.05 GHz (0.952 ns), with about 95,000 cells, 21 SRAM macros and full scan with a staggered four-group shift. What you see at the ports and registers is given in the `interface specification`_, and this plan does not repeat it.
 
 .. _interface specification: interface.rst
 .. _ordering models: ordering_models.rst
@@ -148,12 +148,12 @@ Figure                                 Value      Source
 ====================================== ========== ==================================================
 `TRACKER_ENTRIES` at start             208        Planning value
 Cells at 208 entries                   98,252     First synthesis (registers 29,101)
-`TRACKER_ENTRIES` final                200        The lowest value of the range, nearest 82,000 cells
+`TRACKER_ENTRIES` final                200        The lowest value of the range, nearest the first 82,000
 Cells at 200 entries                   95,069     Synthesis of the frozen RTL (registers 28,269)
 Scan flops at 200 entries              28,218     Placed design, after the scan swap
 ====================================== ========== ==================================================
 
-The cell count stays about 16% above the planned 82,000 across the whole range, because the per-entry state in flops (about 103 flops an entry, 46 of them for the line address) is larger than the first estimate. Neither padding nor cutting function was used to move it. Every figure here comes from the synthesis runs recorded in `runs/`.
+The first plan gave 82,000 cells. The synthesis stays about 16% above that across the whole range, because the per-entry state in flops (about 103 flops an entry, 46 of them for the line address) is larger than the first estimate. The planned size is therefore corrected to 95,000 cells, the synthesis at 200 entries, with a ceiling of twice that for synthesis settings. Neither padding nor cutting function was used to move it. Every figure here comes from the synthesis runs recorded in `runs/`.
 
 Errors
 ------
@@ -255,21 +255,25 @@ IEEE Std 1149.1 launches `tap_tdo` on the falling edge of `tck`. Its output dela
 Floorplan
 ---------
 
-The first outline is derived from the cell estimate at 208 entries. It was recomputed from the synthesis at 200 entries (17,570 um2 of standard cells with scan flops and 8,076 um2 of SRAMs give a core of 288.360 x 144.180 um at 61.7%, and a die of 292.680 x 148.500 um), and is fixed at RTL freeze.
+The outline is derived from the synthesis of the frozen RTL at 200 entries, after the scan swap, by the floorplan hook, and is fixed at RTL freeze. The flow settings give it as the frozen die and core, and the hook still prints the derivation below and says that the frozen outline is used.
 
 =============================================================== =================
-Item                                                            Area (um2)
+Step                                                            Value
 =============================================================== =================
-About 24,000 scan flops                                         8,700
-About 58,000 other cells                                        5,200
-Clock tree and repair, 10% of the cells                         1,390
-SRAMs, 19 x (8.36 x 42) + 2 x (16.72 x 42)                      8,076
-Total                                                           23,366
-Core at 62% utilization                                         about 37,700
-Outline at 2:1                                                  about 275 x 137 um
+Standard cells, 95,039 with scan flops                          17,613.8 um2
+SRAMs, 19 x (8.36 x 42) + 2 x (16.72 x 42)                      8,075.8 um2
+Core for 62% utilization                                        41,434.8 um2
+Height, square root of core / 2                                 143.935 um
+Height, rounded up to 534 rows of 0.27 um                       144.180 um
+Width, 2 x height in 5,340 sites of 0.054 um                    288.360 um
+Utilization of the core                                         61.79%
+Die with a margin of 2.16 um                                    292.680 x 148.500 um
+Die area                                                        43,463 um2
 =============================================================== =================
 
-The data flow runs west to east. The write buffer lies along the south edge as nine face-to-face pairs. Bank 0 of slice k is placed in MY beside bank 1 of slice k in R0, so that the pins of both face a common pin channel. Slice k carries bits 32k to 32k+31 of both beats, so one write data bus and one read mux serve each pair. With a pin channel of about 6 um, the nine pairs take about 210 um of the 275 um width (estimate), and the row is centred to leave a cell strip at each end. The beat path runs in a band just north of the SRAM row, from the west beat ports through encode and slot alignment, and back from the read muxes through check and correct to the east request ports.
+The clock tree, hold buffers and timing repair then take the placed utilization above that figure, which the run records give for each layout.
+
+The data flow runs west to east. The write buffer lies along the south edge as nine face-to-face pairs. Bank 0 of slice k is placed in MY beside bank 1 of slice k in R0, so that the pins of both face a common pin channel. Slice k carries bits 32k to 32k+31 of both beats, so one write data bus and one read mux serve each pair. With a pin channel of about 6 um, the nine pairs take about 223 um of the 288 um core width, and the row is centred to leave a cell strip at each end. The beat path runs in a band just north of the SRAM row, from the west beat ports through encode and slot alignment, and back from the read muxes through check and correct to the east request ports.
 
 The conflict table and tracker are placed in the centre of the north half, so that the search array and the 288-bit beat band do not cross. Ingress and completion logic lie to the west of the array and the scheduler to the east. The payload SRAMs are placed along the north edge east of centre in MY, with their pins facing the scheduler. The north pins are spread over the part of that edge that the payload SRAMs leave free.
 
@@ -320,7 +324,7 @@ TAP (`tap_*`)                  `tck`     10 ns         10 ns, `tap_tdo` from the
 Scan (`scan_in`, `scan_out`)   `clk`     4 ns, shift   about 6 ns
 ============================== ========= ============= ===============================
 
-Every port has its own register in group 0. Those registers must lie within 5% of the period (48 ps in `func`) of the mean clock arrival, although the ports lie on three edges about 275 um apart, so the clock tree balances the port registers as one set. The design is flat, so sign-off timing is flat timing of the whole slice.
+Every port has its own register in group 0. Those registers must lie within 5% of the period (48 ps in `func`) of the mean clock arrival, although the ports lie on three edges about 290 um apart, so the clock tree balances the port registers as one set. The design is flat, so sign-off timing is flat timing of the whole slice.
 
 Known weaknesses
 ----------------

@@ -35,11 +35,14 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF
 # Floorplan
 #
 # The hook swaps in the scan flops and then derives the outline from the
-# area, unless DIE_AREA and CORE_AREA are given here.
+# area, unless DIE_AREA and CORE_AREA are given here. The outline frozen at
+# RTL freeze is the one derived from the synthesis at 200 tracker entries.
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export CORE_UTILIZATION_TARGET = 62
 export CORE_ASPECT = 2
 export CORE_MARGIN_UM = 2.16
+export DIE_AREA = 0 0 292.680 148.500
+export CORE_AREA = 2.16 2.16 290.520 146.340
 
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macro_place.tcl
 export WRITE_BUFFER_CHANNEL_UM = 8.1
