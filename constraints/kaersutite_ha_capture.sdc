@@ -6,18 +6,11 @@ create_clock -name tck -period 20000 [get_ports tck]
 
 # Group clocks
 #
-# In capture every group clock mux passes clk, since scan_en is low. Each
-# group keeps its own generated clock at its mux output, as in shift, and all
-# four are timed together from the same clk edge. The mux is an AND-OR cell
-# behind an inverter of its select.
-foreach group {0 1 2 3} {
-    foreach cell [get_cells -hierarchical "u_clock_ctrl*group_mux_${group}*"] {
-        if {![get_property $cell is_hierarchical] && ![get_property $cell is_inverter]} {
-            create_generated_clock -name clk_sg$group -source [get_ports clk] -divide_by 1 -combinational \
-                [get_pins -of_objects $cell -filter "direction == output"]
-        }
-    }
-}
+# In capture every group clock mux passes clk, since scan_en is low, so clk
+# itself clocks all four groups through the muxes. No generated clock is
+# made at the mux outputs. One there made every search from a port about
+# seven times as slow, because common path pessimism removal then works
+# across the group clocks, and the timing audit traces each port bit.
 
 # Test settings and port clocks
 #
@@ -26,8 +19,8 @@ foreach group {0 1 2 3} {
 set test_mode 1
 set stagger_on 1
 set scan_en 0
-set port_clock clk_sg0
-set ahb_clock clk_sg0
+set port_clock clk
+set ahb_clock clk
 
 source constraints/kaersutite_ha_common.sdc
 

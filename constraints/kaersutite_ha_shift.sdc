@@ -7,14 +7,17 @@ create_clock -name tck -period 20000 [get_ports tck]
 # Group clocks
 #
 # In shift each group clock mux selects a delay line of g steps for group g,
-# so each group is timed by a clock of its own, generated at its mux output.
-# The mux is an AND-OR cell behind an inverter of its select.
-foreach group {0 1 2 3} {
-    foreach cell [get_cells -hierarchical "u_clock_ctrl*group_mux_${group}*"] {
-        if {![get_property $cell is_hierarchical] && ![get_property $cell is_inverter]} {
-            create_generated_clock -name clk_sg$group -source [get_ports clk] -divide_by 1 -combinational \
-                [get_pins -of_objects $cell -filter "direction == output"]
-        }
+# and clk reaches groups 1 to 3 through their delay lines and muxes. Group 0,
+# which holds every port register and every chain's head and tail, gets a
+# clock of its own at its mux output, so that the port budgets count from
+# its registers alone. Groups 1 to 3 get none. Each generated clock there
+# made every search from a port slower, because common path pessimism
+# removal works across the group clocks, and the timing audit traces each
+# port bit. The mux is an AND-OR cell behind an inverter of its select.
+foreach cell [get_cells -hierarchical "u_clock_ctrl*group_mux_0*"] {
+    if {![get_property $cell is_hierarchical] && ![get_property $cell is_inverter]} {
+        create_generated_clock -name clk_sg0 -source [get_ports clk] -divide_by 1 -combinational \
+            [get_pins -of_objects $cell -filter "direction == output"]
     }
 }
 

@@ -26,6 +26,17 @@ read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 
 read_db $database
 read_sdc constraints/kaersutite_ha_shift.sdc
+
+# Give groups 1 to 3 a clock each at their mux outputs, as group 0 has in
+# the shift constraints, so that each group's flops can be found by clock
+foreach group {1 2 3} {
+    foreach cell [get_cells -hierarchical "u_clock_ctrl*group_mux_${group}*"] {
+        if {![get_property $cell is_hierarchical] && ![get_property $cell is_inverter]} {
+            create_generated_clock -name clk_sg$group -source [get_ports clk] -divide_by 1 -combinational \
+                [get_pins -of_objects $cell -filter "direction == output"]
+        }
+    }
+}
 set_propagated_clock [all_clocks]
 puts "Stagger report: $database, shift mode, corner $corner"
 
