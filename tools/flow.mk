@@ -100,3 +100,26 @@ final-pictures:
 # Global route congestion by gcell, horizontal layers left and vertical right
 congestion-map:
 	$(PYTHON_EXE) scripts/congestion_map.py $(FLOW_REPORTS)/5_1_grt_usage.tsv runs/congestion.png
+
+# Constraint check of every mode at each corner on the routed layout, and the
+# same check on a constraint that matches nothing, which must fail
+CHECK_MODES ?= func shift capture
+CHECK_CORNERS ?= SS FF TT
+CHECK_DIR := $(PROJECT_DIR)/build/constraint_check
+CHECK_PAIRS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(mode)_$(corner)))
+
+.PHONY: constraint-check constraint-check-bad-input
+
+constraint-check: $(addprefix constraint-check-,$(CHECK_PAIRS))
+	@echo "Constraint check passed: $(CHECK_PAIRS)"
+
+constraint-check-%:
+	mkdir -p $(CHECK_DIR)
+	set -o pipefail; CHECK_DB=$(FLOW_RESULTS)/6_final.odb CHECK_MODE=$(word 1,$(subst _, ,$*)) \
+		CHECK_CORNER=$(word 2,$(subst _, ,$*)) $(CHECK_SDC_OVERRIDE) \
+		$(ROUTER_EXE) -threads 2 -exit scripts/check_constraints.tcl 2>&1 | tee $(CHECK_DIR)/$*.log
+	python3 scripts/check_constraints_log.py $(CHECK_DIR)/$*.log flow/constraint_check_allow.tsv $(word 1,$(subst _, ,$*))
+
+constraint-check-bad-input:
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) constraint-check-func_SS \
+		CHECK_DIR=$(CHECK_DIR)/bad CHECK_SDC_OVERRIDE=CHECK_SDC=tests/cases/constraint_nomatch.sdc
