@@ -1,10 +1,11 @@
 include = ["signoff/kaersutite_ha.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
-# The timing audits trace every one of the 1,000 ports, twice, on the flat
-# routed layout. None ended within the default hour, and at the rates seen
-# the shift audit takes 4 to 5 hours
-patience = 6
+# The timing audits run one search for each port bit, twice, and on the
+# routed layout a search takes 14 s or more, so no audit can end within a
+# session. The audits get the default hour, so that a whole run ends in about
+# 90 minutes, and stand in signoff/pending
+patience = 1
 
 [files]
 synth = "build/synth/kaersutite_ha.v"
