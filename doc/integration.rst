@@ -63,7 +63,8 @@ Clock          Port     Period                   Source                         
 `tck`          `tck`    20 ns (50 MHz)           The chip's TAP                             The TAP controller and `TESTCFG`, which
                                                                                             are not scanned
 Group clocks   none     as `clk`                 The group clock muxes inside the slice,    Stagger groups 0 to 3 in shift and capture
-                                                 `clk_sg0` to `clk_sg3` in the constraints
+                                                 group 0's is `clk_sg0` in the shift
+                                                 constraints
 ============== ======== ======================== ========================================== ==========================================
 
 Every port except `hclk`, `tck` and their interfaces is synchronous to the rising edge of `clk`. The three port clocks are asynchronous to each other, and every crossing inside the slice goes through a synchronizer or a held-data handshake, so you need no phase relation between them.
@@ -108,7 +109,7 @@ A budget counts from the clock arrival inside the slice, not from the clock port
 
 The minimum external delay is 0 on all budgeted ports. An input must therefore not change before the clock edge at the slice's port registers, and the slice promises no hold time at an output beyond that edge, so a neighbour register that captures a slice output must meet hold through its wiring. `tap_tdo` is launched on the falling edge of `tck`, as IEEE Std 1149.1 asks, and its budget counts from that edge.
 
-In shift and capture the functional ports keep their budgets of 430, 380 and 900 ps, against group 0's clock at the 10 ns test period. Outside shift the tester holds `scan_in` low, and `scan_out` carries only the chain tails, which are bounded to one `clk` period. The resets have no budget. Each must reach the clear pins of its synchronizer within one period of its own domain (952 ps, 1,666 ps and 20 ns from the port), and none has a removal check.
+In shift and capture the functional ports keep their budgets of 430, 380 and 900 ps at the 10 ns test period, against group 0's clock `clk_sg0` in shift and against `clk` in capture, where every group clock mux passes `clk`. Outside shift the tester holds `scan_in` low, and `scan_out` carries only the chain tails, which are bounded to one `clk` period. The resets have no budget. Each must reach the clear pins of its synchronizer within one period of its own domain (952 ps, 1,666 ps and 20 ns from the port), and none has a removal check.
 
 The constraints drive each input with `BUFx4_ASAP7_75t_R` and load each output with 4 fF. A weaker driver or a heavier load at chip level moves the boundary paths, and you must time them again with your own values.
 
@@ -302,6 +303,25 @@ Hand-off views
 The timing models are written without `set_driving_cell`, so their input arcs follow the transition of your own driver, not the `BUFx4_ASAP7_75t_R` of the slice's constraints. They cover `func` only. To time shift and capture at chip level you use the netlist, the parasitics and the constraints of those modes. In the constraints, each port budget counts from the reference register described in Port budgets, which the constraints find on the slice's own netlist and clock tree.
 
 The scan shift simulation, the four-state check and equivalence checking ran on the final netlist of this layout, and equivalence checking proved it equal to the RTL.
+
+Timing model accuracy
+~~~~~~~~~~~~~~~~~~~~~
+
+`make handoff` also times 64 ports of the four interface groups on the flat routed layout, with the same driver-free constraints and budgets as the models, and compares each setup and hold requirement and each clock-to-output with the model (`model_compare_ss.txt`, `model_compare_ff.txt`). The largest differences on the layout of this release are given below, in ps.
+
+========= ================ ========================= ================ =========================
+Group     SS inputs        SS clock-to-output        FF inputs        FF clock-to-output
+                           (model, derated)                           (model, derated)
+========= ================ ========================= ================ =========================
+`w_*`     0.008            39.9, 0.63                1.83             21.4, 0.43
+`e_*`     0.006            41.0, 0.60                0.051            23.5, 0.38
+`ahb_*`   0.008            22.5, 0.40                0.006            10.5, 0.14
+TAP       0.004            12.8, 0.30                0.004            6.1, 0.07
+========= ================ ========================= ================ =========================
+
+The setup and hold checks of the models already contain the slice's derates. The clock-to-output arcs do not, so you must put the cell delay derates of the slice (0.95 early, 1.05 late) on each model instance and add no derate to its checks. Without them a model reads the late clock-to-output early and the early one late, by up to 41 ps at SS, which is optimistic for both setup and hold at chip level. The one FF hold figure of 1.83 ps (`w_cpl_ready`) is stricter in the model than on the flat layout.
+
+You must time the models with propagated clocks. With ideal clocks the timer takes the model's clock tree delay out of every arc, which moved the figures by 170 to 540 ps. The models leave out the exceptions written with `-through` or `-to`, that is, the bounds between `clk` and `hclk` and on `scan_out`, and none of the compared ports depends on them. Six AHB inputs are untimed in `func`, in the model as on the flat layout, because the slave never reads them (`ahb_hburst[0]`, `ahb_hburst[2]`, `ahb_hprot[0]`, `ahb_hprot[3]`, `ahb_htrans[0]` and `ahb_hwdata[31]`).
 
 Estimates
 ~~~~~~~~~

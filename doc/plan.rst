@@ -231,7 +231,7 @@ Test mode and stagger on are the two `TESTCFG` bits. The constraints of each mod
 Stagger groups and scan
 -----------------------
 
-Scan is full and muxed-D. Every scan flop is in one of four stagger groups, and each group holds 22 to 28% of the scan flops. The clock of group g is `clk` through its own group clock mux (`clk_sg0` to `clk_sg3` in the constraints). In shift the mux of group g selects a delay line of g steps, and in `func` and `capture` every mux selects `clk`. The earliest clock edge at the flops of group g must come at least 1 ns after the latest edge at group g-1, at both corners.
+Scan is full and muxed-D. Every scan flop is in one of four stagger groups, and each group holds 22 to 28% of the scan flops. The clock of group g is `clk` through its own group clock mux. The shift constraints give group 0 a clock of its own (`clk_sg0`), against which the port budgets count, and time groups 1 to 3 on `clk` through their delay lines. In shift the mux of group g selects a delay line of g steps, and in `func` and `capture` every mux selects `clk`. The earliest clock edge at the flops of group g must come at least 1 ns after the latest edge at group g-1, at both corners.
 
 The step is set at the fast corner, where the delay line is shortest. It must cover 1 ns, the OCV derate and the spread of the group trees, which reaches about 280 ps at FF in the routed layout. A step is 33 HB4 delay cells, about 1.2 ns at FF and 2.4 ns at SS, so group 3 lags `clk` by about 7.2 ns at SS. With 30 cells the separation between groups 0 and 1 was 1009 ps at FF on one layout and 983 ps on another. The stagger report (`make stagger-report`) measures the final layout as follows.
 
