@@ -8,14 +8,7 @@ source [file join [file dirname [info script]] handoff_paths.tcl]
 puts "Flat port timing at $corner from $::env(HANDOFF_SDC)"
 
 # Time the final layout as the model saw it
-foreach file $::env(HANDOFF_LIBS) {
-    read_liberty $file
-}
-read_db $::env(HANDOFF_DB)
-read_spef $handoff/${design}_$corner.spef
-set ::clock_tree_built 1
-read_sdc $::env(HANDOFF_SDC)
-set_propagated_clock [all_clocks]
+read_corner $corner
 
 # Write the ports and their loads, which the model session repeats
 set table [open $work/ports_$corner.tsv w]

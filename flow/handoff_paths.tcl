@@ -1,5 +1,23 @@
 # Port figures from timing reports
 
+# Load one corner alone, the final layout, its parasitics and the model's
+# constraints after the tree
+#
+# With a second corner in the session the fast model took the slow corner's
+# clock-to-output, which hides hold misses at the top. A driving cell on the
+# clock port would be counted into every arc of the model, so the
+# constraints have none.
+proc read_corner {corner} {
+    foreach file $::env(HANDOFF_LIBS) {
+        read_liberty $file
+    }
+    read_db $::env(HANDOFF_DB)
+    read_spef $::env(HANDOFF_DIR)/$::env(DESIGN_NAME)_$corner.spef
+    set ::clock_tree_built 1
+    read_sdc $::env(HANDOFF_SDC)
+    set_propagated_clock [all_clocks]
+}
+
 # Report the worst paths from an input or to an output and return, for each
 # clock, the port's figure and the slack. An input gives its setup or hold
 # requirement against the clock at its port (clock uncertainty and
