@@ -29,6 +29,11 @@ make finish
 make eco
 make check-hold check-route
 
+# Hold each mode's constraints to the routed layout at every corner
+step "constraint check on the routed design, and its bad input"
+make constraint-check
+make constraint-check-bad-input
+
 # Check the routed layout's macros, supplies and nets, and the coverage
 step "sign-off: coverage, macros, grid and routing on the routed design"
 signoff run signoff/kaersutite_ha.toml --only coverage,macros,grid,routing --out build/signoff/ci_layout
