@@ -3,17 +3,22 @@ Runs
 
 Each deciding run of the layout flow has a record of its own in this folder. The table gives the stage that each reached and its main figures. Slacks are for function mode at the slow corner (setup) and the fast corner (hold), on estimated wires up to global routing and on extracted wires after that. Overflow is the count of gcell edges over their adjusted capacity at the end of global routing, DRC the router's violations, and area the standard cell area.
 
-========= ============= ========== ======== ========== ========= === ===========
-Record    Stage reached WNS (ps)   TNS (ps) Hold (ps)  Overflow  DRC Area (um2)
-========= ============= ========== ======== ========== ========= === ===========
-place_200 placement     -25.1      -230                              17,570 [1]_
-cts_200   clock tree    -55.1      -12,350  +10.0
-route_200 sign-off      +2.5 [2]_  0        +14.6 [2]_ 151 edges 0   20,310
-eco_v4    routed ECO    +6.7 [3]_  0        +13.3 [3]_ 83 edges  0   20,065
-final_v6  sign-off      +17.1 [4]_ 0        +18.2 [4]_ 197 edges 0   20,188
-========= ============= ========== ======== ========== ========= === ===========
+================ ============= ========== ======== ========== ========= === ===========
+Record           Stage reached WNS (ps)   TNS (ps) Hold (ps)  Overflow  DRC Area (um2)
+================ ============= ========== ======== ========== ========= === ===========
+place_200        placement     -25.1      -230                              17,570 [1]_
+cts_200          clock tree    -55.1      -12,350  +10.0
+route_200        sign-off      +2.5 [2]_  0        +14.6 [2]_ 151 edges 0   20,310
+eco_v4           routed ECO    +6.7 [3]_  0        +13.3 [3]_ 83 edges  0   20,065
+final_v6         sign-off      +17.1 [4]_ 0        +18.2 [4]_ 147 edges 0   20,188
+route_congestion global route                                 18 edges  0
+final_v7         sign-off      +15.1 [5]_ 0        +18.2 [5]_ 18 edges  0   20,299
+================ ============= ========== ======== ========== ========= === ===========
 
 .. [1] Synthesized standard cells with scan flops, before placement repair.
 .. [2] From the first sign-off run's timing reports. Shift-mode hold missed by 16.5 ps at SS.
 .. [3] The flow's extraction after the ECO, not yet seen by a sign-off run.
 .. [4] From the whole sign-off run at commit 460adb2 on the layout of commit e2d21e1 (area from that run). Shift hold was +9.5 ps at FF.
+.. [5] From the clean `make signoff` run at commit fce221f (`final_v7`). Shift hold was +9.5 ps at FF.
+
+The record `route_congestion` is the global route of the layout of commit 61fdb2d with the new derates, judged by its overflow and the router's DRC after detailed routing; its slack was not recorded. The records `route_congestion` and `timing_audits` give the global route overflow and the cost of the timing audits, with the probe runs behind them.
