@@ -3,7 +3,7 @@ Kaersutite-HA integration guide
 
 Kaersutite-HA is one slice of the inbound write path of the I/O die, built flat as `kaersutite_ha` on ASAP7. The chip takes it twelve times, once for each DDR5 channel. Each copy has the I/O agent's mesh stop on its west edge and the memory controller of its channel on its east edge, and it takes its clocks, resets, AHB-Lite registers, TAP and scan ports on its north edge. Supply comes from the bumps above it. The fields of the ports and registers are given in the interface specification (Kaersutite-HA interface) and are not repeated here.
 
-The slice is not signed off. On the final layout the whole sign-off run passed 24 checks, among them slack in every mode and corner, IR drop, DRC, LVS and equivalence. The timing audits `clocks`, `sdc`, `constrained` and `exceptions` ended without a verdict, as the run record Final layout and whole sign-off run explains.
+The slice is not signed off. On the final layout, rebuilt from a clean checkout of commit fce221f, the whole sign-off run passed 25 checks, among them slack in every mode and corner, IR drop, DRC, LVS and equivalence, and gave SIGNOFF OPEN. The timing audits `clocks`, `sdc`, `constrained` and `exceptions` cannot end within the time that a run allows on the routed layout, and a check of the constraints with `check_setup` in every mode and corner stands in for them, as the run records Clean make signoff and Timing audits on the routed layout explain.
 
 Outline and pins
 ----------------
@@ -187,8 +187,8 @@ The earliest edge of group g must come at least 1 ns after the latest edge of gr
 ====== ==================== ==================== ====================
 Corner Groups 0 and 1 (ps)  Groups 1 and 2 (ps)  Groups 2 and 3 (ps)
 ====== ==================== ==================== ====================
-SS     2251.2               2320.7               2291.4
-FF     1105.6               1141.2               1117.2
+SS     2247.4               2318.8               2292.6
+FF     1103.7               1138.8               1119.2
 ====== ==================== ==================== ====================
 
 Reading the group map
@@ -240,9 +240,9 @@ Two workloads were analysed at the typical corner (TT, 0.70 V, 25 C) with the pa
 ========================== ================ =========== =================== ===================
 Workload                   SRAM power       Power (mW)  VDD                 VSS
 ========================== ================ =========== =================== ===================
-Functional, sign-off       Liberty          97.49       12.7 mV, 1.81%      13.3 mV, 1.90%
-Functional, own analysis   Budget figures   77.31       9.82 mV, 1.40%      12.65 mV, 1.81%
-Shift, own analysis        Budget figures   14.98       1.41 mV, 0.20%      1.55 mV, 0.22%
+Functional, sign-off       Liberty          97.42       12.7 mV, 1.81%      13.4 mV, 1.92%
+Functional, own analysis   Budget figures   77.22       9.83 mV, 1.40%      12.78 mV, 1.83%
+Shift, own analysis        Budget figures   14.89       1.39 mV, 0.20%      1.55 mV, 0.22%
 ========================== ================ =========== =================== ===================
 
 The functional workload is the heavier one. In the sign-off run the worst VDD drop lies at the write buffer SRAM `u_write_buffer.bank1_slice_4.ram` (154.588, 23.328) and the worst VSS drop at `rebuffer13666` (28.701, 21.06), both near the south edge. At 0.70 V the sign-off power is a current of about 139 mA for each copy (estimate). The power document (Power and IR drop), sections Results and Sign-off's power and IR checks, gives the breakdown.
@@ -256,7 +256,7 @@ The static drop must stay within 3% of the supply on each rail at 1.25 times the
 Rail   Slice, workload    Slice, x 1.25    Left of 3%, x 1.25      Left of 2.4%, at the workload
 ====== ================== ================ ======================= ==================================
 VDD    1.81% (12.7 mV)    2.26% (15.8 mV)  0.74% (5.2 mV)          0.59% (4.1 mV)
-VSS    1.90% (13.3 mV)    2.38% (16.7 mV)  0.62% (4.3 mV)          0.50% (3.5 mV)
+VSS    1.92% (13.4 mV)    2.40% (16.8 mV)  0.60% (4.2 mV)          0.48% (3.4 mV)
 ====== ================== ================ ======================= ==================================
 
 The die-level grid must meet these shares at every bump of every copy with all twelve copies drawing their current at once. The drop is static, so the stagger of the shift groups and the peak current of a clock edge are not seen, only the typical corner was analysed, and current density was not checked, since ASAP7 gives no limit for it.
@@ -307,19 +307,19 @@ The scan shift simulation, the four-state check and equivalence checking ran on 
 Timing model accuracy
 ~~~~~~~~~~~~~~~~~~~~~
 
-`make handoff` also times 64 ports of the four interface groups on the flat routed layout, with the same driver-free constraints and budgets as the models, and compares each setup and hold requirement and each clock-to-output with the model (`model_compare_ss.txt`, `model_compare_ff.txt`). The largest differences on the layout of this release are given below, in ps.
+`make handoff` also times 62 ports of the four interface groups on the flat routed layout, with the same driver-free constraints and budgets as the models, and compares each setup and hold requirement and each clock-to-output with the model (`model_compare_ss.txt`, `model_compare_ff.txt`, 124 figures at each corner). The largest differences on the final layout (commit fce221f, rebuilt by `make signoff`) are given below, in ps.
 
 ========= ================ ========================= ================ =========================
 Group     SS inputs        SS clock-to-output        FF inputs        FF clock-to-output
                            (model, derated)                           (model, derated)
 ========= ================ ========================= ================ =========================
-`w_*`     0.008            39.9, 0.63                1.83             21.4, 0.43
-`e_*`     0.006            41.0, 0.60                0.051            23.5, 0.38
-`ahb_*`   0.008            22.5, 0.40                0.006            10.5, 0.14
-TAP       0.004            12.8, 0.30                0.004            6.1, 0.07
+`w_*`     0.011            40.9, 0.76                1.85             21.7, 0.47
+`e_*`     0.012            40.7, 0.71                0.052            24.0, 0.42
+`ahb_*`   0.014            23.8, 0.43                0.008            11.1, 0.18
+TAP       0.006            13.0, 0.29                0.003            6.2, 0.08
 ========= ================ ========================= ================ =========================
 
-The setup and hold checks of the models already contain the slice's derates. The clock-to-output arcs do not, so you must put the cell delay derates of the slice (0.95 early, 1.05 late) on each model instance and add no derate to its checks. Without them a model reads the late clock-to-output early and the early one late, by up to 41 ps at SS, which is optimistic for both setup and hold at chip level. The one FF hold figure of 1.83 ps (`w_cpl_ready`) is stricter in the model than on the flat layout.
+The setup and hold checks of the models already contain the slice's derates. The clock-to-output arcs do not, so you must put the cell delay derates of the slice (0.95 early, 1.05 late) on each model instance and add no derate to its checks. Without them a model reads the late clock-to-output early and the early one late, by up to 41 ps at SS, which is optimistic for both setup and hold at chip level. The one FF hold figure of 1.85 ps (`w_cpl_ready`) is stricter in the model than on the flat layout.
 
 You must time the models with propagated clocks. With ideal clocks the timer takes the model's clock tree delay out of every arc, which moved the figures by 170 to 540 ps. The models leave out the exceptions written with `-through` or `-to`, that is, the bounds between `clk` and `hclk` and on `scan_out`, and none of the compared ports depends on them. Six AHB inputs are untimed in `func`, in the model as on the flat layout, because the slave never reads them (`ahb_hburst[0]`, `ahb_hburst[2]`, `ahb_hprot[0]`, `ahb_hprot[3]`, `ahb_htrans[0]` and `ahb_hwdata[31]`).
 

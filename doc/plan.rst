@@ -238,8 +238,8 @@ The step is set at the fast corner, where the delay line is shortest. It must co
 ====== ====================== ====================== ======================
 Corner Groups 0 and 1 (ps)    Groups 1 and 2 (ps)    Groups 2 and 3 (ps)
 ====== ====================== ====================== ======================
-SS     2251.2                 2320.7                 2291.4
-FF     1105.6                 1141.2                 1117.2
+SS     2247.4                 2318.8                 2292.6
+FF     1103.7                 1138.8                 1119.2
 ====== ====================== ====================== ======================
 
 Groups are assigned by unit. The tracker, conflict table and completion entries are split into four index ranges, and the other units are spread over the groups to balance the counts. Every register on a port path, functional or scan, is in group 0, which has no delay line, so that every port is timed against one clock arrival in every mode. Each SRAM takes the group of the registers that drive its inputs.
