@@ -63,7 +63,7 @@ capture, SS                    547 ports of the first pass           1,007 resul
 shift, SS                      clock pairs not finished              clock pairs not finished
 ============================== ===================================== ==========================================
 
-The first pass of func and capture now takes about an hour. The second pass, with the path exceptions in force, costs more for each search (14 to 19 s in the func probe), so func and capture need several hours more, and shift has not finished its clock pairs in any run. No audit session can end within the time that a session leaves for a whole run.
+The first pass of func and capture now takes about an hour. The second pass, with the path exceptions in force, costs more for each search (14 to 19 s in the func probe), so func and capture need several hours more, and shift has not finished its clock pairs in any run. No audit session can end within the few hours that a whole run can be given.
 
 What stands in
 --------------
