@@ -4,7 +4,7 @@ Kaersutite-HA is one inbound write-ordering home agent slice of a server I/O die
 
 ![Routed layout](runs/layout.png)
 
-**Status: not signed off.** A clean `make signoff` at commit fce221f (run record `runs/final_v7.rst`) rebuilt the layout from synthesis to the routed ECO and GDS and gave **SIGNOFF OPEN**: 25 checks passed, among them slack in every mode and corner, IR drop, DRC, LVS, equivalence, gate-level simulation and mutants, and every own check of the target passed. The four timing audits `clocks`, `sdc`, `constrained` and `exceptions` are open with 'tool:' rows in `signoff/pending`: the command's audit runs one timing search for each of the 1,001 port bits, twice, and on the routed layout it cannot end within a session (`runs/timing_audits.rst`). `make constraint-check`, `check_setup` on the routed layout in every mode at SS, FF and TT, stands in for them and passes. RTL freeze is declared at commit 4fafb00, with two later RTL changes, each for a reason from a report or a failing check: the stagger step of 33 delay cells (commit 5aa3cef, the stagger report) and the reset and masked `e_req_last` (commit 6fd692f, the four-state check).
+**Status: not signed off.** A clean `make signoff` at commit fce221f (run record `runs/final_v7.rst`) rebuilt the layout from synthesis to the routed ECO and GDS and gave **SIGNOFF OPEN**: 25 checks passed, among them slack in every mode and corner, IR drop, DRC, LVS, equivalence, gate-level simulation and mutants, and every own check of the target passed. The four timing audits `clocks`, `sdc`, `constrained` and `exceptions` are open with 'tool:' rows in `signoff/pending`: the command's audit runs one timing search for each of the 1,001 port bits, twice, and on the routed layout it cannot end within the few hours that a whole run can be given (`runs/timing_audits.rst`). `make constraint-check`, `check_setup` on the routed layout in every mode at SS, FF and TT, stands in for them and passes. RTL freeze is declared at commit 4fafb00, with two later RTL changes, each for a reason from a report or a failing check: the stagger step of 33 delay cells (commit 5aa3cef, the stagger report) and the reset and masked `e_req_last` (commit 6fd692f, the four-state check).
 
 ## Targets and results
 
@@ -42,7 +42,13 @@ The SRAM power and every IR figure rest on typical-only SRAM models and are esti
 
 ## Release 1.0
 
-@RELEASE@
+Release 1.0 is tag `v1.0`. Its design files (RTL, bench, constraints, flow and sign-off configuration) are those of commit c60e47b, on which the release run was made; the later commits change only documents, run records and the reasons in `signoff/pending`.
+
+**Release 1.0 is not signed off.** The release run (`signoff run signoff/kaersutite_ha.toml --release`, record `runs/release_1_0.rst`) gave SIGNOFF FAIL: 25 checks passed, and `clocks`, `sdc`, `constrained` and `exceptions` failed, because under the release bars their open 'tool:' rows count as failures. The clean `make signoff` run on the same layout gave SIGNOFF OPEN with only those rows.
+
+The hand-off views are built from the final routed database by `make handoff` into `build/handoff/` (about 2 minutes) and are not committed: the GDS, a LEF abstract, Liberty timing models of `func` at SS and FF (each corner in a session of its own, from constraints without `set_driving_cell`), the netlist, SPEF at SS, FF and TT, the SDC of `func`, shift and capture, the stagger group map and both IR results. It also compares the models with flat timing of the layout at each corner: with the slice's cell derates on the model instance the largest difference is 0.76 ps at SS and 1.85 ps at FF. `doc/integration.rst` is the integration guide and says how each view was made and which figures are estimates.
+
+The open items of the release are those listed under Open items below, with their figures: the four timing audits without a verdict, 18 global route edges over capacity, two mutant survivors, the hand-run random-start resets, IDCODE's manufacturer field, and the checks left out of CI.
 
 ## Using the repository
 
