@@ -1,7 +1,7 @@
 Release run of version 1.0
 ==========================
 
-The release run (`signoff run signoff/kaersutite_ha.toml --release -j 10`) was made in the clean clone of commit c60e47b, on the layout that `make signoff` had rebuilt there from commit fce221f (the commits between them change no design, flow or sign-off file). With `--release` an open item fails. It cannot be combined with `--record`, and the clean run's `record` check had found every main figure within 2% of `runs/signoff.csv`, so that file stands.
+The release run (`signoff run signoff/kaersutite_ha.toml --release -j 10`) was made in the clean clone of commit c60e47b, on the layout that `make signoff` had rebuilt there from commit fce221f (the commits between them change no RTL, bench, constraint, layout script or sign-off file). With `--release` an open item fails. It cannot be combined with `--record`, and the clean run's `record` check had found every main figure within 2% of `runs/signoff.csv`, so that file stands.
 
 .. code-block:: text
 
