@@ -22,7 +22,9 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) \
 	OPENROAD_EXE=$(ROUTER_EXE) \
-	SYNTH_NETLIST_FILES=$(SYNTH_DIR)/kaersutite_ha.v
+	SYNTH_NETLIST_FILES=$(SYNTH_DIR)/kaersutite_ha.v \
+	TREE_BUILD_TCL=$(PROJECT_DIR)/tools/hooks/tree_build.tcl \
+	ROUTED_REPAIR_TCL=$(PROJECT_DIR)/tools/hooks/routed_repair.tcl
 
 # Stages after placement start from the saved results and always run, since
 # the flow does not follow changes of the hook scripts. The flow otherwise
