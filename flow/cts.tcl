@@ -51,10 +51,9 @@ puts "Clock tree: [llength $sram_pins] SRAM clock pins taken off the root"
 
 # Build the trees from clk, hclk and tck
 #
-# The four group muxes all pass clk in function mode, so the tree builder
-# balances the groups as one clock behind them. The skew limit holds the port
-# registers to one arrival and keeps useful skew small.
-clock_tree_synthesis -max_skew 40
+# The build command carries an option of the router's own tree builder, so it
+# stands in the hook that TREE_BUILD_TCL names.
+source $::env(TREE_BUILD_TCL)
 
 # Find a leaf net of a group's tree: a clock net that a tree buffer drives
 # and that reaches register clock pins

@@ -39,8 +39,11 @@ foreach size {1 2 3 4} {
 }
 unset_dont_use $hold_cells
 set hold_margin [expr {$sdc eq "flow" ? $::env(ECO_HOLD_MARGIN) : $::env(ECO_TEST_HOLD_MARGIN)}]
-repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $::env(RCX_RULES)]
+
+# Run the repair of the hook that ROUTED_REPAIR_TCL names
+#
+# The routed repair is a command of the router's own, so it stands in tools/.
+source $::env(ROUTED_REPAIR_TCL)
 set_dont_use $hold_cells
 
 # Fill the rows again and tie the new cells to the supplies
