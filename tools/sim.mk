@@ -23,3 +23,65 @@ bench:
 		fi; \
 	done; \
 	exit $$status
+
+# Minimum-length resets from random start states
+#
+# The DUT runs in two states from a random or all-ones start, and the bench
+# around it stays in four states. Each start runs reset_min, whose first
+# resets meet that start state at their minimum length.
+#
+# A flop left out of reset shows from about half of the starts (9 of these 17
+# for the bad input), so sixteen fixed seeds rarely miss one, and a failing
+# start repeats. The runs take about a minute in all.
+RESET_RANDOM_DIR ?= build/reset_random
+RESET_RANDOM_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
+RESET_RANDOM_STARTS ?= $(RESET_RANDOM_SEEDS) ones
+RESET_RANDOM_RTL ?=
+RESET_RANDOM_BAD := tests/cases/ha_csr_no_inject_reset.v
+
+.PHONY: reset-random reset-random-bad-input
+
+# Give the scope beside the module, because a module name that matches
+# nothing leaves the DUT in four states without a message, while an unknown
+# scope stops the run. One simulation and one build thread keep a run near
+# two cores. With its defaults a run took nearly four and gained only a tenth.
+reset-random:
+	rm -rf $(RESET_RANDOM_DIR)/runs
+	mkdir -p $(RESET_RANDOM_DIR)/runs
+	@status=0; count=0; total=$(words $(RESET_RANDOM_STARTS)); \
+	if [ $$total -eq 0 ]; then echo "reset-random: no start given"; exit 1; fi; \
+	for start in $(RESET_RANDOM_STARTS); do \
+		count=$$((count + 1)); \
+		case $$start in \
+			ones) mode=1 ;; \
+			*[!0-9]*) echo "reset-random: unknown start $$start"; status=1; continue ;; \
+			*) mode=random:$$start ;; \
+		esac; \
+		log=$(RESET_RANDOM_DIR)/runs/reset_min.$$start.log; \
+		echo "reset-random: start $$start ($$count of $$total, $$(date -u +%H:%M:%S))"; \
+		timeout 600 $(SIM_EXE) sim $(RESET_RANDOM_RTL) -f tb/files.f --top kaersutite_ha_tb --seed $(SIM_SEED) \
+			--threads 1 --build-threads 1 --two-state=$$mode --two-state-module kaersutite_ha \
+			--two-state-scope kaersutite_ha_tb.dut +test=reset_min +period_ns=0.952 > $$log 2>&1; \
+		code=$$?; \
+		if [ $$code -eq 0 ] && tail -n 1 $$log | grep -q "^BENCH PASS"; then \
+			echo "  $$(tail -n 1 $$log), $$(grep -m 1 '^FIGURE cycles ' $$log | cut -d ' ' -f 3) cycles"; \
+		else \
+			echo "  FAILED with exit code $$code, see $$log"; \
+			grep -m 1 '^BENCH FAIL' $$log | sed 's/^/  /'; \
+			status=1; \
+		fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "reset-random: $$total of $$total starts passed"; \
+	else echo "reset-random: FAILED"; fi; \
+	exit $$status
+
+# The same runs with inject_double_q left out of reset must fail in the bench
+reset-random-bad-input:
+	rm -rf $(RESET_RANDOM_DIR)/bad
+	@echo "Expecting a failure: $(RESET_RANDOM_BAD)"
+	@if $(MAKE) --no-print-directory reset-random RESET_RANDOM_DIR=$(RESET_RANDOM_DIR)/bad \
+		RESET_RANDOM_RTL=$(RESET_RANDOM_BAD); then \
+		echo "ERROR: passed on a bad input"; exit 1; fi
+	@failed=$$(grep -l '^BENCH FAIL' $(RESET_RANDOM_DIR)/bad/runs/*.log | wc -l); \
+	if [ $$failed -eq 0 ]; then echo "ERROR: no run failed in the bench"; exit 1; fi; \
+	echo "The random-start runs failed on their bad input, $$failed of $(words $(RESET_RANDOM_STARTS)) in the bench"
