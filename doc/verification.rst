@@ -245,7 +245,7 @@ interface specification.
        stopped at a random point, then recovery and the register, counter
        and IDCODE values.
      - Minimum reset lengths
-     - Random flop states, which the four-state simulator does not give
+     - Random flop states, which only ``make reset-random`` gives
    * - ``reset_cross``
      - ``rst_n`` at each of 40 ``clk`` offsets from the post of a ``CTRL``
        write, and at five offsets after a ``STREAM_LIMIT`` write. ``hresetn``
@@ -309,12 +309,14 @@ of the reset section of the interface specification.
      - As for ``rst_n``
      - As for ``rst_n``
    * - Random start state
-     - ``reset_min`` starts from the unknown state of the four-state
-       simulator with every reset at its minimum length, and every control
-       output must be known from the cycle its domain leaves reset. Random
-       starts were run by hand (see below)
+     - Covered by ``make reset-random``, which runs ``reset_min`` from 16
+       random starts and from all ones with every reset at its minimum
+       length (see below). In ``make bench`` the same run starts from the
+       unknown state, and every control output must be known from the cycle
+       its domain leaves reset.
      - As for ``rst_n``
-     - As for ``rst_n``
+     - As for ``rst_n``, except that the TAP flops take ``trst_n`` at once,
+       so only its shift registers meet the random state
    * - Each cycle of a transfer between clocks
      - Covered by ``reset_cross``, with ``rst_n`` at 40 ``clk`` offsets from
        the post of a ``CTRL`` write of 2 over 3. The ``clk`` domain must take
@@ -348,13 +350,27 @@ Random starts
 ~~~~~~~~~~~~~
 
 The four-state simulator starts every flop unknown, which covers a random
-start only as far as unknown values propagate. ``reset_min`` was therefore
-also run under Verilator with random starts (``+verilator+rand+reset+2`` and
-``+verilator+seed+N`` for N from 1 to 10) and with all ones
-(``+verilator+rand+reset+1``), and every one of these passed. These runs
-are not part of ``make bench`` or of the sign-off bench check. The whole
-sign-off run repeats every bench run on the netlists from three random
-starts and from all ones, and that was not run for these changes.
+start only as far as unknown values propagate. An unknown condition of an
+``if`` statement takes the ``else`` branch, for example, so a flop left out
+of reset can behave as if it were reset. You run the random starts with
+``make reset-random``. It runs ``reset_min`` with the slice in two states,
+from seeds 1 to 16 and from all ones, while the bench and the reference
+model stay in four states. Every flop and every SRAM word of the slice takes
+its value from the start. A run passes only if the simulator ends without an
+error and its log ends with ``BENCH PASS``, and the target fails if any start
+fails, cannot start or runs longer than 600 s. It prints each start and its
+result as it goes. The 17 runs take about 70 s, one after another, on about
+two cores.
+
+``reset_min`` was also run by hand under Verilator with random starts
+(``+verilator+rand+reset+2`` and ``+verilator+seed+N`` for N from 1 to 10)
+and with all ones (``+verilator+rand+reset+1``), and every one of these
+passed. The clean sign-off run at commit fce221f came after these reset
+changes. Its gate-level simulation repeated every bench run on the
+synthesized and on the final netlist from three random starts
+(``+verilator+rand+reset+2`` with seeds 1 to 3) and from all ones
+(``+verilator+rand+reset+1``). All 24 items of that check, 12 runs on each
+netlist, passed from all four starts.
 
 A reset held low from time zero gives no falling edge in a two-state
 simulator, so ``reset_min`` raises each reset for 10 ps and asserts it again
@@ -366,6 +382,37 @@ was cleared only at the first falling ``tck`` edge (13.3 ns), and the
 ``trst_n`` held low at power-up clears ``TESTCFG`` at once, so this is taken
 as a limit of the simulation and not as a miss of the design. Note that the
 specification does not require ``hresetn`` to outlast ``trst_n``.
+
+The pulse overwrites little of the random start. Only the reset
+synchronizers and the TAP take their reset asynchronously, and every other
+flop is reset at the edges of its own clock while its synchronized reset is
+low. In a waveform dump of four starts (seeds 1 and 2, all ones and all
+zeros), 3,586 of the 3,846 ``reg`` variables of the slice still differed
+between the starts at 0.575 ns, after the falling edge of the pulse and
+before the first ``clk`` edge. The minimum-length resets therefore meet the
+random state in every domain but the TAP, whose state, instruction,
+``TESTCFG`` and TDO flops are cleared by the falling edge of ``trst_n``. At
+cycle 55, after the ``ID`` read, 2,854 of them still differed. These are the
+entry fields of the tracker, the completion block and the conflict table,
+the queue and skid contents and the SRAM read registers, which no reset
+clears.
+
+``make reset-random-bad-input`` runs the same 17 starts on a copy of the CSR
+block with ``inject_double_q`` left out of reset
+(``tests/cases/ha_csr_no_inject_reset.v``). It passes only if the
+random-start target fails and at least one run ends in ``BENCH FAIL``. Of the
+17 starts, 9 failed with ``write 0 (line 2940000013c0 stream 0 seq c3b5)
+beat 0 poison 1, expected 0``, because a request that starts at 1 poisons the
+first write after the reset. The four-state ``reset_min`` passes on the same
+copy, since the unknown request is taken as no request. The bad input
+therefore also shows that the random start takes effect.
+
+Only the first reset of each domain meets a random state. The later rounds
+of ``reset_min`` follow random traffic, and the bench's own seed is the same
+for every start, so the starts differ only in the state of the slice.
+``reset_mid`` and ``reset_cross`` are not part of the target. They were run
+the same way by hand from seeds 1 and 2 and from all ones, and all six runs
+passed.
 
 Results
 ~~~~~~~

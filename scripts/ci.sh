@@ -9,6 +9,11 @@ step() { echo; echo "=== $* ($(date -u +%H:%M:%S))"; }
 step "sign-off: lock, design, bench, mutants"
 signoff run signoff/kaersutite_ha.toml --only lock,design,bench,mutants
 
+# Run the minimum-length resets from random starts, then on their bad input
+step "random-start reset runs and their bad input"
+make reset-random
+make reset-random-bad-input
+
 # Run the flow at full size as far as it goes
 step "flow: synthesis, floorplan, placement"
 make synth
