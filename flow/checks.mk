@@ -2,14 +2,15 @@
 #
 # Included by the top Makefile, which runs from the project root. Targets:
 # check-floorplan, check-slvt, check-groups, check-hold, check-route,
-# check-bad-inputs.
+# check-bad-inputs, leakage-report, leakage-compare, leakage-report-bad-input.
 
 PLACED_DEF ?= build/flow/results/asap7/kaersutite_ha/base/3_place.def
 SYNTH_NETLIST ?= build/synth/kaersutite_ha.v
 FINAL_DEF ?= build/flow/results/asap7/kaersutite_ha/base/6_final.def
 FINAL_REPORTS ?= build/flow/reports/asap7/kaersutite_ha/base
 
-.PHONY: check-floorplan check-slvt check-groups check-hold check-route check-bad-inputs
+.PHONY: check-floorplan check-slvt check-groups check-hold check-route check-bad-inputs \
+	leakage-report leakage-compare leakage-report-bad-input
 
 check-floorplan:
 	python3 scripts/check_floorplan.py $(PLACED_DEF) --config flow/config.mk
@@ -40,3 +41,45 @@ check-bad-inputs:
 		if python3 $$run; then echo "ERROR: passed on a bad input"; exit 1; fi; \
 	done
 	@echo "Every check failed on its bad input"
+
+# Standard cell leakage from the Liberty at TT and SS
+#
+# LEAKAGE_POWER may name the sign-off per-instance power table of the same
+# layout, to set the Liberty figures against it. For leakage-compare, set
+# LEAKAGE_BASE to the layout before the change and LEAKAGE_DEF to the one after.
+LEAKAGE_DEF ?= $(FLOW_RESULTS)/6_final.def
+LEAKAGE_DIR ?= build/leakage
+LEAKAGE_POWER ?=
+LEAKAGE_BASE ?=
+LEAKAGE_REDUCTION ?=
+
+leakage-report:
+	mkdir -p $(LEAKAGE_DIR)
+	set -o pipefail; python3 scripts/leakage_report.py $(LEAKAGE_DEF) --out $(LEAKAGE_DIR) \
+		--instances $(LEAKAGE_DIR)/instances.tsv $(if $(LEAKAGE_POWER),--power $(LEAKAGE_POWER)) \
+		| tee $(LEAKAGE_DIR)/report.txt
+
+leakage-compare:
+	@test -n "$(LEAKAGE_BASE)" || { echo "ERROR: set LEAKAGE_BASE to the DEF before the change"; exit 1; }
+	mkdir -p $(LEAKAGE_DIR)/compare
+	set -o pipefail; python3 scripts/leakage_report.py $(LEAKAGE_BASE) --compare $(LEAKAGE_DEF) \
+		--out $(LEAKAGE_DIR)/compare $(if $(LEAKAGE_REDUCTION),--reduction $(LEAKAGE_REDUCTION)) \
+		| tee $(LEAKAGE_DIR)/compare/report.txt
+
+# The report must stop on each bad input, with the message for that input
+leakage-report-bad-input:
+	@for run in "tests/cases/leakage_unknown_master.def|have no Liberty cell" \
+	            "tests/cases/leakage_no_components.def|no COMPONENTS section" \
+	            "tests/cases/leakage_unknown_master.def --sram-lib tests/cases/leakage_broken.lib|unbalanced braces" \
+	            "tests/cases/leakage_small.def --compare tests/cases/leakage_small.def --reduction 30|leakage reduction under"; do \
+		arguments=$${run%%|*}; message=$${run#*|}; \
+		echo "Expecting a failure: $$arguments"; \
+		if output=$$(python3 scripts/leakage_report.py $$arguments 2>&1); then \
+			echo "$$output"; echo "ERROR: passed on a bad input"; exit 1; \
+		fi; \
+		echo "$$output" | tail -n 1; \
+		if ! echo "$$output" | grep -q "$$message"; then \
+			echo "ERROR: failed without the message \"$$message\""; exit 1; \
+		fi; \
+	done
+	@echo "The leakage report failed on every bad input"
