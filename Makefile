@@ -15,6 +15,7 @@ include tools/scan.mk
 include tools/power.mk
 include tools/handoff.mk
 include flow/checks.mk
+include tools/timing_checks.mk
 
 # Ordering models, outside CI
 model:
@@ -39,7 +40,7 @@ signoff-early:
 # side by side, and the target fails if any of them fails.
 SIGNOFF_CORES ?= 8
 SIGNOFF_OWN := check-floorplan check-slvt check-groups check-hold check-route constraint-check \
-	shift-sim xcheck stagger-report stagger-map signoff-ir reset-random
+	clock-check exception-check shift-sim xcheck stagger-report stagger-map signoff-ir reset-random
 
 signoff:
 	rm -rf build/synth build/flow build/scan build/power build/constraint_check build/signoff/kaersutite_ha
