@@ -39,6 +39,12 @@ step "constraint check on the routed design, and its bad input"
 make constraint-check
 make constraint-check-bad-input
 
+# Hold the clock tree and every exception to the routed layout
+step "clock and exception checks on the routed design, and their bad inputs"
+make -j 2 clock-check exception-check
+make clock-check-bad-input exception-check-bad-input
+make leakage-report leakage-report-bad-input
+
 # Check the routed layout's macros, supplies and nets, and the coverage
 step "sign-off: coverage, macros, grid and routing on the routed design"
 signoff run signoff/kaersutite_ha.toml --only coverage,macros,grid,routing --out build/signoff/ci_layout
