@@ -3,14 +3,28 @@
 # Included by the top Makefile after flow.mk, whose paths and flow call it
 # takes. laypnr runs each script of flow/ through the flow's run target,
 # which hands it the platform's libraries and extraction rules, with one
-# corner a session and 4 threads. The scripts write into build/handoff/work,
-# and only what they finish is moved up into build/handoff.
+# corner a session and 4 threads. The scripts write into
+# build/handoff/RELEASE/work, and only what they finish is moved up into
+# build/handoff/RELEASE.
 
-HANDOFF_DIR := $(PROJECT_DIR)/build/handoff
+# Release 1.0 is the routed database of the flow, release 1.1 the ECO's copy
+# of it. Each has its own committed stagger map and IR results.
+HANDOFF_RELEASE ?= 1.1
+HANDOFF_VARIANT_1.0 := base
+HANDOFF_VARIANT_1.1 := eco
+HANDOFF_SUMMARIES_1.0 := handoff
+HANDOFF_SUMMARIES_1.1 := handoff/eco
+ifeq ($(HANDOFF_VARIANT_$(HANDOFF_RELEASE)),)
+$(error HANDOFF_RELEASE must be 1.0 or 1.1, not $(HANDOFF_RELEASE))
+endif
+HANDOFF_RESULTS := $(FLOW_WORK)/results/asap7/kaersutite_ha/$(HANDOFF_VARIANT_$(HANDOFF_RELEASE))
+HANDOFF_SUMMARIES := $(HANDOFF_SUMMARIES_$(HANDOFF_RELEASE))
+
+HANDOFF_DIR := $(PROJECT_DIR)/build/handoff/$(HANDOFF_RELEASE)
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_THREADS ?= 4
-HANDOFF_DB := $(FLOW_RESULTS)/6_final.odb
+HANDOFF_DB := $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF_SDC := $(HANDOFF_WORK)/kaersutite_ha_func_model.sdc
 HANDOFF_CORNERS := ss ff
 HANDOFF_SPEF_CORNERS := ss ff tt
@@ -41,20 +55,20 @@ HANDOFF_FILES := kaersutite_ha.gds kaersutite_ha.lef kaersutite_ha.v $(HANDOFF_S
 .NOTPARALLEL: handoff
 
 handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) $(HANDOFF_WORK)/abstract_check.txt
-	@echo "handoff: views of $(HANDOFF_DB) in $(HANDOFF_DIR)"
+	@echo "handoff: release $(HANDOFF_RELEASE), views of $(HANDOFF_DB) in $(HANDOFF_DIR)"
 	@cd $(HANDOFF_DIR) && ls -l $(HANDOFF_FILES)
 
 # The final database must be the newest result, else the GDS and DEF are
 # left from an earlier layout
-$(HANDOFF_WORK)/layout_dates.txt: $(HANDOFF_DB) $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.def
+$(HANDOFF_WORK)/layout_dates.txt: $(HANDOFF_DB) $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_RESULTS)/6_final.def
 	mkdir -p $(HANDOFF_WORK) $(HANDOFF_LOGS)
-	@for result in $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.def; do \
+	@for result in $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_RESULTS)/6_final.def; do \
 		if [ $$result -ot $(HANDOFF_DB) ]; then \
-			echo "handoff: $$result is older than $(HANDOFF_DB); run make eco"; exit 1; fi; \
+			echo "handoff: $$result is older than $(HANDOFF_DB); run make eco or make leakage-eco"; exit 1; fi; \
 	done
 	ls -l --time-style=full-iso $^ > $@
 
-$(HANDOFF_DIR)/kaersutite_ha.gds: $(FLOW_RESULTS)/6_final.gds $(HANDOFF_WORK)/layout_dates.txt
+$(HANDOFF_DIR)/kaersutite_ha.gds: $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_WORK)/layout_dates.txt
 	cp $< $@
 
 # Abstract, netlist and parasitics, in one session
@@ -67,7 +81,7 @@ $(addprefix $(HANDOFF_DIR)/,kaersutite_ha.lef kaersutite_ha.v $(HANDOFF_SPEFS)) 
 	cd $(HANDOFF_WORK) && mv kaersutite_ha.lef kaersutite_ha.v $(HANDOFF_SPEFS) $(HANDOFF_DIR)/
 
 $(HANDOFF_WORK)/abstract_check.txt: $(HANDOFF_DIR)/kaersutite_ha.lef scripts/check_abstract.py
-	python3 scripts/check_abstract.py $< $(FLOW_RESULTS)/6_final.def | tee $@.part; exit $${PIPESTATUS[0]}
+	python3 scripts/check_abstract.py $< $(HANDOFF_RESULTS)/6_final.def | tee $@.part; exit $${PIPESTATUS[0]}
 	mv $@.part $@
 
 # Functional constraints without input drivers, for the timing model
@@ -103,7 +117,7 @@ $(HANDOFF_DIR)/constraints/%.sdc: constraints/%.sdc
 	cp $< $@
 
 # Stagger map and IR figures of the final layout
-$(addprefix $(HANDOFF_DIR)/,stagger_group_map.tsv ir_functional.txt ir_shift.txt): $(HANDOFF_DIR)/%: handoff/%
+$(addprefix $(HANDOFF_DIR)/,stagger_group_map.tsv ir_functional.txt ir_shift.txt): $(HANDOFF_DIR)/%: $(HANDOFF_SUMMARIES)/%
 	mkdir -p $(dir $@)
 	cp $< $@
 
@@ -112,7 +126,7 @@ handoff-bad-inputs: $(HANDOFF_DIR)/kaersutite_ha.lef
 	mkdir -p $(HANDOFF_WORK)/bad
 	sed '/^  PIN VDD$$/,/^  END VDD$$/d' $< > $(HANDOFF_WORK)/bad/no_supply.lef
 	@echo "Expecting a failure: an abstract without VDD"
-	@if python3 scripts/check_abstract.py $(HANDOFF_WORK)/bad/no_supply.lef $(FLOW_RESULTS)/6_final.def; then \
+	@if python3 scripts/check_abstract.py $(HANDOFF_WORK)/bad/no_supply.lef $(HANDOFF_RESULTS)/6_final.def; then \
 		echo "ERROR: passed on a bad input"; exit 1; fi
 	@echo "Expecting a failure: a removal that the constraints do not hold"
 	@if python3 scripts/flatten_sdc.py constraints/kaersutite_ha_shift.sdc $(HANDOFF_WORK)/bad/shift.sdc \

@@ -68,9 +68,11 @@ scan-map: $(SCAN_NETLIST)
 
 # The committed map, from the final DEF
 SCAN_RUN ?= final at commit $(shell git rev-parse --short HEAD)
+STAGGER_MAP_OUT ?= handoff/stagger_group_map.tsv
 stagger-map:
+	mkdir -p $(dir $(STAGGER_MAP_OUT))
 	python3 scripts/scan_map.py $(SCAN_RESULTS)/6_final.def --flow-map $(SCAN_RESULTS)/scan_map.tsv \
-		--run "$(SCAN_RUN)" --output handoff/stagger_group_map.tsv
+		--run "$(SCAN_RUN)" --output $(STAGGER_MAP_OUT)
 
 # Shift, capture and unload through every chain
 shift-sim: scan-map $(SCAN_CELLS_L) $(SCAN_CELLS_SL)
