@@ -16,6 +16,7 @@ include tools/power.mk
 include tools/handoff.mk
 include flow/checks.mk
 include tools/timing_checks.mk
+include tools/eco.mk
 
 # Ordering models, outside CI
 model:

@@ -524,6 +524,56 @@ def power_table(path, summary, masters):
     return table
 
 
+# Room for a slower threshold
+
+def room_table(components, masters, slack_path, margin):
+    slacks = {}
+    with open(slack_path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header[:1] != ["instance"] or "slack_ps" not in header:
+            raise ReportError(f"{slack_path} has no instance and slack_ps columns")
+        column = header.index("slack_ps")
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            try:
+                slacks[fields[0]] = float(fields[column])
+            except (IndexError, ValueError):
+                raise ReportError(f"unparsed line in {slack_path}: {line.strip()}")
+    if not slacks:
+        raise ReportError(f"no cells in {slack_path}")
+    classes = (f"slack of {margin:g} ps or more", f"slack under {margin:g} ps", "kept as they are")
+    sums = {}
+    total = [0.0, 0.0]
+    found = 0
+    for name, master in components:
+        cell = masters[master]
+        if cell["kind"] != "logic":
+            continue
+        slack = slacks.get(name.replace("\\", ""))
+        if slack is None:
+            group = classes[2]
+        else:
+            found += 1
+            group = classes[0] if slack >= margin else classes[1]
+        entry = sums.setdefault((group, cell["threshold"]), [0, 0.0, 0.0])
+        entry[0] += 1
+        entry[1] += cell["tt"]
+        entry[2] += cell["ss"]
+        total[0] += cell["tt"]
+        total[1] += cell["ss"]
+    if found != len(slacks):
+        raise ReportError(f"{len(slacks) - found} cells of {slack_path} are not standard cells of the DEF")
+    table = Table("room", f"Standard cells by the worst setup slack through them over every mode, margin {margin:g} ps",
+                  [("cells", "s"), ("threshold", "s"), ("count", "d"), ("TT uW", ".2f"), ("TT %", ".1f"),
+                   ("SS uW", ".2f"), ("SS %", ".1f")])
+    for group in classes:
+        for threshold in THRESHOLDS:
+            if (group, threshold) in sums:
+                count, tt, ss = sums[(group, threshold)]
+                table.add(group, threshold, count, tt, share(tt, total[0]), ss, share(ss, total[1]))
+    return table
+
+
 # Before and after
 
 def compare_tables(before, after, masters_before, masters_after, summary_before, summary_after):
@@ -597,6 +647,8 @@ def main():
     parser.add_argument("--lib-dir", help="ASAP7 NLDM Liberty folder (default from FLOW_HOME)")
     parser.add_argument("--sram-lib", action="append", metavar="LIB", help="SRAM Liberty, repeatable")
     parser.add_argument("--jobs", type=int, default=2, help="processes for reading the Liberty")
+    parser.add_argument("--slack", metavar="TSV", help="worst setup slack of each swap candidate (instance, slack_ps)")
+    parser.add_argument("--margin", type=float, default=30.0, help="setup margin of a swap in ps, with --slack")
     parser.add_argument("--reduction", type=float, metavar="PERCENT",
                         help="with --compare, fail unless the standard cells leak this much less at TT and at SS")
     args = parser.parse_args()
@@ -652,6 +704,11 @@ def main():
     for table in tables:
         print(table.text())
         print()
+    if args.slack:
+        room = room_table(components, masters, args.slack, args.margin)
+        print(room.text())
+        print()
+        tables.append(room)
     if args.power:
         check = power_table(args.power, summary, masters)
         print(check.text())
