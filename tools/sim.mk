@@ -37,7 +37,7 @@ RESET_RANDOM_DIR ?= build/reset_random
 RESET_RANDOM_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
 RESET_RANDOM_STARTS ?= $(RESET_RANDOM_SEEDS) ones
 RESET_RANDOM_RTL ?=
-RESET_RANDOM_BAD := tests/cases/ha_csr_no_inject_reset.v
+RESET_RANDOM_BAD := $(RESET_RANDOM_DIR)/bad_rtl/ha_csr.v
 
 .PHONY: reset-random reset-random-bad-input
 
@@ -77,8 +77,11 @@ reset-random:
 
 # The same runs with inject_double_q left out of reset must fail in the bench
 reset-random-bad-input:
-	rm -rf $(RESET_RANDOM_DIR)/bad
-	@echo "Expecting a failure: $(RESET_RANDOM_BAD)"
+	rm -rf $(RESET_RANDOM_DIR)/bad $(dir $(RESET_RANDOM_BAD))
+	mkdir -p $(dir $(RESET_RANDOM_BAD))
+	sed "/inject_double_q <= 1'b0;/d" rtl/ha_csr.v > $(RESET_RANDOM_BAD)
+	test $$(diff rtl/ha_csr.v $(RESET_RANDOM_BAD) | grep -c '^<') -eq 1
+	@echo "Expecting a failure: $(RESET_RANDOM_BAD), rtl/ha_csr.v without the reset of inject_double_q"
 	@if $(MAKE) --no-print-directory reset-random RESET_RANDOM_DIR=$(RESET_RANDOM_DIR)/bad \
 		RESET_RANDOM_RTL=$(RESET_RANDOM_BAD); then \
 		echo "ERROR: passed on a bad input"; exit 1; fi
