@@ -398,8 +398,8 @@ the queue and skid contents and the SRAM read registers, which no reset
 clears.
 
 ``make reset-random-bad-input`` runs the same 17 starts on a copy of the CSR
-block with ``inject_double_q`` left out of reset
-(``tests/cases/ha_csr_no_inject_reset.v``). It passes only if the
+block with ``inject_double_q`` left out of reset, which it writes from
+``rtl/ha_csr.v`` by deleting that one assignment. It passes only if the
 random-start target fails and at least one run ends in ``BENCH FAIL``. Of the
 17 starts, 9 failed with ``write 0 (line 2940000013c0 stream 0 seq c3b5)
 beat 0 poison 1, expected 0``, because a request that starts at 1 poisons the
