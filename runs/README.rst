@@ -13,6 +13,8 @@ eco_v4           routed ECO    +6.7 [3]_  0        +13.3 [3]_ 83 edges  0   20,0
 final_v6         sign-off      +17.1 [4]_ 0        +18.2 [4]_ 147 edges 0   20,188
 route_congestion global route                                 18 edges  0
 final_v7         sign-off      +15.1 [5]_ 0        +18.2 [5]_ 18 edges  0   20,299
+leakage_eco      leakage ECO   +4.0 [6]_  0        +14.3 [6]_ 18 edges  0   20,299
+release_1_1      sign-off      +15.2 [7]_ 0        +18.2 [7]_ 18 edges  0   20,299
 ================ ============= ========== ======== ========== ========= === ===========
 
 .. [1] Synthesized standard cells with scan flops, before placement repair.
@@ -20,5 +22,7 @@ final_v7         sign-off      +15.1 [5]_ 0        +18.2 [5]_ 18 edges  0   20,2
 .. [3] The flow's extraction after the ECO, not yet seen by a sign-off run.
 .. [4] From the whole sign-off run at commit 460adb2 on the layout of commit e2d21e1 (area from that run). Shift hold was +9.5 ps at FF.
 .. [5] From the clean `make signoff` run at commit fce221f (`final_v7`). Shift hold was +9.5 ps at FF.
+.. [6] The router's timing in the ECO's own session, func at SS and FF, on release 1.0's extracted wires, which the ECO keeps. Shift hold was +9.5 ps at FF.
+.. [7] From the clean `make signoff-eco` run at commit d3c4499 (`release_1_1`). Shift hold was +9.4 ps at FF.
 
-The record `route_congestion` is the global route of the layout of commit 61fdb2d with the new derates, judged by its overflow and the router's DRC after detailed routing; its slack was not recorded. The records `route_congestion` and `timing_audits` give the global route overflow and the cost of the timing audits, with the probe runs behind them.
+The record `route_congestion` is the global route of the layout of commit 61fdb2d with the new derates, judged by its overflow and the router's DRC after detailed routing; its slack was not recorded. The records `route_congestion` and `timing_audits` give the global route overflow and the cost of the timing audits, with the probe runs behind them. The record `stand_in_checks` gives the clock and exception checks on release 1.0, and `leakage_eco` the leakage analysis and the threshold swap of release 1.1, whose wires, overflow and area are release 1.0's.
