@@ -486,3 +486,22 @@ is not part of the bench. The scan shift simulation catches this fault
 instead. ``make shift-sim-stuck-step`` ties that input high in the final
 netlist, and chains 8 to 15 then unload unknown bits (SHIFT FAIL with 10
 errors).
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's layout with standard cells swapped to a slower threshold, so its RTL, bench and synthesized netlist are release 1.0's. The checks that read a netlist or a layout ran again on the ECO layout in the clean ``make signoff-eco`` run at commit d3c4499, through ``make eco-own``.
+
+================================== ===========================================================
+Check                              Result on the ECO layout
+================================== ===========================================================
+``make eqcheck-eco``               The ECO netlist equals the flow's input netlist (25 s), which
+                                   equals the RTL, so the ECO layout equals the RTL
+``make shift-sim``                 SHIFT PASS through all 16 chains, on the ECO netlist
+``make xcheck``                    XCHECK PASS, on the ECO netlist
+``make reset-random``              17 of 17 starts pass (RTL, as in release 1.0)
+``make stagger-report``            2,247.4, 2,318.8 and 2,292.6 ps at SS, 1,103.7, 1,138.8 and
+                                   1,119.2 ps at FF, as in release 1.0
+================================== ===========================================================
+
+The sign-off run's own bench, gate-level, equivalence and mutant checks ran on the ECO layout in the same run, as `runs/release_1_1.rst` gives.

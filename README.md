@@ -4,51 +4,78 @@ Kaersutite-HA is one inbound write-ordering home agent slice of a server I/O die
 
 ![Routed layout](runs/layout.png)
 
-**Status: not signed off.** A clean `make signoff` at commit fce221f (run record `runs/final_v7.rst`) rebuilt the layout from synthesis to the routed ECO and GDS and gave **SIGNOFF OPEN**: 25 checks passed, among them slack in every mode and corner, IR drop, DRC, LVS, equivalence, gate-level simulation and mutants, and every own check of the target passed. The four timing audits `clocks`, `sdc`, `constrained` and `exceptions` are open with 'tool:' rows in `signoff/pending`: the command's audit runs one timing search for each of the 1,001 port bits, twice, and on the routed layout it cannot end within the few hours that a whole run can be given (`runs/timing_audits.rst`). `make constraint-check`, `check_setup` on the routed layout in every mode at SS, FF and TT, stands in for them and passes. RTL freeze is declared at commit 4fafb00, with two later RTL changes, each for a reason from a report or a failing check: the stagger step of 33 delay cells (commit 5aa3cef, the stagger report) and the reset and masked `e_req_last` (commit 6fd692f, the four-state check).
+**Status: not signed off.** Release 1.1 (tag `v1.1`, design files of commit d3c4499) is release 1.0's routed layout after a leakage ECO that swaps standard cells to a slower threshold. Its clean sign-off run (`make signoff-eco`, run record `runs/release_1_1.rst`) gave **SIGNOFF OPEN**: 25 checks passed, among them slack in every mode and corner, the frozen layout against release 1.0, IR drop, DRC, LVS, equivalence, gate-level simulation, mutants and the leakage goal, and every own check of `make eco-own` passed. Release 1.0's clean `make signoff` at commit fce221f gave SIGNOFF OPEN with 25 checks passed. In both, the four timing audits `clocks`, `sdc`, `constrained` and `exceptions` are open with 'tool:' rows in `signoff/pending`, because the command's audit runs one timing search for each of the 1,001 port bits, twice, and on the routed layout it cannot end within the hours that a whole run can be given (`runs/timing_audits.rst`). Own checks stand in for them: `make constraint-check`, `make clock-check` and `make exception-check`. The clock check finds one miss that both releases share, 42 port registers up to 52.7 ps late at SS in func against a window of 47.6 ps, which only a new clock tree can mend. RTL freeze is declared at commit 4fafb00, with two later RTL changes, each for a reason from a report or a failing check: the stagger step of 33 delay cells (commit 5aa3cef, the stagger report) and the reset and masked `e_req_last` (commit 6fd692f, the four-state check).
+
+## Releases
+
+| Release | Commit | Layout | Sign-off run | Verdict | Standard-cell leakage, TT and SS |
+|---|---|---|---|---|---|
+| 1.0 (tag `v1.0`) | c60e47b (design files), e0160e9 (documents) | `make eco`, `build/flow/results/asap7/kaersutite_ha/base` | clean `make signoff` at fce221f, `runs/final_v7.rst`; release run `runs/release_1_0.rst` | SIGNOFF OPEN (release run: FAIL on the four open audit rows) | 223.1 uW, 1,561.8 uW |
+| 1.1 (tag `v1.1`) | d3c4499 (design files), tag on the documenting commit | `make leakage-eco`, `build/flow/results/asap7/kaersutite_ha/eco` | clean `make signoff-eco` at d3c4499, `runs/release_1_1.rst` | SIGNOFF OPEN (only the four audit rows) | 107.5 uW, 851.6 uW |
+
+The leakage figures are the Liberty leakage of the standard cells, without the SRAMs' 2.707 mW, from `make leakage-report` (`runs/leakage_eco.rst`). Each release is also a tag in the repository. The commits after d3c4499 change only documents, run records, committed results of `make eco-own`, the random-start runs' bad input (now written from the RTL at run time) and the way the clock and exception sessions read their libraries, whose figures were checked to be unchanged. The layout picture is release 1.0's, and release 1.1 has the same cells in the same places and the same wires.
 
 ## Targets and results
 
-Figures are from the clean `make signoff` run at commit fce221f (sign-off run and own checks on the same layout) unless the source says otherwise.
+Release 1.0's figures are from the clean `make signoff` run at commit fce221f, and release 1.1's from the clean `make signoff-eco` run at commit d3c4499 (sign-off run and own checks on the same layout), unless the source says otherwise.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Setup, func, SS | no negative slack at 0.952 ns | +15.1 ps | sign-off `slack` |
-| Hold, func, FF | no negative slack | +18.2 ps | sign-off `slack` |
-| Setup, shift, SS | no negative slack at 10 ns | +0.99 ns | sign-off `slack` |
-| Hold, shift, FF | no negative slack | +9.5 ps | sign-off `slack` |
-| Hold, capture, FF | no negative slack | +18.2 ps | sign-off `slack` |
-| Cells | planned 95,000 (ceiling 190,000) | 95,039 synthesized at 200 entries | sign-off `size` |
-| Die area | 43,460 to 43,466 um2 | 43,463 um2 | sign-off `goals` |
-| Sustained throughput | at most 2.0 cycles per line | 2.0 | bench `+test=workload` |
-| Header to first east beat | at most 10 cycles | 9 | bench `+test=latency` |
-| Ack to ordered completion | at most 8 cycles | 4 | bench `+test=latency` |
-| SLVT share | at most 35% of cells | 8.0% | `scripts/slvt_share.py` on the final DEF |
-| Hold buffers | under 7% of cell area | 6.06% | `make check-hold` |
-| Scan flops per stagger group | 22 to 28% | 25.8, 24.6, 24.6, 24.9% | `make check-groups` |
-| Group shift edge separation | at least 1 ns, SS and FF | 2,247 ps at SS, 1,104 ps at FF | `make stagger-report` |
-| Static IR drop, functional | 2.4% per rail | 1.81% VDD, 1.92% VSS | sign-off `ir`, SRAM power from Liberty |
-| Static IR drop, functional, SRAM budget | 2.4% per rail | 1.40% VDD, 1.83% VSS | `make functional-ir` |
-| Static IR drop, shift | 2.4% per rail | 0.20% VDD, 0.22% VSS | `make shift-ir` |
-| Power, functional workload | none | 97.4 mW at TT | sign-off `power` |
-| Mutants caught, all and control | 85% and 70% | 93.3% and 100% | sign-off `mutants` |
-| Scan shift simulation | every bit of 16 chains | passes | `make shift-sim`, final netlist |
-| No control output unknown after reset | none unknown | passes | `make xcheck`, final netlist |
-| Constraints on the routed layout | clean `check_setup` | clean in 3 modes at 3 corners | `make constraint-check` |
-| Equivalence, layout to RTL | proved | proved | sign-off `equiv` and `rtl` |
-| DRC and LVS | clean | clean | sign-off `drc`, `lvs` |
-| Router DRC, global route overflow | 0 violations | 0 violations, 18 edges over capacity | `make check-route`, flow log |
+| Target | Limit | Release 1.0 | Release 1.1 | Source |
+|---|---|---|---|---|
+| Setup, func, SS | no negative slack at 0.952 ns; release 1.1 at least +10 ps | +15.1 ps | +15.2 ps | sign-off `slack` |
+| Hold, func, FF | no negative slack | +18.2 ps | +18.2 ps | sign-off `slack` |
+| Setup, shift, SS | no negative slack at 10 ns | +0.58 ns | +0.58 ns | sign-off `slack` |
+| Hold, shift, FF | no negative slack | +9.5 ps | +9.4 ps | sign-off `slack` |
+| Setup, capture, SS | no negative slack at 10 ns | +0.58 ns | +0.58 ns | sign-off `slack` |
+| Hold, capture, FF | no negative slack | +18.2 ps | +18.2 ps | sign-off `slack` |
+| Standard-cell leakage, TT | release 1.1 at least 30% under release 1.0 | 223.1 uW | 107.5 uW (51.8% less) | `make eco-leakage` (Liberty) |
+| Standard-cell leakage, SS | release 1.1 at least 30% under release 1.0 | 1,561.8 uW | 851.6 uW (45.5% less) | `make eco-leakage` (Liberty) |
+| Leakage of the workload, TT | none | 2.916 mW | 2.810 mW (standard cells 0.103 mW, 50.9% less) | sign-off `power` |
+| Power, functional workload | none | 97.4 mW at TT | 97.0 mW at TT | sign-off `power` |
+| Cells | planned 95,000 (ceiling 190,000) | 95,039 synthesized at 200 entries | same netlist | sign-off `size` |
+| Die area | 43,460 to 43,466 um2 | 43,463 um2 | 43,463 um2 | sign-off `goals` |
+| Layout against release 1.0 | only thresholds change | | 0 cells added, removed or moved, 17,014 resized, 0 nets rerouted | sign-off `frozen` |
+| Sustained throughput | at most 2.0 cycles per line | 2.0 | same RTL | bench `+test=workload` |
+| Header to first east beat | at most 10 cycles | 9 | same RTL | bench `+test=latency` |
+| Ack to ordered completion | at most 8 cycles | 4 | same RTL | bench `+test=latency` |
+| SLVT share | at most 35% of cells | 8.0% | 2.5% | `scripts/slvt_share.py` on the final DEF |
+| Hold buffers | under 7% of cell area | 6.06% | 6.06% | `make check-hold` |
+| Scan flops per stagger group | 22 to 28% | 25.8, 24.6, 24.6, 24.9% | 25.8, 24.6, 24.6, 24.9% | `make check-groups` |
+| Group shift edge separation | at least 1 ns, SS and FF | 2,247 ps at SS, 1,104 ps at FF | 2,247 ps at SS, 1,104 ps at FF | `make stagger-report` |
+| Static IR drop, functional | 2.4% per rail | 1.81% VDD, 1.92% VSS | 1.81% VDD, 1.92% VSS | sign-off `ir`, SRAM power from Liberty |
+| Static IR drop, functional, SRAM budget | 2.4% per rail | 1.40% VDD, 1.83% VSS | 1.40% VDD, 1.82% VSS | `make functional-ir` |
+| Static IR drop, shift | 2.4% per rail | 0.20% VDD, 0.22% VSS | 0.20% VDD, 0.22% VSS | `make shift-ir` |
+| Mutants caught, all and control | 85% and 70% | 93.3% and 100% | 93.3% and 100% | sign-off `mutants` |
+| Scan shift simulation | every bit of 16 chains | passes | passes | `make shift-sim`, final netlist |
+| No control output unknown after reset | none unknown | passes | passes | `make xcheck`, final netlist |
+| Random-start resets | every start passes | 17 of 17 (RTL) | same RTL | `make reset-random` |
+| Constraints on the routed layout | clean `check_setup` | clean in 3 modes at 3 corners | clean in 3 modes at 3 corners | `make constraint-check` | `check_setup` on the routed layout with each mode's constraints at SS, FF and TT |
+| `make clock-check`, `make exception-check` | Clock pin slew and the port registers' clock arrival window, and that every exception matches paths, on the routed layout in every mode and corner |
+| `make reset-random` | `reset_min` from 16 random start states and from all ones |
+| `make leakage-report` | Standard-cell leakage of the final DEF at TT and SS by threshold, unit and function; `leakage-compare` sets two layouts side by side |
+| Clock pin slew at TT | at most 60 ps | 57.2 ps | 57.2 ps | `make clock-check` |
+| Port registers around the mean clock arrival | within 5% of the period or 30 ps | 42 registers up to 52.7 ps out of 47.6 ps at SS in func, open | the same 42 registers, same tree, open | `make clock-check` |
+| Exceptions matching paths | every one | 23 of 23 | 23 of 23 | `make exception-check` |
+| Equivalence, layout to RTL | proved | proved | proved | sign-off `equiv` and `rtl`, `make eqcheck-eco` |
+| DRC and LVS | clean | clean | clean | sign-off `drc`, `lvs` |
+| Router DRC, global route overflow | 0 violations | 0 violations, 18 edges over capacity | 0 violations, wires of release 1.0 | `make check-route`, flow log, sign-off `routing` |
 
-The SRAM power and every IR figure rest on typical-only SRAM models and are estimates. The functional workload is the heavier of the two.
+The SRAM power and every IR figure rest on typical-only SRAM models and are estimates. The functional workload is the heavier of the two. Release 1.0's clock check figures come from `make clock-check` on its layout rebuilt in this session (`runs/stand_in_checks.rst`), which is byte for byte that of the clean run.
+
+## Release 1.1
+
+Release 1.1 recovers standard-cell leakage. The ECO (`eco/leakage_swap.tcl`, settings in `eco/config.mk`) runs on a copy of release 1.0's routed database with func, shift and capture loaded at SS and FF and the sign-off constraints, and swaps combinational cells one threshold step slower, SLVT to LVT and then LVT to RVT, between masters of equal footprint and pins, so that no cell moves and no wire changes. A swap stands only if every path through the cell keeps 30 ps of setup slack in the router's extraction, which on release 1.0 read up to 19.8 ps above sign-off's. Registers, clock gates, the clock tree, the group clock muxes, the stagger delay lines and the synchronizers stay as they are. The analysis, the swaps and the before-and-after figures are in `runs/leakage_eco.rst`, and the sign-off run in `runs/release_1_1.rst`.
+
+The clean run swapped 20,182 cells in 17,014 instances (7,248 SLVT to LVT, then 12,934 LVT to RVT, 3,168 of them SLVT cells that took both steps) with no cell added, removed or moved and no net rerouted, which sign-off's `frozen` check confirms. The standard cells leak 51.8% less at TT and 45.5% less at SS (Liberty), against the goal of 35% that the analysis set and the target of 30%, and the workload's leakage in sign-off fell from 2.916 to 2.810 mW, its standard-cell part by 50.9%. Setup and hold moved by less than 0.7 ps in every mode and corner, because the swaps keep 30 ps of margin and leave the tightest paths alone: func setup at SS is +15.2 ps and shift hold at FF +9.4 ps. At twelve slices a chip saves 1.39 mW at TT and 8.5 mW at SS.
+
+The ECO has its own sign-off configuration, `signoff/kaersutite_ha_eco.toml`, with the same locked limits and design settings, a `[frozen]` table against release 1.0's final DEF (ports, pins, pin order, outline, placement, clock tree, logic, and every metal and via layer) and its own goals (standard-cell leakage at TT at least 30% under release 1.0, func setup at SS at least +10 ps). `make signoff-eco` rebuilds release 1.0 from a clean checkout, applies the ECO, and runs that configuration's whole sign-off beside the own checks on the ECO layout (`make eco-own`), and it fails if any of them fails.
+
+`make handoff` builds the integration views of release 1.1 into `build/handoff/1.1/`, and `make handoff HANDOFF_RELEASE=1.0` those of release 1.0 into `build/handoff/1.0/` (about 2 minutes each, not committed). `doc/integration.rst` gives the leakage of each release.
 
 ## Release 1.0
 
-Release 1.0 is tag `v1.0`. Its design files (RTL, bench, constraints, flow and sign-off configuration) are those of commit c60e47b, on which the release run was made; the later commits change only documents, run records and the reasons in `signoff/pending`.
+Release 1.0's design files (RTL, bench, constraints, flow and sign-off configuration) are those of commit c60e47b, on which the release run was made. Later commits moved two commands of the router's own from the layout scripts into hooks under `tools/hooks/` and the design's sign-off settings into `signoff/kaersutite_ha_design.toml`; `make` still rebuilds release 1.0's final DEF, netlist and SPEF byte for byte (`runs/leakage_eco.rst`).
 
-**Release 1.0 is not signed off.** The release run (`signoff run signoff/kaersutite_ha.toml --release`, record `runs/release_1_0.rst`) gave SIGNOFF FAIL: 25 checks passed, and `clocks`, `sdc`, `constrained` and `exceptions` failed, because under the release bars their open 'tool:' rows count as failures. The clean `make signoff` run on the same layout gave SIGNOFF OPEN with only those rows.
-
-The hand-off views are built from the final routed database by `make handoff` into `build/handoff/` (about 2 minutes) and are not committed: the GDS, a LEF abstract, Liberty timing models of `func` at SS and FF (each corner in a session of its own, from constraints without `set_driving_cell`), the netlist, SPEF at SS, FF and TT, the SDC of `func`, shift and capture, the stagger group map and both IR results. It also compares the models with flat timing of the layout at each corner: with the slice's cell derates on the model instance the largest difference is 0.76 ps at SS and 1.85 ps at FF. `doc/integration.rst` is the integration guide and says how each view was made and which figures are estimates.
-
-The open items of the release are those listed under Open items below, with their figures: the four timing audits without a verdict, 18 global route edges over capacity, two mutant survivors, the hand-run random-start resets, IDCODE's manufacturer field, and the checks left out of CI.
+**Release 1.0 is not signed off.** The release run (`signoff run signoff/kaersutite_ha.toml --release`, record `runs/release_1_0.rst`) gave SIGNOFF FAIL: 25 checks passed, and `clocks`, `sdc`, `constrained` and `exceptions` failed, because under the release bars their open 'tool:' rows count as failures. The clean `make signoff` run on the same layout gave SIGNOFF OPEN with only those rows. The clock check, added later, finds the late port registers described above on this layout.
 
 ## Using the repository
 
@@ -56,18 +83,23 @@ You need the tools listed in `tools/README.rst`, which also says which tool runs
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench and mutant checks, the flow at full size through the routed ECO, the early sign-off checks on the placed design, the floorplan, SLVT, stagger group, hold cell and router result checks, the constraint check of every mode and corner on the routed layout, sign-off's coverage, macro, grid and routing checks on the routed design, and equivalence of both netlists to the RTL |
-| `make signoff` | Rebuilds the layout from synthesis to the routed ECO and the GDS, then runs the whole `signoff run signoff/kaersutite_ha.toml` beside the project's own checks (floorplan, SLVT share, stagger group balance, hold cell share, router result, constraint check, scan shift simulation, four-state check, stagger report and group map, and both IR workloads); it fails if any of them fails. It runs outside CI, in about two hours |
-| `make handoff` | The integration views of the final layout in `build/handoff/` (see Release 1.0) |
+| `make ci` | The test command: sign-off's lock, design, bench and mutant checks, the random-start resets and their bad input, the flow at full size through the routed ECO, the early sign-off checks on the placed design, the floorplan, SLVT, stagger group, hold cell and router result checks, the constraint, clock and exception checks of every mode and corner on the routed layout with their bad inputs, the leakage report, sign-off's coverage, macro, grid and routing checks on the routed design, and equivalence of both netlists to the RTL |
+| `make signoff` | Rebuilds release 1.0 from synthesis to the routed ECO and the GDS, then runs the whole `signoff run signoff/kaersutite_ha.toml` beside the project's own checks (floorplan, SLVT share, stagger group balance, hold cell share, router result, constraint, clock and exception checks, scan shift simulation, four-state check, stagger report and group map, both IR workloads and the random-start resets); it fails if any of them fails. It runs outside CI, in about two hours |
+| `make signoff-eco` | Rebuilds release 1.0, applies the leakage ECO, then runs the whole `signoff run signoff/kaersutite_ha_eco.toml` beside `make eco-own`, the same own checks on the ECO layout with its equivalence proof and leakage goal; it fails if any of them fails. It runs outside CI, in about 2 hours 40 minutes |
+| `make handoff` | The integration views of release 1.1 in `build/handoff/1.1/`, or with `HANDOFF_RELEASE=1.0` of release 1.0 |
+| `make leakage-eco` | The threshold swap ECO on a copy of the routed database, and its GDS |
 | `make bench` | Every testbench run in the four-state simulator |
 | `make model` | The Murphi ordering models (outside CI, needs rumur) |
 | `make synth`, `make place`, `make cts`, `make route`, `make finish`, `make eco` | The flow stage by stage, into `build/` |
 | `make congestion-map` | The global route congestion picture `runs/congestion.png` |
 | `make shift-sim`, `make xcheck`, `make stagger-report`, `make stagger-map` | Scan shift simulation, four-state check, group clock arrivals and the committed group map, on the final layout |
 | `make constraint-check` | `check_setup` on the routed layout with each mode's constraints at SS, FF and TT |
+| `make clock-check`, `make exception-check` | Clock pin slew and the port registers' clock arrival window, and that every exception matches paths, on the routed layout in every mode and corner |
+| `make reset-random` | `reset_min` from 16 random start states and from all ones |
+| `make leakage-report` | Standard-cell leakage of the final DEF at TT and SS by threshold, unit and function; `leakage-compare` sets two layouts side by side | `check_setup` on the routed layout with each mode's constraints at SS, FF and TT |
 | `make shift-activity shift-ir`, `make functional-activity functional-ir` | Power and static IR drop of each workload, written to `handoff/` |
 
-`build/` holds every generated file and is never committed. `runs/signoff.csv` is written by `signoff run ... --record`.
+`build/` holds every generated file and is never committed. `runs/signoff.csv` is written by `signoff run ... --record`, and `handoff/` and `handoff/eco/` hold the committed stagger maps and IR results of the two releases, which `make stagger-map`, `make signoff-ir` and `make eco-own` write.
 
 ## Documents
 
@@ -82,11 +114,14 @@ You need the tools listed in `tools/README.rst`, which also says which tool runs
 
 ## Open items
 
-- The timing audits `clocks`, `sdc`, `constrained` and `exceptions` have no verdict on the routed layout ('tool:' rows in `signoff/pending`). A search from one port takes 14 to 19 s in func on the routed layout with every exception in force, and in the hour of the clean run func and capture finished only the first pass over the ports and shift not even its clock pairs. Removing the generated clocks of groups 1 to 3 made each search in shift and capture several times faster, but not enough. `make constraint-check` stands in. It does not check what only the audits check: the spread of the port registers around the mean clock arrival, that each exception matches paths, and the comment beside each exception.
+These hold for both releases unless one is named.
+
+- The timing audits `clocks`, `sdc`, `constrained` and `exceptions` have no verdict on the routed layout ('tool:' rows in `signoff/pending`). A search from one port takes 14 to 19 s in func on the routed layout with every exception in force, and in the hour of the clean run func and capture finished only the first pass over the ports and shift not even its clock pairs. The clean run of release 1.1 tried the audits again, and each ran out of its hour as before. `make constraint-check`, `make clock-check` and `make exception-check` stand in. They do not judge the comment beside each exception (the clock and exception record lists them), blanket exceptions, or the clock pin slew away from TT.
+- The clock check finds 42 `entry_release` registers of the completion block, reached from `w_cpl_ready`, 47.6 to 52.7 ps after the mean clock arrival of the port registers at SS in func, against a window of 47.6 ps (53.0 ps with sign-off's own extraction). They sit on late leaves of release 1.0's clock tree, which the ECO of release 1.1 leaves untouched. They stand accepted up to 55 ps in `flow/clock_check_allow.tsv` and listed in `signoff/pending` (`runs/stand_in_checks.rst`). Mending them needs a new clock tree, and so a new layout.
 - Global routing ends with 18 gcell edges one track over their adjusted capacity, each with free tracks, on the die's centre line and in the central logic (`runs/route_congestion.rst`, `runs/congestion.png`). Detailed routing ends with no violation.
 - Two mutants survive, within the bars. The payload SRAM clocked on its falling edge cannot be seen at zero delay. The second stagger step stuck at 1 is seen only in shift, which the bench never enters, while the scan shift simulation catches it (`make shift-sim-stuck-step`). `doc/verification.rst` explains both.
-- The random-start reset runs were made by hand in a two-state simulator, not in `make bench`. Such a simulator misses a reset held low from time zero, so the bench pulses each reset high for 10 ps first (`doc/verification.rst`).
+- The random-start runs of `make reset-random` reach the TAP only in its shift registers, since `trst_n` clears the rest at once, and only the first reset of each domain meets a random state (`doc/verification.rst`).
 - IDCODE's manufacturer field is 0 and must be set at chip integration, which needs a new synthesis and layout.
-- CI (about 25 minutes) leaves out the checks that take longest: slack, IR, DRC, LVS, gate-level simulation and the timing audits. Only `make signoff` makes them.
-
+- CI (about 45 minutes at the last landing) leaves out the checks that take longest: slack, IR, DRC, LVS, gate-level simulation, the timing audits and the leakage ECO. Only `make signoff` and `make signoff-eco` make them.
+- Release 1.1: the ECO takes about 37 minutes, most of it in the LVT to RVT pass, where every swap is timed in six scenes. The margin of 30 ps rests on the extraction difference seen on release 1.0, not on a run of sign-off's extraction inside the ECO.
 `signoff/pending` holds each sign-off miss with its figures.
