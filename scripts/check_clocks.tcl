@@ -52,108 +52,16 @@ foreach pin $clock_pins {
     }
 }
 
-# Map data and clock pins to their registers
-#
-# Asynchronous set and clear pins are left out of the data pins, so the
-# resets, which reach only their synchronizers' clear pins, find no register.
-set async {}
-foreach pin [all_registers -async_pins] {
-    dict set async [get_full_name $pin] 1
-}
-set register_of {}
-foreach pin [all_registers -data_pins] {
-    set name [get_full_name $pin]
-    if {![dict exists $async $name]} {
-        dict set register_of $name [get_full_name [get_cells -of_objects $pin]]
-    }
-}
-set clock_pin_of {}
-foreach pin [all_registers -clock_pins] {
-    set register [get_full_name [get_cells -of_objects $pin]]
-    dict set register_of [get_full_name $pin] $register
-    dict set clock_pin_of $register $pin
-}
-
-# Find the registers on port paths
-#
-# The walk goes forward from the inputs and back from the outputs over the
-# arcs that the mode leaves enabled, so ports held by case analysis (scan_en,
-# and scan_in outside shift) reach nothing. Clock ports are left out. Outside
-# shift the chain tails on scan_out are bounded by set_max_delay alone and
-# have no budget against the clock, so their registers are left out too.
-set inputs [all_inputs -no_clocks]
-set outputs {}
-foreach port [all_outputs] {
-    if {$mode eq "shift" || ![string match scan_out* [get_full_name $port]]} {
-        lappend outputs $port
-    }
-}
-set port_registers {}
-foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
-    set name [get_full_name $pin]
-    if {[dict exists $register_of $name]} {
-        dict set port_registers [dict get $register_of $name] 1
-    }
-}
-foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
-    set name [get_full_name $pin]
-    if {[dict exists $register_of $name] && [dict exists $clock_pin_of [dict get $register_of $name]]} {
-        dict set port_registers [dict get $register_of $name] 1
-    }
-}
-puts "Clock check: [llength $inputs] inputs and [llength $outputs] outputs reach [dict size $port_registers] registers"
-
-# Take each port register's clock arrival by clock
-#
-# The arrival counts from the clock's source edge named in the path tag, so
-# that a register behind an inverted branch (the TAP's falling-edge
-# registers) is measured from the falling edge. It is taken midway between
-# the early and late arrival, so that the derates cancel. Every register
-# used here samples on the rising edge at its clock pin.
-proc source_edge_time {clock edge} {
-    set waveform [[lindex [get_clocks $clock] 0] waveform]
-    return [lindex $waveform [expr {$edge eq "^" ? 0 : 1}]]
-}
-
-set arrivals {}
-set unclocked {}
-dict for {register unused} $port_registers {
-    set pin [dict get $clock_pin_of $register]
+# Find the port registers and take their clock arrivals
+source [file join [file dirname [info script]] port_clocks.tcl]
+set port_registers [port_registers $mode]
+dict for {register pin} $port_registers {
     set master [get_property [get_cells $register] ref_name]
     if {[string match DFFL* $master]} {
         puts "Error: $register ($master) samples on the falling edge, which this check does not measure"
     }
-    set latest {}
-    set earliest {}
-    set vertex [lindex [$pin vertices] 0]
-    foreach side {min max} {
-        set paths [$vertex path_iterator rise $side]
-        while {[$paths has_next]} {
-            set path [$paths next]
-            if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop} [$path tag] -> clock edge]} {
-                continue
-            }
-            set time [expr {[$path arrival] - [source_edge_time $clock $edge]}]
-            if {$side eq "min"} {
-                if {![dict exists $earliest $clock] || $time < [dict get $earliest $clock]} {
-                    dict set earliest $clock $time
-                }
-            } elseif {![dict exists $latest $clock] || $time > [dict get $latest $clock]} {
-                dict set latest $clock $time
-            }
-        }
-        $paths finish
-    }
-    if {![dict size $latest]} {
-        lappend unclocked $register
-    }
-    dict for {clock late} $latest {
-        if {[dict exists $earliest $clock]} {
-            set middle [sta::time_sta_ui [expr {([dict get $earliest $clock] + $late) / 2}]]
-            dict lappend arrivals $clock [list $middle [get_full_name $pin]]
-        }
-    }
 }
+lassign [register_arrivals $port_registers ""] arrivals unclocked
 
 # Print the figures
 puts "BEGIN CLOCK_FIGURES"
