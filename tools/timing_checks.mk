@@ -71,3 +71,25 @@ exception-check-bad-input:
 	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) exception-check TIMING_CHECK_MODES=func \
 		TIMING_CHECK_DIR=$(TIMING_CHECK_DIR)/bad TIMING_CHECK_SDC=tests/cases/exception_nomatch.sdc
 	grep "FAIL .*exception_nomatch.sdc:[0-9]* matches no path" $(TIMING_CHECK_DIR)/bad/exceptions.txt
+
+# Clock trace of chosen registers at one mode and corner
+#
+# Traces the registers that CLOCK_TRACE_REGISTERS names stage by stage from
+# the clock root, against the mean arrival of the port registers, with the
+# clock check's parasitics, or with the
+# placement estimate of the tree's wires for an empty CLOCK_TRACE_SPEF. The record of the trace is in runs/.
+CLOCK_TRACE_MODE ?= func
+CLOCK_TRACE_CORNER ?= SS
+CLOCK_TRACE_CLOCK ?= clk
+CLOCK_TRACE_REGISTERS ?= u_completion.entry_release*
+CLOCK_TRACE_LATE_PS ?= 40
+CLOCK_TRACE_SPEF ?= $(TIMING_CHECK_SPEF)
+
+.PHONY: clock-trace
+clock-trace: $(if $(CLOCK_TRACE_SPEF),timing-check-parasitics)
+	mkdir -p $(TIMING_CHECK_DIR)
+	set -o pipefail; TRACE_DB=$(TIMING_CHECK_DB) TRACE_SPEF=$(CLOCK_TRACE_SPEF) TRACE_MODE=$(CLOCK_TRACE_MODE) \
+		TRACE_CORNER=$(CLOCK_TRACE_CORNER) TRACE_CLOCK=$(CLOCK_TRACE_CLOCK) TRACE_REGISTERS='$(CLOCK_TRACE_REGISTERS)' \
+		TRACE_LATE_PS=$(CLOCK_TRACE_LATE_PS) TRACE_WINDOW_SHARE=$(CLOCK_WINDOW_SHARE) TRACE_WINDOW_FLOOR=$(CLOCK_WINDOW_FLOOR_PS) \
+		$(ROUTER_EXE) -threads $(TIMING_CHECK_THREADS) -exit scripts/clock_trace.tcl \
+		2>&1 | tee $(TIMING_CHECK_DIR)/trace_$(CLOCK_TRACE_MODE)_$(CLOCK_TRACE_CORNER).log
