@@ -1,7 +1,7 @@
 # Leakage ECO of release 1.1
 #
 # Included by the top Makefile after flow.mk, equivalence.mk and the check
-# includes. Targets: leakage-eco, eqcheck-eco, eco-own, signoff-eco.
+# includes. Targets: leakage-eco, equivalence-eco, eco-own, signoff-eco.
 
 ECO_VARIANT := eco
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/kaersutite_ha/$(ECO_VARIANT)
@@ -19,7 +19,7 @@ ECO_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(ROUTER_EXE) \
 	FLOW_VARIANT=$(ECO_VARIANT)
 
-.PHONY: leakage-eco eqcheck-eco eco-own signoff-eco signoff-eco-command
+.PHONY: leakage-eco equivalence-eco eco-own signoff-eco signoff-eco-command
 
 # Threshold swap on a copy of the routed database, then its GDS
 leakage-eco:
@@ -30,25 +30,30 @@ leakage-eco:
 	$(ECO_FLOW_MAKE) do-gds
 
 # ECO layout against the flow's input netlist, which is proved against the RTL
-eqcheck-eco: $(EQ_REFERENCE)
+#
+# EQ_ECO_VARIANT names the ECO's flow variant: eco for release 1.1, clock
+# for release 1.2.
+EQ_ECO_VARIANT ?= $(ECO_VARIANT)
+EQ_ECO_RESULTS = $(FLOW_WORK)/results/asap7/kaersutite_ha/$(EQ_ECO_VARIANT)
+equivalence-eco: $(EQ_REFERENCE)
 	@$(eq_entries_guard); \
 	fail() { echo "eqcheck: VERDICT ECO layout = RTL: FAIL"; exit 1; }; \
-	layout_netlist=$(EQ_DIR)/layout_netlist/eco.v; \
+	layout_netlist=$(EQ_DIR)/layout_netlist/$(EQ_ECO_VARIANT).v; \
 	mkdir -p $(EQ_DIR)/layout_netlist; \
-	echo "eqcheck: writing the netlist of $(ECO_RESULTS)/6_final.odb"; \
-	LAYOUT_DB=$(ECO_RESULTS)/6_final.odb LAYOUT_NETLIST=$$layout_netlist \
+	echo "eqcheck: writing the netlist of $(EQ_ECO_RESULTS)/6_final.odb"; \
+	LAYOUT_DB=$(EQ_ECO_RESULTS)/6_final.odb LAYOUT_NETLIST=$$layout_netlist \
 		$(ROUTER_EXE) -threads $(EQ_THREADS) -exit $(PROJECT_DIR)/tools/eqcheck/write_layout_netlist.tcl \
-		> $(EQ_DIR)/layout_netlist/eco.log 2>&1 || fail; \
+		> $(EQ_DIR)/layout_netlist/$(EQ_ECO_VARIANT).log 2>&1 || fail; \
 	$(EQ_PROVE) check --work $(EQ_DIR)/flow_synth --label "flow input netlist = RTL" \
 		--reference $(EQ_DIR)/ref --candidate $(EQ_FLOW_NETLIST) --budget $(EQ_BUDGET_S) || fail; \
-	$(EQ_PROVE) check --work $(EQ_DIR)/eco --label "ECO netlist = flow input netlist" \
+	$(EQ_PROVE) check --work $(EQ_DIR)/$(EQ_ECO_VARIANT) --label "ECO netlist = flow input netlist" \
 		--golden $(EQ_FLOW_NETLIST) --candidate $$layout_netlist --budget $(EQ_BUDGET_S) || fail; \
 	echo "eqcheck: VERDICT ECO layout = RTL: PASS"
 
 # The project's own checks, each on the ECO layout
 ECO_OWN := eco-check-slvt eco-check-groups eco-check-hold eco-constraint-check eco-clock-check \
 	eco-exception-check eco-shift-sim eco-xcheck eco-stagger-report eco-stagger-map eco-signoff-ir \
-	eqcheck-eco reset-random eco-leakage
+	equivalence-eco reset-random eco-leakage
 ECO_OVERRIDES := PLACED_DEF=$(ECO_RESULTS)/6_final.def FINAL_DEF=$(ECO_RESULTS)/6_final.def \
 	FLOW_RESULTS=$(ECO_RESULTS) SCAN_RESULTS=$(ECO_RESULTS) POWER_RESULTS=$(ECO_RESULTS) \
 	TIMING_CHECK_DB=$(ECO_RESULTS)/6_final.odb CHECK_DIR=$(ECO_DIR)/constraint_check \
