@@ -495,7 +495,7 @@ Release 1.1 is release 1.0's layout with standard cells swapped to a slower thre
 ================================== ===========================================================
 Check                              Result on the ECO layout
 ================================== ===========================================================
-``make eqcheck-eco``               The ECO netlist equals the flow's input netlist (25 s), which
+``make equivalence-eco``           The ECO netlist equals the flow's input netlist (25 s), which
                                    equals the RTL, so the ECO layout equals the RTL
 ``make shift-sim``                 SHIFT PASS through all 16 chains, on the ECO netlist
 ``make xcheck``                    XCHECK PASS, on the ECO netlist

@@ -48,9 +48,11 @@ eco-xcheck               XCHECK PASS
 eco-stagger-report       2,247.4, 2,318.8 and 2,292.6 ps at SS, 1,103.7, 1,138.8 and 1,119.2 ps at FF
 eco-stagger-map          same map id as release 1.0 (bbb413530156a36b), written to `handoff/eco/`
 eco-signoff-ir           functional 1.40% VDD and 1.82% VSS at 76.8 mW (SRAM budget), shift 0.20% and 0.22%
-eqcheck-eco              ECO netlist = flow input netlist (25 s), flow input netlist = RTL: PASS
+equivalence-eco [1]_     ECO netlist = flow input netlist (25 s), flow input netlist = RTL: PASS
 reset-random             17 of 17 starts pass
 eco-leakage              51.8% less at TT and 45.5% less at SS (goal 35%)
 ======================== ===================================================================================
+
+.. [1] This run used the target's earlier name, which named the equivalence tool. The target became `equivalence-eco` afterwards, with the same commands (`tools/README.rst`).
 
 Not run: the release run (`--release`) of release 1.1, which would fail on the four open audit rows as release 1.0's did, and `make handoff` inside the clean clone (it was run in the project build on the same ECO database, with the model within 0.71 ps of flat timing at SS and 1.85 ps at FF).

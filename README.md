@@ -55,7 +55,7 @@ Release 1.0's figures are from the clean `make signoff` run at commit fce221f, a
 | Clock pin slew at TT | at most 60 ps | 57.2 ps | 57.2 ps | `make clock-check` |
 | Port registers around the mean clock arrival | within 5% of the period or 30 ps | 42 registers up to 52.7 ps out of 47.6 ps at SS in func, open | the same 42 registers, same tree, open | `make clock-check` |
 | Exceptions matching paths | every one | 23 of 23 | 23 of 23 | `make exception-check` |
-| Equivalence, layout to RTL | proved | proved | proved | sign-off `equiv` and `rtl`, `make eqcheck-eco` |
+| Equivalence, layout to RTL | proved | proved | proved | sign-off `equiv` and `rtl`, `make equivalence-eco` |
 | DRC and LVS | clean | clean | clean | sign-off `drc`, `lvs` |
 | Router DRC, global route overflow | 0 violations | 0 violations, 18 edges over capacity | 0 violations, wires of release 1.0 | `make check-route`, flow log, sign-off `routing` |
 
