@@ -52,6 +52,7 @@ LEAKAGE_DIR ?= build/leakage
 LEAKAGE_POWER ?=
 LEAKAGE_BASE ?=
 LEAKAGE_REDUCTION ?=
+LEAKAGE_INCREASE ?=
 
 leakage-report:
 	mkdir -p $(LEAKAGE_DIR)
@@ -64,6 +65,7 @@ leakage-compare:
 	mkdir -p $(LEAKAGE_DIR)/compare
 	set -o pipefail; python3 scripts/leakage_report.py $(LEAKAGE_BASE) --compare $(LEAKAGE_DEF) \
 		--out $(LEAKAGE_DIR)/compare $(if $(LEAKAGE_REDUCTION),--reduction $(LEAKAGE_REDUCTION)) \
+		$(if $(LEAKAGE_INCREASE),--increase $(LEAKAGE_INCREASE)) \
 		| tee $(LEAKAGE_DIR)/compare/report.txt
 
 # The report must stop on each bad input, with the message for that input

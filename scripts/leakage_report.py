@@ -651,6 +651,8 @@ def main():
     parser.add_argument("--margin", type=float, default=30.0, help="setup margin of a swap in ps, with --slack")
     parser.add_argument("--reduction", type=float, metavar="PERCENT",
                         help="with --compare, fail unless the standard cells leak this much less at TT and at SS")
+    parser.add_argument("--increase", type=float, metavar="PERCENT",
+                        help="with --compare, fail if the standard cells leak more than this much more at TT")
     args = parser.parse_args()
     started = time.time()
 
@@ -697,6 +699,11 @@ def main():
                     missed.append(corner)
             if missed:
                 raise ReportError(f"leakage reduction under {args.reduction:.1f}% at {' and '.join(missed)}")
+        if args.increase is not None:
+            rise = 100.0 * (after[2]["total"][1] / summary["total"][1] - 1.0)
+            print(f"Standard cell leakage at TT: {rise:+.2f}%, at most {args.increase:+.2f}%")
+            if rise > args.increase:
+                raise ReportError(f"leakage at TT rose by {rise:.2f}%, over {args.increase:.2f}%")
         print(f"Done in {time.time() - started:.1f} s")
         return 0
 
