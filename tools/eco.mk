@@ -19,7 +19,27 @@ ECO_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(ROUTER_EXE) \
 	FLOW_VARIANT=$(ECO_VARIANT)
 
-.PHONY: leakage-eco equivalence-eco eco-own signoff-eco signoff-eco-command
+.PHONY: leakage-eco equivalence-eco eco-own signoff-eco signoff-eco-command clock-eco clock-own \
+	signoff-clock signoff-clock-command
+
+# Clock skew repair of release 1.2, on a copy of release 1.1's routed database
+CLOCK_ECO_VARIANT := clock
+CLOCK_ECO_RESULTS := $(FLOW_WORK)/results/asap7/kaersutite_ha/$(CLOCK_ECO_VARIANT)
+CLOCK_ECO_REPORTS := $(FLOW_WORK)/reports/asap7/kaersutite_ha/$(CLOCK_ECO_VARIANT)
+CLOCK_ECO_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT_DIR)/eco/config.mk \
+	WORK_HOME=$(FLOW_WORK) \
+	OPENROAD_EXE=$(ROUTER_EXE) \
+	FLOW_VARIANT=$(CLOCK_ECO_VARIANT) \
+	CLOCK_WINDOW_SHARE=$(CLOCK_WINDOW_SHARE) \
+	CLOCK_WINDOW_FLOOR_PS=$(CLOCK_WINDOW_FLOOR_PS)
+
+clock-eco:
+	rm -rf $(CLOCK_ECO_RESULTS) $(CLOCK_ECO_REPORTS)
+	mkdir -p $(CLOCK_ECO_RESULTS) $(CLOCK_ECO_REPORTS)
+	cp $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/scan_map.tsv $(CLOCK_ECO_RESULTS)/
+	$(CLOCK_ECO_FLOW_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/eco/clock_skew.tcl RUN_LOG_NAME_STEM=9_clock_skew
+	$(CLOCK_ECO_FLOW_MAKE) do-gds
 
 # Threshold swap on a copy of the routed database, then its GDS
 leakage-eco:
@@ -93,3 +113,55 @@ signoff-eco:
 
 signoff-eco-command:
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ECO_ARGS)
+
+# The project's own checks, each on the clock ECO's layout
+#
+# The leakage check holds release 1.2 to at most 1% above release 1.1 at TT.
+CLOCK_CONFIG := signoff/kaersutite_ha_clock.toml
+CLOCK_DIR := $(PROJECT_DIR)/build/clock
+CLOCK_LEAKAGE_INCREASE := 1
+CLOCK_OWN := clock-check-slvt clock-check-groups clock-check-hold clock-constraint-check clock-clock-check \
+	clock-exception-check clock-shift-sim clock-xcheck clock-stagger-report clock-stagger-map clock-signoff-ir \
+	clock-equivalence reset-random clock-leakage
+CLOCK_OVERRIDES := PLACED_DEF=$(CLOCK_ECO_RESULTS)/6_final.def FINAL_DEF=$(CLOCK_ECO_RESULTS)/6_final.def \
+	FLOW_RESULTS=$(CLOCK_ECO_RESULTS) SCAN_RESULTS=$(CLOCK_ECO_RESULTS) POWER_RESULTS=$(CLOCK_ECO_RESULTS) \
+	TIMING_CHECK_DB=$(CLOCK_ECO_RESULTS)/6_final.odb CHECK_DIR=$(CLOCK_DIR)/constraint_check \
+	TIMING_CHECK_DIR=$(CLOCK_DIR)/timing_check \
+	SHIFT_SUMMARY=handoff/clock/ir_shift.txt FUNCTIONAL_SUMMARY=handoff/clock/ir_functional.txt \
+	STAGGER_MAP_OUT=handoff/clock/stagger_group_map.tsv
+
+clock-check-slvt clock-check-groups clock-check-hold clock-constraint-check clock-clock-check clock-exception-check \
+clock-shift-sim clock-xcheck clock-stagger-report clock-stagger-map clock-signoff-ir:
+	mkdir -p handoff/clock
+	$(MAKE) --no-print-directory $(patsubst clock-%,%,$@) $(CLOCK_OVERRIDES)
+
+clock-equivalence:
+	$(MAKE) --no-print-directory equivalence-eco EQ_ECO_VARIANT=$(CLOCK_ECO_VARIANT)
+
+clock-leakage:
+	mkdir -p $(CLOCK_DIR)/leakage
+	$(MAKE) --no-print-directory leakage-compare LEAKAGE_BASE=$(ECO_RESULTS)/6_final.def \
+		LEAKAGE_DEF=$(CLOCK_ECO_RESULTS)/6_final.def LEAKAGE_DIR=$(CLOCK_DIR)/leakage LEAKAGE_INCREASE=$(CLOCK_LEAKAGE_INCREASE)
+
+clock-own:
+	@mkdir -p $(CLOCK_DIR); status=0; \
+	for target in $(CLOCK_OWN); do \
+		echo "=== $$target ($$(date -u +%H:%M:%S))"; \
+		if $(MAKE) --no-print-directory $$target > $(CLOCK_DIR)/own_$$target.log 2>&1; then \
+			echo "PASS  $$target"; tail -n 4 $(CLOCK_DIR)/own_$$target.log; \
+		else \
+			echo "FAIL  $$target, log $(CLOCK_DIR)/own_$$target.log"; tail -n 12 $(CLOCK_DIR)/own_$$target.log; status=1; \
+		fi; \
+	done; \
+	exit $$status
+
+# Release 1.0 from a clean build, both ECOs, then release 1.2's whole
+# sign-off run beside the own checks; fails if any of them fails
+signoff-clock:
+	rm -rf build/synth build/flow build/scan build/power build/constraint_check build/eco build/clock build/eq \
+		build/signoff/kaersutite_ha_clock
+	$(MAKE) --no-print-directory synth place cts route finish eco leakage-eco clock-eco
+	$(MAKE) --no-print-directory -k -j 2 signoff-clock-command clock-own
+
+signoff-clock-command:
+	signoff run $(CLOCK_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_CLOCK_ARGS)
