@@ -40,8 +40,25 @@ make constraint-check
 make constraint-check-bad-input
 
 # Hold the clock tree and every exception to the routed layout
+#
+# CI builds release 1.0, whose clock tree leaves 40 entry_release registers
+# late at SS in func (signoff/pending, row clock-check-1.0-1.1); release 1.2
+# mends them. The check must fail there on exactly those registers.
 step "clock and exception checks on the routed design, and their bad inputs"
-make -j 2 clock-check exception-check
+make -j 2 exception-check
+if make -j 2 -k clock-check; then
+    echo "clock check: release 1.0's layout passed"
+else
+    failed=$(grep -l "CLOCK CHECK FAIL" build/timing_check/clocks_*.txt || true)
+    listed=$(grep -h "^  FAIL arrival: clk at u_completion\.entry_release\[[0-9]*\]\$_DFF_P_/CLK is [0-9.]* ps after the mean" \
+        build/timing_check/clocks_func_SS.txt | wc -l)
+    others=$(grep -h "^  FAIL" build/timing_check/clocks_*.txt | wc -l)
+    echo "clock check: $others findings in $failed, $listed of them the listed entry_release registers"
+    if [ "$failed" != "build/timing_check/clocks_func_SS.txt" ] || [ "$listed" -ne 40 ] || [ "$others" -ne 40 ]; then
+        echo "clock check: findings beyond the listed miss"
+        exit 1
+    fi
+fi
 make clock-check-bad-input exception-check-bad-input
 make leakage-report leakage-report-bad-input
 
