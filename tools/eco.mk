@@ -91,17 +91,22 @@ eco-leakage:
 	$(MAKE) --no-print-directory leakage-compare LEAKAGE_BASE=$(PROJECT_DIR)/build/flow/results/asap7/kaersutite_ha/base/6_final.def \
 		LEAKAGE_DEF=$(ECO_RESULTS)/6_final.def LEAKAGE_DIR=$(ECO_DIR)/leakage LEAKAGE_REDUCTION=$(ECO_LEAKAGE_GOAL)
 
-eco-own:
-	@mkdir -p $(ECO_DIR); status=0; \
-	for target in $(ECO_OWN); do \
+# Run each target of a list, keep its log in a folder, and fail if any failed
+define run_own
+	@mkdir -p $(1); status=0; \
+	for target in $(2); do \
 		echo "=== $$target ($$(date -u +%H:%M:%S))"; \
-		if $(MAKE) --no-print-directory $$target > $(ECO_DIR)/own_$$target.log 2>&1; then \
-			echo "PASS  $$target"; tail -n 4 $(ECO_DIR)/own_$$target.log; \
+		if $(MAKE) --no-print-directory $$target > $(1)/own_$$target.log 2>&1; then \
+			echo "PASS  $$target"; tail -n 4 $(1)/own_$$target.log; \
 		else \
-			echo "FAIL  $$target, log $(ECO_DIR)/own_$$target.log"; tail -n 12 $(ECO_DIR)/own_$$target.log; status=1; \
+			echo "FAIL  $$target, log $(1)/own_$$target.log"; tail -n 12 $(1)/own_$$target.log; status=1; \
 		fi; \
 	done; \
 	exit $$status
+endef
+
+eco-own:
+	$(call run_own,$(ECO_DIR),$(ECO_OWN))
 
 # Release 1.0 from a clean build, the ECO, then the ECO's whole sign-off run
 # beside the own checks; fails if any of them fails
@@ -144,16 +149,7 @@ clock-leakage:
 		LEAKAGE_DEF=$(CLOCK_ECO_RESULTS)/6_final.def LEAKAGE_DIR=$(CLOCK_DIR)/leakage LEAKAGE_INCREASE=$(CLOCK_LEAKAGE_INCREASE)
 
 clock-own:
-	@mkdir -p $(CLOCK_DIR); status=0; \
-	for target in $(CLOCK_OWN); do \
-		echo "=== $$target ($$(date -u +%H:%M:%S))"; \
-		if $(MAKE) --no-print-directory $$target > $(CLOCK_DIR)/own_$$target.log 2>&1; then \
-			echo "PASS  $$target"; tail -n 4 $(CLOCK_DIR)/own_$$target.log; \
-		else \
-			echo "FAIL  $$target, log $(CLOCK_DIR)/own_$$target.log"; tail -n 12 $(CLOCK_DIR)/own_$$target.log; status=1; \
-		fi; \
-	done; \
-	exit $$status
+	$(call run_own,$(CLOCK_DIR),$(CLOCK_OWN))
 
 # Release 1.0 from a clean build, both ECOs, then release 1.2's whole
 # sign-off run beside the own checks; fails if any of them fails
