@@ -15,6 +15,23 @@ kaersutite_ha,power_mw,97.4872
 kaersutite_ha,setup_slack_ns,0.0171
 kaersutite_ha,synth_cells,95039
 kaersutite_ha,wire_length_um,1.03587e+06
+kaersutite_ha_clock,bench_ack_to_completion_cycles,4
+kaersutite_ha_clock,bench_cycles,7143
+kaersutite_ha_clock,bench_cycles_per_line,2
+kaersutite_ha_clock,bench_header_to_data_cycles,9
+kaersutite_ha_clock,bench_same_line_cycles_per_line,2
+kaersutite_ha_clock,bench_window_end_ns,6262.6
+kaersutite_ha_clock,bench_window_start_ns,1502.6
+kaersutite_ha_clock,cell_area_um2,20299.4
+kaersutite_ha_clock,core_area_um2,41575.7
+kaersutite_ha_clock,die_area_um2,43463
+kaersutite_ha_clock,hold_slack_ns,0.009441
+kaersutite_ha_clock,period_ns,0.952
+kaersutite_ha_clock,power_mw,96.9788
+kaersutite_ha_clock,setup_slack_ns,0.015298
+kaersutite_ha_clock,standard_cell_leakage_mw,0.102975
+kaersutite_ha_clock,synth_cells,95039
+kaersutite_ha_clock,wire_length_um,1.04469e+06
 kaersutite_ha_eco,bench_ack_to_completion_cycles,4
 kaersutite_ha_eco,bench_cycles,7143
 kaersutite_ha_eco,bench_cycles_per_line,2
