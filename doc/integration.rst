@@ -3,12 +3,12 @@ Kaersutite-HA integration guide
 
 Kaersutite-HA is one slice of the inbound write path of the I/O die, built flat as `kaersutite_ha` on ASAP7. The chip takes it twelve times, once for each DDR5 channel. Each copy has the I/O agent's mesh stop on its west edge and the memory controller of its channel on its east edge, and it takes its clocks, resets, AHB-Lite registers, TAP and scan ports on its north edge. Supply comes from the bumps above it. The fields of the ports and registers are given in the interface specification (Kaersutite-HA interface) and are not repeated here.
 
-The slice is not signed off. Two releases exist, and both share one routed layout of cells and wires. Release 1.1 differs from release 1.0 only in the threshold of some standard cells, which a leakage ECO swapped to a slower one of the same footprint and pins, so every pin, wire, placement and clock tree figure of this guide holds for both. On release 1.0, rebuilt from a clean checkout of commit fce221f, the whole sign-off run passed 25 checks, among them slack in every mode and corner, IR drop, DRC, LVS and equivalence, and gave SIGNOFF OPEN. Release 1.1's clean sign-off run, on release 1.0 rebuilt from commit d3c4499 and the ECO, passed the same 25 checks, the frozen layout against release 1.0 among them, and also gave SIGNOFF OPEN. The timing audits `clocks`, `sdc`, `constrained` and `exceptions` cannot end within the time that a run allows on the routed layout, and checks of the constraints, of the clock tree at the port registers and of the exceptions stand in for them, as the run records Timing audits on the routed layout and Clock and exception checks on release 1.0 explain. The clock check finds 42 port registers (`entry_release` of the completion block, from `w_cpl_ready`) up to 52.7 ps after the mean clock arrival at SS in func, against a window of 47.6 ps, in both releases.
+The slice is not signed off. Three releases exist, and all share one routed layout of cells and wires. Release 1.1 differs from release 1.0 only in the threshold of some standard cells, which a leakage ECO swapped to a slower one of the same footprint and pins. Release 1.2 differs from release 1.1 in the threshold of seven clock tree buffers and 22 data cells, which a clock ECO swapped to a faster one of the same footprint and pins, so that every port register of the clk tree arrives within 47.6 ps of the mean (+37.9 ps at the latest, at SS). Every pin, wire and placement figure of this guide holds for all three. On release 1.0, rebuilt from a clean checkout of commit fce221f, the whole sign-off run passed 25 checks, among them slack in every mode and corner, IR drop, DRC, LVS and equivalence, and gave SIGNOFF OPEN. Release 1.1's clean sign-off run, on release 1.0 rebuilt from commit d3c4499 and the ECO, passed the same 25 checks, the frozen layout against release 1.0 among them, and also gave SIGNOFF OPEN. Release 1.2's sign-off run in the project's build gave SIGNOFF OPEN with 25 checks passed, the same checks as release 1.1 with the frozen layout against release 1.1, and its clean run has not been made. The timing audits `clocks`, `sdc`, `constrained` and `exceptions` cannot end within the time that a run allows on the routed layout, and checks of the constraints, of the clock tree at the port registers and of the exceptions stand in for them, as the run records Timing audits on the routed layout and Clock and exception checks on release 1.0 explain. In releases 1.0 and 1.1 the clock check finds 40 and 42 port registers (`entry_release` of the completion block, from `w_cpl_ready`) up to 52.7 ps after the mean clock arrival at SS in func, against a window of 47.6 ps, which release 1.2 mends (run records Late port registers of the clk tree: cause, and Clock skew repair of release 1.2).
 
 Releases
 --------
 
-Take release 1.1 unless your chip needs release 1.0's timing exactly. The leakage is the Liberty leakage of the slice's standard cells, the mean over each cell's states, and the SRAMs add 2.707 mW at TT to each release (estimate, typical view only).
+Take release 1.2 unless your chip needs an earlier release's timing exactly. The leakage is the Liberty leakage of the slice's standard cells, the mean over each cell's states, and the SRAMs add 2.707 mW at TT to each release (estimate, typical view only).
 
 =========== ========== ========================== ============================ ================================
 Release     Commit     Standard cells at TT       Standard cells at SS         Worst setup, func, SS (sign-off)
@@ -16,9 +16,10 @@ Release     Commit     Standard cells at TT       Standard cells at SS         W
 =========== ========== ========================== ============================ ================================
 1.0         c60e47b    223.1 uW                   1,561.8 uW                   +15.1 ps
 1.1         d3c4499    107.5 uW                   851.6 uW                     +15.2 ps
+1.2         b4bc60e    107.8 uW                   853.1 uW                     +15.3 ps
 =========== ========== ========================== ============================ ================================
 
-At twelve slices a chip saves 1.39 mW at TT and 8.5 mW at SS with release 1.1. In sign-off's power run the workload's leakage is 2.916 mW for release 1.0 and 2.810 mW for release 1.1, and its total power 97.4 and 97.0 mW. Setup and hold, IR drop, the stagger separations and the timing models differ by less than 1 ps or 0.1 points between the releases, so the figures below are release 1.0's unless a release is named. The models of release 1.1 differ from flat timing by at most 0.71 ps at SS and 1.85 ps at FF with the cell derates (`make handoff`, commit fbbfce9).
+At twelve slices a chip saves 1.39 mW at TT and 8.5 mW at SS with release 1.1, and release 1.2 leaks 0.21% more than release 1.1 at TT. In sign-off's power run the workload's leakage is 2.916 mW for release 1.0 and 2.810 mW for release 1.1, and its total power 97.4 and 97.0 mW. Setup and hold, IR drop, the stagger separations and the timing models differ by less than 1 ps or 0.1 points between the releases, so the figures below are release 1.0's unless a release is named. The models of release 1.1 differ from flat timing by at most 0.71 ps at SS and 1.85 ps at FF with the cell derates (`make handoff`, commit fbbfce9).
 
 Outline and pins
 ----------------
@@ -279,7 +280,7 @@ The die-level grid must meet these shares at every bump of every copy with all t
 Hand-off views
 --------------
 
-`make handoff` writes the views of release 1.1 into `build/handoff/1.1/` from the ECO's database, and `make handoff HANDOFF_RELEASE=1.0` those of release 1.0 into `build/handoff/1.0/` from the flow's final routed database. The views were not built or opened for this guide. The pin counts above were taken from the final routed DEF with a script, and the other figures come from the project's documents, the run record and the hand-off files.
+`make handoff` writes the views of release 1.2 into `build/handoff/1.2/` from the clock ECO's database, and `make handoff HANDOFF_RELEASE=1.1` or `1.0` those of release 1.1 or 1.0 into `build/handoff/1.1/` or `build/handoff/1.0/`. The views were not built or opened for this guide. The pin counts above were taken from the final routed DEF with a script, and the other figures come from the project's documents, the run record and the hand-off files.
 
 .. list-table::
    :header-rows: 1
