@@ -19,7 +19,7 @@ Release     Commit     Standard cells at TT       Standard cells at SS         W
 1.2         b4bc60e    107.8 uW                   853.1 uW                     +15.3 ps
 =========== ========== ========================== ============================ ================================
 
-At twelve slices a chip saves 1.39 mW at TT and 8.5 mW at SS with release 1.1, and release 1.2 leaks 0.21% more than release 1.1 at TT. In sign-off's power run the workload's leakage is 2.916 mW for release 1.0 and 2.810 mW for release 1.1, and its total power 97.4 and 97.0 mW. Setup and hold, IR drop, the stagger separations and the timing models differ by less than 1 ps or 0.1 points between the releases, so the figures below are release 1.0's unless a release is named. The models of release 1.1 differ from flat timing by at most 0.71 ps at SS and 1.85 ps at FF with the cell derates (`make handoff`, commit fbbfce9).
+At twelve slices a chip saves 1.39 mW at TT and 8.5 mW at SS with release 1.1, and release 1.2 leaks 0.21% more than release 1.1 at TT. In sign-off's power run the workload's leakage is 2.916 mW for release 1.0 and 2.810 mW for releases 1.1 and 1.2, and its total power 97.4, 97.0 and 97.0 mW. Setup and hold, IR drop, the stagger separations and the timing models differ by less than 1 ps or 0.1 points between releases 1.0 and 1.1, so the figures below are release 1.0's unless a release is named. Release 1.2 clocks the late completion registers up to 14.8 ps earlier at SS, which raises the stagger separation after group 0 to 2,264 ps at SS and 1,110 ps at FF. The models of releases 1.1 and 1.2 each differ from flat timing by at most 0.71 ps at SS and 1.85 ps at FF with the cell derates (`make handoff`, commits fbbfce9 and b4bc60e).
 
 Outline and pins
 ----------------
