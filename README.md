@@ -131,7 +131,7 @@ These hold for every release unless one is named.
 - Two mutants survive, within the bars. The payload SRAM clocked on its falling edge cannot be seen at zero delay. The second stagger step stuck at 1 is seen only in shift, which the bench never enters, while the scan shift simulation catches it (`make shift-sim-stuck-step`). `doc/verification.rst` explains both.
 - The random-start runs of `make reset-random` reach the TAP only in its shift registers, since `trst_n` clears the rest at once, and only the first reset of each domain meets a random state (`doc/verification.rst`).
 - IDCODE's manufacturer field is 0 and must be set at chip integration, which needs a new synthesis and layout.
-- CI (about 50 minutes at the last landing) leaves out the checks that take longest: slack, IR, DRC, LVS, gate-level simulation, the timing audits and both ECOs. Only `make signoff`, `make signoff-eco` and `make signoff-clock` make them.
+- CI (55 minutes at the last landing, under the 60-minute bound but above the 30-minute aim) leaves out the checks that take longest: slack, IR, DRC, LVS, gate-level simulation, the timing audits and both ECOs. Only `make signoff`, `make signoff-eco` and `make signoff-clock` make them.
 - Release 1.1: the ECO takes about 37 minutes, most of it in the LVT to RVT pass, where every swap is timed in six scenes. The margin of 30 ps rests on the extraction difference seen on release 1.0, not on a run of sign-off's extraction inside the ECO.
 
 `signoff/pending` holds each sign-off miss with its figures.
