@@ -3,7 +3,7 @@ Kaersutite-HA integration guide
 
 Kaersutite-HA is one slice of the inbound write path of the I/O die, built flat as `kaersutite_ha` on ASAP7. The chip takes it twelve times, once for each DDR5 channel. Each copy has the I/O agent's mesh stop on its west edge and the memory controller of its channel on its east edge, and it takes its clocks, resets, AHB-Lite registers, TAP and scan ports on its north edge. Supply comes from the bumps above it. The fields of the ports and registers are given in the interface specification (Kaersutite-HA interface) and are not repeated here.
 
-The slice is not signed off. Three releases exist, and all share one routed layout of cells and wires. Release 1.1 differs from release 1.0 only in the threshold of some standard cells, which a leakage ECO swapped to a slower one of the same footprint and pins. Release 1.2 differs from release 1.1 in the threshold of seven clock tree buffers and 22 data cells, which a clock ECO swapped to a faster one of the same footprint and pins, so that every port register of the clk tree arrives within 47.6 ps of the mean (+37.9 ps at the latest, at SS). Every pin, wire and placement figure of this guide holds for all three. On release 1.0, rebuilt from a clean checkout of commit fce221f, the whole sign-off run passed 25 checks, among them slack in every mode and corner, IR drop, DRC, LVS and equivalence, and gave SIGNOFF OPEN. Release 1.1's clean sign-off run, on release 1.0 rebuilt from commit d3c4499 and the ECO, passed the same 25 checks, the frozen layout against release 1.0 among them, and also gave SIGNOFF OPEN. Release 1.2's sign-off run in the project's build gave SIGNOFF OPEN with 25 checks passed, the same checks as release 1.1 with the frozen layout against release 1.1, and its clean run has not been made. The timing audits `clocks`, `sdc`, `constrained` and `exceptions` cannot end within the time that a run allows on the routed layout, and checks of the constraints, of the clock tree at the port registers and of the exceptions stand in for them, as the run records Timing audits on the routed layout and Clock and exception checks on release 1.0 explain. In releases 1.0 and 1.1 the clock check finds 40 and 42 port registers (`entry_release` of the completion block, from `w_cpl_ready`) up to 52.7 ps after the mean clock arrival at SS in func, against a window of 47.6 ps, which release 1.2 mends (run records Late port registers of the clk tree: cause, and Clock skew repair of release 1.2).
+The slice is not signed off. Three releases exist, and all share one routed layout of cells and wires. Release 1.1 differs from release 1.0 only in the threshold of some standard cells, which a leakage ECO swapped to a slower one of the same footprint and pins. Release 1.2 differs from release 1.1 in the threshold of seven clock tree buffers and 22 data cells, which a clock ECO swapped to a faster one of the same footprint and pins, so that every port register of the clk tree arrives within 47.6 ps of the mean (+37.9 ps at the latest, at SS). Every pin, wire and placement figure of this guide holds for all three. On release 1.0, rebuilt from a clean checkout of commit fce221f, the whole sign-off run passed 25 checks, among them slack in every mode and corner, IR drop, DRC, LVS and equivalence, and gave SIGNOFF OPEN. Release 1.1's clean sign-off run, on release 1.0 rebuilt from commit d3c4499 and the ECO, passed the same 25 checks, the frozen layout against release 1.0 among them, and also gave SIGNOFF OPEN. Release 1.2's clean sign-off run, which rebuilt release 1.0 from commit 3091aff and applied both ECOs, gave SIGNOFF OPEN with 25 checks passed, the same checks as release 1.1 with the frozen layout against release 1.1. The timing audits `clocks`, `sdc`, `constrained` and `exceptions` cannot end within the time that a run allows on the routed layout, and checks of the constraints, of the clock tree at the port registers and of the exceptions stand in for them, as the run records Timing audits on the routed layout and Clock and exception checks on release 1.0 explain. In releases 1.0 and 1.1 the clock check finds 40 and 42 port registers (`entry_release` of the completion block, from `w_cpl_ready`) up to 52.7 ps after the mean clock arrival at SS in func, against a window of 47.6 ps, which release 1.2 mends (run records Late port registers of the clk tree: cause, and Clock skew repair of release 1.2).
 
 Releases
 --------

@@ -431,12 +431,13 @@ Results
 ~~~~~~~
 
 Every run of ``make bench`` passes in the four-state simulator, and the
-twelve runs together take about 17 s under Verilator. No reset run is a
-miss. The sign-off design and bench checks were run alone on the committed
-bench, and both passed (design 14 of 14 items, bench 17 of 17 items, SIGNOFF
-PARTIAL because the other checks were left out). Each new check was seen
-to fail once on a deliberately broken copy of the bench, as the table below
-gives. The copies were not committed.
+twelve runs together took 19.7 s under Verilator in the sign-off run of
+`runs/bench_stagger.rst`. No reset run is a miss. The sign-off design and
+bench checks were run alone on the committed bench, and both passed (design
+14 of 14 items, bench 17 of 17 items, SIGNOFF PARTIAL because the other
+checks were left out). Each new check was seen to fail once on a
+deliberately broken copy of the bench, as the table below gives. The copies
+were not committed.
 
 ================================== ===========================================================
 Broken input                       Result
@@ -500,7 +501,9 @@ shift and the last writes find no free entry::
     ERROR [35839.9 ns, cycle 4072] write 199 did not go east within 600 cycles
     ERROR [35849.4 ns, cycle 4082] 65 of 200 writes live after the resets in shift
 
-It also fails with the input of the first or third step stuck high, with test
+The sign-off mutant check now counts it as caught by ``stagger``
+(`runs/bench_stagger.rst`). The run also fails with the input of the first
+or third step stuck high, with test
 mode stuck low at the clock controller (``ahb_hreadyout`` stays low after
 ``hresetn`` rises in shift) and with either ``TESTCFG`` bit held low. These
 faults were planted in a copy of the RTL outside the repository and run on
@@ -528,3 +531,22 @@ Check                              Result on the ECO layout
 ================================== ===========================================================
 
 The sign-off run's own bench, gate-level, equivalence and mutant checks ran on the ECO layout in the same run, as `runs/release_1_1.rst` gives.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's layout with seven clock buffers and 22 data cells swapped to a faster threshold, so its RTL and synthesized netlist are release 1.0's. The checks that read a netlist or a layout ran again on the 1.2 layout in the clean ``make signoff-clock`` run at commit 3091aff, through ``make clock-own``.
+
+================================== ===========================================================
+Check                              Result on the 1.2 layout
+================================== ===========================================================
+``make clock-equivalence``         The ECO netlist equals the flow's input netlist (43 s), which
+                                   equals the RTL, so the 1.2 layout equals the RTL
+``make clock-shift-sim``           SHIFT PASS through all 16 chains
+``make clock-xcheck``              XCHECK PASS
+``make reset-random``              17 of 17 starts pass (RTL, as in release 1.0)
+``make clock-stagger-report``      2,264.4, 2,318.8 and 2,292.6 ps at SS, 1,109.6, 1,138.8 and
+                                   1,119.2 ps at FF
+================================== ===========================================================
+
+The sign-off run's own bench, gate-level, equivalence and mutant checks passed on the 1.2 layout in the same run, as `runs/release_1_2.rst` gives. That run used the bench before its ``stagger`` run, and the bench with it passed the same checks on the 1.2 layout at commit f73d8e5 (`runs/bench_stagger.rst`).

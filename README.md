@@ -4,7 +4,7 @@ Kaersutite-HA is one inbound write-ordering home agent slice of a server I/O die
 
 ![Routed layout](runs/layout.png)
 
-**Status: not signed off.** Release 1.2 (design files of commit b4bc60e) is release 1.1's routed layout after a clock ECO that brings 42 late port registers of the clk tree into their window. Its sign-off run in the project's build (`signoff run signoff/kaersutite_ha_clock.toml`, run record `runs/release_1_2.rst`) gave **SIGNOFF OPEN**: 25 checks passed, among them slack in every mode and corner, the frozen layout against release 1.1, IR drop, DRC, LVS, equivalence, gate-level simulation, mutants and every goal, with the four audits open (their sessions were stopped after 25 minutes), and every own check of `make clock-own` passed. The clean run from a fresh clone (`make signoff-clock`) has not been made. Release 1.1's clean sign-off run (`make signoff-eco`, `runs/release_1_1.rst`) and release 1.0's clean `make signoff` at commit fce221f each gave **SIGNOFF OPEN** with 25 checks passed. In every release, the four timing audits `clocks`, `sdc`, `constrained` and `exceptions` are open with 'tool:' rows in `signoff/pending`, because the command's audit runs one timing search for each of the 1,001 port bits, twice, and on the routed layout it cannot end within the hours that a whole run can be given (`runs/timing_audits.rst`). Own checks stand in for them: `make constraint-check`, `make clock-check` and `make exception-check`. The clock check passes on release 1.2 with nothing accepted, and fails on releases 1.0 and 1.1 on 40 and 42 `entry_release` registers up to 52.7 ps late at SS in func against a window of 47.6 ps (`runs/clock_skew_cause.rst`). RTL freeze is declared at commit 4fafb00, with two later RTL changes, each for a reason from a report or a failing check: the stagger step of 33 delay cells (commit 5aa3cef, the stagger report) and the reset and masked `e_req_last` (commit 6fd692f, the four-state check).
+**Status: not signed off.** Release 1.2 (design files of commit b4bc60e) is release 1.1's routed layout after a clock ECO that brings 42 late port registers of the clk tree into their window. Its clean run from a fresh clone at commit 3091aff (`make signoff-clock`, which rebuilds release 1.0 and applies both ECOs, run record `runs/release_1_2.rst`) gave **SIGNOFF OPEN**: 25 checks passed, among them slack in every mode and corner, the frozen layout against release 1.1, IR drop, DRC, LVS, equivalence, gate-level simulation, mutants and every goal, with only the four audits open after their full hour, and every own check of `make clock-own` passed. Its layouts have the same DEF md5 as the earlier run in the project's build. Release 1.1's clean sign-off run (`make signoff-eco`, `runs/release_1_1.rst`) and release 1.0's clean `make signoff` at commit fce221f each gave **SIGNOFF OPEN** with 25 checks passed. In every release, the four timing audits `clocks`, `sdc`, `constrained` and `exceptions` are open with 'tool:' rows in `signoff/pending`, because the command's audit runs one timing search for each of the 1,001 port bits, twice, and on the routed layout it cannot end within the hours that a whole run can be given (`runs/timing_audits.rst`). Own checks stand in for them: `make constraint-check`, `make clock-check` and `make exception-check`. The clock check passes on release 1.2 with nothing accepted, and fails on releases 1.0 and 1.1 on 40 and 42 `entry_release` registers up to 52.7 ps late at SS in func against a window of 47.6 ps (`runs/clock_skew_cause.rst`). RTL freeze is declared at commit 4fafb00, with two later RTL changes, each for a reason from a report or a failing check: the stagger step of 33 delay cells (commit 5aa3cef, the stagger report) and the reset and masked `e_req_last` (commit 6fd692f, the four-state check).
 
 ## Releases
 
@@ -14,13 +14,13 @@ Each release is named by the commit of its design files. The repository has no r
 |---|---|---|---|---|---|
 | 1.0 | c60e47b (design files), e0160e9 (documents) | `make eco`, `build/flow/results/asap7/kaersutite_ha/base` | clean `make signoff` at fce221f, `runs/final_v7.rst`; release run `runs/release_1_0.rst` | SIGNOFF OPEN (release run: FAIL on the four open audit rows) | 223.1 uW, 1,561.8 uW |
 | 1.1 | d3c4499 (design files), dbeae90 (documents) | `make leakage-eco`, `build/flow/results/asap7/kaersutite_ha/eco` | clean `make signoff-eco` at d3c4499, `runs/release_1_1.rst` | SIGNOFF OPEN (only the four audit rows) | 107.5 uW, 851.6 uW |
-| 1.2 | b4bc60e (design files) | `make clock-eco`, `build/flow/results/asap7/kaersutite_ha/clock` | `signoff run signoff/kaersutite_ha_clock.toml` in the project's build, `runs/release_1_2.rst`; no clean run yet | SIGNOFF OPEN (only the four audit rows, stopped) | 107.8 uW, 853.1 uW |
+| 1.2 | b4bc60e (design files), 3091aff (clean run) | `make clock-eco`, `build/flow/results/asap7/kaersutite_ha/clock` | clean `make signoff-clock` at 3091aff, `runs/release_1_2.rst` | SIGNOFF OPEN (only the four audit rows) | 107.8 uW, 853.1 uW |
 
 The leakage figures are the Liberty leakage of the standard cells, without the SRAMs' 2.707 mW, from `make leakage-report` and `make leakage-compare` (`runs/leakage_eco.rst`, `runs/clock_eco.rst`). The layout picture is release 1.0's. Releases 1.1 and 1.2 have the same cells in the same places and the same wires, and differ only in cell thresholds.
 
 ## Targets and results
 
-Release 1.0's figures are from the clean `make signoff` run at commit fce221f, release 1.1's from the clean `make signoff-eco` run at commit d3c4499, and release 1.2's from its sign-off run of 16:19 UTC and `make clock-own` in the project's build at commit b4bc60e (`runs/release_1_2.rst`), unless the source says otherwise.
+Release 1.0's figures are from the clean `make signoff` run at commit fce221f, release 1.1's from the clean `make signoff-eco` run at commit d3c4499, and release 1.2's from the clean `make signoff-clock` run at commit 3091aff (`runs/release_1_2.rst`), unless the source says otherwise. The bench figures of the mutant row come from the sign-off bench, coverage, gate-level and mutant checks of `runs/bench_stagger.rst`, at commit f73d8e5 on release 1.2's layout, after the bench gained its `stagger` run.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Source |
 |---|---|---|---|---|---|
@@ -49,7 +49,7 @@ Release 1.0's figures are from the clean `make signoff` run at commit fce221f, r
 | Static IR drop, functional | 2.4% per rail | 1.81% VDD, 1.92% VSS | 1.81% VDD, 1.92% VSS | 1.81% VDD, 1.92% VSS | sign-off `ir`, SRAM power from Liberty |
 | Static IR drop, functional, SRAM budget | 2.4% per rail | 1.40% VDD, 1.83% VSS | 1.40% VDD, 1.82% VSS | 1.40% VDD, 1.82% VSS | `make functional-ir` |
 | Static IR drop, shift | 2.4% per rail | 0.20% VDD, 0.22% VSS | 0.20% VDD, 0.22% VSS | 0.20% VDD, 0.22% VSS | `make shift-ir` |
-| Mutants caught, all and control | 85% and 70% | 93.3% and 100% | 93.3% and 100% | 93.3% and 100% | sign-off `mutants` |
+| Mutants caught, all and control | 85% and 70% | 93.3% and 100% | 93.3% and 100% | 93.3% and 100%; 96.7% and 100% with the `stagger` run | sign-off `mutants` |
 | Scan shift simulation | every bit of 16 chains | passes | passes | passes | `make shift-sim`, final netlist |
 | No control output unknown after reset | none unknown | passes | passes | passes | `make xcheck`, final netlist |
 | Random-start resets | every start passes | 17 of 17 (RTL) | same RTL | same RTL | `make reset-random` |
@@ -65,7 +65,7 @@ The SRAM power and every IR figure rest on typical-only SRAM models and are esti
 
 Release 1.2 mends the clock check's one miss. The tree builder had left the ungated `entry_release` registers of the completion block on its deepest branch, nine buffers below the group mux with BUFx3 to BUFx6f on 55 to 70 um of wire in the middle levels, so that 42 of them arrived up to 52.7 ps after the mean of the port registers at SS in func, against a window of 47.6 ps (`runs/clock_skew_cause.rst`). The clock ECO (`eco/clock_skew.tcl`, settings in `eco/config.mk`) runs on a copy of release 1.1's routed database with func, shift and capture at SS and FF and the sign-off constraints. It swaps tree buffers on the late branches to a faster threshold of equal footprint and pins, one at a time, until every port register is 5 ps inside its window in every scene, and then gives the data cells of the paths that the earlier clocks left under a setup floor a faster threshold too, with hold and slew held at every swap. No cell moves and no wire changes. On release 1.1 it took seven clock buffers from RVT to LVT and 22 data cells one threshold faster, and the latest port register moved from +52.7 to +37.9 ps of the mean at SS in func (`runs/clock_eco.rst`).
 
-The ECO has its own sign-off configuration, `signoff/kaersutite_ha_clock.toml`, with the same locked limits and design settings, a `[frozen]` table against release 1.1's final DEF that excepts the seven clock buffers, and its own goals (standard-cell leakage at TT at most 1% above release 1.1, func setup at SS at least +10 ps). `make signoff-clock` rebuilds release 1.0 from a clean checkout, applies both ECOs, and runs that configuration's whole sign-off beside the own checks on the 1.2 layout (`make clock-own`), and it fails if any of them fails. That clean run has not been made yet.
+The ECO has its own sign-off configuration, `signoff/kaersutite_ha_clock.toml`, with the same locked limits and design settings, a `[frozen]` table against release 1.1's final DEF that excepts the seven clock buffers, and its own goals (standard-cell leakage at TT at most 1% above release 1.1, func setup at SS at least +10 ps). `make signoff-clock` rebuilds release 1.0 from a clean checkout, applies both ECOs, and runs that configuration's whole sign-off beside the own checks on the 1.2 layout (`make clock-own`), and it fails if any of them fails. Its clean run from a fresh clone at commit 3091aff took 2 hours 57 minutes with 8 threads and gave SIGNOFF OPEN with 25 checks passed and only the four audits open, and all 14 own checks passed (`runs/release_1_2.rst`).
 
 ## Release 1.1
 
@@ -124,11 +124,10 @@ You need the tools listed in `tools/README.rst`, which also says which tool runs
 These hold for every release unless one is named.
 
 - The timing audits `clocks`, `sdc`, `constrained` and `exceptions` have no verdict on the routed layout ('tool:' rows in `signoff/pending`). A search from one port takes 14 to 19 s in func on the routed layout with every exception in force, and in the hour of the clean run func and capture finished only the first pass over the ports and shift not even its clock pairs. The clean run of release 1.1 and the run of release 1.2 tried the audits again (release 1.1: each ran out of its hour; release 1.2: stopped after 25 minutes so that the run could end within its session). `make constraint-check`, `make clock-check` and `make exception-check` stand in. They do not judge the comment beside each exception (the clock and exception record lists them), blanket exceptions, or the clock pin slew away from TT.
-- Release 1.2 has no clean sign-off run from a fresh clone yet (`make signoff-clock`, about three hours). Its figures come from a sign-off run and `make clock-own` in the project's build, on release 1.1 as rebuilt there (the same final DEF as the clean release 1.1 run).
 - Releases 1.0 and 1.1 keep the late port registers that release 1.2 mends: `make clock-check` fails on them, 40 and 42 `entry_release` registers up to 52.7 ps after the mean at SS in func against a window of 47.6 ps (row `clock-check-1.0-1.1` in `signoff/pending`). Their `make signoff` and `make signoff-eco` therefore fail on that own check. CI, which builds release 1.0, requires the check to fail there on exactly those 40 registers.
 - Release 1.2 mends the skew by faster thresholds on the builder's deep branch and leaves the tree as it is. A rebuilt tree would need a new layout.
 - Global routing ends with 18 gcell edges one track over their adjusted capacity, each with free tracks, on the die's centre line and in the central logic (`runs/route_congestion.rst`, `runs/congestion.png`). Detailed routing ends with no violation.
-- Two mutants survive, within the bars. The payload SRAM clocked on its falling edge cannot be seen at zero delay. The second stagger step stuck at 1 is seen only in shift, which the bench never enters, while the scan shift simulation catches it (`make shift-sim-stuck-step`). `doc/verification.rst` explains both.
+- One mutant survives, within the bars: the payload SRAM clocked on its falling edge, which a zero-delay run cannot show (`doc/verification.rst`). The second stagger step stuck at 1, which survived in every release's sign-off run, is caught since commit f73d8e5 by the bench's `stagger` run (`runs/bench_stagger.rst`). The release sign-off runs were made with the bench before it, so they still list it as a survivor. The `stagger` run does not catch stagger on stuck at 0 at the clock controller, since the delay cells have no delay in the bench.
 - The random-start runs of `make reset-random` reach the TAP only in its shift registers, since `trst_n` clears the rest at once, and only the first reset of each domain meets a random state (`doc/verification.rst`).
 - IDCODE's manufacturer field is 0 and must be set at chip integration, which needs a new synthesis and layout.
 - CI (55 minutes at the last landing, under the 60-minute bound but above the 30-minute aim) leaves out the checks that take longest: slack, IR, DRC, LVS, gate-level simulation, the timing audits and both ECOs. Only `make signoff`, `make signoff-eco` and `make signoff-clock` make them.
