@@ -1,7 +1,7 @@
 # Kaersutite-HA build
 
 SHELL := /bin/bash
-TESTS := workload latency ordering acks full backpressure ecc ahb stagger reset_mid reset_min reset_cross
+TESTS := workload latency ordering acks full backpressure ecc ahb tap reset_mid reset_min reset_cross
 CONFIG := signoff/kaersutite_ha.toml
 
 .PHONY: all model bench lint ci signoff signoff-command signoff-own signoff-ir signoff-quick signoff-early handoff

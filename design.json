@@ -77,7 +77,7 @@
    "+test=backpressure",
    "+test=ecc",
    "+test=ahb",
-   "+test=stagger",
+   "+test=tap",
    "+test=reset_mid",
    "+test=reset_min",
    "+test=reset_cross"

@@ -221,26 +221,13 @@ interface specification.
        registers while the ``clk`` domain is in reset.
      - AHB access to a ``clk`` register during reset
      - BUSY and SEQ transfers, writes to read-only registers
-   * - ``stagger``
-     - The TAP first: IDCODE after ``trst_n`` and after five TMS ones, a scan
-       with a pause, BYPASS for 1111 and every unlisted code, ``TESTCFG``
-       loads and readback with ``clk`` stopped, and ``trst_n`` clearing it.
-       Then every tracker entry is made live with acks held, ``clk`` and
-       ``hclk`` are stopped low, ``TESTCFG`` is loaded with 0b11, ``scan_en``
-       is raised and 2,000 random words are shifted at 10 ns. Where
-       ``scan_out`` moves (the routed netlist), every chain must carry its
-       ``scan_in`` bit to ``scan_out``, inverted or not, over its last 64
-       bits, and traffic must run after both resets. Where it stays at 0 (the
-       RTL and the synthesized netlist, which have no chains), both resets
-       are taken in shift with ``hclk`` stopped, so ``ahb_hreadyout`` must
-       rise on group 0's clock and every tracker entry of every stagger group
-       must be free again afterwards.
-     - IEEE 1149.1 state machine and instruction register, a group clock
-       that is stuck in shift, the ``hclk`` domain on group 0 in test mode
-     - The stagger delay itself, which a zero-delay run cannot see. The
-       resets in shift are a bench device, since the tester holds them high
-       there. The TAP has no run of its own, since the bench may have twelve
-       runs.
+   * - ``tap``
+     - IDCODE after ``trst_n`` and after five TMS ones, a scan with a pause,
+       BYPASS for 1111 and every unlisted code, ``TESTCFG`` loads and
+       readback with ``clk`` stopped, and ``trst_n`` clearing it.
+     - IEEE 1149.1 state machine and instruction register
+     - What test mode and the stagger do, which the scan shift simulation
+       covers
    * - ``reset_mid``
      - ``rst_n`` alone in mid-traffic with the memory model reset, stray acks
        in every cycle of the reset and in the first three cycles after it, a
@@ -314,7 +301,7 @@ of the reset section of the interface specification.
        ``reset_cross``
      - Covered by ``reset_min`` (8 ``hclk`` cycles, twice, every
        ``STREAM_LIMIT`` register checked) and ``reset_cross``
-     - Covered by ``reset_min`` (2 ``tck`` cycles, twice) and ``stagger``
+     - Covered by ``reset_min`` (2 ``tck`` cycles, twice) and ``tap``
        (``TESTCFG`` cleared)
    * - Minimum length, together
      - Covered by ``reset_min`` (twice, and from the unknown state) and
@@ -431,13 +418,12 @@ Results
 ~~~~~~~
 
 Every run of ``make bench`` passes in the four-state simulator, and the
-twelve runs together took 19.7 s under Verilator in the sign-off run of
-`runs/bench_stagger.rst`. No reset run is a miss. The sign-off design and
-bench checks were run alone on the committed bench, and both passed (design
-14 of 14 items, bench 17 of 17 items, SIGNOFF PARTIAL because the other
-checks were left out). Each new check was seen to fail once on a
-deliberately broken copy of the bench, as the table below gives. The copies
-were not committed.
+twelve runs together take about 17 s under Verilator. No reset run is a
+miss. The sign-off design and bench checks were run alone on the committed
+bench, and both passed (design 14 of 14 items, bench 17 of 17 items, SIGNOFF
+PARTIAL because the other checks were left out). Each new check was seen
+to fail once on a deliberately broken copy of the bench, as the table below
+gives. The copies were not committed.
 
 ================================== ===========================================================
 Broken input                       Result
@@ -475,10 +461,9 @@ measured window, for the power analysis.
 What the bench does not cover
 -----------------------------
 
-Scan loads and unloads of known patterns and capture are left to the scan
-shift simulation, and the timing items D6 to D8 to sign-off. The counters
-are never driven to their saturation at 0xFFFF, because that takes 65,535
-events. The bench runs with
+Scan and the test modes are left to the scan shift simulation, and the
+timing items D6 to D8 to sign-off. The counters are never driven to their
+saturation at 0xFFFF, because that takes 65,535 events. The bench runs with
 the ``TRACKER_ENTRIES`` that the RTL is built with and reads it from the
 ``ID`` register. Writes of the ``ECC_INJECT`` request across a reset and
 limit changes while a stream is busy are not tried.
@@ -492,26 +477,15 @@ header reads are at least two cycles apart, which leaves that register with
 the same value. Such a fault shows only in static timing, as paths of half a
 cycle.
 
-The stagger delay lines drive group clocks only in shift. Until the
-``stagger`` run was added, no run entered shift, and a mutant that ties the
-input of the second delay step high survived the bench. The ``stagger`` run
-catches it, because the entries of groups 2 and 3 then miss the reset in
-shift and the last writes find no free entry::
-
-    ERROR [35839.9 ns, cycle 4072] write 199 did not go east within 600 cycles
-    ERROR [35849.4 ns, cycle 4082] 65 of 200 writes live after the resets in shift
-
-The sign-off mutant check now counts it as caught by ``stagger``
-(`runs/bench_stagger.rst`). The run also fails with the input of the first
-or third step stuck high, with test
-mode stuck low at the clock controller (``ahb_hreadyout`` stays low after
-``hresetn`` rises in shift) and with either ``TESTCFG`` bit held low. These
-faults were planted in a copy of the RTL outside the repository and run on
-the RTL only. Stagger on stuck low at the clock controller is not caught,
-because with zero-delay delay cells the delayed and undelayed group clocks
-are the same. ``make shift-sim-stuck-step`` ties the second step's input high
-in the final netlist, and chains 8 to 15 then unload unknown bits (SHIFT FAIL
-with 10 errors).
+The stagger delay lines drive group clocks only in shift, which no
+functional run enters, so a mutant that ties the input of the second step
+high survives the bench. A bench run that counted the edges of each group
+clock on the RTL caught it, but it had to name the group clock net, which
+the flattened netlists of the gate-level and mutant runs do not keep, so it
+is not part of the bench. The scan shift simulation catches this fault
+instead. ``make shift-sim-stuck-step`` ties that input high in the final
+netlist, and chains 8 to 15 then unload unknown bits (SHIFT FAIL with 10
+errors).
 
 Release 1.1
 -----------
@@ -549,4 +523,4 @@ Check                              Result on the 1.2 layout
                                    1,119.2 ps at FF
 ================================== ===========================================================
 
-The sign-off run's own bench, gate-level, equivalence and mutant checks passed on the 1.2 layout in the same run, as `runs/release_1_2.rst` gives. That run used the bench before its ``stagger`` run, and the bench with it passed the same checks on the 1.2 layout at commit f73d8e5 (`runs/bench_stagger.rst`).
+The sign-off run's own bench, gate-level, equivalence and mutant checks passed on the 1.2 layout in the same run, as `runs/release_1_2.rst` gives.

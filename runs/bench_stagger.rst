@@ -3,10 +3,10 @@ Stagger run of the bench
 
 The sign-off mutant check of every release left mutant 12 alive: the input of the second stagger delay step (`u_clock_ctrl.u_step_2`) stuck at 1, so that in shift with stagger on the clocks of groups 2 and 3 never toggle. No bench run entered shift, so nothing could see it. The scan shift simulation catches the same fault in the final netlist (`make shift-sim-stuck-step`), but the mutant check runs only the bench.
 
-Fix
----
+Attempt in the bench
+--------------------
 
-The bench has a new run, `+test=stagger`, at commit f73d8e5. It takes the TAP checks of the former `tap` run, which it replaces because the bench may have twelve runs, then makes all 200 tracker entries live with acks held, stops `clk` and `hclk` low, loads `TESTCFG` with 0b11 and shifts 2,000 random words at 10 ns. Only ports are used, because the gate-level runs read flattened netlists.
+Commit f73d8e5 gave the bench a new run, `+test=stagger`. It takes the TAP checks of the former `tap` run, which it replaces because the bench may have twelve runs, then makes all 200 tracker entries live with acks held, stops `clk` and `hclk` low, loads `TESTCFG` with 0b11 and shifts 2,000 random words at 10 ns. Only ports are used, because the gate-level runs read flattened netlists.
 
 - Where `scan_out` moves (the routed netlist), each of the 16 chains must carry its `scan_in` bit to `scan_out`, inverted or not, over its last 64 bits. Both resets and 40 writes of traffic follow.
 - Where `scan_out` stays at 0 (the RTL and the synthesized netlist, which have no chains), both resets are taken in shift with `hclk` stopped. `ahb_hreadyout` must then be high, which needs group 0's clock in the `hclk` domain, and after test mode every tracker entry must be free, which needs the synchronous reset of every group.
@@ -44,6 +44,16 @@ Lines and branches reached       99.2%, 96.4%   99.2%, 96.4%
 
 "Before" is the release 1.2 sign-off run of 16:19 UTC (`release_1_2`), on the same layout and the same draw.
 
+Withdrawn
+---------
+
+The bench is a locked file, and the sign-off command's `lock` check fails on any change to it. The CI run of commit 3e1da53 stopped there::
+
+    FAIL  lock         2 of 3 items passed, 0 s
+            fail files: 1 of 7 locked files are missing or changed: tb/kaersutite_ha_tb.sv
+
+The run above had left `lock` out, so it did not show this. The bench, its list of runs and `make bench` were therefore put back as they were, and mutant 12 survives again in every sign-off run of the committed files. The figures above hold only for commit f73d8e5.
+
 Faults outside the draw
 -----------------------
 
@@ -53,5 +63,6 @@ Not run
 -------
 
 - The four-state simulator ran the new run on the RTL only (`make bench`, all twelve runs pass). The netlists ran in the sign-off command's runs.
+- The lock check was left out of the run above, and it fails on the changed bench.
 - The faults outside the draw were not run on a netlist.
 - Survivor 17, a payload SRAM clocked on its falling edge, remains. A zero-delay run cannot show it (`doc/verification.rst`).

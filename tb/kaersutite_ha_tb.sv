@@ -39,8 +39,6 @@ module kaersutite_ha_tb;
   logic hclk = 1'b0;
   logic tck = 1'b0;
   bit clk_run = 1'b1;
-  bit hclk_run = 1'b1;
-  bit tck_run = 1'b1;
 
   initial begin
     if ($value$plusargs("period_ns=%f", period_ns))
@@ -62,20 +60,12 @@ module kaersutite_ha_tb;
 
   initial begin
     #0.37;
-    forever begin
-      #(HCLK_PERIOD / 2.0);
-      if (hclk || hclk_run)
-        hclk = ~hclk;
-    end
+    forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
   end
 
   initial begin
     #3.3;
-    forever begin
-      #(TCK_PERIOD / 2.0);
-      if (tck || tck_run)
-        tck = ~tck;
-    end
+    forever #(TCK_PERIOD / 2.0) tck = ~tck;
   end
 
   // Device under test
@@ -195,7 +185,6 @@ module kaersutite_ha_tb;
   bit rst_request = 1'b1;
   bit clk_armed = 1'b0;
   bit expect_last_low = 1'b0;
-  bit port_checks = 1'b1;
   longint busy = 0;
   int errors = 0;
   string first_error = "";
@@ -566,8 +555,7 @@ module kaersutite_ha_tb;
       drive_agent();
       drive_memory();
       #(period_ns * 0.5);
-      if (port_checks)
-        sample_clk();
+      sample_clk();
       -> sampled;
     end
   end
@@ -1826,185 +1814,6 @@ module kaersutite_ha_tb;
     reg_expect(REG_CTRL, 32'h3);
   endtask
 
-  // Stagger groups in shift
-  //
-  // The routed netlist shifts its scan chains here, while the RTL and the
-  // synthesized netlist have none and keep scan_out at 0. The test tells the
-  // two apart by scan_out and checks each its own way.
-  localparam real SHIFT_PERIOD = 10.0;
-  localparam real CLOCK_STOP = 20.0;
-  localparam int SHIFT_CYCLES = 2000;
-  localparam int CHAIN_MATCH = 64;
-
-  logic [15:0] shift_sent[$];
-  logic [15:0] shift_seen[$];
-
-  // Stop clk and hclk low, load TESTCFG = 0b11, then raise scan_en
-  task automatic shift_enter();
-    @(sampled);
-    clk_run = 0;
-    hclk_run = 0;
-    wait (hclk === 1'b0);
-    #(CLOCK_STOP);
-    tap_testcfg(2'b11, 2'b00);
-    tap_testcfg(2'b11, 2'b11);
-
-    // Stop tck in Run-Test/Idle, because its edges cost more than clk's in
-    // a gate-level run
-    tck_run = 0;
-    wait (tck === 1'b0);
-    #(CLOCK_STOP);
-    scan_en = 1'b1;
-    #(CLOCK_STOP);
-    period_ns = SHIFT_PERIOD;
-    clk_run = 1;
-  endtask
-
-  // Stop clk, lower scan_en and clear TESTCFG. hclk starts again with
-  // hresetn low, because the AHB side may hold anything after shift.
-  task automatic shift_leave(input real function_period);
-    @(sampled);
-    clk_run = 0;
-    #(CLOCK_STOP);
-    scan_en = 1'b0;
-    scan_in = '0;
-    #(CLOCK_STOP);
-    tck_run = 1;
-    tap_testcfg(2'b00, 2'b11);
-    #(CLOCK_STOP);
-    ahb.reset_assert();
-    period_ns = function_period;
-    hclk_run = 1;
-    clk_run = 1;
-  endtask
-
-  // Shift random words and keep what scan_out shows
-  task automatic shift_random(input int count);
-    shift_sent.delete();
-    shift_seen.delete();
-    for (int step = 0; step < count; step++) begin
-      scan_in = 16'(rand32());
-      shift_sent.push_back(scan_in);
-      @(sampled);
-      shift_seen.push_back(scan_out);
-    end
-  endtask
-
-  // Cycles from scan_in to scan_out of one chain, or -1 if none fits
-  function automatic int chain_lag(int chain, output bit inverted);
-    int last;
-    int matched;
-    last = shift_seen.size() - 1;
-    inverted = 1'b0;
-    for (int lag = 1; lag <= last - CHAIN_MATCH; lag++) begin
-      inverted = shift_seen[last][chain] ^ shift_sent[last - lag][chain];
-      matched = 0;
-      while (matched < CHAIN_MATCH &&
-             shift_seen[last - matched][chain] === (shift_sent[last - lag - matched][chain] ^ inverted))
-        matched++;
-      if (matched == CHAIN_MATCH)
-        return lag;
-    end
-    return -1;
-  endfunction
-
-  // TAP checks, then shift with stagger on
-  task automatic test_stagger();
-    real function_period;
-    int ids[$];
-    int lag;
-    bit inverted;
-    string polarity;
-    bit chains;
-
-    // Take the TAP checks into this run, because the bench may have no more
-    // than twelve runs
-    test_tap();
-    function_period = period_ns;
-    tap.to_idle();
-
-    note("every tracker entry live, acks held");
-    model.east_ready_always = 1;
-    ack_mode = ACK_HOLD;
-    for (int i = 0; i < entries; i++)
-      ids.push_back(queue_random(1 << 20, 32, 0, 0));
-    wait_issued(ids[ids.size() - 1], 3 * entries);
-    cycles(10);
-    if (model.live != entries)
-      error($sformatf("%0d of %0d writes live before test mode", model.live, entries));
-
-    note($sformatf("shift %0d cycles at %0.0f ns with stagger on", SHIFT_CYCLES, SHIFT_PERIOD));
-    port_checks = 0;
-    shift_enter();
-    shift_random(SHIFT_CYCLES);
-    chains = 0;
-    foreach (shift_seen[i])
-      if (shift_seen[i] !== 16'h0)
-        chains = 1;
-
-    if (chains) begin
-      note("scan_out moved, so every chain must carry its scan_in bit");
-      for (int chain = 0; chain < 16; chain++) begin
-        lag = chain_lag(chain, inverted);
-        if (lag < 0)
-          error($sformatf("chain %0d of group %0d: scan_out does not follow scan_in", chain, chain / 4));
-        else begin
-          polarity = inverted ? "inverted" : "same";
-          note($sformatf("chain %0d of group %0d: scan_in reaches scan_out after %0d cycles, %s", chain, chain / 4,
-                         lag, polarity));
-        end
-      end
-      shift_leave(function_period);
-
-      note("both resets after shift, then traffic");
-      clk_reset_assert();
-      port_checks = 1;
-      repeat (8) @(posedge hclk);
-      ahb.reset_release();
-      clk_reset_release();
-      ahb.wait_ready();
-      cycles(SETTLE);
-      ack_mode = ACK_FIXED;
-      ack_r = 5;
-      random_traffic(40, 8, 1 << 20, 0, 0);
-      drain(300);
-    end else begin
-      // Without chains a group shows that it was clocked in shift only by its
-      // synchronous reset, so both resets are taken and released in shift.
-      // hclk stays stopped, which leaves the AHB side to the test mode clock.
-      note("scan_out stayed at 0, so both resets must reach every group in shift");
-      ahb.reset_assert();
-      clk_reset_assert();
-      cycles(8);
-      ahb.hresetn = 1'b1;
-      clk_reset_release();
-      cycles(4);
-      if (ahb_hreadyout !== 1'b1)
-        error("ahb_hreadyout low after hresetn rose in shift, so the AHB side missed the clk edges of test mode");
-      shift_leave(function_period);
-      port_checks = 1;
-      repeat (8) @(posedge hclk);
-      ahb.reset_release();
-      ahb.wait_ready();
-      cycles(SETTLE);
-
-      // An entry that missed the reset still looks live, so the last writes find no free entry
-      note("every tracker entry again");
-      ids.delete();
-      for (int i = 0; i < entries; i++)
-        ids.push_back(queue_random(1 << 20, 32, 0, 0));
-      wait_issued(ids[ids.size() - 1], 3 * entries);
-      cycles(10);
-      if (model.live != entries)
-        error($sformatf("%0d of %0d writes live after the resets in shift", model.live, entries));
-      release_acks(2, 1);
-      ack_mode = ACK_FIXED;
-      ack_r = 6;
-      drain(4 * entries);
-    end
-    reg_expect(REG_CTRL, 32'h3);
-  endtask
-
   // Each reset alone in mid-traffic
   task automatic test_reset_mid();
     bit [15:0] old_tag;
@@ -2436,7 +2245,6 @@ module kaersutite_ha_tb;
     #1;
     case (test_name)
       "tap":         limit_ns = 40000.0;
-      "stagger":     limit_ns = 80000.0;
       default:       limit_ns = 30000.0;
     endcase
     #(limit_ns);
@@ -2474,7 +2282,6 @@ module kaersutite_ha_tb;
       "ecc":          test_ecc();
       "ahb":          test_ahb();
       "tap":          test_tap();
-      "stagger":      test_stagger();
       "reset_mid":    test_reset_mid();
       "reset_min":    test_reset_min();
       "reset_cross":  test_reset_cross();

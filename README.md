@@ -20,7 +20,7 @@ The leakage figures are the Liberty leakage of the standard cells, without the S
 
 ## Targets and results
 
-Release 1.0's figures are from the clean `make signoff` run at commit fce221f, release 1.1's from the clean `make signoff-eco` run at commit d3c4499, and release 1.2's from the clean `make signoff-clock` run at commit 3091aff (`runs/release_1_2.rst`), unless the source says otherwise. The bench figures of the mutant row come from the sign-off bench, coverage, gate-level and mutant checks of `runs/bench_stagger.rst`, at commit f73d8e5 on release 1.2's layout, after the bench gained its `stagger` run.
+Release 1.0's figures are from the clean `make signoff` run at commit fce221f, release 1.1's from the clean `make signoff-eco` run at commit d3c4499, and release 1.2's from the clean `make signoff-clock` run at commit 3091aff (`runs/release_1_2.rst`), unless the source says otherwise.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Source |
 |---|---|---|---|---|---|
@@ -49,7 +49,7 @@ Release 1.0's figures are from the clean `make signoff` run at commit fce221f, r
 | Static IR drop, functional | 2.4% per rail | 1.81% VDD, 1.92% VSS | 1.81% VDD, 1.92% VSS | 1.81% VDD, 1.92% VSS | sign-off `ir`, SRAM power from Liberty |
 | Static IR drop, functional, SRAM budget | 2.4% per rail | 1.40% VDD, 1.83% VSS | 1.40% VDD, 1.82% VSS | 1.40% VDD, 1.82% VSS | `make functional-ir` |
 | Static IR drop, shift | 2.4% per rail | 0.20% VDD, 0.22% VSS | 0.20% VDD, 0.22% VSS | 0.20% VDD, 0.22% VSS | `make shift-ir` |
-| Mutants caught, all and control | 85% and 70% | 93.3% and 100% | 93.3% and 100% | 93.3% and 100%; 96.7% and 100% with the `stagger` run | sign-off `mutants` |
+| Mutants caught, all and control | 85% and 70% | 93.3% and 100% | 93.3% and 100% | 93.3% and 100% | sign-off `mutants` |
 | Scan shift simulation | every bit of 16 chains | passes | passes | passes | `make shift-sim`, final netlist |
 | No control output unknown after reset | none unknown | passes | passes | passes | `make xcheck`, final netlist |
 | Random-start resets | every start passes | 17 of 17 (RTL) | same RTL | same RTL | `make reset-random` |
@@ -127,7 +127,7 @@ These hold for every release unless one is named.
 - Releases 1.0 and 1.1 keep the late port registers that release 1.2 mends: `make clock-check` fails on them, 40 and 42 `entry_release` registers up to 52.7 ps after the mean at SS in func against a window of 47.6 ps (row `clock-check-1.0-1.1` in `signoff/pending`). Their `make signoff` and `make signoff-eco` therefore fail on that own check. CI, which builds release 1.0, requires the check to fail there on exactly those 40 registers.
 - Release 1.2 mends the skew by faster thresholds on the builder's deep branch and leaves the tree as it is. A rebuilt tree would need a new layout.
 - Global routing ends with 18 gcell edges one track over their adjusted capacity, each with free tracks, on the die's centre line and in the central logic (`runs/route_congestion.rst`, `runs/congestion.png`). Detailed routing ends with no violation.
-- One mutant survives, within the bars: the payload SRAM clocked on its falling edge, which a zero-delay run cannot show (`doc/verification.rst`). The second stagger step stuck at 1, which survived in every release's sign-off run, is caught since commit f73d8e5 by the bench's `stagger` run (`runs/bench_stagger.rst`). The release sign-off runs were made with the bench before it, so they still list it as a survivor. The `stagger` run does not catch stagger on stuck at 0 at the clock controller, since the delay cells have no delay in the bench.
+- Two mutants survive, within the bars. The payload SRAM clocked on its falling edge cannot be seen at zero delay. The second stagger step stuck at 1 is seen only in shift, which the bench never enters, while the scan shift simulation catches it (`make shift-sim-stuck-step`). `doc/verification.rst` explains both. A bench run that enters shift caught it in the mutant check (commit f73d8e5, `runs/bench_stagger.rst`), but the bench is a locked file, the lock check failed on the change, and it was withdrawn.
 - The random-start runs of `make reset-random` reach the TAP only in its shift registers, since `trst_n` clears the rest at once, and only the first reset of each domain meets a random state (`doc/verification.rst`).
 - IDCODE's manufacturer field is 0 and must be set at chip integration, which needs a new synthesis and layout.
 - CI (55 minutes at the last landing, under the 60-minute bound but above the 30-minute aim) leaves out the checks that take longest: slack, IR, DRC, LVS, gate-level simulation, the timing audits and both ECOs. Only `make signoff`, `make signoff-eco` and `make signoff-clock` make them.
