@@ -88,3 +88,35 @@ reset-random-bad-input:
 	@failed=$$(grep -l '^BENCH FAIL' $(RESET_RANDOM_DIR)/bad/runs/*.log | wc -l); \
 	if [ $$failed -eq 0 ]; then echo "ERROR: no run failed in the bench"; exit 1; fi; \
 	echo "The random-start runs failed on their bad input, $$failed of $(words $(RESET_RANDOM_STARTS)) in the bench"
+
+# Stagger groups reset in shift, the extra bench of sign-off
+#
+# The bad input ties the second delay step's input high in a copy of the
+# RTL, so groups 2 and 3 miss the reset in shift and the bench must fail.
+STAGGER_BENCH_DIR ?= build/stagger_bench
+STAGGER_BENCH_FILES := tb/tap_driver.sv tests/kaersutite_ha_stagger_tb.sv
+STAGGER_BAD_RTL := $(STAGGER_BENCH_DIR)/bad_rtl
+
+.PHONY: stagger-bench stagger-bench-bad-input
+
+stagger-bench:
+	mkdir -p $(STAGGER_BENCH_DIR)
+	$(SIM_EXE) sim -y rtl -y sim/models -v sim/models/asap7_cells.v +libext+.v $(STAGGER_BENCH_FILES) \
+		--top kaersutite_ha_stagger_tb --seed 1 +seed=1 +period_ns=0.952 > $(STAGGER_BENCH_DIR)/pass.log 2>&1 \
+		|| { cat $(STAGGER_BENCH_DIR)/pass.log; exit 1; }
+	@grep -v '^$$' $(STAGGER_BENCH_DIR)/pass.log | grep -v "^real\|^user\|^sys" | tail -n 4
+	@tail -n 1 $(STAGGER_BENCH_DIR)/pass.log | grep -q "^BENCH PASS" || { echo "stagger-bench: no BENCH PASS"; exit 1; }
+
+stagger-bench-bad-input:
+	rm -rf $(STAGGER_BAD_RTL)
+	mkdir -p $(STAGGER_BAD_RTL)
+	cp rtl/*.v $(STAGGER_BAD_RTL)/
+	sed -i '/u_step_2 (/,/);/s/\.in  (clk_step_1)/.in  (1'"'"'b1)/' $(STAGGER_BAD_RTL)/ha_clock_ctrl.v
+	@if cmp -s rtl/ha_clock_ctrl.v $(STAGGER_BAD_RTL)/ha_clock_ctrl.v; then \
+		echo "stagger-bench-bad-input: the fault was not planted"; exit 1; fi
+	@if $(SIM_EXE) sim -y $(STAGGER_BAD_RTL) -y sim/models -v sim/models/asap7_cells.v +libext+.v $(STAGGER_BENCH_FILES) \
+		--top kaersutite_ha_stagger_tb --seed 1 +seed=1 +period_ns=0.952 > $(STAGGER_BENCH_DIR)/bad.log 2>&1; then \
+		echo "stagger-bench-bad-input: the bench passed with the second step stuck high"; exit 1; fi
+	@grep -q "BENCH FAIL" $(STAGGER_BENCH_DIR)/bad.log || { echo "stagger-bench-bad-input: no BENCH FAIL"; exit 1; }
+	@grep "ERROR\|BENCH FAIL" $(STAGGER_BENCH_DIR)/bad.log | head -n 3
+	@echo "stagger-bench-bad-input: the bench failed, as it must"
