@@ -479,13 +479,43 @@ cycle.
 
 The stagger delay lines drive group clocks only in shift, which no
 functional run enters, so a mutant that ties the input of the second step
-high survives the bench. A bench run that counted the edges of each group
-clock on the RTL caught it, but it had to name the group clock net, which
-the flattened netlists of the gate-level and mutant runs do not keep, so it
-is not part of the bench. The scan shift simulation catches this fault
-instead. ``make shift-sim-stuck-step`` ties that input high in the final
+high survives the bench. The bench is a locked file, so the extra bench
+described below catches it instead. The scan shift simulation also catches
+this fault. ``make shift-sim-stuck-step`` ties that input high in the final
 netlist, and chains 8 to 15 then unload unknown bits (SHIFT FAIL with 10
 errors).
+
+Stagger extra bench
+-------------------
+
+``tests/kaersutite_ha_stagger_tb.sv`` is a second bench of the same top,
+which sign-off's coverage and mutant checks run beside the bench on the RTL
+(``+seed=1``). It sends one write for each of the 200 tracker entries with
+``e_req_ready`` high and no ack, so every entry stays live. It then stops
+``clk`` and ``hclk`` low, loads ``TESTCFG`` with 0b11, raises ``scan_en``
+and runs ``clk`` at 10 ns. Both resets are asserted for 10 cycles in shift
+with ``hclk`` stopped, so ``ahb_hreadyout`` must rise on group 0's clock,
+and the tracker entries clear by their synchronous reset on their own group
+clock. After ``scan_en`` falls and ``TESTCFG`` is cleared, only ``hresetn``
+is taken again, and 200 new writes must all go east on 200 distinct entries
+within 800 cycles. ``w_credit`` must stay 0 throughout, since no ack is
+sent. A run takes about a second in the four-state simulator.
+
+============================================= ===============================================
+Fault, on a copy of the RTL                   Result
+============================================= ===============================================
+None                                          200 of 200 writes east after shift, BENCH PASS
+Second delay step's input tied high           63 of 200 east, BENCH FAIL
+First delay step's input tied high            8 of 200 east, BENCH FAIL
+Third delay step's input tied high            131 of 200 east, BENCH FAIL
+============================================= ===============================================
+
+``make stagger-bench-bad-input`` repeats the second row. The writes that get
+through are exactly the entries of the groups whose clock still runs, since
+groups 1, 2 and 3 begin at entries 8, 63 and 131. The resets in shift are a bench
+device only, since the tester holds them high there. Stagger on stuck at 0
+is not caught, because the delay cells have no delay in these runs, so the
+delayed and undelayed group clocks are the same.
 
 Release 1.1
 -----------

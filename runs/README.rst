@@ -30,4 +30,4 @@ release_1_2      sign-off      +15.3 [9]_ 0        +18.2 [9]_ 18 edges  0   20,2
 .. [8] The router's timing in the clock ECO's own session, func at SS and FF, on release 1.1's extracted wires. Shift hold was +9.5 ps at FF.
 .. [9] From the clean `make signoff-clock` run at commit 3091aff (`release_1_2`), which equalled the earlier run in the project's build. Shift hold was +9.4 ps at FF.
 
-The record `route_congestion` is the global route of the layout of commit 61fdb2d with the new derates, judged by its overflow and the router's DRC after detailed routing; its slack was not recorded. The records `route_congestion` and `timing_audits` give the global route overflow and the cost of the timing audits, with the probe runs behind them. The record `stand_in_checks` gives the clock and exception checks on release 1.0, `leakage_eco` the leakage analysis and the threshold swap of release 1.1, whose wires, overflow and area are release 1.0's, `clock_skew_cause` the trace of the late port registers, and `clock_eco` the clock ECO of release 1.2, whose wires are release 1.0's too. The record `bench_stagger` gives a bench run that caught the stuck stagger step and was withdrawn because the bench is locked.
+The record `route_congestion` is the global route of the layout of commit 61fdb2d with the new derates, judged by its overflow and the router's DRC after detailed routing; its slack was not recorded. The records `route_congestion` and `timing_audits` give the global route overflow and the cost of the timing audits, with the probe runs behind them. The record `stand_in_checks` gives the clock and exception checks on release 1.0, `leakage_eco` the leakage analysis and the threshold swap of release 1.1, whose wires, overflow and area are release 1.0's, `clock_skew_cause` the trace of the late port registers, and `clock_eco` the clock ECO of release 1.2, whose wires are release 1.0's too. The record `bench_stagger` gives the test that catches the stuck stagger step, first in the locked bench and withdrawn, then as an extra bench.

@@ -52,7 +52,7 @@ The bench is a locked file, and the sign-off command's `lock` check fails on any
     FAIL  lock         2 of 3 items passed, 0 s
             fail files: 1 of 7 locked files are missing or changed: tb/kaersutite_ha_tb.sv
 
-The run above had left `lock` out, so it did not show this. The bench, its list of runs and `make bench` were therefore put back as they were, and mutant 12 survives again in every sign-off run of the committed files. The figures above hold only for commit f73d8e5.
+The run above had left `lock` out, so it did not show this. The bench, its list of runs and `make bench` were therefore put back as they were (commit e8d49c0). The figures above hold only for commit f73d8e5.
 
 Faults outside the draw
 -----------------------
@@ -66,3 +66,27 @@ Not run
 - The lock check was left out of the run above, and it fails on the changed bench.
 - The faults outside the draw were not run on a netlist.
 - Survivor 17, a payload SRAM clocked on its falling edge, remains. A zero-delay run cannot show it (`doc/verification.rst`).
+
+Extra bench
+-----------
+
+The test moved into a bench of its own, `tests/kaersutite_ha_stagger_tb.sv`, which the design settings list as an `[[extra_bench]]` of the same top, so the locked bench stays unchanged. It runs on the RTL only, in the coverage and mutant checks, and does not count at a release. It fills the 200 tracker entries with acks held, takes both resets in shift with stagger on and `hclk` stopped, and then requires 200 new writes to go east on 200 distinct entries (`doc/verification.rst`, section Stagger extra bench).
+
+`signoff run signoff/kaersutite_ha_clock.toml --only lock,design,bench,coverage,mutants -j 4`, in the project's build with the extra bench, started at 21:01 UTC:
+
+.. code-block:: text
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 56 s
+    PASS  bench        17 of 17 items passed, 322 s
+    PASS  coverage     3 of 3 items passed, 348 s
+    PASS  mutants      3 of 3 items passed, 870 s
+            note: all: 93.3% by the design's own bench alone, which is what binds at a release
+            note: survivor 17 (all): rtl/ha_sram_256x64.v:12: u_scheduler.skid[0].gate.clk inverted at pin clk of u_payload.payload_ram_1.ram
+
+The mutant table gives `12,all,caught,kaersutite_ha_stagger_tb.seed=1`, so 29 of 30 mutants are caught (96.7%) and 20 of 20 in control logic. At a release only the design's own bench counts, which leaves 93.3%. On a copy of the RTL the extra bench fails with the first, second or third delay step's input tied high (8, 63 and 131 of 200 writes east, the entries of the groups whose clock still runs), and `make stagger-bench-bad-input` repeats the second case in the four-state simulator::
+
+    ERROR [2838000] after shift: only 63 writes and 63 entries east, so some entries were never freed
+    BENCH FAIL: 1 errors
+
+The extra bench was not run on a netlist, since sign-off runs it on the RTL only.

@@ -65,6 +65,23 @@ shift, SS                      clock pairs not finished              clock pairs
 
 The first pass of func and capture now takes about an hour. The second pass, with the path exceptions in force, costs more for each search (14 to 19 s in the func probe), so func and capture need several hours more, and shift has not finished its clock pairs in any run. No audit session can end within the few hours that a whole run can be given.
 
+Release 1.2 and a longer time-out
+---------------------------------
+
+The clean `make signoff-clock` run of release 1.2 at commit 3091aff gave the three audit sessions their full hour (19:07 to 20:10 UTC), and each ran out of it (`openroad had not finished after 60 minutes`).
+
+Beside it, a probe ran the four checks alone on release 1.2 in the project's build, from a copy of the release 1.2 configuration outside the repository that differed only in `patience = 5`, with `--only clocks,sdc,constrained,exceptions -j 3`. It was stopped at 20:57 UTC, after 3 hours 35 minutes, and its result file was read as before.
+
+============================== ==========================================================
+Time (UTC)                     func session, SS
+============================== ==========================================================
+18:11                          audit session started, after the timing of every scene
+18:58                          442 ports of the first pass
+20:47                          894 ports of the first pass
+============================== ==========================================================
+
+The first pass thus ran at about four ports a minute. The shift and capture sessions had not started when the probe was stopped. At that rate the first pass of func would end about three hours after its session started, and the second pass, whose searches took 14 to 19 s each in the func probe, needs at least four hours more, so even five hours for each session do not let the audits end.
+
 What stands in
 --------------
 

@@ -14,6 +14,11 @@ step "random-start reset runs and their bad input"
 make reset-random
 make reset-random-bad-input
 
+# Run the stagger extra bench, then on its bad input
+step "stagger extra bench and its bad input"
+make stagger-bench
+make stagger-bench-bad-input
+
 # Run the flow at full size as far as it goes
 step "flow: synthesis, floorplan, placement"
 make synth

@@ -24,6 +24,12 @@ sdc = ["constraints/kaersutite_ha_shift.sdc"]
 name = "capture"
 sdc = ["constraints/kaersutite_ha_capture.sdc"]
 
+# Stagger groups in shift, which the bench never enters
+[[extra_bench]]
+top = "kaersutite_ha_stagger_tb"
+files = ["tb/tap_driver.sv", "tests/kaersutite_ha_stagger_tb.sv"]
+plusargs = ["+seed=1"]
+
 # Scan added after synthesis
 [[inserted]]
 hold = { scan_en = 0 }

@@ -49,7 +49,7 @@ Release 1.0's figures are from the clean `make signoff` run at commit fce221f, r
 | Static IR drop, functional | 2.4% per rail | 1.81% VDD, 1.92% VSS | 1.81% VDD, 1.92% VSS | 1.81% VDD, 1.92% VSS | sign-off `ir`, SRAM power from Liberty |
 | Static IR drop, functional, SRAM budget | 2.4% per rail | 1.40% VDD, 1.83% VSS | 1.40% VDD, 1.82% VSS | 1.40% VDD, 1.82% VSS | `make functional-ir` |
 | Static IR drop, shift | 2.4% per rail | 0.20% VDD, 0.22% VSS | 0.20% VDD, 0.22% VSS | 0.20% VDD, 0.22% VSS | `make shift-ir` |
-| Mutants caught, all and control | 85% and 70% | 93.3% and 100% | 93.3% and 100% | 93.3% and 100% | sign-off `mutants` |
+| Mutants caught, all and control | 85% and 70% | 93.3% and 100% | 93.3% and 100% | 93.3% and 100%; 96.7% and 100% with the stagger extra bench (`runs/bench_stagger.rst`) | sign-off `mutants` |
 | Scan shift simulation | every bit of 16 chains | passes | passes | passes | `make shift-sim`, final netlist |
 | No control output unknown after reset | none unknown | passes | passes | passes | `make xcheck`, final netlist |
 | Random-start resets | every start passes | 17 of 17 (RTL) | same RTL | same RTL | `make reset-random` |
@@ -88,7 +88,7 @@ You need the tools listed in `tools/README.rst`, which also says which tool runs
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench and mutant checks, the random-start resets and their bad input, the flow at full size through the routed ECO, the early sign-off checks on the placed design, the floorplan, SLVT, stagger group, hold cell and router result checks, the constraint, clock and exception checks of every mode and corner on the routed layout with their bad inputs, the leakage report, sign-off's coverage, macro, grid and routing checks on the routed design, and equivalence of both netlists to the RTL |
+| `make ci` | The test command: sign-off's lock, design, bench and mutant checks, the random-start resets and their bad input, the stagger extra bench and its bad input, the flow at full size through the routed ECO, the early sign-off checks on the placed design, the floorplan, SLVT, stagger group, hold cell and router result checks, the constraint, clock and exception checks of every mode and corner on the routed layout with their bad inputs, the leakage report, sign-off's coverage, macro, grid and routing checks on the routed design, and equivalence of both netlists to the RTL |
 | `make signoff` | Rebuilds release 1.0 from synthesis to the routed ECO and the GDS, then runs the whole `signoff run signoff/kaersutite_ha.toml` beside the project's own checks (floorplan, SLVT share, stagger group balance, hold cell share, router result, constraint, clock and exception checks, scan shift simulation, four-state check, stagger report and group map, both IR workloads and the random-start resets); it fails if any of them fails. It runs outside CI, in about two hours |
 | `make signoff-eco` | Rebuilds release 1.0, applies the leakage ECO, then runs the whole `signoff run signoff/kaersutite_ha_eco.toml` beside `make eco-own`, the same own checks on the ECO layout with its equivalence proof and leakage goal; it fails if any of them fails. It runs outside CI, in about 2 hours 40 minutes |
 | `make signoff-clock` | Rebuilds release 1.0, applies the leakage ECO and the clock ECO, then runs the whole `signoff run signoff/kaersutite_ha_clock.toml` beside `make clock-own`, the same own checks on the 1.2 layout with its equivalence proof and leakage bound; it fails if any of them fails. It runs outside CI, in about three hours |
@@ -102,6 +102,7 @@ You need the tools listed in `tools/README.rst`, which also says which tool runs
 | `make constraint-check` | `check_setup` on the routed layout with each mode's constraints at SS, FF and TT |
 | `make clock-check`, `make exception-check` | Clock pin slew and the port registers' clock arrival window, and that every exception matches paths, on the routed layout in every mode and corner |
 | `make reset-random` | `reset_min` from 16 random start states and from all ones |
+| `make stagger-bench` | The extra bench that resets every stagger group in shift; `make stagger-bench-bad-input` runs it with the second delay step stuck high and must fail |
 | `make leakage-report` | Standard-cell leakage of the final DEF at TT and SS by threshold, unit and function; `leakage-compare` sets two layouts side by side |
 | `make clock-trace` | The clock of chosen registers stage by stage from the root, against the port registers' mean |
 | `make shift-activity shift-ir`, `make functional-activity functional-ir` | Power and static IR drop of each workload, written to `handoff/` |
@@ -123,11 +124,11 @@ You need the tools listed in `tools/README.rst`, which also says which tool runs
 
 These hold for every release unless one is named.
 
-- The timing audits `clocks`, `sdc`, `constrained` and `exceptions` have no verdict on the routed layout ('tool:' rows in `signoff/pending`). A search from one port takes 14 to 19 s in func on the routed layout with every exception in force, and in the hour of the clean run func and capture finished only the first pass over the ports and shift not even its clock pairs. The clean run of release 1.1 and the run of release 1.2 tried the audits again (release 1.1: each ran out of its hour; release 1.2: stopped after 25 minutes so that the run could end within its session). `make constraint-check`, `make clock-check` and `make exception-check` stand in. They do not judge the comment beside each exception (the clock and exception record lists them), blanket exceptions, or the clock pin slew away from TT.
+- The timing audits `clocks`, `sdc`, `constrained` and `exceptions` have no verdict on the routed layout ('tool:' rows in `signoff/pending`). A search from one port takes 14 to 19 s in func on the routed layout with every exception in force, and in the hour of the clean run func and capture finished only the first pass over the ports and shift not even its clock pairs. The clean runs of releases 1.1 and 1.2 tried the audits again, and each session ran out of its hour. A probe on release 1.2 with five times the time-out was stopped after 3 hours 35 minutes with func still in its first pass and shift and capture not started (`runs/timing_audits.rst`). `make constraint-check`, `make clock-check` and `make exception-check` stand in. They do not judge the comment beside each exception (the clock and exception record lists them), blanket exceptions, or the clock pin slew away from TT.
 - Releases 1.0 and 1.1 keep the late port registers that release 1.2 mends: `make clock-check` fails on them, 40 and 42 `entry_release` registers up to 52.7 ps after the mean at SS in func against a window of 47.6 ps (row `clock-check-1.0-1.1` in `signoff/pending`). Their `make signoff` and `make signoff-eco` therefore fail on that own check. CI, which builds release 1.0, requires the check to fail there on exactly those 40 registers.
 - Release 1.2 mends the skew by faster thresholds on the builder's deep branch and leaves the tree as it is. A rebuilt tree would need a new layout.
 - Global routing ends with 18 gcell edges one track over their adjusted capacity, each with free tracks, on the die's centre line and in the central logic (`runs/route_congestion.rst`, `runs/congestion.png`). Detailed routing ends with no violation.
-- Two mutants survive, within the bars. The payload SRAM clocked on its falling edge cannot be seen at zero delay. The second stagger step stuck at 1 is seen only in shift, which the bench never enters, while the scan shift simulation catches it (`make shift-sim-stuck-step`). `doc/verification.rst` explains both. A bench run that enters shift caught it in the mutant check (commit f73d8e5, `runs/bench_stagger.rst`), but the bench is a locked file, the lock check failed on the change, and it was withdrawn.
+- One mutant survives, within the bars: the payload SRAM clocked on its falling edge, which a zero-delay run cannot show (`doc/verification.rst`). The second stagger step stuck at 1, which survived every release's sign-off run, is caught by the stagger extra bench (`tests/kaersutite_ha_stagger_tb.sv`, `make stagger-bench`), which raises the mutant figure to 96.7% in the project's sign-off configurations (`runs/bench_stagger.rst`). At a release only the locked bench counts, which leaves 93.3%. The extra bench does not catch stagger on stuck at 0, since the delay cells have no delay in it.
 - The random-start runs of `make reset-random` reach the TAP only in its shift registers, since `trst_n` clears the rest at once, and only the first reset of each domain meets a random state (`doc/verification.rst`).
 - IDCODE's manufacturer field is 0 and must be set at chip integration, which needs a new synthesis and layout.
 - CI (55 minutes at the last landing, under the 60-minute bound but above the 30-minute aim) leaves out the checks that take longest: slack, IR, DRC, LVS, gate-level simulation, the timing audits and both ECOs. Only `make signoff`, `make signoff-eco` and `make signoff-clock` make them.
