@@ -488,7 +488,7 @@ errors).
 Stagger extra bench
 -------------------
 
-``tests/kaersutite_ha_stagger_tb.sv`` is a second bench of the same top,
+``tb/kaersutite_ha_stagger_tb.sv`` (file list ``tb/stagger_files.f``) is a second bench of the same top,
 which sign-off's coverage and mutant checks run beside the bench on the RTL
 (``+seed=1``). It sends one write for each of the 200 tracker entries with
 ``e_req_ready`` high and no ack, so every entry stays live. It then stops

@@ -90,3 +90,5 @@ The mutant table gives `12,all,caught,kaersutite_ha_stagger_tb.seed=1`, so 29 of
     BENCH FAIL: 1 errors
 
 The extra bench was not run on a netlist, since sign-off runs it on the RTL only.
+
+The bench has since moved to `tb/kaersutite_ha_stagger_tb.sv`, beside the locked benches, with its own file list `tb/stagger_files.f`. The lock compares only the locked files, so a new file in `tb/` leaves the lock check passing. `make stagger-bench` and `make stagger-bench-bad-input` run it from there.

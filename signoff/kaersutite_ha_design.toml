@@ -27,7 +27,7 @@ sdc = ["constraints/kaersutite_ha_capture.sdc"]
 # Stagger groups in shift, which the bench never enters
 [[extra_bench]]
 top = "kaersutite_ha_stagger_tb"
-files = ["tb/tap_driver.sv", "tests/kaersutite_ha_stagger_tb.sv"]
+files = ["tb/tap_driver.sv", "tb/kaersutite_ha_stagger_tb.sv"]
 plusargs = ["+seed=1"]
 
 # Scan added after synthesis
