@@ -94,7 +94,7 @@ reset-random-bad-input:
 # The bad input ties the second delay step's input high in a copy of the
 # RTL, so groups 2 and 3 miss the reset in shift and the bench must fail.
 STAGGER_BENCH_DIR ?= build/stagger_bench
-STAGGER_BENCH_FILES := tb/tap_driver.sv tests/kaersutite_ha_stagger_tb.sv
+STAGGER_BENCH_FILES := -f tb/stagger_files.f
 STAGGER_BAD_RTL := $(STAGGER_BENCH_DIR)/bad_rtl
 
 .PHONY: stagger-bench stagger-bench-bad-input
