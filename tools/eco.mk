@@ -3,7 +3,7 @@
 # Included by the top Makefile after flow.mk, equivalence.mk and the check
 # includes. Targets: leakage-eco, equivalence-eco, eco-own, signoff-eco.
 
-ECO_VARIANT := eco
+ECO_VARIANT ?= eco
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/kaersutite_ha/$(ECO_VARIANT)
 ECO_REPORTS := $(FLOW_WORK)/reports/asap7/kaersutite_ha/$(ECO_VARIANT)
 ECO_CONFIG := signoff/kaersutite_ha_eco.toml
@@ -17,13 +17,14 @@ ECO_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT_DIR)/eco/config.mk \
 	WORK_HOME=$(FLOW_WORK) \
 	OPENROAD_EXE=$(ROUTER_EXE) \
-	FLOW_VARIANT=$(ECO_VARIANT)
+	FLOW_VARIANT=$(ECO_VARIANT) \
+	ECO_BASE_RESULTS=$(FLOW_RESULTS)
 
 .PHONY: leakage-eco equivalence-eco eco-own signoff-eco signoff-eco-command clock-eco clock-own \
 	signoff-clock signoff-clock-command
 
 # Clock skew repair of release 1.2, on a copy of release 1.1's routed database
-CLOCK_ECO_VARIANT := clock
+CLOCK_ECO_VARIANT ?= clock
 CLOCK_ECO_RESULTS := $(FLOW_WORK)/results/asap7/kaersutite_ha/$(CLOCK_ECO_VARIANT)
 CLOCK_ECO_REPORTS := $(FLOW_WORK)/reports/asap7/kaersutite_ha/$(CLOCK_ECO_VARIANT)
 CLOCK_ECO_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -31,6 +32,7 @@ CLOCK_ECO_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(FLOW_WORK) \
 	OPENROAD_EXE=$(ROUTER_EXE) \
 	FLOW_VARIANT=$(CLOCK_ECO_VARIANT) \
+	ECO_CLOCK_BASE_RESULTS=$(ECO_RESULTS) \
 	CLOCK_WINDOW_SHARE=$(CLOCK_WINDOW_SHARE) \
 	CLOCK_WINDOW_FLOOR_PS=$(CLOCK_WINDOW_FLOOR_PS)
 

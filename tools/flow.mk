@@ -14,12 +14,20 @@ SYNTH_DIR := $(PROJECT_DIR)/build/synth
 FLOW_WORK := $(PROJECT_DIR)/build/flow
 RTL_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
 TRACKER_ENTRIES ?=
-FLOW_RESULTS := $(FLOW_WORK)/results/asap7/kaersutite_ha/base
-FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/kaersutite_ha/base
-FLOW_LOGS := $(FLOW_WORK)/logs/asap7/kaersutite_ha/base
+
+# Layout variant: base is release 1.0's layout, and FLOW_VARIANT=compact
+# FLOW_CONFIG=flow/compact.mk gives the compact derivative's (see compact.mk)
+FLOW_VARIANT ?= base
+FLOW_CONFIG ?= flow/config.mk
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/kaersutite_ha/$(FLOW_VARIANT)
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/kaersutite_ha/$(FLOW_VARIANT)
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/kaersutite_ha/$(FLOW_VARIANT)
+LAYOUT_PICTURE ?= runs/layout.png
+CONGESTION_PICTURE ?= runs/congestion.png
 
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+	DESIGN_CONFIG=$(PROJECT_DIR)/$(FLOW_CONFIG) \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
 	WORK_HOME=$(FLOW_WORK) \
 	OPENROAD_EXE=$(ROUTER_EXE) \
 	SYNTH_NETLIST_FILES=$(SYNTH_DIR)/kaersutite_ha.v \
@@ -97,11 +105,11 @@ final-pictures:
 	mkdir -p $(FLOW_REPORTS)
 	FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) REPORT_STAGE=6_final QT_QPA_PLATFORM=offscreen \
 		$(VIEWER_EXE) -no_splash -exit flow/pictures.tcl 2>&1 | tee $(FLOW_LOGS)/6_pictures.log
-	convert $(FLOW_REPORTS)/6_final_cells.png -resize 700x runs/layout.png
+	convert $(FLOW_REPORTS)/6_final_cells.png -resize 700x $(LAYOUT_PICTURE)
 
 # Global route congestion by gcell, horizontal layers left and vertical right
 congestion-map:
-	$(PYTHON_EXE) scripts/congestion_map.py $(FLOW_REPORTS)/5_1_grt_usage.tsv runs/congestion.png
+	$(PYTHON_EXE) scripts/congestion_map.py $(FLOW_REPORTS)/5_1_grt_usage.tsv $(CONGESTION_PICTURE)
 
 # Constraint check of every mode at each corner on the routed layout, and the
 # same check on a constraint that matches nothing, which must fail
