@@ -17,6 +17,7 @@ include tools/handoff.mk
 include flow/checks.mk
 include tools/timing_checks.mk
 include tools/eco.mk
+include tools/compact.mk
 
 # Ordering models, outside CI
 model:

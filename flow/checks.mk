@@ -13,7 +13,7 @@ FINAL_REPORTS ?= build/flow/reports/asap7/kaersutite_ha/base
 	leakage-report leakage-compare leakage-report-bad-input
 
 check-floorplan:
-	python3 scripts/check_floorplan.py $(PLACED_DEF) --config flow/config.mk
+	python3 scripts/check_floorplan.py $(PLACED_DEF) --config $(FLOW_CONFIG)
 
 check-slvt:
 	python3 scripts/slvt_share.py $(SYNTH_NETLIST)

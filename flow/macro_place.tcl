@@ -112,7 +112,8 @@ set word0 [lindex $word0 1]
 set word1 [lindex $word1 1]
 set word2 [lindex $narrow 0 1]
 set top_y [expr {$core_y1 - [macro_height $word0]}]
-set payload_x0 [on_sites [expr {($core_x0 + $core_x1) / 2 + 20}] $core_x0]
+set payload_offset [expr {[info exists ::env(PAYLOAD_OFFSET_UM)] ? $::env(PAYLOAD_OFFSET_UM) : 20}]
+set payload_x0 [on_sites [expr {($core_x0 + $core_x1) / 2 + $payload_offset}] $core_x0]
 
 puts "Payload from x $payload_x0"
 put_macro $word0 $payload_x0 $top_y MY

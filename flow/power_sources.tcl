@@ -6,7 +6,8 @@ set die [$block getDieArea]
 set die_x1 [expr {double([$die xMax]) / $dbu}]
 set die_y1 [expr {double([$die yMax]) / $dbu}]
 set pitch $::env(BUMP_PITCH_UM)
-set offset $::env(BUMP_OFFSET_UM)
+set offset_x [expr {[info exists ::env(BUMP_OFFSET_X_UM)] ? $::env(BUMP_OFFSET_X_UM) : $::env(BUMP_OFFSET_UM)}]
+set offset_y [expr {[info exists ::env(BUMP_OFFSET_Y_UM)] ? $::env(BUMP_OFFSET_Y_UM) : $::env(BUMP_OFFSET_UM)}]
 set half_pad [expr {$::env(BUMP_PAD_UM) / 2.0}]
 
 # Collect the M9 straps of each net as {x0 x1 y0 y1} in um
@@ -24,15 +25,16 @@ foreach name {VDD VSS} {
 }
 
 # Feed each strap of the bump's net under its pad, at the bump's centre line.
-# Bumps sit at 25 + 50i and 25 + 50j um from the block origin, VDD where
-# i + j is even and VSS where it is odd.
+# Bumps sit at BUMP_OFFSET_X_UM + 50i and BUMP_OFFSET_Y_UM + 50j um from the
+# block origin (BUMP_OFFSET_UM, 25, for both in the slice), VDD where i + j
+# is even and VSS where it is odd. A bump's pad lies wholly on the die.
 set points(VDD) {}
 set points(VSS) {}
 set bumps 0
-for {set i 0} {$offset + $i * $pitch < $die_x1} {incr i} {
-    for {set j 0} {$offset + $j * $pitch < $die_y1} {incr j} {
-        set x [expr {$offset + $i * $pitch}]
-        set y [expr {$offset + $j * $pitch}]
+for {set i 0} {$offset_x + $i * $pitch + $half_pad <= $die_x1} {incr i} {
+    for {set j 0} {$offset_y + $j * $pitch + $half_pad <= $die_y1} {incr j} {
+        set x [expr {$offset_x + $i * $pitch}]
+        set y [expr {$offset_y + $j * $pitch}]
         set net [expr {($i + $j) % 2 ? "VSS" : "VDD"}]
         incr bumps
         set fed 0
@@ -50,7 +52,7 @@ for {set i 0} {$offset + $i * $pitch < $die_x1} {incr i} {
 }
 
 # Write them where sign-off's configuration includes them
-set path $::env(PROJECT_DIR)/signoff/power_sources.toml
+set path $::env(PROJECT_DIR)/[expr {[info exists ::env(POWER_SOURCES_FILE)] ? $::env(POWER_SOURCES_FILE) : "signoff/power_sources.toml"}]
 set out [open $path w]
 puts $out "# Bump feed points on M9, written by flow/power_sources.tcl"
 puts $out ""

@@ -41,6 +41,10 @@ class Checker:
 def read_settings(path):
     settings = {}
     for line in open(path):
+        include = re.match(r"^\s*include\s+\$\(dir \$\(DESIGN_CONFIG\)\)(\S+)\s*$", line)
+        if include:
+            settings.update(read_settings(os.path.join(os.path.dirname(path), include.group(1))))
+            continue
         match = re.match(r"^\s*(?:override\s+)?(?:export\s+)?(\w+)\s*\??=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
