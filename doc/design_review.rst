@@ -73,3 +73,63 @@ Bench runs are given as `+test=NAME`, the ordering models as `make model`, and s
      - `+test=ecc`.
 
 The same passes found no fault in the floorplan area, the pin count of each edge, the search path under the SLVT cap, the hold buffer and SLVT shares, the IR budget or the cell count. These are measured at the first synthesis and the first placement. A later change to the architecture is reviewed in the same way.
+
+Compact derivative
+------------------
+
+The derivative's sections of the floorplan and power chapters (Compact derivative) were reviewed against the requirements in the same way, before the layout that went to detailed routing and after the first placements and global routes, whose figures they quote. Rows C1 to C9 are the faults found. The run records named are in `runs/`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - High
+     - The requirements start the slice at 62% utilization. At 62% the cells and SRAMs need a core of 41,435 um2, which rounds up to the slice's 534 rows and 43,463 um2 die, 11% over the derivative's bound of 39,116 um2. The section did not say that the derivative departs from it.
+     - The section states the departure. The derivative starts at 69.4% by the slice's rule, and its outline is held by the die area goal of its own sign-off configuration. The departure stays listed as an open item.
+     - Sign-off `goals` (die area) in run `release_2_0`. `make compact-check-floorplan` (utilization 55 to 75%).
+   * - C2
+     - Medium
+     - The first global route left 59 edges over capacity, 3.3 times the slice's 18, at 81.7% density, and none of the three changes tried addressed the 10 vertical edges at the south-west corner. There the row strip beside the write buffer is 20.1 um wide against 28.2 um, and about 186 west beat pins lie below the top of the write buffer halo, against about 174.
+     - Raising the lower half of the west edge so that its last pin sits at the middle of the edge (`RAISED_PIN_EDGES`, every pin's edge and order kept) was tried at global route: 4 edges at the corner instead of 12, but 18 in the centre instead of 11, so it was dropped. The kept layout, with the corrected pin rule, ends global routing with 23 edges, each listed with its place and cause, and detailed routing ends with no violation.
+     - Runs `compact_floorplan` and `compact_route`.
+   * - C3
+     - Medium
+     - "69.5% is the lowest utilization whose outline fits" is wrong: at 69.1% the height rounds up to 505 rows, and the die of 277.02 x 140.67 um (38,968 um2) fits.
+     - The section says that the slice's rule rounds to an even number of rows, under which 69.5% is the lowest, and that 505 rows were not taken.
+     - The derivation table, and the floorplan log of run `release_2_0`.
+   * - C4
+     - Medium
+     - The layer usage quoted (M2 74% against 71%) rises by the die-wide factor, not by the 13% loss of band height, and the M4 column at the die's centre line lies west of the payload, in the full-height band, which shrank by only 7.9%.
+     - The route record gives the usage inside the band and the place of every edge over capacity.
+     - Run `compact_route`.
+   * - C5
+     - Medium
+     - The hold buffer argument assumed its result ("under 7% if the routed layout matches the slice's 6.06%"), and the count row had no unit.
+     - The row is labelled as a count, the estimate is derived from the counts and areas (6.0%), and the share is measured on the routed layout.
+     - `make compact-check-hold` in run `release_2_0`.
+   * - C6
+     - Low
+     - The expected drop rounded VSS down (2.03% at global route, plus the rise to the final layout and the Liberty SRAM power, gives about 2.15%), gave no source for the 0.1% of the Liberty power, did not say that the drop is taken at the workload's own power, and did not explain why VSS has fewer feed points than in the slice.
+     - The section quotes about 2.15% VSS with its parts (release 1.2: 1.92% in sign-off against 1.82% with the budget), states the 3% / 1.25 basis, explains the feed point count by the pads' place over the strap pattern, and gives the shift workload's share.
+     - Sign-off `ir` and `make compact-signoff-ir` in run `release_2_0`.
+   * - C7
+     - Low
+     - The section placed 45 horizontal and 10 vertical edges of the 59 (47 and 12 by layer).
+     - The route record lists every edge by layer and place.
+     - Run `compact_route`.
+   * - C8
+     - Low
+     - The 14 um rule for a strip of rows was applied without the SRAM halo. The payload-east layout left 14.2 um to the core edge, only 9.9 um of rows.
+     - The section gives each strip outside the halo, and the macro placement script now stops when a strip of rows outside the halo is under 14 um. It stopped on the payload-east settings (`PAYLOAD_OFFSET_UM=72`, error FLW-0914).
+     - The floorplan stage of every run.
+   * - C9
+     - Low
+     - Slips: utilization 69.35% for 69.37%, the square root 135.950 for 135.948 um, and the payload strip given to the core edge without saying so.
+     - Corrected.
+     - The derivation table.

@@ -291,6 +291,79 @@ The densest side is the lower east half, with 288 pins on about 68 um, which is 
 
 Signals are routed on M1 to M7, and M8 and M9 carry power only. Macros are placed by script from queries, on the manufacturing grid, with halos and soft blockages at the channel mouths. A channel narrower than 14 um holds no cells, because its rows would get no tap cells. The pin channels of the write buffer pairs are routing channels of that kind.
 
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+The compact derivative (release 2.0) lays out the same synthesized netlist again for slots 10% smaller than the slice's, in an outline of at most 39,116 um2 (43,463 um2 less 10%), still 2:1 with the long side east to west. Ports, their edges and their order along each edge, clocks, modes and budgets are those of release 1.2. The outline is derived by the slice's rule at a higher utilization.
+
+Note that the derivative cannot start at the slice's utilization of 62%. At 62% the cells and SRAMs need a core of 41,435 um2, which rounds up to the slice's own 534 rows and 43,463 um2 die, 11% over the bound. The derivative therefore starts at 69.4%, and its outline is held by the die area goal of its own sign-off configuration.
+
+=============================================================== =================
+Step                                                            Value
+=============================================================== =================
+Standard cells and SRAMs, as for the slice                      25,689.6 um2
+Core for 69.5% utilization                                      36,963.5 um2
+Height, square root of core / 2                                 135.948 um
+Height, rounded up to 504 rows of 0.27 um                       136.080 um
+Width, 2 x height in 5,040 sites of 0.054 um                    272.160 um
+Utilization of the core                                         69.37%
+Die with a margin of 2.16 um                                    276.480 x 140.400 um
+Die area                                                        38,817.8 um2, 10.7% under the slice
+=============================================================== =================
+
+The slice's rule rounds the height up to an even number of rows. 69.5% is the lowest utilization whose outline fits under that rule. Below 69.4% the height rounds up to 506 rows, and the die becomes 277.560 x 140.940 um (39,119 um2), which is over the bound. An odd count of 505 rows would fit (38,968 um2) and was not taken, to keep the slice's rule.
+
+The SRAMs keep the slice's arrangement and the same data flow. The nine write buffer pairs lie flush with the south edge, bank 0 in MY and bank 1 in R0 facing each other across a blocked pin channel of 8.1 um, so that a pair is 24.82 um wide and the row 223.38 um. The row is centred in the 272.16 um core and starts at x = 26.568 um, which leaves 24.4 um at each end, or 20.1 um of rows outside the SRAM halo of 4.32 um. A strip of rows under 14 um wide would get no tap cells. The payload SRAMs sit flush with the north edge from 20 um east of the core's centre (x = 158.22 to 208.12 um), in the slice's orientations, with 66.2 um to the east edge of the core (61.9 um of rows). Between the top of the write buffer row (y = 44.16 um) and the bottom of the payload (y = 96.24 um) the band for the search array and the beat logic is 52.1 um high, against 60.2 um in the slice. Elsewhere the band reaches the north edge and is 94.1 um high.
+
+Every signal pin keeps its release 1.2 edge and its place in that edge's order. Its position is its release 1.2 position scaled to the shorter edge (0.9455 on the west and east edges, 0.9446 on the north edge) and put on a track. Where scaling brings two pins closer than two tracks, the later pin moves on, so every pin is at least 0.096 um from the next. The west and east edges are scaled in their two halves separately, so that no pin changes half.
+
+=============== ====== ======= ====================== ================ ========================
+Edge            Layer  Pins    Span (um)              Mean pitch (um)  Slice's mean pitch (um)
+=============== ====== ======= ====================== ================ ========================
+West, upper     M4     204     70.28 to 139.88        0.343            0.361
+West, lower     M4     258     17.82 to 57.23         0.153            0.158
+East, upper     M4     116     70.28 to 138.54        0.594            0.628
+East, lower     M4     288     0.73 to 70.19          0.242            0.256
+North           M5     135     0.73 to 275.77         2.053            2.172
+=============== ====== ======= ====================== ================ ========================
+
+The densest part is still the lower east edge, at a mean pitch of 0.242 um, five M4 tracks. Pin shapes are 0.084 x 0.024 um on M4 and 0.024 x 0.084 um on M5, as in the slice.
+
+The SRAMs, their halos (4.32 um in x and 2.16 um in y) and the blocked channels take the same area as in the slice, so the whole reduction of the core comes out of the area left for standard cells. The figures below are from the derivative's kept layout and from release 1.0's flow.
+
+=================================================== =============== ===============
+Figure                                              Slice           Derivative
+=================================================== =============== ===============
+Core                                                41,575.7 um2    37,035.5 um2
+Rows left for standard cells                        28,707 um2      24,167 um2
+Standard cells after placement                      18,256 um2      18,110 um2
+Density after placement                             63.6%           74.9%
+Standard cells at the end of global route           20,025 um2      19,839 um2
+Density at the end of global route                  69.8%           82.1%
+Hold buffers added at global route (count)          2,641           2,593
+=================================================== =============== ===============
+
+The hold buffers at global route are fewer than in the slice (2,593 against 2,641, and 1,099 to 2,792 in the changed layouts below). If their area scales with their count, their share of the cell area is about 6.06% x (2,593 / 2,641) x (20,025 / 19,839) = 6.0% after routing, against the cap of 7% (estimate). The final share is measured on the routed layout (`make compact-check-hold`).
+
+Release 1.0's global route ended with 18 gcell edges over their adjusted capacity, every one with free tracks. All were horizontal (seven on M4 in a column at the die's centre line, eleven on M2 and M6) and lay in the band between the SRAM rows, where the search array sits and every west to east net crosses it. The grid's straps take part of M6 there, and the vertical layers M5 and M7 were at about half of their capacity. The derivative has the same nets in a smaller die, so its horizontal layers are fuller: in the band under the payload M2 is at 81% of its capacity (slice 78%), M4 at 82% (78%) and M6 at 90% (86%), and across the whole die M2, M4 and M6 are at 74%, 66% and 69% (71%, 63% and 66%).
+
+The first global routes of the derivative were used to judge four changes against the plain outline. The first placement's pin rule let two east pins into the wrong half, and two of the layouts below were run with it, so each is set against the plain outline placed with the same rule:
+
+=========================================================== ========= ========== ==========================================================
+Layout                                                      Pin rule  Overflow   Outcome
+=========================================================== ========= ========== ==========================================================
+The slice's grid, channels and payload place                first     59 edges   Replaced by the same with the corrected pin rule
+Pin channels of 5.4 um (1,195 um2 more rows)                first     80 edges   Dropped: the centre stays as full, and more of it overflows
+The slice's grid, channels and payload place                corrected 23 edges   Kept, routed in detail with no violation
+Payload 52 um further east                                  corrected 59 edges   Dropped: more overflow, 2,695 hold buffers, and 9.9 um of rows to the east edge
+M6 straps at 10.8 um in place of 5.4 um                     corrected 13 edges   Dropped: functional drop 2.10% VDD and 2.58% VSS
+West lower pins raised to the middle of the edge            corrected 22 edges   Dropped: 4 edges at the south-west corner but 18 in the centre, and 2,792 hold buffers
+=========================================================== ========= ========== ==========================================================
+
+The two plain layouts differ only in the place of two pins, and their overflow differs by 36 edges, so a difference of a few edges between layouts says little.
+
+The kept layout ends global routing with 23 edges, each one track over, each with free tracks: 11 horizontal in the band (five on M4 in a column at x = 99.2 um, from y = 74 to 86 um, west of the payload, and single edges on M2, M4 and M6 between x = 99 and 202 um), and 12 vertical at the south-west corner (ten on M3 and two on M7, x under 12 um and y 8 to 11 um), where the ingress beat registers and encoders sit between the write buffer row and the west edge. Detailed routing ends with no violation. The edges are listed in the route record.
+
 Power grid
 ----------
 
@@ -308,6 +381,23 @@ Shift        Every chain loading random data with every clock gate open, at 100 
 ============ ================================================================================ ==========================
 
 The logic power of the functional workload comes from the sustained bench run on the final netlist. The shift workload's drop is computed by the project's own script from a gate-level shift simulation. Every figure that rests on the SRAM power numbers is an estimate, because the SRAM models are typical-only.
+
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+The derivative keeps the slice's grid, layer by layer, with the same widths and pitches, and the same M9 strap positions relative to the die's origin. Its bumps keep the 50 um pitch and the 16 um pads, six by three as in the slice, but the grid is centred on the smaller die so that every pad lies wholly on it: bump centres are at (13.24 + 50i, 20.2 + 50j) um from the origin, VDD where i + j is even and VSS where it is odd. At the slice's offset of 25 um the east column (x = 275 um) would overhang the die. The 18 bumps feed 31 VDD and 28 VSS points on M9 (the slice: 28 and 31), which sign-off reads from the derivative's own source list. A 16 um pad covers three or four straps of its own net, which repeat every 5.4 um, depending on where it falls on that pattern. Since 50 um is not a multiple of 5.4 um, the count differs from bump to bump, and the split between VDD and VSS follows the offset.
+
+The power is that of the slice, since the netlist and the workloads are the same, but the die is 10.7% smaller, so the power density is about 12% higher. The bumps now sit closer to the die's edges (13.24 um from the west and east edges and 20.2 um from the south and north edges, against up to 25 um), so no cell is further from a bump than in the slice. The functional drop was computed on the first global route of each layout with the netlist's own workload activity and the SRAM budget figures, at the workload's own power, the same method that gave 1.40% VDD and 1.82% VSS on release 1.2's final layout. The limit of 2.4% is 3% at 1.25 times that power.
+
+====================================== ============ ============
+Layout at global route                 VDD          VSS
+====================================== ============ ============
+Slice (release 1.0's flow)             1.40%        1.80%
+Derivative, first placement            1.42%        2.03%
+Derivative, M6 straps at 10.8 um       2.10%        2.58%
+====================================== ============ ============
+
+The derivative is therefore expected at about 1.4% VDD and 2.05% VSS with the SRAM budget on the routed layout (the slice's drop rose by 0.02% from global route to its final layout), and at about 2.15% VSS in sign-off, which counts the SRAMs' Liberty power and read 0.10% more than the budget figures on VSS in release 1.2 (1.92% against 1.82%). That leaves about 0.25% of margin on VSS (estimate). The shift workload dropped 0.22% in the slice, a tenth of the functional drop, so the functional workload stays the heavier one.
 
 Timing budgets
 --------------

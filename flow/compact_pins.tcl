@@ -6,7 +6,8 @@
 # place scaled to the shorter edge and put on a track of its layer; where
 # scaling brings two pins closer than MIN_PIN_TRACKS tracks, the later one
 # moves on, and the last pins move back again if that pushes them past the
-# end of the edge.
+# end of the edge. On the edges in RAISED_PIN_EDGES the lower half's pins
+# then move up together until the last one is at the middle of the edge.
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -15,6 +16,7 @@ set die [$block getDieArea]
 set die_x1 [expr {double([$die xMax]) / $dbu}]
 set die_y1 [expr {double([$die yMax]) / $dbu}]
 set min_tracks $::env(MIN_PIN_TRACKS)
+set raised [expr {[info exists ::env(RAISED_PIN_EDGES)] ? $::env(RAISED_PIN_EDGES) : ""}]
 
 # Read the table
 set table [open $::env(COMPACT_PINS_TSV)]
@@ -96,6 +98,14 @@ foreach edge {west east north south} {
             continue
         }
 
+        # Raise a lower half's pins, where the settings ask, so that the last
+        # one sits at the middle of the edge
+        set shift 0.0
+        if {$side eq "lower" && $edge in $raised} {
+            set top [expr {[lindex $part end 3] * $scale}]
+            set shift [expr {$origin + $high * $step - $top}]
+        }
+
         # Scale onto tracks, keep the spacing forward, then pull back from the end
         set index {}
         foreach pin $part {
@@ -103,7 +113,7 @@ foreach edge {west east north south} {
             if {$pin_layer ne $layer} {
                 utl::error FLW 942 "Pin $port is on $pin_layer, the other pins of the $edge edge on $layer"
             }
-            lappend index [expr {min($high, max($low, round(($position * $scale - $origin) / $step)))}]
+            lappend index [expr {min($high, max($low, round(($position * $scale + $shift - $origin) / $step)))}]
         }
         for {set i 1} {$i < [llength $index]} {incr i} {
             set least [expr {[lindex $index [expr {$i - 1}]] + $min_tracks}]
@@ -124,7 +134,7 @@ foreach edge {west east north south} {
         foreach pin $part i $index {
             lassign $pin order port pin_layer position
             set along [expr {$origin + $i * $step}]
-            if {abs($along - $position * $scale) > $step} {
+            if {abs($along - $position * $scale - $shift) > $step} {
                 incr moved
             }
             switch $edge {
@@ -135,6 +145,9 @@ foreach edge {west east north south} {
             }
             place_pin -pin_name $port -layer $layer -location $location -pin_size $size -force_to_die_boundary
             incr placed
+        }
+        if {$shift != 0.0} {
+            puts [format "  %-5s lower half raised by %.3f um" $edge $shift]
         }
     }
     puts [format "  %-5s %4d pins on %s, scale %.4f, %d moved over a track to keep %d tracks apart" \

@@ -79,9 +79,12 @@ set bank_width [macro_width [dict get $banks [lindex $slices 0] 0]]
 set bank_height [macro_height [dict get $banks [lindex $slices 0] 0]]
 set pair_width [expr {2 * $bank_width + $channel}]
 set row_width [expr {[llength $slices] * $pair_width}]
+# A strip of rows beside the SRAMs needs 14 um outside their halo, or its
+# rows get no tap cells
+set halo_x $::env(MACRO_ROWS_HALO_X)
 set spare [expr {$core_x1 - $core_x0 - $row_width}]
-if {$spare < 28} {
-    utl::error FLW 913 "The write buffer row ($row_width um) leaves under 14 um at each end of the core"
+if {$spare / 2 - $halo_x < 14} {
+    utl::error FLW 913 "The write buffer row ($row_width um) leaves under 14 um of rows at each end of the core"
 }
 set row_x0 [on_sites [expr {$core_x0 + $spare / 2}] $core_x0]
 
@@ -122,8 +125,8 @@ lappend channels [list [expr {$x - $channel}] $top_y $x $core_y1]
 put_macro $word1 $x $top_y R0
 set x [expr {$x + [macro_width $word1]}]
 put_macro $word2 $x $top_y MY
-if {$core_x1 - ($x + [macro_width $word2]) < 14} {
-    utl::error FLW 914 "The payload SRAMs leave under 14 um to the east edge"
+if {$core_x1 - ($x + [macro_width $word2]) - $halo_x < 14} {
+    utl::error FLW 914 "The payload SRAMs leave under 14 um of rows to the east edge"
 }
 
 # Keep cells out of the pin channels, and keep the mouth of each channel
