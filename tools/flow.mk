@@ -22,6 +22,7 @@ FLOW_CONFIG ?= flow/config.mk
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/kaersutite_ha/$(FLOW_VARIANT)
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/kaersutite_ha/$(FLOW_VARIANT)
 FLOW_LOGS := $(FLOW_WORK)/logs/asap7/kaersutite_ha/$(FLOW_VARIANT)
+FLOW_NETLIST ?= $(SYNTH_DIR)/kaersutite_ha.v
 LAYOUT_PICTURE ?= runs/layout.png
 CONGESTION_PICTURE ?= runs/congestion.png
 
@@ -30,7 +31,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_VARIANT=$(FLOW_VARIANT) \
 	WORK_HOME=$(FLOW_WORK) \
 	OPENROAD_EXE=$(ROUTER_EXE) \
-	SYNTH_NETLIST_FILES=$(SYNTH_DIR)/kaersutite_ha.v \
+	SYNTH_NETLIST_FILES=$(FLOW_NETLIST) \
 	TREE_BUILD_TCL=$(PROJECT_DIR)/tools/hooks/tree_build.tcl \
 	ROUTED_REPAIR_TCL=$(PROJECT_DIR)/tools/hooks/routed_repair.tcl
 
