@@ -294,7 +294,9 @@ Signals are routed on M1 to M7, and M8 and M9 carry power only. Macros are place
 Compact derivative
 ~~~~~~~~~~~~~~~~~~
 
-The compact derivative (release 2.0) lays out the same synthesized netlist again for slots 10% smaller than the slice's, in an outline of at most 39,116 um2 (43,463 um2 less 10%), still 2:1 with the long side east to west. Ports, their edges and their order along each edge, clocks, modes and budgets are those of release 1.2. The outline is derived by the slice's rule at a higher utilization.
+The compact derivative (release 2.0) lays out the slice again for slots 10% smaller than the slice's, in an outline of at most 39,116 um2 (43,463 um2 less 10%), still 2:1 with the long side east to west. Ports, their edges and their order along each edge, clocks, modes and budgets are those of release 1.2, and so is the logic, scan chains included. The layout therefore starts from release 1.0's routed netlist, whose logic release 1.1 and 1.2 keep and change only in cell thresholds, with the taps, fill, clock tree and every repair and hold buffer taken out. The flow keeps the scan chains and the data delay lines of that netlist, and its timing repair only sizes cells and adds buffers, so that the derivative differs from release 1.2 in nothing but sizes, buffers and places. A layout from the synthesized netlist was tried first: its own scan stitch and timing repair gave other chains and rebuilt other logic cones than release 1.0's flow had, and the frozen logic check against release 1.2 found 27,444 changes.
+
+The outline is derived by the slice's rule from the synthesized netlist after the scan swap, at a higher utilization.
 
 Note that the derivative cannot start at the slice's utilization of 62%. At 62% the cells and SRAMs need a core of 41,435 um2, which rounds up to the slice's own 534 rows and 43,463 um2 die, 11% over the bound. The derivative therefore starts at 69.4%, and its outline is held by the die area goal of its own sign-off configuration.
 

@@ -32,3 +32,19 @@ export POWER_SOURCES_FILE = signoff/power_sources_compact.toml
 
 # Placement
 export PLACE_DENSITY = 0.80
+
+# Netlist: release 1.0's routed netlist without taps, fill, clock tree and
+# buffers (flow/compact_netlist.tcl), whose logic release 1.2 keeps, so
+# that the derivative has release 1.2's logic and scan chains. The flow
+# keeps the chains and repairs by sizes and buffers alone: the project's
+# hooks read REPAIR_KEEP_LOGIC, and the stock repair of global routing reads
+# SKIP_PIN_SWAP, which the flow clears in the other stages.
+export SCAN_FROM_NETLIST = 1
+export SCAN_MAP_SOURCE = $(WORK_HOME)/results/asap7/kaersutite_ha/compact_input/scan_map.tsv
+export REPAIR_KEEP_LOGIC = 1
+export SKIP_PIN_SWAP = 1
+
+# Routed ECO: let the round of the flow's constraints route for any gain,
+# since the hold buffers of the shift and capture rounds can leave func
+# setup too far below its target for the repair's own rule to try
+export ECO_FLOW_REPAIR_ARGS = -all_gains

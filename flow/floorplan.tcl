@@ -14,8 +14,20 @@ foreach inst [$block getInsts] {
 }
 puts "Kept $kept clock mux and delay cells as the RTL places them"
 
-# Swap in the scan flops first, so that the outline counts their area
-source $::env(PROJECT_DIR)/flow/scan_swap.tcl
+# Swap in the scan flops first, so that the outline counts their area. A
+# netlist that already has its scan chains, as the compact derivative's has,
+# keeps them, and its scan delay lines and port buffers are kept as well.
+if {[info exists ::env(SCAN_FROM_NETLIST)] && $::env(SCAN_FROM_NETLIST)} {
+    foreach inst [$block getInsts] {
+        if {[string match scan_delay_* [$inst getName]] || [string match scan_out_buffer_* [$inst getName]]} {
+            $inst setDoNotTouch 1
+            incr kept
+        }
+    }
+    puts "Scan chains kept from the netlist, $kept cells kept as they are"
+} else {
+    source $::env(PROJECT_DIR)/flow/scan_swap.tcl
+}
 
 # Sum standard cell and SRAM area
 set cell_area 0.0

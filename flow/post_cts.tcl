@@ -8,8 +8,9 @@ read_sdc $::env(KAERSUTITE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Repair setup with the usual cells
-repair_timing -setup -repair_tns 100 -verbose
+# Repair setup with the usual cells, keeping the logic where REPAIR_KEEP_LOGIC asks
+set repair_options [expr {[info exists ::env(REPAIR_KEEP_LOGIC)] && $::env(REPAIR_KEEP_LOGIC) ? "-skip_pin_swap" : ""}]
+repair_timing -setup -repair_tns 100 -verbose {*}$repair_options
 
 # Repair hold with the delay cells freed
 #

@@ -1,6 +1,16 @@
 # Scan chain stitching
 
 set block [ord::get_db_block]
+
+# Keep the chains of a netlist that has them, with the map they were
+# stitched by, and time the delay lines as the stitch does
+if {[info exists ::env(SCAN_FROM_NETLIST)] && $::env(SCAN_FROM_NETLIST)} {
+    file copy -force $::env(SCAN_MAP_SOURCE) $::env(RESULTS_DIR)/scan_map.tsv
+    set_false_path -setup -from [get_cells scan_head_*]
+    write_sdc -no_timestamp $::env(RESULTS_DIR)/2_floorplan.sdc
+    puts "Scan stitch: chains kept from the netlist, map copied from $::env(SCAN_MAP_SOURCE)"
+    return
+}
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set chains_per_group 4

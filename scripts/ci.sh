@@ -3,9 +3,11 @@
 #
 # Three lanes go side by side once synthesis is done: the RTL checks, release
 # 1.0's flow with its checks, and the compact derivative's flow through
-# detailed routing. Each flow runs with the thread count of its settings (8),
-# so that it repeats the release build. A lane's output goes to its own log
-# under build/ci, which is printed when the lane ends.
+# detailed routing, which starts from release 1.0's routed netlist and so
+# waits for the routed ECO of the second lane. Each flow runs with the
+# thread count of its settings (8), so that it repeats the release build. A
+# lane's output goes to its own log under build/ci, which is printed when
+# the lane ends.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -50,6 +52,7 @@ slice_lane() {
     make route
     make finish
     make eco
+    touch build/ci/slice_routed
     make check-hold check-route
 
     step "constraint check on the routed design, and its bad input"
@@ -92,7 +95,18 @@ slice_lane() {
 
 # Route the compact derivative and check its floorplan and router result
 compact_lane() {
-    step "compact derivative: floorplan and placement"
+    local slice=$1
+    step "compact derivative: waiting for release 1.0's routed netlist"
+    while [ ! -e build/ci/slice_routed ]; do
+        if ! kill -0 "$slice" 2>/dev/null; then
+            echo "release 1.0's lane ended before its routed ECO"
+            exit 1
+        fi
+        sleep 10
+    done
+
+    step "compact derivative: netlist, floorplan and placement"
+    make compact-netlist
     make compact-place
     make compact-check-floorplan
 
@@ -110,8 +124,9 @@ declare -A pids
 step "synthesis"
 make synth
 
+rm -f build/ci/slice_routed
 for lane in rtl slice compact; do
-    ${lane}_lane > build/ci/$lane.log 2>&1 &
+    ${lane}_lane ${pids[slice]:-} > build/ci/$lane.log 2>&1 &
     pids[$lane]=$!
     echo "lane $lane started, log build/ci/$lane.log"
 done
