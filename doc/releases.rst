@@ -1,0 +1,66 @@
+Kaersutite-HA releases
+======================
+
+Each release is named by the commit of its design files. The repository has no release tags. The three releases share one routed layout: releases 1.1 and 1.2 have the same cells in the same places and the same wires as release 1.0, and differ from it only in cell thresholds. The README's layout picture is release 1.0's. The README gives the targets and each release's results, and this page tells what each release is, how it was built and what its sign-off runs gave.
+
+No release is signed off. Only the sign-off command's ``SIGNOFF PASS`` counts, and the clean sign-off run of each release gave ``SIGNOFF OPEN`` with 25 checks passed. In every release, the four timing audits ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` are open with 'tool:' rows in ``signoff/pending``, because the command's audit runs one timing search for each of the 1,001 port bits, twice, and on the routed layout it cannot end within the hours that a whole run can be given (run record `Timing audits on the routed layout`_). Own checks stand in for them: ``make constraint-check``, ``make clock-check`` and ``make exception-check``. The clock check passes on release 1.2 with nothing accepted, and fails on releases 1.0 and 1.1 on 40 and 42 ``entry_release`` registers up to 52.7 ps late at SS in func against a window of 47.6 ps (run record `Late port registers of the clk tree: cause`_). The open items are listed in the README, section Open items.
+
+.. _Timing audits on the routed layout: ../runs/timing_audits.rst
+.. _`Late port registers of the clk tree: cause`: ../runs/clock_skew_cause.rst
+.. _Clean make signoff at commit fce221f: ../runs/final_v7.rst
+.. _Release run of version 1.0: ../runs/release_1_0.rst
+.. _Leakage ECO of release 1.1: ../runs/leakage_eco.rst
+.. _Clean sign-off run of release 1.1: ../runs/release_1_1.rst
+.. _Clock skew repair of release 1.2: ../runs/clock_eco.rst
+.. _`Release 1.2: sign-off run and own checks`: ../runs/release_1_2.rst
+.. _Clock and exception checks on release 1.0: ../runs/stand_in_checks.rst
+
+Release 1.0
+-----------
+
+:Design files: commit c60e47b
+:Documents: commit e0160e9
+:Layout: ``make eco``, in ``build/flow/results/asap7/kaersutite_ha/base``
+:Sign-off run: clean ``make signoff`` at commit fce221f, ``SIGNOFF OPEN`` (run record `Clean make signoff at commit fce221f`_)
+:Release run: ``SIGNOFF FAIL`` on the four open audit rows (run record `Release run of version 1.0`_)
+:Standard-cell leakage: 223.1 uW at TT, 1,561.8 uW at SS (Liberty, run record `Leakage ECO of release 1.1`_)
+
+Release 1.0 is the first release. Its design files (RTL, bench, constraints, flow and sign-off configuration) are those of commit c60e47b, on which the release run was made. RTL freeze is declared at commit 4fafb00, and the die, 292.680 x 148.500 um, was fixed there. Two later RTL changes were made, each for a reason from a report or a failing check: the stagger step of 33 delay cells (commit 5aa3cef, the stagger report) and the reset and masked ``e_req_last`` (commit 6fd692f, the four-state check).
+
+Later commits moved two commands of the router's own from the layout scripts into hooks under ``tools/hooks/`` and the design's sign-off settings into ``signoff/kaersutite_ha_design.toml``. ``make`` still rebuilds release 1.0's final DEF, netlist and SPEF byte for byte (run record `Leakage ECO of release 1.1`_, section Release 1.0 rebuilds unchanged).
+
+**Release 1.0 is not signed off.** The clean ``make signoff`` run at commit fce221f gave ``SIGNOFF OPEN`` with 25 checks passed and only the four audit rows open. The release run (``signoff run signoff/kaersutite_ha.toml --release``) on the same layout gave ``SIGNOFF FAIL``: 25 checks passed, and ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` failed, because under the release bars their open 'tool:' rows count as failures. The clock check, added later (run record `Clock and exception checks on release 1.0`_), finds 40 late port registers on this layout, ``entry_release`` registers of the completion block up to 52.7 ps after the mean clock arrival at SS in func, against a window of 47.6 ps (run record `Release 1.2: sign-off run and own checks`_, section Own checks). Release 1.2 mends them.
+
+Release 1.1
+-----------
+
+:Design files: commit d3c4499
+:Documents: commit dbeae90
+:Layout: ``make leakage-eco``, in ``build/flow/results/asap7/kaersutite_ha/eco``
+:Sign-off run: clean ``make signoff-eco`` at commit d3c4499, ``SIGNOFF OPEN`` with only the four audit rows open (run record `Clean sign-off run of release 1.1`_)
+:Standard-cell leakage: 107.5 uW at TT, 851.6 uW at SS (Liberty, run record `Leakage ECO of release 1.1`_)
+
+Release 1.1 recovers standard-cell leakage. The ECO (``eco/leakage_swap.tcl``, settings in ``eco/config.mk``) runs on a copy of release 1.0's routed database with func, shift and capture loaded at SS and FF and the sign-off constraints, and swaps combinational cells one threshold step slower, SLVT to LVT and then LVT to RVT, between masters of equal footprint and pins, so that no cell moves and no wire changes. A swap stands only if every path through the cell keeps 30 ps of setup slack in the router's extraction, which on release 1.0 read up to 19.8 ps above sign-off's. Registers, clock gates, the clock tree, the group clock muxes, the stagger delay lines and the synchronizers stay as they are. The analysis, the swaps and the before-and-after figures are in the run record `Leakage ECO of release 1.1`_, and the sign-off run in the run record `Clean sign-off run of release 1.1`_.
+
+The clean run swapped 20,182 cells in 17,014 instances (7,248 SLVT to LVT, then 12,934 LVT to RVT, 3,168 of them SLVT cells that took both steps) with no cell added, removed or moved and no net rerouted, which sign-off's ``frozen`` check confirms. The standard cells leak 51.8% less at TT and 45.5% less at SS (Liberty), against the goal of 35% that the analysis set and the target of 30%, and the workload's leakage in sign-off fell from 2.916 to 2.810 mW, its standard-cell part by 50.9%. Setup and hold moved by less than 0.7 ps in every mode and corner, because the swaps keep 30 ps of margin and leave the tightest paths alone: func setup at SS is +15.2 ps and shift hold at FF +9.4 ps. At twelve slices a chip saves 1.39 mW at TT and 8.5 mW at SS.
+
+The ECO has its own sign-off configuration, ``signoff/kaersutite_ha_eco.toml``, with the same locked limits and design settings, a ``[frozen]`` table against release 1.0's final DEF (ports, pins, pin order, outline, placement, clock tree, logic, and every metal and via layer) and its own goals (standard-cell leakage at TT at least 30% under release 1.0, func setup at SS at least +10 ps). ``make signoff-eco`` rebuilds release 1.0 from a clean checkout, applies the ECO, and runs that configuration's whole sign-off beside the own checks on the ECO layout (``make eco-own``), and it fails if any of them fails. Its clean run at commit d3c4499 gave ``SIGNOFF OPEN`` with 25 checks passed and only the four audit rows open.
+
+The ECO leaves the clock tree as it is, so release 1.1 keeps release 1.0's late port registers: ``make clock-check`` finds 42 ``entry_release`` registers up to 52.7 ps after the mean at SS in func, against a window of 47.6 ps (run records `Clean sign-off run of release 1.1`_ and `Clock skew repair of release 1.2`_). The ECO takes about 37 minutes, most of it in the LVT to RVT pass, where every swap is timed in six scenes.
+
+Release 1.2
+-----------
+
+:Design files: commit b4bc60e
+:Clean run: commit 3091aff
+:Layout: ``make clock-eco``, in ``build/flow/results/asap7/kaersutite_ha/clock``
+:Sign-off run: clean ``make signoff-clock`` at commit 3091aff, ``SIGNOFF OPEN`` with only the four audit rows open (run record `Release 1.2: sign-off run and own checks`_)
+:Standard-cell leakage: 107.8 uW at TT, 853.1 uW at SS (Liberty, run record `Clock skew repair of release 1.2`_)
+
+Release 1.2 is release 1.1's routed layout after a clock ECO that brings 42 late port registers of the clk tree into their window, which mends the clock check's one miss. The tree builder had left the ungated ``entry_release`` registers of the completion block on its deepest branch, nine buffers below the group mux with BUFx3 to BUFx6f on 55 to 70 um of wire in the middle levels, so that 42 of them arrived up to 52.7 ps after the mean of the port registers at SS in func, against a window of 47.6 ps (run record `Late port registers of the clk tree: cause`_). The clock ECO (``eco/clock_skew.tcl``, settings in ``eco/config.mk``) runs on a copy of release 1.1's routed database with func, shift and capture at SS and FF and the sign-off constraints. It swaps tree buffers on the late branches to a faster threshold of equal footprint and pins, one at a time, until every port register is 5 ps inside its window in every scene, and then gives the data cells of the paths that the earlier clocks left under a setup floor a faster threshold too, with hold and slew held at every swap. No cell moves and no wire changes. On release 1.1 it took seven clock buffers from RVT to LVT and 22 data cells one threshold faster, and the latest port register moved from +52.7 to +37.9 ps of the mean at SS in func (run record `Clock skew repair of release 1.2`_).
+
+The ECO has its own sign-off configuration, ``signoff/kaersutite_ha_clock.toml``, with the same locked limits and design settings, a ``[frozen]`` table against release 1.1's final DEF that excepts the seven clock buffers, and its own goals (standard-cell leakage at TT at most 1% above release 1.1, func setup at SS at least +10 ps). ``make signoff-clock`` rebuilds release 1.0 from a clean checkout, applies both ECOs, and runs that configuration's whole sign-off beside the own checks on the 1.2 layout (``make clock-own``), and it fails if any of them fails.
+
+Its clean run from a fresh clone at commit 3091aff took 2 hours 57 minutes with 8 threads and gave ``SIGNOFF OPEN``: 25 checks passed, among them slack in every mode and corner, the frozen layout against release 1.1, IR drop, DRC, LVS, equivalence, gate-level simulation, mutants and every goal, with only the four audits open after their full hour. All 14 own checks of ``make clock-own`` passed. Its layouts have the same DEF md5 as the earlier run in the project's build (run record `Release 1.2: sign-off run and own checks`_).
+
+The ECO mends the skew by faster thresholds on the builder's deep branch and leaves the tree as it is. A rebuilt tree would need a new layout.
