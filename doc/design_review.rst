@@ -96,7 +96,7 @@ The derivative's sections of the floorplan and power chapters (Compact derivativ
    * - C2
      - Medium
      - The first global route left 59 edges over capacity, 3.3 times the slice's 18, at 81.7% density, and none of the three changes tried addressed the 10 vertical edges at the south-west corner. There the row strip beside the write buffer is 20.1 um wide against 28.2 um, and about 186 west beat pins lie below the top of the write buffer halo, against about 174.
-     - Raising the lower half of the west edge so that its last pin sits at the middle of the edge (`RAISED_PIN_EDGES`, every pin's edge and order kept) was tried at global route: 4 edges at the corner instead of 12, but 18 in the centre instead of 11, so it was dropped. The kept layout, with the corrected pin rule, ends global routing with 23 edges, each listed with its place and cause, and detailed routing ends with no violation.
+     - Raising the lower half of the west edge so that its last pin sits at the middle of the edge (`RAISED_PIN_EDGES`, every pin's edge and order kept) was tried at global route: 4 edges at the corner instead of 12, but 18 in the centre instead of 11, so it was dropped. The derivative's layout, from release 1.0's routed netlist with the corrected pin rule, ends global routing with 40 edges, all horizontal in the centre band and each listed with its place, and detailed routing ends with no violation. The south-west corner is clear once the scan delay lines come with the netlist.
      - Runs `compact_floorplan` and `compact_route`.
    * - C3
      - Medium
@@ -111,7 +111,7 @@ The derivative's sections of the floorplan and power chapters (Compact derivativ
    * - C5
      - Medium
      - The hold buffer argument assumed its result ("under 7% if the routed layout matches the slice's 6.06%"), and the count row had no unit.
-     - The row is labelled as a count, the estimate is derived from the counts and areas (6.0%), and the share is measured on the routed layout.
+     - The row is labelled as a count, the estimate is derived from the counts and areas (5.8%), and the share is measured on the routed layout.
      - `make compact-check-hold` in run `release_2_0`.
    * - C6
      - Low

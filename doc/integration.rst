@@ -21,6 +21,48 @@ Release     Commit     Standard cells at TT       Standard cells at SS         W
 
 At twelve slices a chip saves 1.39 mW at TT and 8.5 mW at SS with release 1.1, and release 1.2 leaks 0.21% more than release 1.1 at TT. In sign-off's power run the workload's leakage is 2.916 mW for release 1.0 and 2.810 mW for releases 1.1 and 1.2, and its total power 97.4, 97.0 and 97.0 mW. Setup and hold, IR drop, the stagger separations and the timing models differ by less than 1 ps or 0.1 points between releases 1.0 and 1.1, so the figures below are release 1.0's unless a release is named. Release 1.2 clocks the late completion registers up to 14.8 ps earlier at SS, which raises the stagger separation after group 0 to 2,264 ps at SS and 1,110 ps at FF. The models of releases 1.1 and 1.2 each differ from flat timing by at most 0.71 ps at SS and 1.85 ps at FF with the cell derates (`make handoff`, commits fbbfce9 and b4bc60e).
 
+Compact derivative (release 2.0)
+--------------------------------
+
+Release 2.0 is the same slice laid out again for slots 10% smaller. It has release 1.2's ports on the same edges in the same order, the same logic and scan chains, clocks, modes, resets, budgets, test protocol, stagger groups and group map format, so everything in this guide holds for it except the outline, the pin positions, the bumps and the figures of its own layout below. Its logic differs from release 1.2's only in cell sizes, thresholds and buffers, which its sign-off run checks against release 1.2's final layout. `make handoff HANDOFF_RELEASE=2.0` writes its views.
+
+The die is 276.480 x 140.400 um (38,817.8 um2, 10.7% under the slice) with a core of 272.160 x 136.080 um. Pins keep their layers and shapes, and each pin's position is its release 1.2 position scaled to the shorter edge and put on a track at least 0.096 um from its neighbours, so the pins of a port lie in the same order and at about 0.945 of their slice positions.
+
+====== ====== ======================================================== ===== ===================
+Edge   Layer  Ports                                                    Pins  Position (um)
+====== ====== ======================================================== ===== ===================
+West   M4     `w_beat`, `w_beat_valid`, `w_beat_ready`                 258   17.820 to 57.228
+West   M4     `w_cpl`, `w_cpl_valid`, `w_cpl_ready`                    34    70.284 to 138.060
+West   M4     `w_credit`                                               8     84.348 to 86.028
+West   M4     `w_hdr`, `w_hdr_valid`, `w_hdr_ready`                    162   90.780 to 139.884
+East   M4     `e_req_data`                                             256   0.732 to 51.036
+East   M4     `e_req_be`                                               32    45.468 to 70.188
+East   M4     `e_req_valid`, `e_req_ready`, `e_req_last`               3     70.764 to 70.956
+East   M4     `e_req_hdr`                                              96    70.284 to 138.540
+East   M4     `e_ack`, `e_ack_valid`                                   17    89.676 to 138.252
+North  M5     `ahb_*` used by the slave                                61    0.732 to 7.260
+North  M5     `tap_tms`, `tap_tdi`, `tap_tdo`                          3     2.940 to 6.876
+North  M5     `hresetn`, `hclk`, `tck`, `trst_n`, `rst_n`              5     5.244 to 6.780
+North  M5     `clk`                                                    1     29.196
+North  M5     `scan_out`                                               16    29.580 to 31.836
+North  M5     `scan_en`                                                1     140.124
+North  M5     `scan_in`                                                16    271.260 to 272.700
+North  M5     `ahb_hburst`, `ahb_hprot`, `ahb_htrans[0]`,              32    272.796 to 275.772
+              `ahb_hwdata[31:8]`, which the slave does not read
+====== ====== ======================================================== ===== ===================
+
+The bumps keep the 50 um pitch and 16 um pads, six by three, but sit at (13.24 + 50i, 20.2 + 50j) um from the slice origin, centred on the smaller die, VDD where i + j is even and VSS where it is odd. The M9 and M8 straps keep their positions relative to the origin (VSS centred at 2.5 + 5.4k um, VDD at 5.2 + 5.4k um). The table gives each bump's net and its feed points, 31 for VDD and 28 for VSS.
+
+========== ========== ========== ========== ========== ========== ==========
+y (um)     x = 13.24  x = 63.24  x = 113.24 x = 163.24 x = 213.24 x = 263.24
+========== ========== ========== ========== ========== ========== ==========
+120.2      VDD, 4     VSS, 3     VDD, 3     VSS, 3     VDD, 4     VSS, 3
+70.2       VSS, 3     VDD, 3     VSS, 4     VDD, 3     VSS, 3     VDD, 3
+20.2       VDD, 4     VSS, 3     VDD, 3     VSS, 3     VDD, 4     VSS, 3
+========== ========== ========== ========== ========== ========== ==========
+
+The chip's bump pattern over a release 2.0 copy must follow this table, and a chip cannot mix the two outlines' patterns in one slot.
+
 Outline and pins
 ----------------
 

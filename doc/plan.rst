@@ -331,32 +331,33 @@ North           M5     135     0.73 to 275.77         2.053            2.172
 
 The densest part is still the lower east edge, at a mean pitch of 0.242 um, five M4 tracks. Pin shapes are 0.084 x 0.024 um on M4 and 0.024 x 0.084 um on M5, as in the slice.
 
-The SRAMs, their halos (4.32 um in x and 2.16 um in y) and the blocked channels take the same area as in the slice, so the whole reduction of the core comes out of the area left for standard cells. The figures below are from the derivative's kept layout and from release 1.0's flow.
+The SRAMs, their halos (4.32 um in x and 2.16 um in y) and the blocked channels take the same area as in the slice, so the whole reduction of the core comes out of the area left for standard cells. The figures below are from the derivative's layout and from release 1.0's flow.
 
 =================================================== =============== ===============
 Figure                                              Slice           Derivative
 =================================================== =============== ===============
 Core                                                41,575.7 um2    37,035.5 um2
 Rows left for standard cells                        28,707 um2      24,167 um2
-Standard cells after placement                      18,256 um2      18,110 um2
-Density after placement                             63.6%           74.9%
-Standard cells at the end of global route           20,025 um2      19,839 um2
-Density at the end of global route                  69.8%           82.1%
-Hold buffers added at global route (count)          2,641           2,593
+Standard cells after placement                      18,256 um2      18,224 um2
+Density after placement                             63.6%           75.4%
+Standard cells at the end of global route           20,025 um2      19,798 um2
+Density at the end of global route                  69.8%           81.9%
+Hold buffers added after the tree (count)           11,666          12,240
+Hold buffers added at global route (count)          2,641           1,327
 =================================================== =============== ===============
 
-The hold buffers at global route are fewer than in the slice (2,593 against 2,641, and 1,099 to 2,792 in the changed layouts below). If their area scales with their count, their share of the cell area is about 6.06% x (2,593 / 2,641) x (20,025 / 19,839) = 6.0% after routing, against the cap of 7% (estimate). The final share is measured on the routed layout (`make compact-check-hold`).
+The hold buffers up to global routing are fewer than in the slice (13,567 against 14,307). If their area scales with their count, their share of the cell area is about 6.06% x (13,567 / 14,307) x (20,025 / 19,798) = 5.8% after routing, against the cap of 7% (estimate). The routed ECO adds more in every mode, and the final share is measured on the routed layout (`make compact-check-hold`).
 
-Release 1.0's global route ended with 18 gcell edges over their adjusted capacity, every one with free tracks. All were horizontal (seven on M4 in a column at the die's centre line, eleven on M2 and M6) and lay in the band between the SRAM rows, where the search array sits and every west to east net crosses it. The grid's straps take part of M6 there, and the vertical layers M5 and M7 were at about half of their capacity. The derivative has the same nets in a smaller die, so its horizontal layers are fuller: in the band under the payload M2 is at 81% of its capacity (slice 78%), M4 at 82% (78%) and M6 at 90% (86%), and across the whole die M2, M4 and M6 are at 74%, 66% and 69% (71%, 63% and 66%).
+Release 1.0's global route ended with 18 gcell edges over their adjusted capacity, every one with free tracks. All were horizontal (seven on M4 in a column at the die's centre line, eleven on M2 and M6) and lay in the band between the SRAM rows, where the search array sits and every west to east net crosses it. The grid's straps take part of M6 there, and the vertical layers M5 and M7 were at about half of their capacity. The derivative has the same nets in a smaller die, so its horizontal layers are fuller: in the band under the payload M2 is at 81% of its capacity (slice 78%), M4 at 83% (78%) and M6 at 90% (86%), and across the whole die M2, M4 and M6 are at 74%, 65% and 68% (71%, 63% and 66%).
 
-The first global routes of the derivative were used to judge four changes against the plain outline. The first placement's pin rule let two east pins into the wrong half, and two of the layouts below were run with it, so each is set against the plain outline placed with the same rule:
+The first global routes of the derivative, laid out from the synthesized netlist, were used to judge four changes against the plain outline. The first placement's pin rule let two east pins into the wrong half, and two of the layouts below were run with it, so each is set against the plain outline placed with the same rule:
 
 =========================================================== ========= ========== ==========================================================
 Layout                                                      Pin rule  Overflow   Outcome
 =========================================================== ========= ========== ==========================================================
 The slice's grid, channels and payload place                first     59 edges   Replaced by the same with the corrected pin rule
 Pin channels of 5.4 um (1,195 um2 more rows)                first     80 edges   Dropped: the centre stays as full, and more of it overflows
-The slice's grid, channels and payload place                corrected 23 edges   Kept, routed in detail with no violation
+The slice's grid, channels and payload place                corrected 23 edges   Kept, and laid out again from release 1.0's netlist
 Payload 52 um further east                                  corrected 59 edges   Dropped: more overflow, 2,695 hold buffers, and 9.9 um of rows to the east edge
 M6 straps at 10.8 um in place of 5.4 um                     corrected 13 edges   Dropped: functional drop 2.10% VDD and 2.58% VSS
 West lower pins raised to the middle of the edge            corrected 22 edges   Dropped: 4 edges at the south-west corner but 18 in the centre, and 2,792 hold buffers
@@ -364,7 +365,7 @@ West lower pins raised to the middle of the edge            corrected 22 edges  
 
 The two plain layouts differ only in the place of two pins, and their overflow differs by 36 edges, so a difference of a few edges between layouts says little.
 
-The kept layout ends global routing with 23 edges, each one track over, each with free tracks: 11 horizontal in the band (five on M4 in a column at x = 99.2 um, from y = 74 to 86 um, west of the payload, and single edges on M2, M4 and M6 between x = 99 and 202 um), and 12 vertical at the south-west corner (ten on M3 and two on M7, x under 12 um and y 8 to 11 um), where the ingress beat registers and encoders sit between the write buffer row and the west edge. Detailed routing ends with no violation. The edges are listed in the route record.
+The derivative keeps the slice's grid, channels, payload place and pin rule. Laid out from release 1.0's routed netlist, its global route ends with 40 edges, each one track over and each with free tracks, all horizontal (M2 9, M4 23, M6 8) and all in the centre band (x = 99 to 180 um, y = 72 to 131 um), the most in a column at x = 131.7 um, west of the payload. The south-west corner is clear, since the scan delay lines now come with the netlist and are placed with every other cell. Detailed routing ends with no violation. The edges are listed in the route record.
 
 Power grid
 ----------
