@@ -26,7 +26,7 @@ COMPACT_LEAKAGE_INCREASE := 5
 # with its scan map
 compact-netlist:
 	mkdir -p $(COMPACT_INPUT)
-	set -o pipefail; COMPACT_SOURCE_DB=$(FLOW_WORK)/results/asap7/kaersutite_ha/base/6_final.odb \
+	set -o pipefail; PROJECT_DIR=$(PROJECT_DIR) COMPACT_SOURCE_DB=$(FLOW_WORK)/results/asap7/kaersutite_ha/base/6_final.odb \
 		COMPACT_NETLIST=$(COMPACT_INPUT)/kaersutite_ha.v \
 		$(ROUTER_EXE) -threads 4 -exit flow/compact_netlist.tcl 2>&1 | tee $(COMPACT_INPUT)/compact_netlist.log
 	cp $(FLOW_WORK)/results/asap7/kaersutite_ha/base/scan_map.tsv $(COMPACT_INPUT)/scan_map.tsv
