@@ -4,15 +4,8 @@
 # only sizes and buffers differ. It starts from release 1.0's routed
 # netlist, whose logic release 1.2 keeps, without the cells that a layout
 # adds: taps, fill, the clock tree, and every repair and hold buffer.
-set platform $::env(FLOW_HOME)/platforms/asap7
-foreach vt {RVT LVT SLVT} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-    foreach group {INVBUF_%s_SS_nldm_220122 SIMPLE_%s_SS_nldm_211120 AO_%s_SS_nldm_211120 OA_%s_SS_nldm_211120} {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $vt].lib.gz
-    }
-}
-read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+source $::env(PROJECT_DIR)/scripts/corner_libraries.tcl
+read_corner_libraries SS
 read_db $::env(COMPACT_SOURCE_DB)
 set block [ord::get_db_block]
 puts "Compact netlist from $::env(COMPACT_SOURCE_DB): [llength [$block getInsts]] instances"
