@@ -53,6 +53,13 @@ slice_lane() {
     make finish
     make eco
     touch build/ci/slice_routed
+
+    # Start the longest check, sign-off's routing, as soon as the layout is final
+    step "sign-off: macros, grid and routing on the routed design, in the background"
+    signoff run signoff/kaersutite_ha.toml --only macros,grid,routing --out build/signoff/ci_layout \
+        > build/ci/slice_layout.log 2>&1 &
+    local layout=$!
+
     make check-hold check-route
 
     step "constraint check on the routed design, and its bad input"
@@ -81,11 +88,10 @@ slice_lane() {
     make clock-check-bad-input exception-check-bad-input
     make leakage-report leakage-report-bad-input
 
-    step "sign-off: macros, grid and routing on the routed design, beside equivalence"
-    signoff run signoff/kaersutite_ha.toml --only macros,grid,routing --out build/signoff/ci_layout \
-        > build/ci/slice_layout.log 2>&1 &
-    local layout=$!
+    step "equivalence: synthesized and layout netlists against the RTL"
     make equivalence-synth equivalence
+
+    step "sign-off: waiting for the layout checks"
     wait $layout || { cat build/ci/slice_layout.log; echo "sign-off layout checks failed"; exit 1; }
     cat build/ci/slice_layout.log
 
