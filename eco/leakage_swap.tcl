@@ -318,6 +318,43 @@ if {[llength $worse]} {
 
 set after [scene_figures after]
 
+# Undo swaps on nets whose slew now breaks a limit
+#
+# A swapped load adds a little input capacitance, which can take a driver
+# already near its limit past it. The swapped loads and the swapped driver
+# of every net that a swapped cell sits on and whose driver's slew is over
+# ECO_SWAP_SLEW_LIMIT go back to their first master, until the count of
+# slew violations is no higher than before the swap.
+for {set round 1} {$round <= 8 && [lindex $after 1 0] > [lindex $before 1 0]} {incr round} {
+    set swapped [swapped_cells]
+    set undone {}
+    dict for {cell master} $swapped {
+        foreach pin [get_pins -of_objects [get_cells $cell]] {
+            foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+                set slew [get_property $driver slew_max]
+                if {$slew eq "" || $slew <= $slew_limit} {
+                    continue
+                }
+                set net_cells [lmap other [get_pins -quiet -of_objects [get_nets -of_objects $driver]] {
+                    get_full_name [$other instance]
+                }]
+                foreach other $net_cells {
+                    if {[dict exists $swapped $other] && ![dict exists $undone $other]} {
+                        replace_cell [get_cells $other] [dict get $swapped $other]
+                        dict set undone $other 1
+                    }
+                }
+            }
+        }
+    }
+    set swaps [lmap swap $swaps {expr {[dict exists $undone [lindex $swap 0]] ? [continue] : $swap}}]
+    puts "Slew round $round: [dict size $undone] swaps taken back"
+    if {![dict size $undone]} {
+        break
+    }
+    set after [scene_figures after]
+}
+
 # Stop if hold or the electrical limits got worse
 #
 # A slower cell only delays data, so hold may only rise.
