@@ -320,35 +320,46 @@ set after [scene_figures after]
 
 # Undo swaps on nets whose slew now breaks a limit
 #
-# A swapped load adds a little input capacitance, which can take a driver
-# already near its limit past it. The swapped loads and the swapped driver
-# of every net that a swapped cell sits on and whose driver's slew is over
-# ECO_SWAP_SLEW_LIMIT go back to their first master, until the count of
-# slew violations is no higher than before the swap.
+# A swapped load adds a little input capacitance, and a swapped driver gives
+# a slower edge, which can take a pin near its limit past it: the SRAM
+# inputs allow 227 ps, under ECO_SWAP_SLEW_LIMIT. Every net that a swapped
+# cell sits on and on which some pin's slew is over the lower of that limit
+# and the worst violation's own limit gets its swapped cells back to their
+# first master, until the count of slew violations is no higher than before
+# the swap.
 for {set round 1} {$round <= 8 && [lindex $after 1 0] > [lindex $before 1 0]} {incr round} {
+    set threshold [expr {min($slew_limit, [sta::max_slew_check_limit])}]
     set swapped [swapped_cells]
     set undone {}
     dict for {cell master} $swapped {
         foreach pin [get_pins -of_objects [get_cells $cell]] {
-            foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
-                set slew [get_property $driver slew_max]
-                if {$slew eq "" || $slew <= $slew_limit} {
-                    continue
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq ""} {
+                continue
+            }
+            set net_pins [get_pins -quiet -of_objects $net]
+            set over 0
+            foreach other $net_pins {
+                set slew [get_property $other slew_max]
+                if {$slew ne "" && $slew > $threshold} {
+                    set over 1
+                    break
                 }
-                set net_cells [lmap other [get_pins -quiet -of_objects [get_nets -of_objects $driver]] {
-                    get_full_name [$other instance]
-                }]
-                foreach other $net_cells {
-                    if {[dict exists $swapped $other] && ![dict exists $undone $other]} {
-                        replace_cell [get_cells $other] [dict get $swapped $other]
-                        dict set undone $other 1
-                    }
+            }
+            if {!$over} {
+                continue
+            }
+            foreach other $net_pins {
+                set other_cell [get_full_name [$other instance]]
+                if {[dict exists $swapped $other_cell] && ![dict exists $undone $other_cell]} {
+                    replace_cell [get_cells $other_cell] [dict get $swapped $other_cell]
+                    dict set undone $other_cell 1
                 }
             }
         }
     }
     set swaps [lmap swap $swaps {expr {[dict exists $undone [lindex $swap 0]] ? [continue] : $swap}}]
-    puts "Slew round $round: [dict size $undone] swaps taken back"
+    puts "Slew round $round: [dict size $undone] swaps taken back on nets over [format %.0f $threshold] ps"
     if {![dict size $undone]} {
         break
     }
