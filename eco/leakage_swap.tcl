@@ -321,12 +321,13 @@ set after [scene_figures after]
 # Undo swaps on nets whose slew now breaks a limit
 #
 # A swapped load adds a little input capacitance, and a swapped driver gives
-# a slower edge, which can take a pin near its limit past it: the SRAM
-# inputs allow 227 ps, under ECO_SWAP_SLEW_LIMIT. Every net that a swapped
-# cell sits on and on which some pin's slew is over the lower of that limit
-# and the worst violation's own limit gets its swapped cells back to their
-# first master, until the count of slew violations is no higher than before
-# the swap.
+# a slower edge, which can take a pin near its limit past it. The slew at a
+# far load can be over its limit while the driver's own is not, and the
+# SRAM inputs allow only 227 ps. Every net that a swapped cell sits on and
+# on which some pin's slew is over the lower of ECO_SWAP_SLEW_LIMIT and the
+# worst violation's own limit gets its swapped cells back to their first
+# master, until the count of slew violations is no higher than before the
+# swap.
 for {set round 1} {$round <= 8 && [lindex $after 1 0] > [lindex $before 1 0]} {incr round} {
     set threshold [expr {min($slew_limit, [sta::max_slew_check_limit])}]
     set swapped [swapped_cells]
