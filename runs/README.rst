@@ -3,24 +3,25 @@ Runs
 
 Each deciding run of the layout flow has a record of its own in this folder. The table gives the stage that each reached and its main figures. Slacks are for function mode at the slow corner (setup) and the fast corner (hold), on estimated wires up to global routing and on extracted wires after that. Overflow is the count of gcell edges over their adjusted capacity at the end of global routing, DRC the router's violations, and area the standard cell area.
 
-================= ============= =========== ======== ========== ========= === ============
-Record            Stage reached WNS (ps)    TNS (ps) Hold (ps)  Overflow  DRC Area (um2)
-================= ============= =========== ======== ========== ========= === ============
-place_200         placement     -25.1       -230                              17,570 [1]_
+================= ============= =========== ======== =========== ========= === ============
+Record            Stage reached WNS (ps)    TNS (ps) Hold (ps)   Overflow  DRC Area (um2)
+================= ============= =========== ======== =========== ========= === ============
+place_200         placement     -25.1       -230                               17,570 [1]_
 cts_200           clock tree    -55.1       -12,350  +10.0
-route_200         sign-off      +2.5 [2]_   0        +14.6 [2]_ 151 edges 0   20,310
-eco_v4            routed ECO    +6.7 [3]_   0        +13.3 [3]_ 83 edges  0   20,065
-final_v6          sign-off      +17.1 [4]_  0        +18.2 [4]_ 147 edges 0   20,188
-route_congestion  global route                                  18 edges  0
-final_v7          sign-off      +15.1 [5]_  0        +18.2 [5]_ 18 edges  0   20,299
-leakage_eco       leakage ECO   +4.0 [6]_   0        +14.3 [6]_ 18 edges  0   20,299
-release_1_1       sign-off      +15.2 [7]_  0        +18.2 [7]_ 18 edges  0   20,299
+route_200         sign-off      +2.5 [2]_   0        +14.6 [2]_  151 edges 0   20,310
+eco_v4            routed ECO    +6.7 [3]_   0        +13.3 [3]_  83 edges  0   20,065
+final_v6          sign-off      +17.1 [4]_  0        +18.2 [4]_  147 edges 0   20,188
+route_congestion  global route                                   18 edges  0
+final_v7          sign-off      +15.1 [5]_  0        +18.2 [5]_  18 edges  0   20,299
+leakage_eco       leakage ECO   +4.0 [6]_   0        +14.3 [6]_  18 edges  0   20,299
+release_1_1       sign-off      +15.2 [7]_  0        +18.2 [7]_  18 edges  0   20,299
 clock_skew_cause  clock trace
-clock_eco         clock ECO     +4.8 [8]_   0        +14.3 [8]_ 18 edges  0   20,299
-release_1_2       sign-off      +15.3 [9]_  0        +18.2 [9]_ 18 edges  0   20,299
-compact_floorplan global route  +26.7 [10]_ 0        +5.3 [10]_ 23 edges      19,839
-compact_route     routed ECO    +12.3 [11]_ 0        +5.8 [11]_ 40 edges  0   19,798 [12]_
-================= ============= =========== ======== ========== ========= === ============
+clock_eco         clock ECO     +4.8 [8]_   0        +14.3 [8]_  18 edges  0   20,299
+release_1_2       sign-off      +15.3 [9]_  0        +18.2 [9]_  18 edges  0   20,299
+compact_floorplan global route  +26.7 [10]_ 0        +5.3 [10]_  23 edges      19,839
+compact_route     routed ECO    +12.3 [11]_ 0        +5.8 [11]_  40 edges  0   19,798 [12]_
+release_2_0       sign-off      +20.6 [13]_ 0        +12.2 [13]_ 40 edges  0   20,046
+================= ============= =========== ======== =========== ========= === ============
 
 .. [1] Synthesized standard cells with scan flops, before placement repair.
 .. [2] From the first sign-off run's timing reports. Shift-mode hold missed by 16.5 ps at SS.
@@ -34,5 +35,6 @@ compact_route     routed ECO    +12.3 [11]_ 0        +5.8 [11]_ 40 edges  0   19
 .. [10] The compact derivative laid out from the synthesized netlist with the corrected pin rule, estimated at the end of global route's repair. Three of the layouts of this record were dropped at global route, and the routed one failed the frozen logic check (`compact_route`).
 .. [11] The compact derivative from release 1.0's routed netlist, in the router's extraction after the func round of the routed ECO, setup at SS and hold at FF. Shift hold was +5.3 ps and capture hold +13.2 ps.
 .. [12] At the end of global route; the routed ECO adds hold buffers.
+.. [13] From release 2.0's sign-off run after its leakage swap and clock repair (`release_2_0`), SIGNOFF FAIL on the leakage goal and the record check. Shift hold was +6.5 ps at FF.
 
-The record `route_congestion` is the global route of the layout of commit 61fdb2d with the new derates, judged by its overflow and the router's DRC after detailed routing; its slack was not recorded. The records `route_congestion` and `timing_audits` give the global route overflow and the cost of the timing audits, with the probe runs behind them. The record `stand_in_checks` gives the clock and exception checks on release 1.0, `leakage_eco` the leakage analysis and the threshold swap of release 1.1, whose wires, overflow and area are release 1.0's, `clock_skew_cause` the trace of the late port registers, and `clock_eco` the clock ECO of release 1.2, whose wires are release 1.0's too. The record `bench_stagger` gives the test that catches the stuck stagger step, first in the locked bench and withdrawn, then as an extra bench. The records `compact_floorplan` and `compact_route` give the compact derivative's global routes, the changes judged at them, the layout from the synthesized netlist that failed the frozen logic check and missed shift setup, and the layout from release 1.0's routed netlist that release 2.0 is built by.
+The record `route_congestion` is the global route of the layout of commit 61fdb2d with the new derates, judged by its overflow and the router's DRC after detailed routing; its slack was not recorded. The records `route_congestion` and `timing_audits` give the global route overflow and the cost of the timing audits, with the probe runs behind them. The record `stand_in_checks` gives the clock and exception checks on release 1.0, `leakage_eco` the leakage analysis and the threshold swap of release 1.1, whose wires, overflow and area are release 1.0's, `clock_skew_cause` the trace of the late port registers, and `clock_eco` the clock ECO of release 1.2, whose wires are release 1.0's too. The record `bench_stagger` gives the test that catches the stuck stagger step, first in the locked bench and withdrawn, then as an extra bench. The records `compact_floorplan` and `compact_route` give the compact derivative's global routes, the changes judged at them, the layout from the synthesized netlist that failed the frozen logic check and missed shift setup, and the layout from release 1.0's routed netlist that release 2.0 is built by. The record `release_2_0` gives release 2.0's build, its sign-off run and own checks, and a table against release 1.2.
