@@ -1,7 +1,7 @@
 Kaersutite-HA releases
 ======================
 
-Each release is named by the commit of its design files. The repository has no release tags. The three releases share one routed layout: releases 1.1 and 1.2 have the same cells in the same places and the same wires as release 1.0, and differ from it only in cell thresholds. The README's layout picture is release 1.0's. The README gives the targets and each release's results, and this page tells what each release is, how it was built and what its sign-off runs gave.
+Each release is named by the commit of its design files. The repository has no release tags. Releases 1.0 to 1.2 share one routed layout: releases 1.1 and 1.2 have the same cells in the same places and the same wires as release 1.0, and differ from it only in cell thresholds. Release 2.0 is a new layout of the same logic in a smaller outline. The README's layout picture is release 2.0's. The README gives the targets and each release's results, and this page tells what each release is, how it was built and what its sign-off runs gave.
 
 No release is signed off. Only the sign-off command's ``SIGNOFF PASS`` counts, and the clean sign-off run of each release gave ``SIGNOFF OPEN`` with 25 checks passed. In every release, the four timing audits ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` are open with 'tool:' rows in ``signoff/pending``, because the command's audit runs one timing search for each of the 1,001 port bits, twice, and on the routed layout it cannot end within the hours that a whole run can be given (run record `Timing audits on the routed layout`_). Own checks stand in for them: ``make constraint-check``, ``make clock-check`` and ``make exception-check``. The clock check passes on release 1.2 with nothing accepted, and fails on releases 1.0 and 1.1 on 40 and 42 ``entry_release`` registers up to 52.7 ps late at SS in func against a window of 47.6 ps (run record `Late port registers of the clk tree: cause`_). The open items are listed in the README, section Open items.
 
@@ -64,3 +64,21 @@ The ECO has its own sign-off configuration, ``signoff/kaersutite_ha_clock.toml``
 Its clean run from a fresh clone at commit 3091aff took 2 hours 57 minutes with 8 threads and gave ``SIGNOFF OPEN``: 25 checks passed, among them slack in every mode and corner, the frozen layout against release 1.1, IR drop, DRC, LVS, equivalence, gate-level simulation, mutants and every goal, with only the four audits open after their full hour. All 14 own checks of ``make clock-own`` passed. Its layouts have the same DEF md5 as the earlier run in the project's build (run record `Release 1.2: sign-off run and own checks`_).
 
 The ECO mends the skew by faster thresholds on the builder's deep branch and leaves the tree as it is. A rebuilt tree would need a new layout.
+
+Release 2.0
+-----------
+
+:Design files: commit f674ebf
+:Layout: ``make compact-netlist`` and the flow, ``make leakage-eco`` and ``make clock-eco`` on the variants of ``tools/compact.mk``, in ``build/flow/results/asap7/kaersutite_ha/compact_clock``
+:Sign-off run: ``signoff run signoff/kaersutite_ha_compact.toml`` beside ``make compact-own`` in a clone of the repository (run record `Release 2.0: clean build and sign-off`_)
+:Standard-cell leakage: 138.0 uW at TT, 1,022.5 uW at SS (Liberty), 28.0% over release 1.2 at TT against a bound of 5%
+
+Release 2.0 is the compact derivative: the slice laid out again in an outline of 276.480 x 140.400 um (38,817.8 um2, 10.7% under the slice), for slots 10% smaller. Its ports lie on release 1.2's edges in release 1.2's order, and its logic and scan chains are release 1.2's, which the sign-off configuration holds against release 1.2's final DEF (``[frozen]`` with ``ports``, ``pin_order`` and ``logic``). Its limits are those of the slice with the die area goal of at most 39,116 um2 (``signoff/kaersutite_ha_compact.limits.toml``). The floorplan and grid are derived in the design plan, sections Floorplan and Power grid, Compact derivative, and their review is in the design review, rows C1 to C9.
+
+The layout starts from release 1.0's routed netlist without taps, fill, clock tree and buffers, because a layout from the synthesized netlist stitched other scan chains and rebuilt other logic cones, and failed the frozen logic check on 27,444 changes (run record `Compact derivative: routed layouts`_). Pins are release 1.2's, scaled to the shorter edges; the bumps keep their pitch and are centred on the smaller die. The outline, narrower channels, a payload further east, thinner M6 straps and raised west pins were judged at global route (run record `Compact derivative: floorplan runs`_). The flow's repair only sizes cells and adds buffers. Release 1.1's threshold swap and release 1.2's clock repair then run as scripted stages on the derivative's routed database. The swap stopped on the derivative at first, on one pin pushed past its slew limit, and now takes back the swaps on any net with a pin over its limit (five on the derivative).
+
+The sign-off run gave ``SIGNOFF FAIL`` with 24 checks passed: the frozen layout against release 1.2, slack in every mode and corner (func setup at SS +20.6 ps), IR drop, DRC, LVS, routing, equivalence, gate-level simulation and mutants among them. It failed the leakage goal (0.13142 mW against 0.10812 mW) and the record check, which has no row for this configuration, and the four timing audits were stopped after 24 minutes and stand open. Every own check but the leakage bound passed, the clock check among them with nothing accepted. The build ran in one clone from an empty build folder but was continued after the swap's fix, not run in one go (run record `Release 2.0: clean build and sign-off`_).
+
+.. _Release 2.0\: clean build and sign-off: ../runs/release_2_0.rst
+.. _Compact derivative\: routed layouts: ../runs/compact_route.rst
+.. _Compact derivative\: floorplan runs: ../runs/compact_floorplan.rst
