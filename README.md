@@ -68,25 +68,15 @@ You need the tools listed in [tools/README.rst](tools/README.rst), which also sa
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, in three lanes side by side after synthesis. RTL: sign-off's lock, design, bench, mutant and coverage checks, the random-start resets and the stagger extra bench, each with its bad input. Release 1.0: the flow at full size through the routed ECO, the early sign-off checks on the placed design, the floorplan, SLVT, stagger group, hold cell and router result checks, the constraint, clock and exception checks of every mode and corner with their bad inputs, the leakage report, sign-off's macro, grid and routing checks and equivalence of both netlists to the RTL. Compact derivative: its netlist from release 1.0's routed one, its flow through detailed routing and the routed ECO, and its floorplan and router result checks |
-| `make signoff` | Rebuilds release 1.0 from synthesis to the routed ECO and the GDS, then runs the whole `signoff run signoff/kaersutite_ha.toml` beside the project's own checks (floorplan, SLVT share, stagger group balance, hold cell share, router result, constraint, clock and exception checks, scan shift simulation, four-state check, stagger report and group map, both IR workloads and the random-start resets); it fails if any of them fails. It runs outside CI, in about two hours |
-| `make signoff-eco` | Rebuilds release 1.0, applies the leakage ECO, then runs the whole `signoff run signoff/kaersutite_ha_eco.toml` beside `make eco-own`, the same own checks on the ECO layout with its equivalence proof and leakage goal; it fails if any of them fails. It runs outside CI, in about 2 hours 40 minutes |
-| `make signoff-clock` | Rebuilds release 1.0, applies the leakage ECO and the clock ECO, then runs the whole `signoff run signoff/kaersutite_ha_clock.toml` beside `make clock-own`, the same own checks on the 1.2 layout with its equivalence proof and leakage bound; it fails if any of them fails. It runs outside CI, in about three hours |
-| `make handoff` | The integration views of release 1.2 in `build/handoff/1.2/` (about 2 minutes, not committed), or with `HANDOFF_RELEASE=1.0`, `1.1` or `2.0` of that release; `doc/integration.rst` gives the leakage of each release and what release 2.0 changes |
-| `make signoff-compact` | Rebuilds release 1.0, then release 1.2's ECOs beside the compact derivative (`make compact-netlist`, its flow, leakage swap and clock repair), then runs the whole `signoff run signoff/kaersutite_ha_compact.toml` beside `make compact-own`, the own checks on the 2.0 layout with its equivalence proof and its leakage bound against release 1.2; it fails if any of them fails. It runs outside CI, in about three hours |
-| `make leakage-eco`, `make clock-eco` | The threshold swap ECO of release 1.1 on a copy of the routed database, and the clock ECO of release 1.2 on a copy of release 1.1's, each with its GDS |
-| `make bench` | Every testbench run in the four-state simulator |
-| `make model` | The Murphi ordering models (outside CI, needs rumur) |
-| `make synth`, `make place`, `make cts`, `make route`, `make finish`, `make eco` | The flow stage by stage, into `build/` |
-| `make congestion-map` | The global route congestion picture `runs/congestion.png` |
-| `make shift-sim`, `make xcheck`, `make stagger-report`, `make stagger-map` | Scan shift simulation, four-state check, group clock arrivals and the committed group map, on the final layout |
-| `make constraint-check` | `check_setup` on the routed layout with each mode's constraints at SS, FF and TT |
-| `make clock-check`, `make exception-check` | Clock pin slew and the port registers' clock arrival window, and that every exception matches paths, on the routed layout in every mode and corner |
-| `make reset-random` | `reset_min` from 16 random start states and from all ones |
-| `make stagger-bench` | The extra bench that resets every stagger group in shift; `make stagger-bench-bad-input` runs it with the second delay step stuck high and must fail |
-| `make leakage-report` | Standard-cell leakage of the final DEF at TT and SS by threshold, unit and function; `leakage-compare` sets two layouts side by side |
-| `make clock-trace` | The clock of chosen registers stage by stage from the root, against the port registers' mean |
-| `make shift-activity shift-ir`, `make functional-activity functional-ir` | Power and static IR drop of each workload, written to `handoff/` |
+| `make ci` | The test command (CI, about 35 minutes): in three lanes after synthesis, the RTL checks (sign-off's lock, design, bench, mutants and coverage, random-start resets, stagger extra bench), release 1.0's flow with its checks and sign-off's early, macro, grid and routing checks and equivalence, and the compact derivative's flow through the routed ECO with its floorplan and router result checks; each own check also runs on its bad input |
+| `make signoff`, `make signoff-eco`, `make signoff-clock`, `make signoff-compact` | Rebuild release 1.0, 1.1, 1.2 or 2.0 from a clean build folder to GDS, then run the whole `signoff run` of its configuration beside the project's own checks on that layout; each fails if any check fails, and takes two to three hours outside CI |
+| `make handoff` | The integration views of release 1.2 in `build/handoff/1.2/`, or of the release given by `HANDOFF_RELEASE` (1.0, 1.1 or 2.0) |
+| `make synth`, `place`, `cts`, `route`, `finish`, `eco`; `leakage-eco`, `clock-eco`; `compact-netlist`, `compact-place` to `compact-clock-eco` | The flow and ECO stages into `build/`, for the slice and for the compact derivative |
+| `make bench`, `make stagger-bench`, `make reset-random`, `make model` | Testbench runs in the four-state simulator, the stagger extra bench, the random-start resets, and the Murphi ordering models (outside CI, needs rumur) |
+| `make check-floorplan`, `constraint-check`, `clock-check`, `exception-check`, `shift-sim`, `xcheck`, `stagger-report`, `stagger-map`, `signoff-ir`, `leakage-report` | The project's own checks on the last layout; `eco-own`, `clock-own` and `compact-own` run them on releases 1.1, 1.2 and 2.0 |
+| `make congestion-map`, `make final-pictures`, `make clock-trace` | Congestion and layout pictures, and the clock of chosen registers stage by stage |
+
+[tools/README.rst](tools/README.rst) gives the flow, ECO and check targets with the tool that runs each.
 
 `build/` holds every generated file and is never committed. `runs/signoff.csv` is written by `signoff run ... --record`, and `handoff/`, `handoff/eco/`, `handoff/clock/` and `handoff/compact/` hold the committed stagger maps and IR results of releases 1.0, 1.1, 1.2 and 2.0, which `make stagger-map`, `make signoff-ir`, `make eco-own`, `make clock-own` and `make compact-own` write. `flow/compact_pins.tsv` is written by `scripts/pin_order.py` from release 1.2's final DEF, and `signoff/power_sources_compact.toml` by the derivative's floorplan.
 
