@@ -8,6 +8,29 @@ set slew_limit $::env(ECO_SWAP_SLEW_LIMIT)
 set tight_loss $::env(ECO_SWAP_TIGHT_LOSS)
 file mkdir $results $reports
 
+# Endpoints held to a larger margin than the swap's, one regular expression
+# of endpoint pin names and its margin in ps a line, after a header line;
+# ECO_SWAP_GUARD_FILE empty or unset holds none
+set guards {}
+if {[info exists ::env(ECO_SWAP_GUARD_FILE)] && $::env(ECO_SWAP_GUARD_FILE) ne ""} {
+    set handle [open $::env(ECO_SWAP_GUARD_FILE)]
+    set header [gets $handle]
+    if {$header ne "endpoint\tmargin_ps"} {
+        error "Threshold swap: $::env(ECO_SWAP_GUARD_FILE) has no endpoint and margin_ps header"
+    }
+    while {[gets $handle line] >= 0} {
+        set fields [split $line \t]
+        if {[llength $fields] != 2 || ![string is double -strict [lindex $fields 1]]} {
+            error "Threshold swap: unparsed line in $::env(ECO_SWAP_GUARD_FILE): $line"
+        }
+        lappend guards $fields
+    }
+    close $handle
+    if {![llength $guards]} {
+        error "Threshold swap: no endpoint in $::env(ECO_SWAP_GUARD_FILE)"
+    }
+}
+
 # Read both corners' libraries
 #
 # Each scene below names its own corner's files, so the delays of the
@@ -78,8 +101,82 @@ proc tight_endpoints {} {
 }
 
 set before [scene_figures before]
+# Guarded late endpoints under their own margin, with their slack and margin
+# in ps
+proc guarded_endpoints {} {
+    global scenes guards
+    set found {}
+    if {![llength $guards]} {
+        return $found
+    }
+    set widest [tcl::mathfunc::max {*}[lmap guard $guards {lindex $guard 1}]]
+    foreach scene $scenes {
+        foreach end [find_timing_paths -path_delay max -scenes $scene -slack_max $widest \
+                         -group_path_count 1000000 -endpoint_path_count 1] {
+            set pin [get_full_name [$end pin]]
+            set slack [expr {[$end slack] * 1e12}]
+            foreach guard $guards {
+                lassign $guard pattern margin
+                if {[regexp -- $pattern $pin] && $slack < $margin} {
+                    dict set found "$scene $pin" [list $slack $margin]
+                    break
+                }
+            }
+        }
+    }
+    return $found
+}
+
 set tight_before [tight_endpoints]
 puts "Endpoints under the [format %.0f $setup_margin] ps margin before the swap: [dict size $tight_before]"
+set guarded_before [guarded_endpoints]
+
+# Each cell in the fan-in of a guarded endpoint keeps that endpoint's margin
+# through it in the swap passes, the largest where several meet
+#
+# The walk goes back from the endpoints over each net to its driver and over
+# each cell to its inputs, and stops at registers.
+proc fanin_cells {pins} {
+    set seen {}
+    set queue $pins
+    while {[llength $queue]} {
+        set next {}
+        foreach pin $queue {
+            foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+                set inst [$driver instance]
+                set name [get_full_name $inst]
+                if {[dict exists $seen $name]} {
+                    continue
+                }
+                dict set seen $name 1
+                if {![get_property $inst is_sequential]} {
+                    lappend next {*}[get_pins -quiet -of_objects $inst -filter "direction == input"]
+                }
+            }
+        }
+        set queue $next
+    }
+    return [dict keys $seen]
+}
+set cell_margins {}
+if {[llength $guards]} {
+    puts "Guarded endpoints under their margin before the swap: [dict size $guarded_before]"
+    set data_pins [all_registers -data_pins]
+    foreach guard $guards {
+        lassign $guard pattern margin
+        set ends [lmap pin $data_pins {expr {[regexp -- $pattern [get_full_name $pin]] ? $pin : [continue]}}]
+        if {![llength $ends]} {
+            error "Threshold swap: no register data pin matches the guard $pattern"
+        }
+        set cone [fanin_cells $ends]
+        foreach name $cone {
+            if {![dict exists $cell_margins $name] || [dict get $cell_margins $name] < $margin} {
+                dict set cell_margins $name $margin
+            }
+        }
+        puts "Guard $pattern: [llength $ends] endpoints, [llength $cone] cells in their fan-in at $margin ps"
+    }
+}
 
 # Find the footprint of each master
 #
@@ -208,7 +305,7 @@ close $list
 # A swap stands only if every path through the cell keeps the margin, since
 # the router's extraction and sign-off's differ by a few ps per path.
 proc swap_pass {label from_vt} {
-    global candidates setup_margin slew_limit swaps
+    global candidates setup_margin slew_limit swaps cell_margins
     set pass {}
     foreach inst $candidates {
         set master [get_property $inst ref_name]
@@ -226,14 +323,19 @@ proc swap_pass {label from_vt} {
         if {$target eq ""} {
             continue
         }
+        set margin $setup_margin
+        set name [get_full_name $inst]
+        if {[dict exists $cell_margins $name]} {
+            set margin [dict get $cell_margins $name]
+        }
         set slack [cell_slack $inst]
-        if {$slack < $setup_margin} {
+        if {$slack < $margin} {
             incr refused
             continue
         }
         replace_cell $inst $target
         set after [cell_slack $inst]
-        if {$after < $setup_margin || [cell_slew $inst] > $slew_limit} {
+        if {$after < $margin || [cell_slew $inst] > $slew_limit} {
             replace_cell $inst $master
             incr refused
             continue
@@ -255,7 +357,8 @@ swap_pass "LVT to RVT" L
 #
 # A swap also changes the load of its driver and the slew that it gives the
 # cells it drives, so paths that do not pass the cell can move. An endpoint
-# under the margin may lose up to tight_loss. Beyond that, the swapped cells
+# under the margin, or a guarded one under its own, may lose up to
+# tight_loss. Beyond that, the swapped cells
 # of its worst path, the swapped loads of that path's nets and the swapped
 # drivers of the path cells' other inputs go back to their first master.
 proc swapped_cells {} {
@@ -274,6 +377,14 @@ for {set round 1} {$round <= 8} {incr round} {
     dict for {key slack} [tight_endpoints] {
         set old [expr {[dict exists $tight_before $key] ? [dict get $tight_before $key] : $setup_margin}]
         if {$slack < $old - $tight_loss} {
+            lappend worse $key
+            set largest [expr {max($largest, $old - $slack)}]
+        }
+    }
+    dict for {key figures} [guarded_endpoints] {
+        lassign $figures slack margin
+        set old [expr {[dict exists $guarded_before $key] ? [lindex [dict get $guarded_before $key] 0] : $margin}]
+        if {$slack < $old - $tight_loss && $key ni $worse} {
             lappend worse $key
             set largest [expr {max($largest, $old - $slack)}]
         }
