@@ -6,7 +6,7 @@
 # repair), whose database is release 2.0.
 
 COMPACT_INPUT := $(FLOW_WORK)/results/asap7/kaersutite_ha/compact_input
-COMPACT_VARS := FLOW_VARIANT=compact FLOW_CONFIG=flow/compact.mk ECO_VARIANT=compact_eco \
+COMPACT_VARS := FLOW_VARIANT=compact FLOW_CONFIG=flow/compact.mk ECO_VARIANT=compact_eco ECO_SETTINGS=eco/compact.mk \
 	CLOCK_ECO_VARIANT=compact_clock LAYOUT_PICTURE=runs/layout_2_0.png CONGESTION_PICTURE=runs/congestion_2_0.png \
 	FLOW_NETLIST=$(COMPACT_INPUT)/kaersutite_ha.v
 COMPACT_FLOW := $(FLOW_WORK)/results/asap7/kaersutite_ha/compact

@@ -4,6 +4,10 @@
 # includes. Targets: leakage-eco, equivalence-eco, eco-own, signoff-eco.
 
 ECO_VARIANT ?= eco
+
+# Settings of both ECOs: eco/config.mk for releases 1.1 and 1.2,
+# eco/compact.mk for the compact derivative
+ECO_SETTINGS ?= eco/config.mk
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/kaersutite_ha/$(ECO_VARIANT)
 ECO_REPORTS := $(FLOW_WORK)/reports/asap7/kaersutite_ha/$(ECO_VARIANT)
 ECO_CONFIG := signoff/kaersutite_ha_eco.toml
@@ -14,7 +18,7 @@ ECO_DIR := $(PROJECT_DIR)/build/eco
 ECO_LEAKAGE_GOAL := 35
 
 ECO_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(PROJECT_DIR)/eco/config.mk \
+	DESIGN_CONFIG=$(PROJECT_DIR)/$(ECO_SETTINGS) \
 	WORK_HOME=$(FLOW_WORK) \
 	OPENROAD_EXE=$(ROUTER_EXE) \
 	FLOW_VARIANT=$(ECO_VARIANT) \
@@ -28,7 +32,7 @@ CLOCK_ECO_VARIANT ?= clock
 CLOCK_ECO_RESULTS := $(FLOW_WORK)/results/asap7/kaersutite_ha/$(CLOCK_ECO_VARIANT)
 CLOCK_ECO_REPORTS := $(FLOW_WORK)/reports/asap7/kaersutite_ha/$(CLOCK_ECO_VARIANT)
 CLOCK_ECO_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(PROJECT_DIR)/eco/config.mk \
+	DESIGN_CONFIG=$(PROJECT_DIR)/$(ECO_SETTINGS) \
 	WORK_HOME=$(FLOW_WORK) \
 	OPENROAD_EXE=$(ROUTER_EXE) \
 	FLOW_VARIANT=$(CLOCK_ECO_VARIANT) \
