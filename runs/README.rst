@@ -21,6 +21,8 @@ release_1_2       sign-off      +15.3 [9]_  0        +18.2 [9]_  18 edges  0   2
 compact_floorplan global route  +26.7 [10]_ 0        +5.3 [10]_  23 edges      19,839
 compact_route     routed ECO    +12.3 [11]_ 0        +5.8 [11]_  40 edges  0   19,798 [12]_
 release_2_0       sign-off      +20.6 [13]_ 0        +12.2 [13]_ 40 edges  0   20,046
+leakage_2_0       leakage swap  +9.2 [14]_  0        +13.1 [14]_ 40 edges  0   20,046
+release_2_0_clean sign-off      +12.4 [15]_ 0        +12.2 [15]_ 40 edges  0   20,046
 ================= ============= =========== ======== =========== ========= === ============
 
 .. [1] Synthesized standard cells with scan flops, before placement repair.
@@ -35,6 +37,8 @@ release_2_0       sign-off      +20.6 [13]_ 0        +12.2 [13]_ 40 edges  0   2
 .. [10] The compact derivative laid out from the synthesized netlist with the corrected pin rule, estimated at the end of global route's repair. Three of the layouts of this record were dropped at global route, and the routed one failed the frozen logic check (`compact_route`).
 .. [11] The compact derivative from release 1.0's routed netlist, in the router's extraction after the func round of the routed ECO, setup at SS and hold at FF. Shift hold was +5.3 ps and capture hold +13.2 ps.
 .. [12] At the end of global route; the routed ECO adds hold buffers.
-.. [13] From release 2.0's sign-off run after its leakage swap and clock repair (`release_2_0`), SIGNOFF FAIL on the leakage goal and the record check. Shift hold was +6.5 ps at FF.
+.. [13] From release 2.0's first sign-off run after its leakage swap and clock repair (`release_2_0`), SIGNOFF FAIL on the leakage goal and the record check. Shift hold was +6.5 ps at FF.
+.. [14] The router's timing in the swap's own session, func at SS and FF, after the derivative's guarded swap at 10 ps on the first build's routed database; the record also gives the swap at 30, 20, 15 and 12 ps and a flow from release 1.2's netlist, none kept. Shift hold was +5.8 ps at FF.
+.. [15] From the uninterrupted clean `make signoff-compact` run at commit 9644d1c (`release_2_0_clean`), SIGNOFF OPEN with only the four audits open. Shift hold was +6.5 ps at FF.
 
-The record `route_congestion` is the global route of the layout of commit 61fdb2d with the new derates, judged by its overflow and the router's DRC after detailed routing; its slack was not recorded. The records `route_congestion` and `timing_audits` give the global route overflow and the cost of the timing audits, with the probe runs behind them. The record `stand_in_checks` gives the clock and exception checks on release 1.0, `leakage_eco` the leakage analysis and the threshold swap of release 1.1, whose wires, overflow and area are release 1.0's, `clock_skew_cause` the trace of the late port registers, and `clock_eco` the clock ECO of release 1.2, whose wires are release 1.0's too. The record `bench_stagger` gives the test that catches the stuck stagger step, first in the locked bench and withdrawn, then as an extra bench. The records `compact_floorplan` and `compact_route` give the compact derivative's global routes, the changes judged at them, the layout from the synthesized netlist that failed the frozen logic check and missed shift setup, and the layout from release 1.0's routed netlist that release 2.0 is built by. The record `release_2_0` gives release 2.0's build, its sign-off run and own checks, and a table against release 1.2.
+The record `route_congestion` is the global route of the layout of commit 61fdb2d with the new derates, judged by its overflow and the router's DRC after detailed routing; its slack was not recorded. The records `route_congestion` and `timing_audits` give the global route overflow and the cost of the timing audits, with the probe runs behind them. The record `stand_in_checks` gives the clock and exception checks on release 1.0, `leakage_eco` the leakage analysis and the threshold swap of release 1.1, whose wires, overflow and area are release 1.0's, `clock_skew_cause` the trace of the late port registers, and `clock_eco` the clock ECO of release 1.2, whose wires are release 1.0's too. The record `bench_stagger` gives the test that catches the stuck stagger step, first in the locked bench and withdrawn, then as an extra bench. The records `compact_floorplan` and `compact_route` give the compact derivative's global routes, the changes judged at them, the layout from the synthesized netlist that failed the frozen logic check and missed shift setup, and the layout from release 1.0's routed netlist that release 2.0 is built by. The record `release_2_0` gives release 2.0's first build, its sign-off run and own checks, which missed the leakage goal, `leakage_2_0` the leakage analysis, the swap margins tried and the correlation of the router's extraction with sign-off's that the derivative's swap settings rest on, and `release_2_0_clean` the uninterrupted clean build and sign-off run of release 2.0 with a table against release 1.2.

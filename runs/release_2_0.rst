@@ -1,6 +1,8 @@
 Release 2.0: clean build and sign-off
 =====================================
 
+This is the first build of release 2.0, with the slice's swap settings. It missed the leakage goal, and release 2.0 was built again with the derivative's own swap settings (record `leakage_2_0`); that build's uninterrupted clean run (record `release_2_0_clean`) is release 2.0's run of record. The correlation of the router's extraction with sign-off's that the new settings rest on was read from this run's database and timing tables.
+
 The compact derivative was built and signed off in a clone of the repository with `build/` linked to an empty folder. `make signoff-compact` started at commit 1130278 at 00:58 UTC on 25 December: release 1.0 rebuilt from synthesis (its final DEF again byte for byte the project's, md5 988f824b), then release 1.2's two ECOs (final DEF md5 5344515d, as in the project) beside the derivative's netlist, flow and leakage swap. The leakage swap stopped:
 
 .. code-block:: text

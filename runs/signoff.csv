@@ -32,6 +32,23 @@ kaersutite_ha_clock,setup_slack_ns,0.015298
 kaersutite_ha_clock,standard_cell_leakage_mw,0.102975
 kaersutite_ha_clock,synth_cells,95039
 kaersutite_ha_clock,wire_length_um,1.04469e+06
+kaersutite_ha_compact,bench_ack_to_completion_cycles,4
+kaersutite_ha_compact,bench_cycles,7143
+kaersutite_ha_compact,bench_cycles_per_line,2
+kaersutite_ha_compact,bench_header_to_data_cycles,9
+kaersutite_ha_compact,bench_same_line_cycles_per_line,2
+kaersutite_ha_compact,bench_window_end_ns,6262.6
+kaersutite_ha_compact,bench_window_start_ns,1502.6
+kaersutite_ha_compact,cell_area_um2,20046.1
+kaersutite_ha_compact,core_area_um2,37035.5
+kaersutite_ha_compact,die_area_um2,38817.8
+kaersutite_ha_compact,hold_slack_ns,0.006514
+kaersutite_ha_compact,period_ns,0.952
+kaersutite_ha_compact,power_mw,96.2014
+kaersutite_ha_compact,setup_slack_ns,0.012364
+kaersutite_ha_compact,standard_cell_leakage_mw,0.103078
+kaersutite_ha_compact,synth_cells,95039
+kaersutite_ha_compact,wire_length_um,931036
 kaersutite_ha_eco,bench_ack_to_completion_cycles,4
 kaersutite_ha_eco,bench_cycles,7143
 kaersutite_ha_eco,bench_cycles_per_line,2

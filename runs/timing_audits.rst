@@ -82,6 +82,11 @@ Time (UTC)                     func session, SS
 
 The first pass thus ran at about four ports a minute. The shift and capture sessions had not started when the probe was stopped. At that rate the first pass of func would end about three hours after its session started, and the second pass, whose searches took 14 to 19 s each in the func probe, needs at least four hours more, so even five hours for each session do not let the audits end.
 
+Retry with sign-off 1.6d
+------------------------
+
+On 25 December the four checks were run once more on release 1.2 in the project's build, with the committed release 1.2 configuration (`patience = 1`) and `--only clocks,sdc,constrained,exceptions -j 3 --out` a folder outside the repository, from 05:12 UTC. The timing of every scene took until 06:06 UTC. The func audit session then read the constraints until 06:13 UTC and had traced 530 of the 1,001 ports of its first pass when it ran out of its hour at 07:06 UTC, about ten ports a minute. The shift session had just started when the run was stopped at 07:10 UTC. So the audits still cannot end: the first pass of func alone needs about two hours, and its second pass, with the exceptions in force, costs more for each search.
+
 What stands in
 --------------
 
