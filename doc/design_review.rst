@@ -92,7 +92,7 @@ The derivative's sections of the floorplan and power chapters (Compact derivativ
      - High
      - The requirements start the slice at 62% utilization. At 62% the cells and SRAMs need a core of 41,435 um2, which rounds up to the slice's 534 rows and 43,463 um2 die, 11% over the derivative's bound of 39,116 um2. The section did not say that the derivative departs from it.
      - The section states the departure. The derivative starts at 69.4% by the slice's rule, and its outline is held by the die area goal of its own sign-off configuration. The departure stays listed as an open item.
-     - Sign-off `goals` (die area) in run `release_2_0`. `make compact-check-floorplan` (utilization 55 to 75%).
+     - Sign-off `goals` (die area) in runs `release_2_0` and `release_2_0_clean`. `make compact-check-floorplan` (utilization 55 to 75%).
    * - C2
      - Medium
      - The first global route left 59 edges over capacity, 3.3 times the slice's 18, at 81.7% density, and none of the three changes tried addressed the 10 vertical edges at the south-west corner. There the row strip beside the write buffer is 20.1 um wide against 28.2 um, and about 186 west beat pins lie below the top of the write buffer halo, against about 174.
@@ -102,7 +102,7 @@ The derivative's sections of the floorplan and power chapters (Compact derivativ
      - Medium
      - "69.5% is the lowest utilization whose outline fits" is wrong: at 69.1% the height rounds up to 505 rows, and the die of 277.02 x 140.67 um (38,968 um2) fits.
      - The section says that the slice's rule rounds to an even number of rows, under which 69.5% is the lowest, and that 505 rows were not taken.
-     - The derivation table, and the floorplan log of run `release_2_0`.
+     - The derivation table, and the floorplan log of runs `release_2_0` and `release_2_0_clean`.
    * - C4
      - Medium
      - The layer usage quoted (M2 74% against 71%) rises by the die-wide factor, not by the 13% loss of band height, and the M4 column at the die's centre line lies west of the payload, in the full-height band, which shrank by only 7.9%.
@@ -112,12 +112,12 @@ The derivative's sections of the floorplan and power chapters (Compact derivativ
      - Medium
      - The hold buffer argument assumed its result ("under 7% if the routed layout matches the slice's 6.06%"), and the count row had no unit.
      - The row is labelled as a count, the estimate is derived from the counts and areas (5.8%), and the share is measured on the routed layout.
-     - `make compact-check-hold` in run `release_2_0`.
+     - `make compact-check-hold` in runs `release_2_0` and `release_2_0_clean`.
    * - C6
      - Low
      - The expected drop rounded VSS down (2.03% at global route, plus the rise to the final layout and the Liberty SRAM power, gives about 2.15%), gave no source for the 0.1% of the Liberty power, did not say that the drop is taken at the workload's own power, and did not explain why VSS has fewer feed points than in the slice.
      - The section quotes about 2.15% VSS with its parts (release 1.2: 1.92% in sign-off against 1.82% with the budget), states the 3% / 1.25 basis, explains the feed point count by the pads' place over the strap pattern, and gives the shift workload's share.
-     - Sign-off `ir` and `make compact-signoff-ir` in run `release_2_0`.
+     - Sign-off `ir` and `make compact-signoff-ir` in runs `release_2_0` and `release_2_0_clean`.
    * - C7
      - Low
      - The section placed 45 horizontal and 10 vertical edges of the 59 (47 and 12 by layer).

@@ -17,7 +17,7 @@ Release     Commit     Standard cells at TT       Standard cells at SS         W
 1.0         c60e47b    223.1 uW                   1,561.8 uW                   +15.1 ps
 1.1         d3c4499    107.5 uW                   851.6 uW                     +15.2 ps
 1.2         b4bc60e    107.8 uW                   853.1 uW                     +15.3 ps
-2.0         f674ebf    138.0 uW                   1,022.5 uW                   +20.6 ps
+2.0         9644d1c    109.2 uW                   852.8 uW                     +12.4 ps
 =========== ========== ========================== ============================ ================================
 
 At twelve slices a chip saves 1.39 mW at TT and 8.5 mW at SS with release 1.1, and release 1.2 leaks 0.21% more than release 1.1 at TT. In sign-off's power run the workload's leakage is 2.916 mW for release 1.0 and 2.810 mW for releases 1.1 and 1.2, and its total power 97.4, 97.0 and 97.0 mW. Setup and hold, IR drop, the stagger separations and the timing models differ by less than 1 ps or 0.1 points between releases 1.0 and 1.1, so the figures below are release 1.0's unless a release is named. Release 1.2 clocks the late completion registers up to 14.8 ps earlier at SS, which raises the stagger separation after group 0 to 2,264 ps at SS and 1,110 ps at FF. The models of releases 1.1 and 1.2 each differ from flat timing by at most 0.71 ps at SS and 1.85 ps at FF with the cell derates (`make handoff`, commits fbbfce9 and b4bc60e).
@@ -64,7 +64,7 @@ y (um)     x = 13.24  x = 63.24  x = 113.24 x = 163.24 x = 213.24 x = 263.24
 
 The chip's bump pattern over a release 2.0 copy must follow this table, and a chip cannot mix the two outlines' patterns in one slot.
 
-Release 2.0's own figures, from its build and sign-off run (run record Release 2.0: clean build and sign-off), are these. Its own analysis puts the functional drop at 1.42% on VDD and 1.98% on VSS with the SRAM budget figures (76.04 mW), and the shift drop at 0.22% and 0.23%, all estimates for the same reason as the slice's. Sign-off reads func setup at SS at +20.6 ps and hold at FF at +12.2 ps, and shift hold at FF at +6.5 ps. Every port register lies within its window (the latest clk register +41.5 ps of 47.6 ps at SS in func), and the worst clock pin slew is 58.9 ps at TT. Its standard cells leak 137.97 uW at TT, 28.0% more than release 1.2's, which misses the derivative's bound of 5% (README, Open items). Its timing models differ from flat timing by at most 0.95 ps at SS and 1.13 ps at FF with the cell derates.
+Release 2.0's own figures, from its uninterrupted clean build and sign-off run at commit 9644d1c (run record Release 2.0: uninterrupted clean build and sign-off), are these. Its own analysis puts the functional drop at 1.42% on VDD and 1.98% on VSS with the SRAM budget figures (75.94 mW), and the shift drop at 0.22% and 0.23%, all estimates for the same reason as the slice's. Sign-off reads func setup at SS at +12.4 ps and hold at FF at +12.2 ps, and shift hold at FF at +6.5 ps. Every port register lies within its window (the latest clk register +41.5 ps of 47.6 ps at SS in func), and the worst clock pin slew is 58.9 ps at TT. Its standard cells leak 109.15 uW at TT, 1.29% more than release 1.2's, within the derivative's bound of 5%, and the workload's leakage is 2.810 mW and its total power 96.2 mW in sign-off's power run. Its timing models differ from flat timing by at most 0.95 ps at SS and 0.60 ps at FF with the cell derates (``make handoff HANDOFF_RELEASE=2.0`` after that run).
 
 
 Outline and pins

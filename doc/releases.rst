@@ -68,17 +68,21 @@ The ECO mends the skew by faster thresholds on the builder's deep branch and lea
 Release 2.0
 -----------
 
-:Design files: commit f674ebf
-:Layout: ``make compact-netlist`` and the flow, ``make leakage-eco`` and ``make clock-eco`` on the variants of ``tools/compact.mk``, in ``build/flow/results/asap7/kaersutite_ha/compact_clock``
-:Sign-off run: ``signoff run signoff/kaersutite_ha_compact.toml`` beside ``make compact-own`` in a clone of the repository (run record `Release 2.0: clean build and sign-off`_)
-:Standard-cell leakage: 138.0 uW at TT, 1,022.5 uW at SS (Liberty), 28.0% over release 1.2 at TT against a bound of 5%
+:Design files: commit 9644d1c
+:Layout: ``make compact-netlist`` and the flow, ``make leakage-eco`` and ``make clock-eco`` on the variants of ``tools/compact.mk``, with the ECO settings of ``eco/compact.mk``, in ``build/flow/results/asap7/kaersutite_ha/compact_clock``
+:Sign-off run: ``make signoff-compact`` from a fresh clone at commit 9644d1c (run record `Release 2.0: uninterrupted clean build and sign-off`_)
+:Standard-cell leakage: 109.2 uW at TT, 852.8 uW at SS (Liberty), 1.29% over release 1.2 at TT against a bound of 5%
 
 Release 2.0 is the compact derivative: the slice laid out again in an outline of 276.480 x 140.400 um (38,817.8 um2, 10.7% under the slice), for slots 10% smaller. Its ports lie on release 1.2's edges in release 1.2's order, and its logic and scan chains are release 1.2's, which the sign-off configuration holds against release 1.2's final DEF (``[frozen]`` with ``ports``, ``pin_order`` and ``logic``). Its limits are those of the slice with the die area goal of at most 39,116 um2 (``signoff/kaersutite_ha_compact.limits.toml``). The floorplan and grid are derived in the design plan, sections Floorplan and Power grid, Compact derivative, and their review is in the design review, rows C1 to C9.
 
-The layout starts from release 1.0's routed netlist without taps, fill, clock tree and buffers, because a layout from the synthesized netlist stitched other scan chains and rebuilt other logic cones, and failed the frozen logic check on 27,444 changes (run record `Compact derivative: routed layouts`_). Pins are release 1.2's, scaled to the shorter edges; the bumps keep their pitch and are centred on the smaller die. The outline, narrower channels, a payload further east, thinner M6 straps and raised west pins were judged at global route (run record `Compact derivative: floorplan runs`_). The flow's repair only sizes cells and adds buffers. Release 1.1's threshold swap and release 1.2's clock repair then run as scripted stages on the derivative's routed database. The swap stopped on the derivative at first, on one pin pushed past its slew limit, and now takes back the swaps on any net with a pin over its limit (five on the derivative).
+The layout starts from release 1.0's routed netlist without taps, fill, clock tree and buffers, because a layout from the synthesized netlist stitched other scan chains and rebuilt other logic cones, and failed the frozen logic check on 27,444 changes (run record `Compact derivative: routed layouts`_). Pins are release 1.2's, scaled to the shorter edges; the bumps keep their pitch and are centred on the smaller die. The outline, narrower channels, a payload further east, thinner M6 straps and raised west pins were judged at global route (run record `Compact derivative: floorplan runs`_). The flow's repair only sizes cells and adds buffers. Release 1.1's threshold swap and release 1.2's clock repair then run as scripted stages on the derivative's routed database. The swap stopped on the derivative at first, on one pin pushed past its slew limit, and now takes back the swaps on any net with a pin over its limit (six on the derivative).
 
-The sign-off run gave ``SIGNOFF FAIL`` with 24 checks passed: the frozen layout against release 1.2, slack in every mode and corner (func setup at SS +20.6 ps), IR drop, DRC, LVS, routing, equivalence, gate-level simulation and mutants among them. It failed the leakage goal (0.13142 mW against 0.10812 mW) and the record check, which has no row for this configuration, and the four timing audits were stopped after 24 minutes and stand open. Every own check but the leakage bound passed, the clock check among them with nothing accepted. The build ran in one clone from an empty build folder but was continued after the swap's fix, not run in one go (run record `Release 2.0: clean build and sign-off`_).
+With the slice's swap margin of 30 ps the first build leaked 28.0% more than release 1.2 at TT and missed its goal (run record `Release 2.0: clean build and sign-off`_): the denser layout's flow had spent more SLVT cells, and the swap refused 4,739 of them. On that layout the router's extraction read every register endpoint under 40 ps at least 4.1 ps under sign-off's, except 26 bits of the scheduler's skid and output beat registers, which it read up to 6.9 ps over it. The derivative's swap therefore keeps 10 ps of setup through each swapped cell, and 17 ps through each cell in the fan-in of those two register groups (``eco/compact.mk``, ``eco/compact_guard.tsv``; run record `Leakage swap of release 2.0`_). It took 11,624 SLVT cells to LVT and 12,625 LVT cells to RVT, and the clock repair then took 11 clock buffers and 79 data cells to a faster threshold.
+
+``make signoff-compact`` ran from a fresh clone at commit 9644d1c with an empty build folder in one go, in 2 hours 54 minutes, and rebuilt releases 1.0 and 1.2 byte for byte on the way. Its sign-off run gave ``SIGNOFF OPEN`` with 25 checks passed: the frozen layout against release 1.2, slack in every mode and corner (func setup at SS +12.4 ps), every goal (standard-cell leakage 0.10308 mW against at most 0.10812 mW), IR drop, DRC, LVS, routing, equivalence, gate-level simulation and mutants among them, with only the four timing audits open after their full hour. It wrote the configuration's figures to ``runs/signoff.csv`` (``--record``). Every own check passed, the clock check among them with nothing accepted (run record `Release 2.0: uninterrupted clean build and sign-off`_).
 
 .. _Release 2.0\: clean build and sign-off: ../runs/release_2_0.rst
+.. _Release 2.0\: uninterrupted clean build and sign-off: ../runs/release_2_0_clean.rst
+.. _Leakage swap of release 2.0: ../runs/leakage_2_0.rst
 .. _Compact derivative\: routed layouts: ../runs/compact_route.rst
 .. _Compact derivative\: floorplan runs: ../runs/compact_floorplan.rst
