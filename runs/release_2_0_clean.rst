@@ -11,8 +11,9 @@ Stage                           Result
 =============================== ============================================================================
 Release 1.0                     synthesis to the routed ECO, final DEF at 06:43 UTC, md5 988f824b, byte for
                                 byte the project's
-Release 1.2                     both ECOs beside the derivative, final DEF at 07:22 UTC, md5 5344515d, byte
-                                for byte the project's
+Releases 1.1 and 1.2            both ECOs beside the derivative with the slice's ECO settings, final DEFs
+                                at 07:13 and 07:22 UTC, md5 eff21f3c and 5344515d, byte for byte the
+                                project's, so the swap's guard code leaves release 1.1 as it was
 Netlist                         release 1.0's routed netlist without taps, fill, clock tree and buffers,
                                 md5 fabee5d9 as before
 Flow to the routed ECO          final DEF at 06:57 UTC; router DRC 0, 40 gcell edges over capacity, func
@@ -68,6 +69,14 @@ The whole `signoff run signoff/kaersutite_ha_compact.toml -j 8 --record` ran fro
    SIGNOFF OPEN kaersutite_ha_compact (not signed off): 25 passed; open: clocks, sdc, constrained, exceptions; not applicable: antenna, rebuilt, levels, faults, record
 
 Every check but the four timing audits passed, and the verdict is `SIGNOFF OPEN`: all that failed stands on the pending list under its 'tool:' row. The frozen check held ports, pin order and logic to release 1.2's final DEF with 0 changes (18,292 cells added, 20,476 removed, 22,573 resized, all buffers, sizes and thresholds). Every goal passed: die area 38,818 um2 (at most 39,116), func setup at SS +12.4 ps (at least +10), standard-cell leakage 0.10308 mW in sign-off's power run (at most 0.10812), the bench's 2.0 cycles a line, 9 and 4 cycles of latency, and the SRAM area. With `--record` the run wrote its 17 main figures to `runs/signoff.csv` as the configuration's first row set, so its own record check had nothing to compare (N/A); the next run compares against them.
+
+A second run in the same clone after it, `signoff run signoff/kaersutite_ha_compact.toml --only bench,size,placement,routing,power,parasitics,corners,slack,goals,record -j 8` with its own `--out` (09:30 to 10:05 UTC), gave the checks that produce the main figures again and compared them with the committed rows:
+
+.. code-block:: text
+
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PARTIAL kaersutite_ha_compact (not signed off): 10 passed; not run: lock, design, coverage, mutants, gatesim, equiv, rtl, structure, crossings, frozen, macros, grid, antenna, ir, drc, lvs, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, faults
 
 Own checks
 ----------

@@ -110,7 +110,7 @@ Open, for every release unless one is named:
 - Release 1.2 mends the skew by faster thresholds on the builder's deep branch and leaves the tree as it is. A rebuilt tree would need a new layout.
 - Releases 1.0 to 1.2: global routing ends with 18 gcell edges one track over their adjusted capacity, each with free tracks, on the die's centre line and in the central logic (`runs/route_congestion.rst`, `runs/congestion.png`). Detailed routing ends with no violation.
 - Release 2.0: global routing ends with 40 gcell edges one track over their adjusted capacity, each with free tracks, all horizontal in the centre band where the search array sits (`runs/compact_route.rst` lists them, `runs/congestion_2_0.png`). Detailed routing ends with no violation. Thinner M6 straps cut the overflow to 13 edges but raised the drop over 2.4% (`runs/compact_floorplan.rst`).
-- Release 2.0's swap margins rest on the correlation of the router's extraction with sign-off's on its first build's layout (`runs/leakage_2_0.rst`); the ECO runs no sign-off extraction itself. Its record check has compared nothing yet: the clean run wrote the rows and no later run has read them.
+- Release 2.0's swap margins rest on the correlation of the router's extraction with sign-off's on its first build's layout (`runs/leakage_2_0.rst`); the ECO runs no sign-off extraction itself. The clean run wrote the configuration's rows of `runs/signoff.csv`, so its own record check had nothing to compare; a partial run afterwards passed the record check against them (18 of 18), but no whole run has yet compared them.
 - Release 2.0 departs from the requirements' starting utilization of 62%, which no outline under its bound of 39,116 um2 can meet: it starts at 69.4% (design review, row C1).
 - One mutant survives, within the bars: the payload SRAM clocked on its falling edge, which a zero-delay run cannot show (`doc/verification.rst`). The second stagger step stuck at 1, which survived every release's sign-off run, is caught by the stagger extra bench (`tb/kaersutite_ha_stagger_tb.sv`, `make stagger-bench`), which raises the mutant figure to 96.7% in the project's sign-off configurations (`runs/bench_stagger.rst`). At a release only the locked bench counts, which leaves 93.3%. The extra bench does not catch stagger on stuck at 0, since the delay cells have no delay in it.
 - The random-start runs of `make reset-random` reach the TAP only in its shift registers, since `trst_n` clears the rest at once, and only the first reset of each domain meets a random state (`doc/verification.rst`).
