@@ -50,9 +50,9 @@ synth: $(SYNTH_DIR)/kaersutite_ha.v
 
 $(SYNTH_DIR)/kaersutite_ha.v: $(RTL_FILES) $(PROJECT_DIR)/tools/synth.tcl $(wildcard $(PROJECT_DIR)/constraints/*.sdc)
 	mkdir -p $(SYNTH_DIR)
-	RTL_FILES="$(RTL_FILES)" TRACKER_ENTRIES="$(TRACKER_ENTRIES)" \
+	set -o pipefail; RTL_FILES="$(RTL_FILES)" TRACKER_ENTRIES="$(TRACKER_ENTRIES)" \
 		$(SYNTH_EXE) tools/synth.tcl $(SYNTH_DIR) 2>&1 | tee $(SYNTH_DIR)/synth.log
-	python3 scripts/slvt_share.py $@ | tee $(SYNTH_DIR)/slvt_share.txt
+	set -o pipefail; python3 scripts/slvt_share.py $@ | tee $(SYNTH_DIR)/slvt_share.txt
 
 # Floorplan: scan swap, outline, SRAMs, taps, power grid and its feed points
 floorplan: synth
@@ -65,9 +65,9 @@ place: floorplan
 
 place-report:
 	mkdir -p $(FLOW_REPORTS)
-	FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) \
+	set -o pipefail; FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) \
 		$(ROUTER_EXE) -threads 8 -exit flow/report_place.tcl 2>&1 | tee $(FLOW_LOGS)/3_report.log
-	FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) QT_QPA_PLATFORM=offscreen \
+	set -o pipefail; FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) QT_QPA_PLATFORM=offscreen \
 		$(VIEWER_EXE) -no_splash -exit flow/pictures.tcl 2>&1 | tee $(FLOW_LOGS)/3_pictures.log
 
 # Clock tree of flow/cts.tcl, with the repair of flow/post_cts.tcl
@@ -99,12 +99,12 @@ eco:
 
 # Write the final DEF again from the database
 final-def:
-	FLOW_RESULTS=$(FLOW_RESULTS) $(ROUTER_EXE) -threads 8 -exit flow/write_def.tcl 2>&1 | tee $(FLOW_LOGS)/6_def.log
+	set -o pipefail; FLOW_RESULTS=$(FLOW_RESULTS) $(ROUTER_EXE) -threads 8 -exit flow/write_def.tcl 2>&1 | tee $(FLOW_LOGS)/6_def.log
 
 # Pictures of the final layout, and the README's small copy
 final-pictures:
 	mkdir -p $(FLOW_REPORTS)
-	FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) REPORT_STAGE=6_final QT_QPA_PLATFORM=offscreen \
+	set -o pipefail; FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) REPORT_STAGE=6_final QT_QPA_PLATFORM=offscreen \
 		$(VIEWER_EXE) -no_splash -exit flow/pictures.tcl 2>&1 | tee $(FLOW_LOGS)/6_pictures.log
 	convert $(FLOW_REPORTS)/6_final_cells.png -resize 700x $(LAYOUT_PICTURE)
 
