@@ -94,14 +94,14 @@ You need the tools listed in [tools/README.rst](tools/README.rst), which also sa
 
 ## Open items
 
-The figures here come from the clean sign-off runs at commits fce221f (release 1.0), d3c4499 (release 1.1) and 3091aff (release 1.2) and 9644d1c (release 2.0), unless another run is named. `signoff/pending` holds each sign-off miss with its figures.
+The figures here come from the clean sign-off runs at commits fce221f (release 1.0), d3c4499 (release 1.1), 3091aff (release 1.2) and 9644d1c (release 2.0), unless another run is named. `signoff/pending` holds each sign-off miss with its figures.
 
 Closed:
 
 - The late port registers of the clk tree, in release 1.2: `make clock-check` passes on its layout with nothing accepted, the latest port register at +37.9 ps of a 47.6 ps window at SS in func.
 - Standard-cell leakage, in release 1.1: 51.8% less at TT and 45.5% less at SS than release 1.0 (Liberty), against the target of 30%. Release 1.2 leaks 0.21% more than release 1.1 at TT, within its bound of 1%.
 - Every check of the sign-off command but the four timing audits passed in each clean run of releases 1.0 to 2.0 (25 checks).
-- Release 2.0, in one uninterrupted `make signoff-compact` from a fresh clone at commit 9644d1c with an empty build folder (2 hours 54 minutes, releases 1.0 and 1.2 rebuilt byte for byte on the way): its outline (38,818 um2, 10.7% under the slice), its ports, pin order and logic against release 1.2 (sign-off `frozen`), slack in every mode and corner (func setup at SS +12.4 ps against its goal of +10 ps), standard-cell leakage 1.29% over release 1.2 at TT (bound 5%; 0.10308 mW in sign-off against its goal of 0.10812 mW), IR, DRC, LVS, routing and every own check, the clock check with nothing accepted after the clock repair (+41.5 ps of 47.6 ps). Its swap keeps 10 ps of setup in the router's extraction, and 17 ps in the fan-in of the scheduler's beat registers, the only endpoints that the router's extraction read better than sign-off's (`runs/leakage_2_0.rst`). The run wrote the configuration's figures to `runs/signoff.csv` with `--record`.
+- Release 2.0, in one uninterrupted `make signoff-compact` from a fresh clone at commit 9644d1c with an empty build folder (2 hours 54 minutes, releases 1.0 to 1.2 rebuilt byte for byte on the way): its outline (38,818 um2, 10.7% under the slice), its ports, pin order and logic against release 1.2 (sign-off `frozen`), slack in every mode and corner (func setup at SS +12.4 ps against its goal of +10 ps), standard-cell leakage 1.29% over release 1.2 at TT (bound 5%; 0.10308 mW in sign-off against its goal of 0.10812 mW), IR, DRC, LVS, routing and every own check, the clock check with nothing accepted after the clock repair (+41.5 ps of 47.6 ps). Its swap keeps 10 ps of setup in the router's extraction, and 17 ps in the fan-in of the scheduler's beat registers, the only endpoints that the router's extraction read better than sign-off's (`runs/leakage_2_0.rst`). The run wrote the configuration's figures to `runs/signoff.csv` with `--record`.
 
 Open, for every release unless one is named:
 
