@@ -115,5 +115,5 @@ Open, for every release unless one is named:
 - One mutant survives, within the bars: the payload SRAM clocked on its falling edge, which a zero-delay run cannot show (`doc/verification.rst`). The second stagger step stuck at 1, which survived every release's sign-off run, is caught by the stagger extra bench (`tb/kaersutite_ha_stagger_tb.sv`, `make stagger-bench`), which raises the mutant figure to 96.7% in the project's sign-off configurations (`runs/bench_stagger.rst`). At a release only the locked bench counts, which leaves 93.3%. The extra bench does not catch stagger on stuck at 0, since the delay cells have no delay in it.
 - The random-start runs of `make reset-random` reach the TAP only in its shift registers, since `trst_n` clears the rest at once, and only the first reset of each domain meets a random state (`doc/verification.rst`).
 - IDCODE's manufacturer field is 0 and must be set at chip integration, which needs a new synthesis and layout.
-- CI took 34 minutes 42 seconds in a run of `.ci/run` on commit a79f03f from a fresh clone with an empty HOME (the three lanes side by side), under the 60-minute bound and above the 30-minute aim; the last landing's CI took 2,055 s. It leaves out the checks that take longest: slack, IR, DRC, LVS, gate-level simulation, the timing audits, the ECOs and release 2.0's sign-off. Only `make signoff`, `make signoff-eco`, `make signoff-clock` and `make signoff-compact` make them. The derivative's lane waits for release 1.0's routed netlist, so the two flows overlap only from release 1.0's checks on.
+- CI took 36 minutes 53 seconds in a run of `.ci/run` on commit 659398b from a fresh clone with an empty HOME (the three lanes side by side; 34 minutes 42 seconds on commit a79f03f), under the 60-minute bound and above the 30-minute aim; the last landing's CI took 2,055 s. It leaves out the checks that take longest: slack, IR, DRC, LVS, gate-level simulation, the timing audits, the ECOs and release 2.0's sign-off. Only `make signoff`, `make signoff-eco`, `make signoff-clock` and `make signoff-compact` make them. The derivative's lane waits for release 1.0's routed netlist, so the two flows overlap only from release 1.0's checks on.
 - Release 1.1: the ECO takes about 37 minutes, most of it in the LVT to RVT pass, where every swap is timed in six scenes. The margin of 30 ps rests on the extraction difference seen on release 1.0, not on a run of sign-off's extraction inside the ECO.
