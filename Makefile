@@ -18,6 +18,7 @@ include flow/checks.mk
 include tools/timing_checks.mk
 include tools/eco.mk
 include tools/compact.mk
+include tools/limit.mk
 
 # Ordering models, outside CI
 model:

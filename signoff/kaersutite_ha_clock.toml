@@ -1,5 +1,8 @@
 include = ["signoff/kaersutite_ha.limits.toml", "signoff/power_sources.toml", "signoff/kaersutite_ha_design.toml"]
 
+# RTL, bench and model of the release
+design = "design.json"
+
 # Same audit limit as releases 1.0 and 1.1
 patience = 1
 

@@ -1,5 +1,8 @@
 include = ["signoff/kaersutite_ha_compact.limits.toml", "signoff/power_sources_compact.toml", "signoff/kaersutite_ha_design.toml"]
 
+# RTL, bench and model of the release
+design = "design.json"
+
 # Same audit limit as releases 1.0 to 1.2
 patience = 1
 

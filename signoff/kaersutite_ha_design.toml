@@ -1,7 +1,5 @@
 # Kaersutite-HA design settings for every release
 
-design = "design.json"
-
 # Write buffer and payload memories
 [[macro]]
 name = "fakeram7_256x32"

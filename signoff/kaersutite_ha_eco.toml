@@ -1,5 +1,8 @@
 include = ["signoff/kaersutite_ha.limits.toml", "signoff/power_sources.toml", "signoff/kaersutite_ha_design.toml"]
 
+# RTL, bench and model of the release
+design = "design.json"
+
 # Same audit limit as release 1.0
 patience = 1
 

@@ -1,0 +1,436 @@
+# Functional ECO on a routed database
+
+set base $::env(LIMIT_BASE_RESULTS)
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set cone_file $::env(LIMIT_CONES)
+set prefix $::env(LIMIT_PREFIX)
+file mkdir $results $reports
+
+# Read both corners
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+    foreach file $::env([string toupper $corner]_LIB_FILES) {
+        read_liberty -corner $corner $file
+    }
+}
+
+# Read the routed database and time it with the flow's constraints
+read_db $base/6_final.odb
+set block [ord::get_db_block]
+set tech_db [ord::get_db]
+read_sdc $base/6_final.sdc
+set_propagated_clock [all_clocks]
+source $::env(SET_RC_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+puts "Functional ECO on $base/6_final.odb with $cone_file"
+
+# Note each cell's master and place, to list the changes at the end
+set start_cells {}
+foreach inst [$block getInsts] {
+    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Find a cell or a port by its netlist name
+proc find_inst {name} {
+    global block
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+        error "no cell $name in the database"
+    }
+    return $inst
+}
+
+proc find_port_net {name} {
+    global block
+    set port [$block findBTerm $name]
+    if {$port eq "NULL"} {
+        set port [$block findBTerm [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$port eq "NULL"} {
+        error "no port $name in the database"
+    }
+    return [$port getNet]
+}
+
+# Record a net whose pins change, so that it is routed again
+set touched {}
+proc touch {net} {
+    global touched
+    if {$net ne "NULL"} {
+        dict set touched [$net getName] 1
+    }
+}
+
+# Read the cone file
+set leaves {}
+set cells {}
+set pins {}
+set endpoints {}
+set handle [open $cone_file]
+while {[gets $handle line] >= 0} {
+    if {[string match "#*" $line] || $line eq ""} {
+        continue
+    }
+    set fields [split $line "\t"]
+    switch [lindex $fields 0] {
+        leaf { lappend leaves [lrange $fields 1 end] }
+        cell { lappend cells [lrange $fields 1 end] }
+        pin { lappend pins [lrange $fields 1 end] }
+        endpoint { lappend endpoints [lrange $fields 1 end] }
+        default { error "unknown line in $cone_file: $line" }
+    }
+}
+close $handle
+puts "Cone file: [llength $cells] cells, [llength $leaves] leaves, [llength $endpoints] endpoints"
+
+# Open an incremental global route before any edit, with the flow's layers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental -allow_congestion
+
+# Map each leaf to the net that the database has for it
+set net_of {}
+foreach leaf $leaves {
+    lassign $leaf cone_net kind name pin
+    if {$kind eq "port"} {
+        set net [find_port_net $name]
+    } else {
+        set net [[[find_inst $name] findITerm $pin] getNet]
+    }
+    if {$net eq "NULL"} {
+        error "leaf $name $pin drives no net"
+    }
+    dict set net_of $cone_net $net
+}
+
+# Create the cone's cells and their inner nets
+set new_insts {}
+foreach cell $cells {
+    lassign $cell name master_name
+    if {[dict exists $start_cells $name]} {
+        error "cell $name is in the database already"
+    }
+    set master [$tech_db findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "no master $master_name"
+    }
+    lappend new_insts [odb::dbInst_create $block $master $name]
+}
+foreach pin $pins {
+    lassign $pin name pin_name cone_net
+    if {![dict exists $net_of $cone_net]} {
+        dict set net_of $cone_net [odb::dbNet_create $block $cone_net]
+    }
+    set net [dict get $net_of $cone_net]
+    [[$block findInst $name] findITerm $pin_name] connect $net
+    touch $net
+}
+
+# Move each endpoint onto its new cone, and keep the nets it leaves
+set left_nets {}
+foreach endpoint $endpoints {
+    lassign $endpoint kind name pin cone_net
+    set net [dict get $net_of $cone_net]
+    if {$kind eq "pin"} {
+        set iterm [[find_inst $name] findITerm $pin]
+        set old [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $net
+    } else {
+        error "output port $name changed, which this script does not handle"
+    }
+    touch $old
+    touch $net
+    lappend left_nets $old
+}
+puts "Moved [llength $endpoints] endpoints onto [llength $new_insts] new cells"
+write_db $results/8_1_cones.odb
+
+# Remove the cells that no longer drive anything
+#
+# The sweep walks back from the nets that the endpoints left and stops at
+# registers, clock gates, macros and cells marked dont_touch.
+proc has_load {net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set removed {}
+set work $left_nets
+while {[llength $work] > 0} {
+    set net [lindex $work 0]
+    set work [lrange $work 1 end]
+    if {[catch {$net getName}] || [has_load $net]} {
+        continue
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set master [$driver getMaster]
+    if {[$master isSequential] || [$master isBlock] || [$driver isDoNotTouch]
+            || [string match "ICG*" [$master getName]]} {
+        continue
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend inputs [$iterm getNet]
+        }
+    }
+    lappend removed [list [$driver getName] [$master getName]]
+    odb::dbInst_destroy $driver
+    foreach input $inputs {
+        touch $input
+        lappend work $input
+    }
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        dict unset touched [$net getName]
+        odb::dbNet_destroy $net
+    }
+}
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        dict unset touched $name
+        odb::dbNet_destroy $net
+    }
+}
+puts "Removed [llength $removed] cells that drove nothing"
+write_db $results/8_2_sweep.odb
+
+# Place each new cell at the middle of its pins' cells, then legalize it
+#
+# Ports do not count, and a place stays inside the core. A cell between new
+# cells waits until they have a place. Fill and decap
+# cells give way only in a window around each new cell, so that the rest of
+# the fill stays as it is. Every other cell is locked while the placer runs,
+# so only new cells move.
+set core [$block getCoreArea]
+set core_x0 [$core xMin]
+set core_y0 [$core yMin]
+set core_x1 [expr {[$core xMax] - 2000}]
+set core_y1 [expr {[$core yMax] - 1000}]
+set pending $new_insts
+set located {}
+while {[llength $pending] > 0} {
+    set waiting {}
+    foreach inst $pending {
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set other_inst [$other getInst]
+                set is_new [expr {[lsearch -exact $new_insts $other_inst] >= 0}]
+                if {$other_inst ne $inst && (($is_new && [dict exists $located $other_inst])
+                        || (!$is_new && [$other_inst getPlacementStatus] ne "NONE"))} {
+                    lassign [$other_inst getLocation] x y
+                    lappend xs $x
+                    lappend ys $y
+                }
+            }
+        }
+        if {[llength $xs] == 0} {
+            lappend waiting $inst
+            continue
+        }
+        set xs [lsort -integer $xs]
+        set ys [lsort -integer $ys]
+        set middle [expr {[llength $xs] / 2}]
+        set x [expr {min(max([lindex $xs $middle], $core_x0), $core_x1)}]
+        set y [expr {min(max([lindex $ys $middle], $core_y0), $core_y1)}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        dict set located $inst 1
+    }
+    if {[llength $waiting] == [llength $pending]} {
+        error "new cells without a placed neighbour: [llength $waiting]"
+    }
+    set pending $waiting
+}
+set window_x [expr {int($::env(LIMIT_FILL_WINDOW_X) * 1000)}]
+set window_y [expr {int($::env(LIMIT_FILL_WINDOW_Y) * 1000)}]
+set windows {}
+foreach inst $new_insts {
+    lassign [$inst getLocation] x y
+    lappend windows [list [expr {$x - $window_x}] [expr {$y - $window_y}] [expr {$x + $window_x}] [expr {$y + $window_y}]]
+}
+set freed 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach window $windows {
+        lassign $window x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+            odb::dbInst_destroy $inst
+            incr freed
+            break
+        }
+    }
+}
+puts "Removed $freed fill and decap cells in the windows of the new cells"
+
+set locked {}
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $new_insts $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+foreach inst $new_insts {
+    lassign [$inst getLocation] x y
+    puts [format "Placed %s (%s) at %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
+        [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+write_db $results/8_3_place.odb
+
+# Route again only the nets whose pins changed
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "Routing [dict size $touched] nets again"
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc $reports/8_4_route_drc.rpt -droute_end_iter 64 -verbose 1
+write_db $results/8_4_route.odb
+
+# Time the changed endpoints on extracted wires
+proc report_endpoints {title} {
+    global endpoints
+    puts "Slack of the changed endpoints, $title"
+    foreach endpoint $endpoints {
+        lassign $endpoint kind name pin
+        set path_pin [get_pins [string map {[ \\[ ] \\]} $name]/$pin]
+        puts [format "  %-48s setup %8.1f ps  hold %8.1f ps" $name \
+            [get_property $path_pin slack_max] [get_property $path_pin slack_min]]
+    }
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+}
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+report_endpoints "after routing"
+
+# Repair timing on the new cells and the nets they drive
+#
+# Every other cell and net is marked dont_touch, so the repair can only size
+# the new cells and buffer or pad their output nets. The marks that the
+# database had before are put back afterwards.
+set kept_cells {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        lappend kept_cells $inst
+    }
+}
+set kept_nets {}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        lappend kept_nets $net
+    }
+}
+set_dont_touch [get_cells *]
+set_dont_touch [get_nets *]
+foreach inst $new_insts {
+    unset_dont_touch [get_cells [$inst getName]]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            unset_dont_touch [get_nets [[$iterm getNet] getName]]
+        }
+    }
+}
+source $::env(LIMIT_REPAIR_TCL)
+unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
+foreach inst $kept_cells {
+    $inst setDoNotTouch 1
+}
+foreach net $kept_nets {
+    $net setDoNotTouch 1
+}
+puts "Kept the dont_touch marks of [llength $kept_cells] cells and [llength $kept_nets] nets"
+report_endpoints "after repair"
+write_db $results/8_5_repair.odb
+
+# Fill the rows again and tie the new cells to the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# List the cells added, removed, resized and moved against the start database
+set listing [open $reports/8_eco_cells.tsv w]
+set counts {added 0 removed 0 resized 0 moved 0 fill_added 0 fill_removed 0}
+set end_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    dict set end_cells $name 1
+    set fill [string match "FILLER*" $master]
+    if {![dict exists $start_cells $name]} {
+        dict incr counts [expr {$fill ? "fill_added" : "added"}]
+        if {!$fill} {
+            puts $listing "added\t$name\t$master"
+        }
+        continue
+    }
+    lassign [dict get $start_cells $name] start_master x y
+    if {$start_master ne $master} {
+        dict incr counts resized
+        puts $listing "resized\t$name\t$start_master\t$master"
+    }
+    if {[list $x $y] ne [$inst getLocation]} {
+        dict incr counts moved
+        puts $listing "moved\t$name\t$master"
+    }
+}
+dict for {name start} $start_cells {
+    if {![dict exists $end_cells $name]} {
+        set fill [string match "FILLER*" [lindex $start 0]]
+        dict incr counts [expr {$fill ? "fill_removed" : "removed"}]
+        puts $listing "removed\t$name\t[lindex $start 0]"
+    }
+}
+close $listing
+puts "Cells against the start: $counts"
+# Check the final wiring, and write the worst slacks of the router's view
+drt::check_drc -output_file $reports/8_6_drc.rpt
+set result [open $reports/8_eco_slack.txt w]
+puts $result [format "setup_ps %.1f" [sta::worst_slack -max]]
+puts $result [format "hold_ps %.1f" [sta::worst_slack -min]]
+close $result
+
+# Save the database, the DEF, the netlist and the parasitics
+write_db $results/6_final.odb
+write_def $results/6_final.def
+write_verilog $results/6_final.v
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/6_final.spef
+puts "Functional ECO written to $results/6_final.odb, .def, .v and .spef"
