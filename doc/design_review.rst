@@ -133,3 +133,95 @@ The derivative's sections of the floorplan and power chapters (Compact derivativ
      - Slips: utilization 69.35% for 69.37%, the square root 135.950 for 135.948 um, and the payload strip given to the core edge without saying so.
      - Corrected.
      - The derivation table.
+
+Stream limit change (release 1.3)
+---------------------------------
+
+Release 1.3 stores a write of 0 to `STREAM_LIMIT[n]` as 1 and reports version 2 in `ID[15:8]`. The changed sections of the interface specification and the integration guide, and the plan for the patch and the ECO, were reviewed against the requirements in the same way. Rows L1 to L15 are the faults found. Where a failing case rested on a fact of the RTL, that fact was checked in release 1.2's RTL, and the row says where it did not hold. The bench runs named are those of the patched testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - L1
+     - Medium
+     - **Read right after a write of 0.** The text said that a limit reads 1 after a write of 0, but not from which access on. With a forward from `ahb_hwdata` the read would return 0, and without one possibly the old value. The RTL has no forward and needs none: every access has a wait state, and the limit is loaded at the end of the write's last wait state, before the bus takes the read's address phase. The read returns 1, and the gap was in the text only.
+     - Interface, Where requests meet: a row for a read right after a write to the same limit, which returns the stored value.
+     - `+test=limit_read`, also run in `+test=ahb`: a write immediately followed by a read of the same limit, with 0, 0x100, 0xFFFFFF00, 0x1FF and 0x101 on every stream.
+   * - L2
+     - High
+     - **The bench may rely on a stored 0.** A test that writes 0 and expects 0 back, a stall, or the reload of a 0 after `rst_n` would fail on release 1.3, or pass without reaching the state it was written for, so that mutants in the hold-back logic survive.
+     - The bench was searched for writes of 0 to a limit. Apart from writes presented while `hresetn` is low, which every release ignores, it writes limits only through `set_limit` with 1 to 255 and directly with values other than 0, so no test relies on a stored 0. The patch makes `set_limit` and the reference model store what the slice stores, and the `ID` checks expect version 2.
+     - `make limit-bench` runs the whole regression on the patched RTL with the patched bench. Sign-off `mutants` of the release 1.3 configuration runs on the same RTL and bench.
+   * - L3
+     - High
+     - **The ECO could break the scan chains.** Copying the whole fan-in of a changed scan flop from the new netlist would also copy its scan input, which follows synthesis order there and not the chain order of release 1.2's layout. Chains could split, merge or cross stagger groups, and every equivalence proof holds scan enable at 0, so none would see it.
+     - The ECO replaces only the cones of the D pins of the 34 changed registers. The cone search compares only functional endpoints (D pins, macro and clock gate inputs, output ports). SI and SE are not in the synthesized netlist, so they stay as release 1.2's layout has them.
+     - `make limit-shift-sim` (scan shift through every chain on the ECO netlist), `make limit-xcheck` (four-state outputs after reset), `make limit-stagger-map`, and sign-off `frozen` (clock tree).
+   * - L4
+     - Low
+     - **Source of the `clk` copy not named.** If the transfer took its data from a capture of `ahb_hwdata`, a write of 0 would reach `cfg_stream_limit_q` as 0 and hang the stream while the register reads 1. In the RTL `cfg_stream_limit_q` is loaded from the stored registers on `transfer_load` and set to 255 by `rst_n`, so this does not happen, but the text did not say so.
+     - Interface, AHB-Lite registers: the `clk` domain copies the stored registers, after a write and in the reload after `rst_n`, and from release 1.3 on never holds a limit of 0 once both resets have been applied.
+     - An assertion in `+test=limit_zero` that no byte of the `clk` copy is 0 after both resets.
+   * - L5
+     - Medium
+     - **Reload window after `rst_n`.** Stream 3 holds a stored 1. After `rst_n` alone the `clk` domain runs at limit 255 until it reloads, within 32 `clk` cycles, and with a header of stream 3 offered in every cycle the stream gets many writes live. West header said that more than the limit plus two can be outstanding only after the limit was lowered.
+     - Interface, West header: the reload window after `rst_n` alone is given as the second case, and the next header then waits until the live writes fall below the limit in force.
+     - `+test=limit_zero` (also in `+test=full`): `rst_n` alone with a stream at a written 0 and its headers offered, with the limit checked as a rule on allocation after the 32-cycle window.
+   * - L6
+     - Medium
+     - **AHB access as the `hclk` domain leaves reset.** The domain stays in reset until the second `hclk` edge after `hresetn` rises, and the text did not say what a write or read then does. In the RTL `ahb_hreadyout` and `ahb_hresp` are low until that edge and the slave takes no address phase. A transfer that waits on `ahb_hready` is taken afterwards and completes normally, so a write of 0 stores 1. A transfer whose address phase the bus takes at those edges, with `ahb_hready` from another slave, ends with OKAY and no effect, and a read then returns the previous read data.
+     - Interface, Resets, and the integration guide, Resets: both outcomes, and the rule that the bus must not address the slave at those two edges unless `ahb_hready` is the slave's own `ahb_hreadyout`. Closing the second case needs an RTL change to the address capture, which is outside this ECO.
+     - A step in `+test=id_version` and `+test=limit_read` that writes 0 at each cycle offset after `hresetn` rises. The bench takes `ahb_hready` from `ahb_hreadyout`, so the ignored transfer is not simulated: open.
+   * - L7
+     - Medium
+     - **Write of 0 while a header waits.** Stream 5 has limit 4, 4 live writes and a waiting header, and software writes 0. A completion before the new limit reaches the `clk` domain lets the header in under limit 4, not once every live write has completed as the table said. A check that the stream never has more than one live write also fails a correct design here.
+     - Interface, Where requests meet: both rows on a write of 0 say that the new limit applies once it reaches the `clk` domain, within 32 `clk` cycles after the data phase, and that a header can be allocated under the old limit in that window.
+     - `+test=limit_zero` (also in `+test=full`): a write of 0 while the stream has 4 live writes and a waiting header, checked as a rule on allocation after the 32-cycle window.
+   * - L8
+     - Medium
+     - **Equivalence shows where the ECO differs, not how.** A wrong bit-0 cone (one that maps 0x100 to 0) also makes the proof against release 1.2's RTL fail on just the 34 points, so that check alone cannot reject it. An ECO that re-drove a net shared with `CTRL[0]` is caught only by a full proof on the final layout.
+     - The equivalence checker proves the netlist of the final ECO database equal to the patched RTL. The same proof against release 1.2's RTL must fail, and only on points among the 34 endpoints that the cone search found changed. A constrained proof against release 1.2's RTL, with the write of 0 and the `ID` read excluded, was not made.
+     - `make limit-equivalence` and `make limit-equivalence-old`. The constrained proof is open.
+   * - L9
+     - Medium
+     - **ECO goals and integration claims not checked.** The plan named only func setup at SS as a goal. Hold at FF and in capture on the new paths from `ahb_hwdata[7:1]` to bit 0, and the AHB port budget, were left out. The routed database is filled, so a new cell has no free site, and no release 1.3 views backed the integration guide.
+     - The release 1.3 sign-off configuration includes the slice's locked limits, so `slack` judges setup and hold in func, shift and capture at SS and FF, and the port budgets. Its `[frozen]` table keeps ports, pins, pin order, outline, placement, clock tree, and the supply layers M8 and M9 with the vias on either side of M8. Fill and decap cells in a window of ±4 um by ±1.2 um around each new cell give way, and the rows are filled again. `make handoff` builds release 1.3's views.
+     - Sign-off `slack` and `frozen` of the release 1.3 configuration, and `make handoff`. A comparison of release 1.3's LEF pins and Liberty arcs with release 1.2's is not made: open.
+   * - L10
+     - Low
+     - **Bits above 7:0.** A driver that writes 0x100 for no limit gets a limit of 1, and 0x1FF reads back 0xFF, against the text's "every other value is stored as written".
+     - Interface, AHB-Lite registers, and the integration guide: bits 31:8 are ignored, 0x100 and 0xFFFFFF00 store 1, 0x1FF stores 0xFF, and 0xFF is the value for no limit.
+     - `+test=limit_read` (also in `+test=ahb`), with the values of L1.
+   * - L11
+     - Low
+     - **Drivers and throughput at limit 1.** A driver that polls a limit until it equals the value written loops for ever after a write of 0 on release 1.3. A stream at limit 1 with frequent headers makes each of them wait a commit round trip, with every later header behind it, far below one line every two cycles.
+     - Integration guide: a write-then-verify loop compares against 1 after a write of 0, and the throughput figure holds only while no stream waits at its limit. The interface's Throughput section states the same condition.
+     - Text only.
+   * - L12
+     - Low
+     - **`ID` example.** "With `TRACKER_ENTRIES` = 200 the register reads 0x4B4801C8 and 0x4B4802C8" did not say which value belongs to which release, nor that 200 is the built value, while the requirements name 192 entries.
+     - Interface, AHB-Lite registers: 0x4B4801C8 in releases 1.0 to 1.2 and 2.0 and 0x4B4802C8 from release 1.3, with `TRACKER_ENTRIES` = 200, the RTL's default and the built value.
+     - Text only.
+   * - L13
+     - Low
+     - **IDCODE.** The IDCODE stays 0x14B41001, so the TAP cannot tell a release 1.3 die from a release 1.2 die, and the text gave no reason.
+     - Integration guide: the IDCODE stays because release 1.3 changes nothing else, the TAP included, and software tells the releases apart by `ID[15:8]`.
+     - Text only.
+   * - L14
+     - Low
+     - **A limit of 0 is unreachable.** From release 1.3 the comparison of a stream's live writes against a limit of 0 cannot be reached, so coverage can show a hole there and a mutant that differs only at a limit of 0 can survive.
+     - The logic stays, because removing it would widen the ECO. A hole or survivor of that kind is unreachable, because the `hclk` register never stores 0 from release 1.3 on.
+     - Sign-off `mutants` and `coverage` on the patched RTL. Results: see the release 1.3 run record.
+   * - L15
+     - Low
+     - **`CTRL` in the reload window.** Software sets `CTRL.INGRESS_EN` = 0 to drain, and `rst_n` alone is asserted. The `clk` copies of both enables reset to 1 (`cfg_ingress_en_q`, `cfg_issue_en_q`), so headers are taken and writes issued until the reload, within 32 `clk` cycles.
+     - Interface, Resets, and the integration guide, Resets: in that window both enables are set whatever `CTRL` holds, and the I/O agent must hold its headers back if ingress is to stay stopped.
+     - Text only.
+
+The same review found no fault in the reset value of the limits, in writes of values other than 0, in byte or unaligned writes of 0 (ERROR, no change), in a write of 0 whose data phase meets `hresetn` (0xFF wins), in the clock gates of the limit registers, whose enables do not depend on the data, or in the `ECC_INJECT`, `COUNT_CLEAR` and counter paths.

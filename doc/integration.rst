@@ -67,6 +67,25 @@ The chip's bump pattern over a release 2.0 copy must follow this table, and a ch
 Release 2.0's own figures, from its uninterrupted clean build and sign-off run at commit 9644d1c (run record Release 2.0: uninterrupted clean build and sign-off), are these. Its own analysis puts the functional drop at 1.42% on VDD and 1.98% on VSS with the SRAM budget figures (75.94 mW), and the shift drop at 0.22% and 0.23%, all estimates for the same reason as the slice's. Sign-off reads func setup at SS at +12.4 ps and hold at FF at +12.2 ps, and shift hold at FF at +6.5 ps. Every port register lies within its window (the latest clk register +41.5 ps of 47.6 ps at SS in func), and the worst clock pin slew is 58.9 ps at TT. Its standard cells leak 109.15 uW at TT, 1.29% more than release 1.2's, within the derivative's bound of 5%, and the workload's leakage is 2.810 mW and its total power 96.2 mW in sign-off's power run. Its timing models differ from flat timing by at most 0.95 ps at SS and 0.60 ps at FF with the cell derates (``make handoff HANDOFF_RELEASE=2.0`` after that run).
 
 
+Stream limit fix (release 1.3)
+------------------------------
+
+Release 1.3 is a functional ECO of release 1.2's routed layout. It changes what a write of 0 to `STREAM_LIMIT[n]` does and the version in `ID[15:8]`, and nothing else.
+
+In the earlier releases a limit of 0 is stored. The next header of stream n then waits in the input stage until software raises the limit, and because it holds back every header behind it, the slice takes no more writes of any stream. A driver that writes 0 to quiesce a stream and then waits for that stream to drain waits for ever. From release 1.3 a write of 0 stores 1 and reads back 1. Bits 31:8 of the write are ignored in every release, so 0x100 also stores 1. Every other value of bits 7:0 is stored and read as written, and the reset value stays 0xFF. Release 2.0 keeps the earlier behaviour.
+
+================== =========== ===================================================================
+Releases           `ID[15:8]`  Write of 0 to `STREAM_LIMIT[n]`
+================== =========== ===================================================================
+1.0 to 1.2, 2.0    1           Stores 0. The slice takes no more writes once a header of stream n waits
+1.3                2           Stores 1 and reads back 1
+================== =========== ===================================================================
+
+Your driver should read `ID[15:8]` before it writes a limit of 0. On version 1 it must not write 0 while the I/O agent can still send a header of that stream. On version 2 a write of 0 is safe but does not stop the stream, because from release 1.3 on no limit value does, and a limit of 1 only lets the stream run one write at a time. A driver that reads a limit back until it equals the value written must compare against 1 after a write of 0 on version 2, or it loops for ever. Write 0xFF, not 0x100, for no limit. To drain a stream on any release, stop sending its writes to the I/O agent and wait for the completion that covers the last one. `CTRL.INGRESS_EN` = 0 stops the writes of every stream. The interface specification, sections West header and AHB-Lite registers, gives the exact behaviour.
+
+For integration nothing else changes. Release 1.3 has release 1.2's ports, pins and pin order, outline, clocks, modes, resets, port budgets, scan chains and stagger group map, and its timing models have the same arcs, so the rest of this guide holds for it as for release 1.2. The TAP's IDCODE stays 0x14B41001, because release 1.3 changes nothing else, the TAP included, and software tells release 1.3 from the earlier releases by `ID[15:8]`. A tester that reads only IDCODE cannot tell release 1.3 from release 1.2. This guide gives no timing, power or sign-off figures of release 1.3.
+
+
 Outline and pins
 ----------------
 
@@ -147,7 +166,7 @@ Reset       Domain   Minimum length   What it does
 `trst_n`    `tck`    2 `tck` cycles   Puts the TAP in Test-Logic-Reset, selects IDCODE and clears `TESTCFG`
 =========== ======== ================ ================================================================================
 
-A reset of one domain alone leaves the other domains running. After `rst_n` alone the `clk` domain takes headers with the reset configuration (both enables set, every stream limit 255) and loads `CTRL` and `STREAM_LIMIT` again from the AHB registers within 32 `clk` cycles after it leaves reset. While the `clk` domain is in reset, `w_hdr_ready`, `w_beat_ready`, `w_cpl_valid`, `e_req_valid`, `e_req_last` and `w_credit` are low and acks are ignored. After `hresetn` alone the AHB registers hold their reset values, and the `clk` domain takes them within 32 `clk` cycles after the `hclk` domain leaves reset. Traffic continues across an `hresetn`, and the counters keep their values. While `hresetn` is low `ahb_hreadyout` is high and no transfer is taken, and it stays low until the `hclk` domain has left reset. After `trst_n` alone nothing else changes in functional operation.
+A reset of one domain alone leaves the other domains running. After `rst_n` alone the `clk` domain takes headers with the reset configuration (both enables set, every stream limit 255) and loads `CTRL` and `STREAM_LIMIT` again from the AHB registers within 32 `clk` cycles after it leaves reset. A `CTRL.INGRESS_EN` of 0 therefore does not hold headers back in that window, and the I/O agent must hold them itself if ingress is to stay stopped across `rst_n`. While the `clk` domain is in reset, `w_hdr_ready`, `w_beat_ready`, `w_cpl_valid`, `e_req_valid`, `e_req_last` and `w_credit` are low and acks are ignored. After `hresetn` alone the AHB registers hold their reset values, and the `clk` domain takes them within 32 `clk` cycles after the `hclk` domain leaves reset. Traffic continues across an `hresetn`, and the counters keep their values. While `hresetn` is low `ahb_hreadyout` is high and no transfer is taken. After `hresetn` rises `ahb_hreadyout` is low until the `hclk` domain leaves reset, two `hclk` edges later. The slave ignores a transfer whose address phase the bus takes at either of those edges, so if your interconnect drives `ahb_hready` from another slave then, the first transfer to the slave must be taken at the third edge or later. After `trst_n` alone nothing else changes in functional operation.
 
 The I/O agent's credit count and the memory controller's write path must be reset with `rst_n` of the same copy, so that no credit is lost and no ack is owed across a reset. In test mode `trst_n` switches the group clock muxes, because it clears `TESTCFG`, so you must assert it there only while `clk` is stopped. The tester holds `rst_n` and `hresetn` high through shift and capture. The interface specification, section Resets, gives the whole behaviour, and the design plan (Kaersutite-HA design plan), section Resets, derives the minimum lengths.
 
@@ -200,7 +219,7 @@ The controller returns exactly one ack for each write, with `e_ack` equal to the
 
 Bit 90 of `e_req_hdr` is the poison bit of a beat. It is set when the header carried `poison`, or when the write buffer copy of that beat had an error that the SEC-DED code could not correct. The controller must store such a beat as poisoned and still ack the write. Only the poison bit may differ between the headers of the two beats of one write.
 
-The slice sustains one 64-byte line every two cycles (33.6 GB/s) as long as the commit round trip, from the transfer of beat 0 to the cycle in which its ack is presented, stays at or below 383 cycles.
+The slice sustains one 64-byte line every two cycles (33.6 GB/s) as long as the commit round trip, from the transfer of beat 0 to the cycle in which its ack is presented, stays at or below 383 cycles, and no stream waits at its limit. A header that waits at its stream's limit holds back every header behind it. At a limit of 1 each header of the stream waits for the completion of the write before it, a whole commit round trip, so a stream at limit 1 with frequent headers slows every stream behind it.
 
 Test
 ----

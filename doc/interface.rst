@@ -73,7 +73,11 @@ Bits         Field   Meaning
 
 Every write is one header followed by exactly two beats. Beat 0 carries bytes 0 to 31 of the line and beat 1 carries bytes 32 to 63, with byte k of a beat in bits 8k+7 to 8k. The beats of a write transfer in order, and in the same cycle as their header or later, never earlier. Beats of successive writes follow the order of their headers. The agent may send the next header before the beats of the previous one.
 
-Taken headers pass through an input stage of two registers and are allocated a tracker entry in arrival order. A header of stream s is not allocated while s has as many live writes as its limit in `STREAM_LIMIT[s]`, so it waits in the input stage and holds back every header behind it. A live write is one that has been allocated and whose completion has not yet been presented. At the port you therefore see at most the limit plus two writes of a stream taken and not yet completed.
+Taken headers pass through an input stage of two registers and are allocated a tracker entry in arrival order. A header of stream s is not allocated while s has at least as many live writes as its limit in `STREAM_LIMIT[s]`, so it waits in the input stage and holds back every header behind it, of every stream. A live write is one that has been allocated and whose completion has not yet been presented. At the port you therefore see at most the limit plus two writes of a stream taken and not yet completed (three at a limit of 1, one live and two in the input stage). More can be outstanding in two cases: after the limit was lowered below the stream's live writes, and after `rst_n` alone, while the `clk` domain runs at limit 255 until it reloads the stored limits (see Resets). The next header of the stream then waits until its live writes fall below the limit in force.
+
+From release 1.3 on the smallest limit is 1, because a write of 0 stores 1 (see AHB-Lite registers), and no limit value stops a stream. A limit of 1 lets the stream run one write at a time. A waiting header is always allocated once enough live writes of its stream complete, as long as `CTRL.ISSUE_EN` is 1, the memory controller acks and the agent takes completions. In releases 1.0 to 1.2 and 2.0 a limit of 0 is stored, and the first header of that stream to reach the head of the input stage waits until software raises the limit. Because it holds back every header behind it, the slice then takes no more headers of any stream.
+
+To drain stream s, the agent must stop sending headers of s. The stream is drained once the completion that covers its last write has been presented. `CTRL.INGRESS_EN` = 0 stops the headers of every stream at the port. Note that a small limit on a busy stream also slows every stream whose headers queue behind it.
 
 The agent starts with `TRACKER_ENTRIES` credits, spends one for each header it sends and gets back the number on `w_credit` in every cycle. A header sent without a credit is a protocol error, and the slice then holds it until an entry is free.
 
@@ -134,7 +138,7 @@ When a write and all earlier writes of its stream have been acked, and the compl
 Throughput
 ----------
 
-The slice takes and issues one full-line write every two cycles, 33.6 GB/s at 1.05 GHz, as long as the commit round trip R stays at or below 383 cycles. R counts from the cycle in which beat 0 of a write transfers east to the cycle in which its ack is presented. The sustained workload measures `cycles_per_line` at R = 383, which must not exceed 2.0.
+The slice takes and issues one full-line write every two cycles, 33.6 GB/s at 1.05 GHz, as long as the commit round trip R stays at or below 383 cycles and no header waits at its stream's limit. R counts from the cycle in which beat 0 of a write transfers east to the cycle in which its ack is presented. The sustained workload measures `cycles_per_line` at R = 383, which must not exceed 2.0.
 
 Resets
 ------
@@ -151,9 +155,11 @@ Reset      Domain      Minimum length   What it does
 
 While the `clk` domain is in reset, `w_hdr_ready`, `w_beat_ready`, `w_cpl_valid`, `e_req_valid`, `e_req_last` and `w_credit` are low, and acks are ignored. `e_req_last` stays low after reset until the first beat of the first write is presented. A write is taken in the first cycle in which `w_hdr_ready` is high after reset. The I/O agent's credit count and the memory controller's write path must be reset with `rst_n`.
 
-A reset of one domain alone leaves the other domains running. After `rst_n` alone the `clk` domain loads `CTRL` and `STREAM_LIMIT` again from the AHB registers within 32 `clk` cycles after it leaves reset, and takes headers in the meantime with the reset values (both enables set, every limit 255). After `hresetn` alone the AHB registers hold their reset values, and the `clk` domain takes them within 32 `clk` cycles after `hclk` leaves reset. Traffic in the `clk` domain continues across an `hresetn`, and counters keep their values.
+A reset of one domain alone leaves the other domains running. After `rst_n` alone the `clk` domain loads `CTRL` and `STREAM_LIMIT` again from the AHB registers within 32 `clk` cycles after it leaves reset, and takes headers in the meantime with the reset values (both enables set, every limit 255). In that window headers are taken and writes issued even when `CTRL` holds 0, and a stream can take more writes than its stored limit. To keep ingress stopped across `rst_n`, the I/O agent must hold its headers back until 32 `clk` cycles after the `clk` domain has left reset. After `hresetn` alone the AHB registers hold their reset values, and the `clk` domain takes them within 32 `clk` cycles after `hclk` leaves reset. Traffic in the `clk` domain continues across an `hresetn`, and counters keep their values.
 
-While `hresetn` is low, `ahb_hreadyout` is high and no transfer is taken. While the `hclk` domain is still in reset after `hresetn` rises, `ahb_hreadyout` is low, so that a transfer in the first cycle after the reset waits and is then taken.
+While `hresetn` is low, `ahb_hreadyout` is high and no transfer is taken. The `hclk` domain leaves reset on the second rising edge of `hclk` after `hresetn` rises, and until that edge `ahb_hreadyout` and `ahb_hresp` are low. A transfer that waits on `ahb_hready` through these cycles is taken in the first cycle after them and completes like any other access, so a write of 0 to a limit stores 1 from release 1.3, and a read of a limit not written since the reset returns 0xFF.
+
+The slave takes no address phase while the `hclk` domain is in reset. If the bus takes the address phase of a transfer to the slave at the first or second rising edge of `hclk` after `hresetn` rises, because `ahb_hready` then comes from another slave, the transfer is ignored. Its data phase ends with OKAY in the first cycle after the reset, a write changes nothing, and a read returns the data of the slave's previous read, which is unknown after power-up. The bus must therefore not address the slave at those two edges unless `ahb_hready` is this slave's `ahb_hreadyout` there.
 
 AHB-Lite registers
 ------------------
@@ -163,7 +169,7 @@ The slave takes 32-bit accesses (`ahb_hsize` = 2) to word-aligned addresses. Any
 ========= ======================== ====== ======= ============ ================================================
 Address   Register                 Access Domain  Reset        Fields
 ========= ======================== ====== ======= ============ ================================================
-0x000     `ID`                     RO     hclk    see fields   [7:0] `TRACKER_ENTRIES`, [15:8] version 1, [31:16] 0x4B48
+0x000     `ID`                     RO     hclk    see fields   [7:0] `TRACKER_ENTRIES`, [15:8] version, [31:16] 0x4B48
 0x004     `CTRL`                   RW     hclk    0x3          [0] `INGRESS_EN`, [1] `ISSUE_EN`
 0x008     `STATUS`                 RO     clk     0            [8:0] live writes
 0x00C     `ECC_INJECT`             WO     hclk    0            [0] single-bit error, [1] double-bit error. Reads 0
@@ -172,12 +178,16 @@ Address   Register                 Access Domain  Reset        Fields
 0x024     `ECC_UNCORRECTABLE`      RO     clk     0            [15:0] words with an uncorrectable error
 0x028     `CONFLICT_COUNT`         RO     clk     0            [15:0] writes that found a live earlier write to their line
 0x02C     `ACK_DROPPED`            RO     clk     0            [15:0] acks dropped
-0x100     `STREAM_LIMIT[0..31]`    RW     hclk    0xFF         [7:0] most live writes of stream n, at 0x100 + 4n
+0x100     `STREAM_LIMIT[0..31]`    RW     hclk    0xFF         [7:0] most live writes of stream n, at 0x100 + 4n. A write of 0 stores 1 from release 1.3
 ========= ======================== ====== ======= ============ ================================================
 
 Unused bits read 0. The four counters saturate at 0xFFFF.
 
-A write to `CTRL`, `STREAM_LIMIT`, `ECC_INJECT` or `COUNT_CLEAR` reaches the `clk` domain within 32 `clk` cycles after its data phase ends. Software must not change a stream's limit while headers of that stream are arriving, because the new limit may apply to a header that is already waiting.
+The version in `ID[15:8]` is 1 in releases 1.0 to 1.2 and 2.0, and 2 from release 1.3 on. Every release is built with `TRACKER_ENTRIES` = 200 (0xC8), so `ID` reads 0x4B4801C8 in releases 1.0 to 1.2 and 2.0, and 0x4B4802C8 from release 1.3 on. A version of 2 tells software that a write of 0 to a stream limit is safe.
+
+A write to `STREAM_LIMIT[n]` stores bits 7:0 of `ahb_hwdata` and ignores bits 31:8. From release 1.3 on, a value of 0 in bits 7:0 stores 1, and the register then reads 1. So 0x100 and 0xFFFFFF00 store 1, and 0x1FF stores 0xFF. Write 0xFF, the reset value, for no limit, because 255 lies above `TRACKER_ENTRIES`. In releases 1.0 to 1.2 and 2.0 a value of 0 is stored, which stops the slice as described in West header, so software must not write it while the agent can still send a header of stream n. In every release `hresetn` sets every limit to 0xFF.
+
+A write to `CTRL`, `STREAM_LIMIT`, `ECC_INJECT` or `COUNT_CLEAR` reaches the `clk` domain within 32 `clk` cycles after its data phase ends. The `clk` domain copies the stored AHB registers, never the write data, both after a write and in the reload after `rst_n`. From release 1.3 on it therefore never holds a limit of 0 once both resets have been applied. After a `STREAM_LIMIT` write, a header of that stream allocated in this window may be judged against the old or the new limit, and a header that still waits when the new limit arrives is judged against the new one. A new limit never discards a live write. After `rst_n` alone the `clk` domain runs with limit 255 until it reloads the stored limits (see Resets). In releases 1.0 to 1.2 and 2.0 a stored 0 returns with the reload. Writes of that stream allocated under limit 255 complete normally, and the next header of it waits as at any limit of 0.
 
 `ECC_INJECT` corrupts the next beat accepted at `w_beat` once the request has reached the `clk` domain. A single-bit request flips bit 0 of the beat's first 64-bit word after encoding, and a double-bit request flips bits 0 and 1. Setting both bits acts as a double-bit request. The single-bit error is corrected on the way east and counted, and the completion of that write has `corrected` set. The double-bit error is counted, the beat goes east with its poison bit set, and the completion has `uncorrected` set.
 
@@ -212,24 +222,43 @@ Shift runs at 100 MHz on `clk`, with `TESTCFG` = 0b11 and `scan_en` high. Captur
 Where requests meet
 -------------------
 
-================================================ ==================================================================================
-Case                                             Outcome
-================================================ ==================================================================================
-Two writes to one line                           Issued east and committed by memory in arrival order
-Writes to different lines                        East order is free
-Two writes of one stream                         Completed in arrival order, possibly in one completion
-Writes of different streams                      Completion order is free
-A write to a line whose last write is issued     The new write needs no wait and may be issued in the next pick
-A stream's last write completes as its next      The new write becomes the only live write of the stream and completes normally
-header is allocated
-An ack arrives as a younger write of its         The younger write does not wait for that ack
-stream is allocated
-Back-to-back headers                             Always get different entries
-Ack for an entry that is free, not issued,       Dropped and counted
-already acked, or with a wrong check byte
-Ack during `clk` reset                           Ignored, not counted
-AHB access to a `clk` register during reset      ERROR response
-AHB write and `clk` reset                        The register keeps the written value, and the `clk` domain takes it after reset
-Header while its stream is at its limit          Waits, and holds back later headers
-Two AHB error injection requests before a beat   The second replaces the first
-================================================ ==================================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Case
+     - Outcome
+   * - Two writes to one line
+     - Issued east and committed by memory in arrival order
+   * - Writes to different lines
+     - East order is free
+   * - Two writes of one stream
+     - Completed in arrival order, possibly in one completion
+   * - Writes of different streams
+     - Completion order is free
+   * - A write to a line whose last write is issued
+     - The new write needs no wait and may be issued in the next pick
+   * - A stream's last write completes as its next header is allocated
+     - The new write becomes the only live write of the stream and completes normally
+   * - An ack arrives as a younger write of its stream is allocated
+     - The younger write does not wait for that ack
+   * - Back-to-back headers
+     - Always get different entries
+   * - Ack for an entry that is free, not issued, already acked, or with a wrong check byte
+     - Dropped and counted
+   * - Ack during `clk` reset
+     - Ignored, not counted
+   * - AHB access to a `clk` register during reset
+     - ERROR response
+   * - AHB write and `clk` reset
+     - The register keeps the written value, and the `clk` domain takes it after reset
+   * - Header while its stream has at least as many live writes as its limit
+     - Waits, and holds back later headers of every stream, until the stream's live writes fall below the limit. At a limit of 1 that is when its one live write completes
+   * - Write of 0 to `STREAM_LIMIT[n]`
+     - From release 1.3, acts as a limit of 1 once it reaches the `clk` domain. In releases 1.0 to 1.2 and 2.0, the next header of stream n waits, and the slice takes no more headers until software raises the limit
+   * - Write of 0 to `STREAM_LIMIT[n]` while a header of stream n waits at the old limit
+     - From release 1.3, the old limit still applies until the new one reaches the `clk` domain (within 32 `clk` cycles after the write's data phase ends), so a completion in that window can let the header in under the old limit. A header that still waits when the limit of 1 arrives is allocated once every live write of stream n has completed. In releases 1.0 to 1.2 and 2.0 it waits until software raises the limit
+   * - AHB read of `STREAM_LIMIT[n]` right after a write to it
+     - Returns the value that the write stored (1 after a write of 0 from release 1.3). The register is loaded at the end of the write's last wait state, before the bus takes the read's address phase, and the read data come from the register. Nothing is forwarded from `ahb_hwdata`
+   * - Two AHB error injection requests before a beat
+     - The second replaces the first
