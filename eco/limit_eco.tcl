@@ -319,6 +319,11 @@ foreach name [dict keys $touched] {
         odb::dbWire_destroy [$net getWire]
     }
 }
+set listing [open $reports/8_eco_nets.tsv w]
+foreach name [lsort [dict keys $touched]] {
+    puts $listing "rerouted\t$name"
+}
+close $listing
 puts "Routing [dict size $touched] nets again"
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $reports/8_4_route_drc.rpt -droute_end_iter 64 -verbose 1
