@@ -2,6 +2,7 @@
 # Equivalence proofs against the RTL
 
 import argparse
+import json
 import os
 import re
 import shutil
@@ -154,7 +155,7 @@ def pick_layout(args):
     return 0
 
 
-def write_job(folder, golden, candidate, coarse, threads, budget):
+def write_job(folder, golden, candidate, coarse, threads, budget, paired=False):
     quoted = ", ".join(f"'{path}'" for path in libraries())
     lines = [
         "input_paths:",
@@ -166,6 +167,8 @@ def write_job(folder, golden, candidate, coarse, threads, budget):
         "mode: replace",
         "golden_x: free",
     ]
+    if paired:
+        lines.append("registers: paired")
     if coarse:
         lines.append("coarse_cells: true")
     lines += [
@@ -205,7 +208,8 @@ def check(args):
     if args.fault:
         inject_fault(os.path.join(inputs, "candidate.v"))
 
-    write_job(folder, golden, candidate, args.reference is not None, args.threads, args.budget)
+    write_job(folder, golden, candidate, args.reference is not None, args.threads, args.budget,
+              paired=args.changed is not None)
 
     # Run the checker with a hard stop beyond its own budget
     say(f"{args.label}: proving in {folder}, {args.threads} threads, budget {args.budget} s")
@@ -228,6 +232,8 @@ def check(args):
     seconds = time.time() - start
 
     meaning = EXIT_MEANING.get(code, "unknown exit")
+    if args.changed:
+        return judge_difference(args, folder, code, meaning, seconds)
     # A faulty copy passes its test if the proof fails: a difference (1) or no answer (2),
     # which the real check counts as a failure as well. Refusals mean a broken setup.
     if args.fault:
@@ -238,6 +244,47 @@ def check(args):
         verdict = "PASS" if passed else "FAIL"
     say(f"VERDICT {args.label}: {verdict} (exit {code}, {meaning}, {seconds:.0f} s)")
     return 0 if passed else 1
+
+
+def changed_endpoints(path):
+    """Registers and ports that the cone search found changed."""
+    found = set()
+    with open(path) as report:
+        for line in report:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "endpoint":
+                found.add(fields[1].rsplit("/", 1)[0])
+    if not found:
+        sys.exit(f"eqcheck: FAIL, {path} lists no changed endpoint")
+    return found
+
+
+def judge_difference(args, folder, code, meaning, seconds):
+    """A proof against the old design must fail, and only on changed endpoints."""
+    expected = changed_endpoints(args.changed)
+    if code not in (1, 2):
+        say(f"VERDICT {args.label}: FAIL, the proof against the old design ended with exit {code} ({meaning})")
+        return 1
+    with open(os.path.join(folder, "report.json")) as handle:
+        report = json.load(handle)
+    diagnosis = report.get("diagnosis") or {}
+    failing = diagnosis.get("failing") or []
+    named = set()
+    for point in failing:
+        named.add(point["candidate"].rsplit(":", 1)[0])
+    for point in sorted(named):
+        say(f"  differs: {point}")
+    unexpected = sorted(named - expected)
+    say(f"{len(named)} points named as different, {len(named & expected)} of the {len(expected)} changed endpoints; "
+        f"{diagnosis.get('undecided', 'unknown')} points left undecided ({seconds:.0f} s)")
+    if not named:
+        say(f"VERDICT {args.label}: FAIL, the proof named no differing point (exit {code}, {meaning})")
+        return 1
+    if unexpected:
+        say(f"VERDICT {args.label}: FAIL, points outside the change differ: {', '.join(unexpected[:10])}")
+        return 1
+    say(f"VERDICT {args.label}: PASS, the proof fails, and only on changed endpoints (exit {code}, {meaning})")
+    return 0
 
 
 def main():
@@ -266,6 +313,7 @@ def main():
     command.add_argument("--candidate", required=True)
     command.add_argument("--budget", type=int, default=1800)
     command.add_argument("--fault", action="store_true")
+    command.add_argument("--changed", help="cone report whose endpoints alone may differ; the proof must fail")
     command.set_defaults(run=check)
 
     args = parser.parse_args()
