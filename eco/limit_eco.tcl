@@ -87,6 +87,30 @@ while {[gets $handle line] >= 0} {
 close $handle
 puts "Cone file: [llength $cells] cells, [llength $leaves] leaves, [llength $endpoints] endpoints"
 
+# Time the changed endpoints on extracted wires
+proc report_endpoints {title} {
+    global endpoints
+    puts "Slack of the changed endpoints, $title"
+    foreach endpoint $endpoints {
+        lassign $endpoint kind name pin
+        set path_pin [get_pins [string map {[ \\[ ] \\]} $name]/$pin]
+        puts [format "  %-48s setup %8.1f ps  hold %8.1f ps" $name \
+            [get_property $path_pin slack_max] [get_property $path_pin slack_min]]
+    }
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+}
+
+# Time the start database alone, when only that is asked for
+#
+# An extraction here would change the repair's start, so the ECO itself
+# runs without one.
+if {[info exists ::env(LIMIT_REPORT_ONLY)] && $::env(LIMIT_REPORT_ONLY)} {
+    extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+    report_endpoints "before the ECO"
+    exit
+}
+
 # Open an incremental global route before any edit, with the flow's layers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -329,19 +353,7 @@ global_route -end_incremental -allow_congestion
 detailed_route -output_drc $reports/8_4_route_drc.rpt -droute_end_iter 64 -verbose 1
 write_db $results/8_4_route.odb
 
-# Time the changed endpoints on extracted wires
-proc report_endpoints {title} {
-    global endpoints
-    puts "Slack of the changed endpoints, $title"
-    foreach endpoint $endpoints {
-        lassign $endpoint kind name pin
-        set path_pin [get_pins [string map {[ \\[ ] \\]} $name]/$pin]
-        puts [format "  %-48s setup %8.1f ps  hold %8.1f ps" $name \
-            [get_property $path_pin slack_max] [get_property $path_pin slack_min]]
-    }
-    report_worst_slack -max -digits 1
-    report_worst_slack -min -digits 1
-}
+# Time the changed endpoints again on extracted wires
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 report_endpoints "after routing"
 
