@@ -27,7 +27,7 @@ LIMIT_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	LIMIT_CONES=$(PROJECT_DIR)/$(LIMIT_DIR)/cones.tsv \
 	LIMIT_REPAIR_TCL=$(PROJECT_DIR)/tools/hooks/limit_repair.tcl
 
-.PHONY: limit-source limit-synth limit-cones limit-cones-bad-input limit-eco
+.PHONY: limit-source limit-synth limit-cones limit-cones-bad-input limit-slack-before limit-eco
 
 # Copy the RTL, bench, model and design file, and apply the patch
 limit-source:
@@ -63,6 +63,12 @@ limit-cones-bad-input:
 	else \
 		echo "limit-cones-bad-input: FAIL, the search stopped for another reason"; tail -n 5 $(LIMIT_DIR)/bad_input/cones.log; exit 1; \
 	fi
+
+# Slack of the changed endpoints on the start database alone
+limit-slack-before:
+	mkdir -p $(LIMIT_DIR)/before
+	$(LIMIT_FLOW_MAKE) FLOW_VARIANT=$(LIMIT_VARIANT)_before LIMIT_REPORT_ONLY=1 run \
+		RUN_SCRIPT=$(PROJECT_DIR)/eco/limit_eco.tcl RUN_LOG_NAME_STEM=8_limit_before
 
 # Bring the cones into a copy of the routed database, then its GDS
 limit-eco:

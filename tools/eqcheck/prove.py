@@ -168,7 +168,7 @@ def write_job(folder, golden, candidate, coarse, threads, budget, paired=False):
         "golden_x: free",
     ]
     if paired:
-        lines.append("registers: paired")
+        lines += ["registers: paired", "max_reported_differences: 1024"]
     if coarse:
         lines.append("coarse_cells: true")
     lines += [
@@ -283,7 +283,11 @@ def judge_difference(args, folder, code, meaning, seconds):
     if unexpected:
         say(f"VERDICT {args.label}: FAIL, points outside the change differ: {', '.join(unexpected[:10])}")
         return 1
-    say(f"VERDICT {args.label}: PASS, the proof fails, and only on changed endpoints (exit {code}, {meaning})")
+    missing = sorted(expected - named)
+    if missing:
+        say(f"VERDICT {args.label}: FAIL, {len(missing)} changed endpoints were not named, such as {missing[0]}")
+        return 1
+    say(f"VERDICT {args.label}: PASS, the proof fails on exactly the changed endpoints (exit {code}, {meaning})")
     return 0
 
 
