@@ -44,15 +44,17 @@
      endfunction
 --- a/tb/kaersutite_ha_tb.sv
 +++ b/tb/kaersutite_ha_tb.sv
-@@ -26,6 +26,7 @@
+@@ -26,6 +26,9 @@
    localparam int ACK_HOLD = 2;
  
    localparam bit [31:0] IDCODE = 32'h14B4_1001;
 +  localparam bit [7:0] ID_VERSION = 8'd2;
++  localparam int RESET_SYNC_STAGES = 2;
++  localparam int LIMIT_TRANSFER = 32;
  
    // Run settings
    real period_ns = 0.952;
-@@ -812,7 +813,7 @@
+@@ -812,7 +815,7 @@
    task automatic set_limit(input int stream, input int limit);
      reg_write(REG_STREAM_LIMIT + stream * 4, limit);
      cycles(SETTLE);
@@ -61,7 +63,7 @@
    endtask
  
    task automatic check_counters();
-@@ -907,7 +908,7 @@
+@@ -907,7 +910,7 @@
      ahb.wait_ready();
      reg_read(REG_ID, id);
      entries = id[7:0];
@@ -70,7 +72,7 @@
        error($sformatf("ID register %h", id));
        if (entries == 0)
          entries = 1;
-@@ -1717,7 +1718,7 @@
+@@ -1717,7 +1720,7 @@
      reg_error(REG_ACK_DROPPED, 1'b0, 3'd2);
      reg_error(REG_STATUS, 1'b1, 3'd2);
      reg_expect(REG_CTRL, 32'h3);
@@ -79,7 +81,7 @@
      rst_request = 0;
      cycles(40);
      reg_expect(REG_STATUS, 0);
-@@ -2211,6 +2212,264 @@
+@@ -2211,6 +2214,448 @@
      check_counters();
    endtask
  
@@ -94,8 +96,83 @@
 +                      expected));
 +  endtask
 +
++  // Write 0 and read the field back with 0, 1 or 2 idle cycles between,
++  // which are transfers without hsel
++  task automatic limit_back_to_back();
++    int streams[4] = '{0, 6, 19, 31};
++    bit [31:0] zeros[3] = '{32'h0, 32'h100, 32'hFFFF_FF00};
++    int checked = 0;
++    note("0 written and read back at once, 0 to 2 idle cycles between");
++    foreach (streams[n])
++      for (int idle = 0; idle < 3; idle++)
++        foreach (zeros[z]) begin
++          bit [11:0] addr = REG_STREAM_LIMIT + streams[n] * 4;
++          int tickets[$];
++          bit [31:0] rdata;
++          int resp;
++          tickets.push_back(ahb.post(addr, 1'b1, 32'h40 + streams[n], 3'd2, 1'b1));
++          tickets.push_back(ahb.post(addr, 1'b1, zeros[z], 3'd2, 1'b1));
++          repeat (idle)
++            tickets.push_back(ahb.post(REG_CTRL, 1'b1, 32'h0, 3'd2, 1'b0));
++          tickets.push_back(ahb.post(addr, 1'b0, 32'h0, 3'd2, 1'b1));
++          foreach (tickets[i]) begin
++            ahb.collect(tickets[i], rdata, resp);
++            if (resp != 0)
++              error($sformatf("back-to-back transfer %0d to %h response %0d", i, addr, resp));
++          end
++          if (rdata != 32'h1)
++            error($sformatf("STREAM_LIMIT[%0d] reads %h right after a write of %h with %0d idle cycles, 1 expected",
++                            streams[n], rdata, zeros[z], idle));
++          checked++;
++          @(sampled);
++        end
++    reg_expect(REG_CTRL, 32'h3);
++    note($sformatf("%0d back-to-back reads checked", checked));
++  endtask
++
++  // Write 0 at each hclk offset from the rise of hresetn. A transfer whose
++  // address phase falls inside the synchronizer delay waits for ready and is
++  // then taken, so it reads back 1 as well. A write while hresetn is low is
++  // not taken.
++  task automatic limit_reset_window();
++    bit [31:0] rdata;
++    int resp;
++    note("0 written while hresetn is low");
++    reg_write(REG_STREAM_LIMIT + 2 * 4, 32'h33);
++    ahb.add_reset_write(REG_STREAM_LIMIT + 2 * 4, 32'h0);
++    ahb.reset_pulse(8);
++    ahb.reset_writes.delete();
++    ahb.wait_ready();
++    reg_expect(REG_STREAM_LIMIT + 2 * 4, 32'hFF);
++
++    for (int offset = 0; offset <= RESET_SYNC_STAGES + 2; offset++) begin
++      int stream = 3 + offset * 5;
++      bit [11:0] addr = REG_STREAM_LIMIT + stream * 4;
++      int ticket;
++      note($sformatf("0 written %0d hclk cycles after hresetn rises", offset));
++      reg_write(addr, 32'h33);
++      ahb.next_cycle();
++      ahb.reset_assert();
++      repeat (8) @(posedge hclk);
++      if (offset == 0)
++        ticket = ahb.post(addr, 1'b1, 32'h0, 3'd2, 1'b1);
++      ahb.reset_release();
++      if (offset > 0) begin
++        repeat (offset) @(posedge hclk);
++        ticket = ahb.post(addr, 1'b1, 32'h0, 3'd2, 1'b1);
++      end
++      ahb.collect(ticket, rdata, resp);
++      if (resp != 0)
++        error($sformatf("write of 0 %0d hclk cycles after hresetn rises gave response %0d", offset, resp));
++      @(sampled);
++      check_limit(stream, 32'h0);
++      reg_expect(REG_STREAM_LIMIT + (stream + 1) * 4, 32'hFF);
++    end
++    cycles(SETTLE);
++  endtask
++
 +  task automatic test_limit_read();
-+    bit [31:0] values[8];
++    bit [31:0] values[10];
 +    values[0] = 32'h0;
 +    values[1] = 32'h1;
 +    values[2] = 32'h2;
@@ -104,6 +181,8 @@
 +    values[5] = 32'hFE;
 +    values[6] = 32'hABCD_EF00;
 +    values[7] = 32'h100;
++    values[8] = 32'h1FF;
++    values[9] = 32'h101;
 +
 +    note("reset values");
 +    for (int s = 0; s < 32; s++)
@@ -117,11 +196,11 @@
 +
 +    // Rotate the values so that each stream sits beside streams holding other ones
 +    note("0 beside other values, each value on every stream");
-+    for (int round = 0; round < 8; round++) begin
++    for (int round = 0; round < 10; round++) begin
 +      for (int s = 0; s < 32; s++)
-+        reg_write(REG_STREAM_LIMIT + s * 4, values[(s + round) % 8]);
++        reg_write(REG_STREAM_LIMIT + s * 4, values[(s + round) % 10]);
 +      for (int s = 0; s < 32; s++)
-+        check_limit(s, values[(s + round) % 8]);
++        check_limit(s, values[(s + round) % 10]);
 +    end
 +
 +    note("0 over 255 and 255 over 0 on one stream");
@@ -141,6 +220,9 @@
 +    for (int s = 0; s < 32; s++)
 +      reg_expect(REG_STREAM_LIMIT + s * 4, 32'hFF);
 +    cycles(SETTLE);
++
++    limit_back_to_back();
++    limit_reset_window();
 +  endtask
 +
 +  // Streams written with a limit of 0 keep moving, one write out at a time
@@ -196,6 +278,107 @@
 +    return count;
 +  endfunction
 +
++  // Write 0 to a stream at its limit while its next header waits in the
++  // input stage behind live writes whose acks are held
++  task automatic limit_zero_waiting(input int stream);
++    int held[$];
++    int others[$];
++    int waiting;
++    longint start;
++    bit flowing;
++    note($sformatf("stream %0d at limit 4 with a header waiting, then written with 0", stream));
++    set_limit(stream, 4);
++    hold_stream[stream] = 1'b1;
++    for (int i = 0; i < 4; i++)
++      held.push_back(queue_full(rand_line(1 << 20), stream));
++    waiting = queue_full(rand_line(1 << 20), stream);
++    for (int i = 0; i < 4; i++)
++      others.push_back(queue_full(rand_line(1 << 20), 20 + i));
++    start = cycle;
++    while (model.stream_issued_live(stream) < 4 || model.pool.size() <= waiting) begin
++      @(sampled);
++      if (cycle - start > 400) begin
++        error($sformatf("stream %0d: %0d of 4 writes out and its fifth header not taken after 400 cycles", stream,
++                        model.stream_issued_live(stream)));
++        break;
++      end
++    end
++    wait_issued(held[3], 200);
++    cycles(20);
++    if (model.pool.size() > waiting && model.pool[waiting].issued != 0)
++      error($sformatf("stream %0d: fifth write issued with 4 live writes at limit 4", stream));
++
++    // Hold the stream to the new limit once it has crossed
++    reg_write(REG_STREAM_LIMIT + stream * 4, 32'h0);
++    cycles(LIMIT_TRANSFER);
++    model.write_limit(stream, 32'h0);
++    cycles(40);
++    hold_stream[stream] = 1'b0;
++    foreach (held[i]) begin
++      void'(release_write(held[i], cycle + 1));
++      cycles(24);
++    end
++    wait_issued(waiting, 300);
++    if (model.pool.size() > waiting && model.pool[waiting].issued > 0) begin
++      if (model.pool[waiting].present_cycle <= model.pool[held[3]].cpl_cycle)
++        error($sformatf("stream %0d: waiting write went east in cycle %0d, before the last live write completed in cycle %0d",
++                        stream, model.pool[waiting].present_cycle, model.pool[held[3]].cpl_cycle));
++    end else begin
++      note("raising the limit to free the slice");
++      reg_write(REG_STREAM_LIMIT + stream * 4, 32'hFF);
++    end
++    wait_completed(others[3], 400);
++    wait_flow(1000, "traffic behind the waiting header", flowing);
++    drain(200);
++    set_limit(stream, 255);
++  endtask
++
++  // rst_n alone, at its minimum length, with a stream written with 0. The
++  // clk side runs at 255 until it reloads the stored 1.
++  task automatic limit_zero_clk_reset(input int stream);
++    longint left;
++    bit flowing;
++    note($sformatf("stream %0d written with 0, rst_n alone during traffic", stream));
++    set_limit(stream, 0);
++    for (int i = 0; i < 12; i++) begin
++      void'(queue_full(rand_line(1 << 20), stream));
++      void'(queue_full(rand_line(1 << 20), (stream + 1 + rand_range(0, 30)) % 32));
++    end
++    cycles(rand_range(60, 120));
++    clk_reset_assert();
++    cycles(8);
++    clk_reset_release();
++    model.limit_known = 0;
++    while (in_reset())
++      @(sampled);
++    left = cycle;
++    for (int i = 0; i < 16; i++) begin
++      void'(queue_full(rand_line(1 << 20), stream));
++      void'(queue_full(rand_line(1 << 20), (stream + 1 + rand_range(0, 30)) % 32));
++    end
++
++    wait_flow(3000, "traffic after rst_n", flowing);
++    if (!flowing) begin
++      note("raising the limit to free the slice");
++      reg_write(REG_STREAM_LIMIT + stream * 4, 32'hFF);
++      wait_flow(3000, "traffic after the limit was raised", flowing);
++    end
++    drain(400);
++
++    // Writes taken in the reload window are gone, so the stream must now
++    // keep to the reloaded limit of 1
++    model.limit_known = 1;
++    note($sformatf("stream %0d after the reload, %0d cycles after rst_n", stream, cycle - left));
++    for (int i = 0; i < 8; i++) begin
++      void'(queue_full(rand_line(1 << 20), stream));
++      void'(queue_full(rand_line(1 << 20), (stream + 1 + rand_range(0, 30)) % 32));
++    end
++    wait_flow(3000, "traffic at the reloaded limit", flowing);
++    drain(400);
++    set_limit(stream, 255);
++    check_counters();
++  endtask
++
 +  task automatic test_limit_zero();
 +    int zero_stream = 5;
 +    int ids[$];
@@ -213,6 +396,9 @@
 +    fork
 +      watch_zero_limits();
 +    join_none
++
++    limit_zero_waiting(9);
++    limit_zero_clk_reset(12);
 +
 +    note($sformatf("stream %0d written with limit 0, interleaved with other streams", zero_stream));
 +    set_limit(zero_stream, 0);
@@ -344,7 +530,7 @@
    // Watchdog and verdict
    function automatic int total_errors();
      return errors + (model == null ? 0 : model.errors) + ahb.errors + tap.errors;
-@@ -2277,14 +2536,17 @@
+@@ -2277,17 +2722,21 @@
        "latency":      test_latency();
        "ordering":     test_ordering();
        "acks":         test_acks();
@@ -364,3 +550,7 @@
        default:        error($sformatf("unknown test %s", test_name));
      endcase
      finish_run();
+   end
+ 
+ endmodule
++
