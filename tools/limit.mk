@@ -104,7 +104,8 @@ limit-bench:
 	exit $$status
 
 # The patch's tests on release 1.2's RTL must fail: the hang as a time-out,
-# the readback as 0 and the version as 1
+# the readback as 0 and the version as 1. The bench stops printing after 20
+# errors unless told otherwise, and the readback comes later.
 LIMIT_OLD := $(LIMIT_DIR)/old_rtl
 limit-bench-old: limit-source
 	rm -rf $(LIMIT_OLD) $(LIMIT_BENCH_DIR)/old
@@ -118,7 +119,7 @@ limit-bench-old: limit-source
 			"id_version:ID version 1 after bring-up"; do \
 		test=$${pair%%:*}; expected=$${pair#*:}; log=$(LIMIT_BENCH_DIR)/old/$$test.log; \
 		$(SIM_EXE) sim -f tb/files.f --top kaersutite_ha_tb --seed $(SIM_SEED) --threads 1 \
-			+test=$$test +period_ns=0.952 > $$log 2>&1; \
+			+test=$$test +period_ns=0.952 +error_limit=1000 > $$log 2>&1; \
 		if tail -n 1 $$log | grep -q "^BENCH PASS"; then \
 			echo "limit-bench-old: +test=$$test PASSED on release 1.2's RTL, so it does not see the change"; status=1; \
 		elif grep -q "$$expected" $$log; then \
@@ -134,8 +135,10 @@ limit-bench-old: limit-source
 # The patched synthesis is proved against the patched RTL, and the ECO
 # layout against the patched synthesis. The same layout proved against
 # release 1.2's synthesis, which is proved against release 1.2's RTL, must
-# fail, and the points that it names must all be endpoints that the cone
-# search found changed.
+# fail and name only endpoints that the cone search found changed. The
+# checker names the points near its first difference alone, so the proof
+# runs twice, with registers matched by behaviour and paired by name, and the
+# two must name every changed endpoint between them.
 LIMIT_EQ_DIR := $(PROJECT_DIR)/$(LIMIT_DIR)/eq
 LIMIT_LAYOUT_NETLIST := $(LIMIT_EQ_DIR)/layout_netlist/$(LIMIT_VARIANT).v
 
@@ -159,6 +162,11 @@ limit-equivalence-old: limit-layout-netlist
 	$(EQ_PROVE) check --work $(LIMIT_EQ_DIR)/layout_old --label "release 1.3 layout = release 1.2 synthesis" \
 		--golden $(LIMIT_BASE_RESULTS)/1_2_yosys.v --candidate $(LIMIT_LAYOUT_NETLIST) --budget $(EQ_BUDGET_S) \
 		--changed $(LIMIT_DIR)/cones_report.tsv
+	$(EQ_PROVE) check --work $(LIMIT_EQ_DIR)/layout_old_paired --label "release 1.3 layout = release 1.2 synthesis, paired" \
+		--golden $(LIMIT_BASE_RESULTS)/1_2_yosys.v --candidate $(LIMIT_LAYOUT_NETLIST) --budget $(EQ_BUDGET_S) \
+		--changed $(LIMIT_DIR)/cones_report.tsv --paired
+	$(EQ_PROVE) cover --changed $(LIMIT_DIR)/cones_report.tsv \
+		$(LIMIT_EQ_DIR)/layout_old/named.txt $(LIMIT_EQ_DIR)/layout_old_paired/named.txt
 
 # The project's own checks, each on the ECO's layout
 #
@@ -174,7 +182,8 @@ LIMIT_OVERRIDES := SYNTH_NETLIST=$(LIMIT_NETLIST) PLACED_DEF=$(LIMIT_RESULTS)/6_
 	POWER_RESULTS=$(LIMIT_RESULTS) TIMING_CHECK_DB=$(LIMIT_RESULTS)/6_final.odb \
 	CHECK_DIR=$(LIMIT_CHECK_DIR)/constraint_check TIMING_CHECK_DIR=$(LIMIT_CHECK_DIR)/timing_check \
 	SHIFT_SUMMARY=handoff/limit/ir_shift.txt FUNCTIONAL_SUMMARY=handoff/limit/ir_functional.txt \
-	STAGGER_MAP_OUT=handoff/limit/stagger_group_map.tsv
+	STAGGER_MAP_OUT=handoff/limit/stagger_group_map.tsv BENCH_LIST=$(LIMIT_SOURCE)/files.f \
+	BENCH_FILES="$(addprefix $(LIMIT_SOURCE)/,model/ha_reference.sv tb/ahb_master.sv tb/tap_driver.sv tb/kaersutite_ha_tb.sv)"
 
 .PHONY: limit-own limit-check-route limit-reset-random limit-leakage signoff-limit signoff-limit-command \
 	release-1.3-layout
@@ -188,7 +197,7 @@ limit-check-route:
 	python3 scripts/check_route.py --drc $(LIMIT_REPORTS)/8_6_drc.rpt --slack $(LIMIT_REPORTS)/8_eco_slack.txt
 
 limit-reset-random:
-	$(MAKE) --no-print-directory reset-random BENCH_FILES=$(LIMIT_SOURCE)/files.f \
+	$(MAKE) --no-print-directory reset-random BENCH_LIST=$(LIMIT_SOURCE)/files.f \
 		RESET_RANDOM_DIR=$(LIMIT_DIR)/reset_random
 
 limit-leakage:

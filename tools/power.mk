@@ -32,7 +32,7 @@ POWER_MODELS := sim/models/asap7_netlist_cells.v sim/models/fakeram7_256x32.v si
 # Functional workload: the bench's sustained window
 FUNCTIONAL_DIR := $(POWER_DIR)/functional
 FUNCTIONAL_ACTIVITY ?= $(FUNCTIONAL_DIR)/workload.saif
-BENCH_FILES := model/ha_reference.sv tb/ahb_master.sv tb/tap_driver.sv tb/kaersutite_ha_tb.sv
+BENCH_FILES ?= model/ha_reference.sv tb/ahb_master.sv tb/tap_driver.sv tb/kaersutite_ha_tb.sv
 
 # Shift workload: the second load pass of the shift simulation
 SHIFT_DIR := $(POWER_DIR)/shift
@@ -68,7 +68,7 @@ $(POWER_NETLIST): $(POWER_DB)
 functional-activity: $(POWER_NETLIST) $(POWER_CELLS)
 	mkdir -p $(FUNCTIONAL_DIR)
 	@echo "functional-activity: RTL run for the window"
-	$(POWER_SIM) sim -f tb/files.f --top kaersutite_ha_tb --seed $(POWER_SEED) +test=workload +period_ns=0.952 \
+	$(POWER_SIM) sim -f $(BENCH_LIST) --top kaersutite_ha_tb --seed $(POWER_SEED) +test=workload +period_ns=0.952 \
 		> $(FUNCTIONAL_DIR)/rtl_workload.log 2>&1
 	@start=$$(awk '/^FIGURE window_start_ns/ {printf "%d", $$3 * 1000}' $(FUNCTIONAL_DIR)/rtl_workload.log); \
 	end=$$(awk '/^FIGURE window_end_ns/ {printf "%d", $$3 * 1000}' $(FUNCTIONAL_DIR)/rtl_workload.log); \

@@ -5,7 +5,7 @@
 SIM_EXE ?= poppy
 BENCH_DIR := build/bench
 SIM_SEED ?= 1
-BENCH_FILES ?= tb/files.f
+BENCH_LIST ?= tb/files.f
 
 .PHONY: bench
 
@@ -60,7 +60,7 @@ reset-random:
 		esac; \
 		log=$(RESET_RANDOM_DIR)/runs/reset_min.$$start.log; \
 		echo "reset-random: start $$start ($$count of $$total, $$(date -u +%H:%M:%S))"; \
-		timeout 600 $(SIM_EXE) sim $(RESET_RANDOM_RTL) -f $(BENCH_FILES) --top kaersutite_ha_tb --seed $(SIM_SEED) \
+		timeout 600 $(SIM_EXE) sim $(RESET_RANDOM_RTL) -f $(BENCH_LIST) --top kaersutite_ha_tb --seed $(SIM_SEED) \
 			--threads 1 --build-threads 1 --two-state=$$mode --two-state-module kaersutite_ha \
 			--two-state-scope kaersutite_ha_tb.dut +test=reset_min +period_ns=0.952 > $$log 2>&1; \
 		code=$$?; \
