@@ -56,6 +56,29 @@ proc find_port_net {name} {
     return [$port getNet]
 }
 
+# Take an input port's signal behind its port buffer and any hold buffers,
+# where the logic of the database reads it
+proc find_port_signal {name} {
+    set net [find_port_net $name]
+    set hops 0
+    while {[llength [$net getITerms]] == 1} {
+        set buffer [[lindex [$net getITerms] 0] getInst]
+        if {![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} {
+            break
+        }
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+        incr hops
+    }
+    if {$hops == 0} {
+        error "input port $name has no port buffer"
+    }
+    return $net
+}
+
 # Record a net whose pins change, so that it is routed again
 set touched {}
 proc touch {net} {
@@ -122,7 +145,7 @@ set net_of {}
 foreach leaf $leaves {
     lassign $leaf cone_net kind name pin
     if {$kind eq "port"} {
-        set net [find_port_net $name]
+        set net [find_port_signal $name]
     } else {
         set net [[[find_inst $name] findITerm $pin] getNet]
     }

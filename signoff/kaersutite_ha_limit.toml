@@ -30,8 +30,8 @@ min = 0.010
 # M8 and M9 and the vias on either side of M8 carry only the supplies. The
 # grid's rails and straps on M1 to M7 share their layers with signal wires,
 # which the router may move around a rerouted net, so they are not compared
-# here. The ECO adds 15 cells of the new cones and one repair cell, and
-# removes the four cells of the old cones that then drove nothing.
+# here. The ECO adds the 15 cells of the new cones and removes the four cells
+# of the old cones that then drove nothing.
 [frozen]
 start = "build/flow/results/asap7/kaersutite_ha/clock/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
