@@ -172,7 +172,7 @@ LIMIT_CONFIG := signoff/kaersutite_ha_limit.toml
 LIMIT_CHECK_DIR := $(PROJECT_DIR)/$(LIMIT_DIR)/checks
 LIMIT_OWN := limit-check-slvt limit-check-groups limit-check-hold limit-check-route limit-constraint-check \
 	limit-clock-check limit-exception-check limit-shift-sim limit-xcheck limit-stagger-report limit-stagger-map \
-	limit-signoff-ir limit-bench limit-bench-old limit-equivalence limit-equivalence-old limit-reset-random \
+	limit-signoff-ir limit-bench limit-bench-old limit-netlist-bench limit-equivalence limit-equivalence-old limit-reset-random \
 	limit-leakage
 LIMIT_OVERRIDES := SYNTH_NETLIST=$(LIMIT_NETLIST) PLACED_DEF=$(LIMIT_RESULTS)/6_final.def \
 	FINAL_DEF=$(LIMIT_RESULTS)/6_final.def FLOW_RESULTS=$(LIMIT_RESULTS) SCAN_RESULTS=$(LIMIT_RESULTS) \
@@ -223,3 +223,32 @@ signoff-limit:
 
 signoff-limit-command:
 	signoff run $(LIMIT_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_LIMIT_ARGS)
+
+# The bench and the patch's tests on the ECO's final netlist, without delays
+#
+# Each run takes the final netlist that the power targets write, the kit's
+# cell models and the patched bench, four runs at a time.
+LIMIT_NETLIST_BENCH_DIR := $(PROJECT_DIR)/$(LIMIT_DIR)/netlist_bench
+LIMIT_NETLIST_TESTS ?= $(TESTS) $(LIMIT_TESTS)
+
+.PHONY: limit-netlist-bench
+
+limit-netlist-bench:
+	$(MAKE) --no-print-directory $(POWER_DIR)/6_final/kaersutite_ha.v $(POWER_CELLS) POWER_DB=$(LIMIT_RESULTS)/6_final.odb
+	mkdir -p $(LIMIT_NETLIST_BENCH_DIR)
+	@status=0; \
+	for test in $(LIMIT_NETLIST_TESTS); do \
+		( $(SIM_EXE) sim --threads 1 -nospecify --seed $(SIM_SEED) $(POWER_MODELS) $(POWER_CELL_ARGS) \
+			$(POWER_DIR)/6_final/kaersutite_ha.v $(addprefix $(LIMIT_SOURCE)/,model/ha_reference.sv tb/ahb_master.sv \
+			tb/tap_driver.sv tb/kaersutite_ha_tb.sv) --top kaersutite_ha_tb +test=$$test +period_ns=0.952 \
+			> $(LIMIT_NETLIST_BENCH_DIR)/$$test.log 2>&1 ) & \
+		while [ $$(jobs -r | wc -l) -ge 4 ]; do sleep 2; done; \
+	done; wait; \
+	for test in $(LIMIT_NETLIST_TESTS); do \
+		if tail -n 1 $(LIMIT_NETLIST_BENCH_DIR)/$$test.log | grep -q "^BENCH PASS"; then \
+			echo "limit-netlist-bench: +test=$$test passed on the final netlist"; \
+		else \
+			echo "limit-netlist-bench: +test=$$test FAILED, see $(LIMIT_NETLIST_BENCH_DIR)/$$test.log"; status=1; \
+		fi; \
+	done; \
+	exit $$status
