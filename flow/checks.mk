@@ -85,3 +85,27 @@ leakage-report-bad-input:
 		fi; \
 	done
 	@echo "The leakage report failed on every bad input"
+
+# Pins and timing arcs of two releases' integration views
+VIEWS_BEFORE ?= build/handoff/1.2
+VIEWS_AFTER ?= build/handoff/1.3
+views-compare:
+	python3 scripts/compare_views.py $(VIEWS_BEFORE) $(VIEWS_AFTER)
+
+# The comparison must fail on a copy with one pin's direction and one arc's
+# sense changed
+views-compare-bad-input:
+	rm -rf build/views_bad
+	mkdir -p build/views_bad
+	sed -e '0,/DIRECTION INPUT/s//DIRECTION OUTPUT/' $(VIEWS_BEFORE)/kaersutite_ha.lef > build/views_bad/kaersutite_ha.lef
+	for corner in ss ff; do \
+		sed -e '0,/negative_unate/s//positive_unate/' $(VIEWS_BEFORE)/kaersutite_ha_func_$$corner.lib \
+			> build/views_bad/kaersutite_ha_func_$$corner.lib; \
+	done
+	@if python3 scripts/compare_views.py $(VIEWS_BEFORE) build/views_bad > build/views_bad/compare.log; then \
+		echo "views-compare-bad-input: FAIL, the comparison passed a changed copy"; exit 1; \
+	elif grep -q "LEF pins: .* 1 differ" build/views_bad/compare.log && grep -Eq "ss arcs: .* [1-9][0-9]* differ" build/views_bad/compare.log; then \
+		echo "views-compare-bad-input: PASS, the comparison found the changed pin and arc"; \
+	else \
+		echo "views-compare-bad-input: FAIL, the comparison failed for another reason"; cat build/views_bad/compare.log; exit 1; \
+	fi
