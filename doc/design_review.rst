@@ -217,7 +217,7 @@ Release 1.3 stores a write of 0 to `STREAM_LIMIT[n]` as 1 and reports version 2 
      - Low
      - **A limit of 0 is unreachable.** From release 1.3 the comparison of a stream's live writes against a limit of 0 cannot be reached, so coverage can show a hole there and a mutant that differs only at a limit of 0 can survive.
      - The logic stays, because removing it would widen the ECO. A hole or survivor of that kind is unreachable, because the `hclk` register never stores 0 from release 1.3 on.
-     - Sign-off `mutants` and `coverage` on the patched RTL. Results: see the release 1.3 run record.
+     - Sign-off `mutants` and `coverage` on the patched RTL. In the clean run of release 1.3 (run record Release 1.3: clean sign-off run) mutants caught 96.7% of all (93.3% by the own bench) and 100% of control, with only the known survivor 17, and coverage reached 99.2% of lines and 96.4% of branches; none of the 30 drawn mutants and none of the 10 uncovered points lies in the limit logic, so this run neither shows nor rules out such a survivor.
    * - L15
      - Low
      - **`CTRL` in the reload window.** Software sets `CTRL.INGRESS_EN` = 0 to drain, and `rst_n` alone is asserted. The `clk` copies of both enables reset to 1 (`cfg_ingress_en_q`, `cfg_issue_en_q`), so headers are taken and writes issued until the reload, within 32 `clk` cycles.

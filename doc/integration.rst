@@ -3,12 +3,12 @@ Kaersutite-HA integration guide
 
 Kaersutite-HA is one slice of the inbound write path of the I/O die, built flat as `kaersutite_ha` on ASAP7. The chip takes it twelve times, once for each DDR5 channel. Each copy has the I/O agent's mesh stop on its west edge and the memory controller of its channel on its east edge, and it takes its clocks, resets, AHB-Lite registers, TAP and scan ports on its north edge. Supply comes from the bumps above it. The fields of the ports and registers are given in the interface specification (Kaersutite-HA interface) and are not repeated here.
 
-The slice is not signed off. Three releases exist, and all share one routed layout of cells and wires. Release 1.1 differs from release 1.0 only in the threshold of some standard cells, which a leakage ECO swapped to a slower one of the same footprint and pins. Release 1.2 differs from release 1.1 in the threshold of seven clock tree buffers and 22 data cells, which a clock ECO swapped to a faster one of the same footprint and pins, so that every port register of the clk tree arrives within 47.6 ps of the mean (+37.9 ps at the latest, at SS). Every pin, wire and placement figure of this guide holds for all three. On release 1.0, rebuilt from a clean checkout of commit fce221f, the whole sign-off run passed 25 checks, among them slack in every mode and corner, IR drop, DRC, LVS and equivalence, and gave SIGNOFF OPEN. Release 1.1's clean sign-off run, on release 1.0 rebuilt from commit d3c4499 and the ECO, passed the same 25 checks, the frozen layout against release 1.0 among them, and also gave SIGNOFF OPEN. Release 1.2's clean sign-off run, which rebuilt release 1.0 from commit 3091aff and applied both ECOs, gave SIGNOFF OPEN with 25 checks passed, the same checks as release 1.1 with the frozen layout against release 1.1. The timing audits `clocks`, `sdc`, `constrained` and `exceptions` cannot end within the time that a run allows on the routed layout, and checks of the constraints, of the clock tree at the port registers and of the exceptions stand in for them, as the run records Timing audits on the routed layout and Clock and exception checks on release 1.0 explain. In releases 1.0 and 1.1 the clock check finds 40 and 42 port registers (`entry_release` of the completion block, from `w_cpl_ready`) up to 52.7 ps after the mean clock arrival at SS in func, against a window of 47.6 ps, which release 1.2 mends (run records Late port registers of the clk tree: cause, and Clock skew repair of release 1.2).
+The slice is not signed off. Five releases exist. Releases 1.0 to 1.3 share one routed layout of cells and wires. Release 1.1 differs from release 1.0 only in the threshold of some standard cells, which a leakage ECO swapped to a slower one of the same footprint and pins. Release 1.2 differs from release 1.1 in the threshold of seven clock tree buffers and 22 data cells, which a clock ECO swapped to a faster one of the same footprint and pins, so that every port register of the clk tree arrives within 47.6 ps of the mean (+37.9 ps at the latest, at SS). Release 1.3 differs from release 1.2 by a functional ECO, which added 15 cells and removed 4 in the register block near the AHB pins and rerouted 45 nets, and which changes what a write of 0 to a stream limit does (section Stream limit fix). Every pin and placement figure of this guide holds for all four, and every wire figure for releases 1.0 to 1.2. Release 2.0, the compact derivative, is laid out anew (section Release 2.0). On release 1.0, rebuilt from a clean checkout of commit fce221f, the whole sign-off run passed 25 checks, among them slack in every mode and corner, IR drop, DRC, LVS and equivalence, and gave SIGNOFF OPEN. Release 1.1's clean sign-off run, on release 1.0 rebuilt from commit d3c4499 and the ECO, passed the same 25 checks, the frozen layout against release 1.0 among them, and also gave SIGNOFF OPEN. Release 1.2's clean sign-off run, which rebuilt release 1.0 from commit 3091aff and applied both ECOs, gave SIGNOFF OPEN with 25 checks passed, the same checks as release 1.1 with the frozen layout against release 1.1. The timing audits `clocks`, `sdc`, `constrained` and `exceptions` cannot end within the time that a run allows on the routed layout, and checks of the constraints, of the clock tree at the port registers and of the exceptions stand in for them, as the run records Timing audits on the routed layout and Clock and exception checks on release 1.0 explain. In releases 1.0 and 1.1 the clock check finds 40 and 42 port registers (`entry_release` of the completion block, from `w_cpl_ready`) up to 52.7 ps after the mean clock arrival at SS in func, against a window of 47.6 ps, which release 1.2 mends (run records Late port registers of the clk tree: cause, and Clock skew repair of release 1.2).
 
 Releases
 --------
 
-Take release 1.2 unless your chip needs an earlier release's timing exactly, or release 2.0 for the smaller slots. The leakage is the Liberty leakage of the slice's standard cells, the mean over each cell's states, and the SRAMs add 2.707 mW at TT to each release (estimate, typical view only).
+Take release 1.3 unless your chip needs an earlier release's timing exactly, or release 2.0 for the smaller slots, which keeps the earlier rule for a limit of 0. The leakage is the Liberty leakage of the slice's standard cells, the mean over each cell's states, and the SRAMs add 2.707 mW at TT to each release (estimate, typical view only).
 
 =========== ========== ========================== ============================ ================================
 Release     Commit     Standard cells at TT       Standard cells at SS         Worst setup, func, SS (sign-off)
@@ -17,6 +17,7 @@ Release     Commit     Standard cells at TT       Standard cells at SS         W
 1.0         c60e47b    223.1 uW                   1,561.8 uW                   +15.1 ps
 1.1         d3c4499    107.5 uW                   851.6 uW                     +15.2 ps
 1.2         b4bc60e    107.8 uW                   853.1 uW                     +15.3 ps
+1.3         2ecef46    107.8 uW                   853.2 uW                     +14.7 ps
 2.0         9644d1c    109.2 uW                   852.8 uW                     +12.4 ps
 =========== ========== ========================== ============================ ================================
 
@@ -83,7 +84,7 @@ Releases           `ID[15:8]`  Write of 0 to `STREAM_LIMIT[n]`
 
 Your driver should read `ID[15:8]` before it writes a limit of 0. On version 1 it must not write 0 while the I/O agent can still send a header of that stream. On version 2 a write of 0 is safe but does not stop the stream, because from release 1.3 on no limit value does, and a limit of 1 only lets the stream run one write at a time. A driver that reads a limit back until it equals the value written must compare against 1 after a write of 0 on version 2, or it loops for ever. Write 0xFF, not 0x100, for no limit. To drain a stream on any release, stop sending its writes to the I/O agent and wait for the completion that covers the last one. `CTRL.INGRESS_EN` = 0 stops the writes of every stream. The interface specification, sections West header and AHB-Lite registers, gives the exact behaviour.
 
-For integration nothing else changes. Release 1.3 has release 1.2's ports, pins and pin order, outline, clocks, modes, resets, port budgets, scan chains and stagger group map, and its timing models have the same arcs, so the rest of this guide holds for it as for release 1.2. The TAP's IDCODE stays 0x14B41001, because release 1.3 changes nothing else, the TAP included, and software tells release 1.3 from the earlier releases by `ID[15:8]`. A tester that reads only IDCODE cannot tell release 1.3 from release 1.2. This guide gives no timing, power or sign-off figures of release 1.3.
+For integration nothing else changes. Release 1.3 has release 1.2's ports, pins and pin order, outline, clocks, modes, resets, port budgets, scan chains and stagger group map, and its timing models have the same arcs, so the rest of this guide holds for it as for release 1.2. The TAP's IDCODE stays 0x14B41001, because release 1.3 changes nothing else, the TAP included, and software tells release 1.3 from the earlier releases by `ID[15:8]`. A tester that reads only IDCODE cannot tell release 1.3 from release 1.2. Release 1.3's clean sign-off run at commit 2ecef46 gave ``SIGNOFF OPEN`` with the same 25 checks passed as release 1.2, the frozen layout against release 1.2 among them (run record Release 1.3: clean sign-off run). Its figures equal release 1.2's within 0.6 ps and 0.01 points: func setup at SS +14.7 ps, hold at FF +18.2 ps, shift hold at FF +9.4 ps, IR drop 1.81% on VDD and 1.92% on VSS, total power 97.0 mW, and standard cells leaking 107.8 uW at TT (+0.01%). The limit registers' new paths from ``ahb_hwdata`` keep at least 241 ps of setup and 59 ps of hold in the router's extraction. ``make handoff`` writes release 1.3's views, and ``make views-compare`` finds their LEF pins and the pin directions and arcs of both timing models equal to release 1.2's.
 
 
 Outline and pins

@@ -1,9 +1,9 @@
 Kaersutite-HA releases
 ======================
 
-Each release is named by the commit of its design files. The repository has no release tags. Releases 1.0 to 1.2 share one routed layout: releases 1.1 and 1.2 have the same cells in the same places and the same wires as release 1.0, and differ from it only in cell thresholds. Release 2.0 is a new layout of the same logic in a smaller outline. The README's layout picture is release 2.0's. This page tells what each release is, how it was built and what its sign-off runs gave. The README gives the targets with the results of releases 1.2 and 2.0, and the section `Targets and results by release`_ at the end of this page gives every release's.
+Each release is named by the commit of its design files. The repository has no release tags. Releases 1.0 to 1.3 share one routed layout: releases 1.1 and 1.2 have the same cells in the same places and the same wires as release 1.0, and differ from it only in cell thresholds, and release 1.3 is release 1.2 with 15 cells added, 4 removed and 45 nets rerouted by a functional ECO. Release 2.0 is a new layout of release 1.2's logic in a smaller outline. The README's layout picture is release 2.0's. This page tells what each release is, how it was built and what its sign-off runs gave. The README gives the targets with the results of releases 1.3 and 2.0, and the section `Targets and results by release`_ at the end of this page gives every release's.
 
-No release is signed off. Only the sign-off command's ``SIGNOFF PASS`` counts, and the clean sign-off run of each release gave ``SIGNOFF OPEN`` with 25 checks passed. In every release, the four timing audits ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` are open with 'tool:' rows in ``signoff/pending``, because the command's audit runs one timing search for each of the 1,001 port bits, twice, and on the routed layout it cannot end within the hours that a whole run can be given (run record `Timing audits on the routed layout`_). A search from one port takes 14 to 19 s in func on the routed layout with every exception in force. A probe on release 1.2 with five times the time-out was stopped after 3 hours 35 minutes with func still in its first pass, and a retry of the four checks alone on release 1.2 traced 530 of the 1,001 ports of func's first pass in its hour. Own checks stand in for them: ``make constraint-check``, ``make clock-check`` and ``make exception-check``. The clock check passes on release 1.2 with nothing accepted, and fails on releases 1.0 and 1.1 on 40 and 42 ``entry_release`` registers up to 52.7 ps late at SS in func against a window of 47.6 ps (run record `Late port registers of the clk tree: cause`_). The open items are listed in the README, section Open items.
+No release is signed off. Only the sign-off command's ``SIGNOFF PASS`` counts, and the clean sign-off run of each release gave ``SIGNOFF OPEN`` with 25 checks passed. In every release, the four timing audits ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` are open with 'tool:' rows in ``signoff/pending``, because the command's audit runs one timing search for each of the 1,001 port bits, twice, and on the routed layout it cannot end within the hours that a whole run can be given (run record `Timing audits on the routed layout`_). A search from one port takes 14 to 19 s in func on the routed layout with every exception in force. A probe on release 1.2 with five times the time-out was stopped after 3 hours 35 minutes with func still in its first pass, and a retry of the four checks alone on release 1.2 traced 530 of the 1,001 ports of func's first pass in its hour. Own checks stand in for them: ``make constraint-check``, ``make clock-check`` and ``make exception-check``. The clock check passes on releases 1.2 and 1.3 with nothing accepted, and fails on releases 1.0 and 1.1 on 40 and 42 ``entry_release`` registers up to 52.7 ps late at SS in func against a window of 47.6 ps (run record `Late port registers of the clk tree: cause`_). The open items are listed in the README, section Open items.
 
 .. _Timing audits on the routed layout: ../runs/timing_audits.rst
 .. _`Late port registers of the clk tree: cause`: ../runs/clock_skew_cause.rst
@@ -65,6 +65,23 @@ Its clean run from a fresh clone at commit 3091aff took 2 hours 57 minutes with 
 
 The ECO mends the skew by faster thresholds on the builder's deep branch and leaves the tree as it is. A rebuilt tree would need a new layout.
 
+Release 1.3
+-----------
+
+:Design files: commit 2ecef46
+:Layout: ``make limit-eco`` on release 1.2's database, in ``build/flow/results/asap7/kaersutite_ha/limit``
+:Sign-off run: clean ``make signoff-limit`` at commit 2ecef46, ``SIGNOFF OPEN`` with only the four audit rows open (run record `Release 1.3: clean sign-off run`_)
+:Standard-cell leakage: 107.8 uW at TT, 853.2 uW at SS (Liberty), 0.01% over release 1.2 at TT against a bound of 1%
+
+Release 1.3 is release 1.2's routed layout after a functional ECO. From this release on, a write of 0 to a stream's limit stores 1, so that no limit can stop the slice, and ``ID[15:8]`` reads version 2 (interface specification, section AHB-Lite registers, and the design review, section Stream limit change). The change is one patch, ``eco/limit.patch``, which make applies to copies of the RTL, the reference model and the bench under ``build/limit/source``; ``rtl/``, ``tb/`` and ``model/`` keep release 1.2's files, so that releases 1.0 to 1.2 and 2.0 still rebuild byte for byte. The patched RTL is synthesized with the slice's script, and ``scripts/eco_cones.py`` finds the 34 endpoints whose function changed: bit 0 of the 32 limit registers and ``rdata_q[8]`` and ``[9]``. ``eco/limit_eco.tcl`` copies their 15-gate cones into a copy of release 1.2's routed database, removes the 4 cells that then drive nothing, places the new cells in freed fill sites near their loads with every other cell locked, reroutes the 41 nets whose pins changed and repairs only the new cells (run record `Stream limit ECO of release 1.3`_). No register is added, so the scan chains, groups and stagger map are release 1.2's.
+
+The ECO has its own sign-off configuration, ``signoff/kaersutite_ha_limit.toml``, with the slice's locked limits and design settings, the patched copy as its design, a ``[frozen]`` table against release 1.2's final DEF (ports, pins, pin order, outline, placement, clock tree, and the supply layers M8 and M9 with the vias on either side of M8, the four removed cells excepted) and its own goals (func setup at SS at least +10 ps, standard-cell leakage at most 1% above release 1.2's 0.10297 mW). ``make signoff-limit`` rebuilds releases 1.0 to 1.2 from a clean checkout, applies the patch and the ECO, and runs that configuration's whole sign-off beside ``make limit-own``, and it fails if any of them fails.
+
+Its clean run from a fresh clone at commit 2ecef46 took 2 hours 33 minutes with 8 threads, rebuilt releases 1.0 to 1.2 byte for byte, and gave ``SIGNOFF OPEN``: 25 checks passed, among them the frozen layout against release 1.2 (15 cells added, 4 removed, none moved, 45 nets rerouted), slack in every mode and corner (func setup at SS +14.7 ps), IR drop, DRC, LVS, equivalence, gate-level simulation, mutants (96.7% and 100%) and all eight goals (standard-cell leakage 0.10298 mW), with only the four audits open. Every own check of ``make limit-own`` passed, among them the patched bench, the patch's tests failing on release 1.2's RTL, the two-step proof of the layout against the patched RTL, the clock check with nothing accepted, the scan shift simulation and both IR workloads. After the run, the same clone ran the bench and the patch's tests on the final netlist (all 15 pass) and wrote release 1.3's integration views (run record `Release 1.3: clean sign-off run`_).
+
+.. _`Release 1.3: clean sign-off run`: ../runs/release_1_3.rst
+.. _`Stream limit ECO of release 1.3`: ../runs/limit_eco.rst
+
 Release 2.0
 -----------
 
@@ -95,19 +112,21 @@ Each release column names the run its figures come from:
 - release 1.0, the clean ``make signoff`` at commit fce221f (run `final_v7`_)
 - release 1.1, the clean ``make signoff-eco`` at commit d3c4499 (run `release_1_1`_)
 - release 1.2, the clean ``make signoff-clock`` at commit 3091aff (run `release_1_2`_)
+- release 1.3, the clean ``make signoff-limit`` at commit 2ecef46 (run `release_1_3`_)
 - release 2.0, the uninterrupted clean ``make signoff-compact`` at commit 9644d1c (run `release_2_0_clean`_)
 
 A figure from another run names that run after it. A new release adds one column.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 12 12 12 12 14
+   :widths: 14 14 11 11 11 11 11 14
 
    * - Target
      - Limit
      - 1.0, run `final_v7`_
      - 1.1, run `release_1_1`_
      - 1.2, run `release_1_2`_
+     - 1.3, run `release_1_3`_
      - 2.0, run `release_2_0_clean`_
      - Check
    * - Setup, func, SS
@@ -115,10 +134,12 @@ A figure from another run names that run after it. A new release adds one column
      - +15.1 ps
      - +15.2 ps
      - +15.3 ps
+     - +14.7 ps
      - +12.4 ps
      - sign-off ``slack``
    * - Hold, func, FF
      - no negative slack
+     - +18.2 ps
      - +18.2 ps
      - +18.2 ps
      - +18.2 ps
@@ -129,6 +150,7 @@ A figure from another run names that run after it. A new release adds one column
      - +0.58 ns
      - +0.58 ns
      - +0.58 ns
+     - +0.58 ns
      - +0.60 ns
      - sign-off ``slack``
    * - Hold, shift, FF
@@ -136,10 +158,12 @@ A figure from another run names that run after it. A new release adds one column
      - +9.5 ps
      - +9.4 ps
      - +9.4 ps
+     - +9.4 ps
      - +6.5 ps
      - sign-off ``slack``
    * - Setup, capture, SS
      - no negative slack at 10 ns
+     - +0.58 ns
      - +0.58 ns
      - +0.58 ns
      - +0.58 ns
@@ -150,12 +174,14 @@ A figure from another run names that run after it. A new release adds one column
      - +18.2 ps
      - +18.2 ps
      - +18.2 ps
+     - +18.2 ps
      - +12.2 ps
      - sign-off ``slack``
    * - Port registers around the mean clock arrival, every clock, mode and corner
      - within 5% of the period or 30 ps
      - 40 registers up to 52.7 ps out of 47.6 ps at SS in func (run `release_1_2`_, project build)
      - 42 registers up to 52.7 ps out of 47.6 ps at SS in func
+     - every one within, latest +37.9 ps of 47.6 ps at SS in func
      - every one within, latest +37.9 ps of 47.6 ps at SS in func
      - every one within, latest +41.5 ps of 47.6 ps at SS in func (after the clock repair)
      - ``make clock-check``
@@ -164,32 +190,37 @@ A figure from another run names that run after it. A new release adds one column
      - 57.2 ps (64.1 ps at SS), run `stand_in_checks`_
      - 57.2 ps (64.1 ps at SS, run `clock_eco`_)
      - 57.2 ps (64.1 ps at SS)
+     - 57.2 ps (64.1 ps at SS)
      - 58.9 ps (67.7 ps at SS)
      - ``make clock-check``
    * - Standard-cell leakage, TT
-     - release 1.1 at least 30% under release 1.0; release 1.2 at most 1% over release 1.1; release 2.0 at most 5% over release 1.2
+     - release 1.1 at least 30% under release 1.0; release 1.2 at most 1% over release 1.1; release 1.3 at most 1% over release 1.2; release 2.0 at most 5% over release 1.2
      - 223.1 uW, run `leakage_eco`_
      - 107.5 uW (51.8% less), run `leakage_eco`_
      - 107.8 uW (+0.21%), run `clock_eco`_
+     - 107.8 uW (+0.01% over release 1.2)
      - 109.2 uW (+1.29% over release 1.2), run `release_2_0_clean`_
-     - ``make eco-leakage``, ``make clock-leakage`` (Liberty)
+     - ``make eco-leakage``, ``clock-leakage``, ``limit-leakage`` (Liberty)
    * - Standard-cell leakage, SS
      - release 1.1 at least 30% under release 1.0
      - 1,561.8 uW, run `leakage_eco`_
      - 851.6 uW (45.5% less), run `leakage_eco`_
      - 853.1 uW (+0.18%), run `clock_eco`_
+     - 853.2 uW (+0.01%)
      - 852.8 uW (-0.04% against release 1.2)
-     - ``make eco-leakage``, ``make clock-leakage`` (Liberty)
+     - ``make eco-leakage``, ``clock-leakage``, ``limit-leakage`` (Liberty)
    * - Leakage of the workload, TT
      - none
      - 2.916 mW
      - 2.810 mW (standard cells 0.103 mW)
      - 2.810 mW (standard cells 0.1030 mW, +0.13%)
+     - 2.810 mW (standard cells 0.1030 mW, goal at most 0.1040 mW)
      - 2.810 mW (standard cells 0.1031 mW, goal at most 0.1081 mW)
      - sign-off ``power``
    * - Power, functional workload
      - none
      - 97.4 mW at TT
+     - 97.0 mW at TT
      - 97.0 mW at TT
      - 97.0 mW at TT
      - 96.2 mW at TT
@@ -199,10 +230,12 @@ A figure from another run names that run after it. A new release adds one column
      - 95,039 synthesized at 200 entries
      - same netlist
      - same netlist
+     - 95,083 synthesized from the patched RTL
      - same netlist
      - sign-off ``size``
    * - Die area
      - 43,460 to 43,466 um2; release 2.0 at most 39,116 um2
+     - 43,463 um2
      - 43,463 um2
      - 43,463 um2
      - 43,463 um2
@@ -213,6 +246,7 @@ A figure from another run names that run after it. A new release adds one column
      - not applicable
      - 0 cells added, removed or moved, 17,014 resized, 0 nets rerouted
      - 0 cells added, removed or moved, 29 resized (7 of them clock buffers, excepted), 0 nets rerouted
+     - 15 cells added, 4 removed (excepted), 0 moved or resized, 45 nets rerouted
      - ports, pin order and logic as release 1.2 (3 of 3)
      - sign-off ``frozen``
    * - Sustained throughput
@@ -220,6 +254,7 @@ A figure from another run names that run after it. A new release adds one column
      - 2.0
      - same RTL
      - same RTL
+     - 2.0 cycles per line
      - same RTL
      - bench ``+test=workload``
    * - Header to first east beat
@@ -227,6 +262,7 @@ A figure from another run names that run after it. A new release adds one column
      - 9
      - same RTL
      - same RTL
+     - 9 cycles
      - same RTL
      - bench ``+test=latency``
    * - Ack to ordered completion
@@ -234,6 +270,7 @@ A figure from another run names that run after it. A new release adds one column
      - 4
      - same RTL
      - same RTL
+     - 4 cycles
      - same RTL
      - bench ``+test=latency``
    * - SLVT share
@@ -241,10 +278,12 @@ A figure from another run names that run after it. A new release adds one column
      - 8.0%
      - 2.5%
      - 2.5%
+     - 2.5%
      - 2.6%
      - ``scripts/slvt_share.py`` on the final DEF
    * - Hold buffers
      - under 7% of cell area
+     - 6.06%
      - 6.06%
      - 6.06%
      - 6.06%
@@ -256,16 +295,19 @@ A figure from another run names that run after it. A new release adds one column
      - 25.8, 24.6, 24.6, 24.9%
      - 25.8, 24.6, 24.6, 24.9%
      - 25.8, 24.6, 24.6, 24.9%
+     - 25.8, 24.6, 24.6, 24.9%
      - ``make check-groups``
    * - Group shift edge separation
      - at least 1 ns, SS and FF
      - 2,247 ps at SS, 1,104 ps at FF
      - 2,247 ps at SS, 1,104 ps at FF
      - 2,264 ps at SS, 1,110 ps at FF
+     - 2,264.4 ps at SS, 1,109.5 ps at FF
      - 2,271 ps at SS, 1,114 ps at FF
      - ``make stagger-report``
    * - Static IR drop, functional
      - 2.4% per rail
+     - 1.81% VDD, 1.92% VSS
      - 1.81% VDD, 1.92% VSS
      - 1.81% VDD, 1.92% VSS
      - 1.81% VDD, 1.92% VSS
@@ -276,10 +318,12 @@ A figure from another run names that run after it. A new release adds one column
      - 1.40% VDD, 1.83% VSS
      - 1.40% VDD, 1.82% VSS
      - 1.40% VDD, 1.82% VSS
+     - 1.40% VDD, 1.82% VSS
      - 1.42% VDD, 1.98% VSS
      - ``make functional-ir``
    * - Static IR drop, shift
      - 2.4% per rail
+     - 0.20% VDD, 0.22% VSS
      - 0.20% VDD, 0.22% VSS
      - 0.20% VDD, 0.22% VSS
      - 0.20% VDD, 0.22% VSS
@@ -290,10 +334,12 @@ A figure from another run names that run after it. A new release adds one column
      - 93.3% and 100%
      - 93.3% and 100%
      - 93.3% and 100%; 96.7% and 100% with the stagger extra bench (run `bench_stagger`_)
+     - 96.7% (93.3% by the own bench), 100%
      - 96.7% and 100% (with the stagger extra bench)
      - sign-off ``mutants``
    * - Scan shift simulation
      - every bit of 16 chains
+     - passes
      - passes
      - passes
      - passes
@@ -305,12 +351,14 @@ A figure from another run names that run after it. A new release adds one column
      - passes
      - passes
      - passes
+     - passes
      - ``make xcheck``, final netlist
    * - Random-start resets
      - every start passes
      - 17 of 17 (RTL; run `release_1_1`_, whose RTL is release 1.0's)
      - same RTL, 17 of 17
      - same RTL, 17 of 17
+     - 17 of 17 (patched RTL)
      - 17 of 17
      - ``make reset-random``
    * - Constraints on the routed layout
@@ -318,11 +366,13 @@ A figure from another run names that run after it. A new release adds one column
      - clean in 3 modes at 3 corners
      - clean in 3 modes at 3 corners
      - clean in 3 modes at 3 corners
+     - clean in 3 modes at SS, FF and TT
      - clean in 3 modes at 3 corners
      - ``make constraint-check``
    * - Exceptions matching paths
      - every one
      - 23 of 23, run `stand_in_checks`_
+     - 23 of 23
      - 23 of 23
      - 23 of 23
      - 23 of 23
@@ -332,9 +382,11 @@ A figure from another run names that run after it. A new release adds one column
      - proved
      - proved
      - proved
+     - proved against the patched RTL
      - proved
      - sign-off ``equiv`` and ``rtl``, ``make equivalence-eco``
    * - DRC and LVS
+     - clean
      - clean
      - clean
      - clean
@@ -346,14 +398,16 @@ A figure from another run names that run after it. A new release adds one column
      - 0 violations, 18 edges over capacity
      - 0 violations, wires of release 1.0
      - 0 violations, wires of release 1.0
+     - 0 violations, release 1.0's wires but 45 rerouted nets, 15 edges over capacity in the ECO's global route
      - 0 violations, 40 edges over capacity
      - ``make check-route``, flow log, sign-off ``routing``
 
-The SRAM power and every IR figure rest on typical-only SRAM models and are estimates. The functional workload is the heavier of the two. The standard-cell leakage figures are the Liberty leakage of the standard cells, without the SRAMs' 2.707 mW, from ``make leakage-report`` and ``make leakage-compare`` (runs `leakage_eco`_, `clock_eco`_ and, for release 2.0, `release_2_0_clean`_). The clock check figures of releases 1.0 and 1.1 come from ``make clock-check`` on their layouts as rebuilt in the project's build (runs `stand_in_checks`_, `clock_eco`_ and `release_1_2`_), which are byte for byte those of the clean runs. Release 1.1's clean run gave the same 42 registers.
+The SRAM power and every IR figure rest on typical-only SRAM models and are estimates. The functional workload is the heavier of the two. The standard-cell leakage figures are the Liberty leakage of the standard cells, without the SRAMs' 2.707 mW, from ``make leakage-report`` and ``make leakage-compare`` (runs `leakage_eco`_, `clock_eco`_, for release 1.3 `release_1_3`_ and for release 2.0 `release_2_0_clean`_). The clock check figures of releases 1.0 and 1.1 come from ``make clock-check`` on their layouts as rebuilt in the project's build (runs `stand_in_checks`_, `clock_eco`_ and `release_1_2`_), which are byte for byte those of the clean runs. Release 1.1's clean run gave the same 42 registers.
 
 .. _final_v7: ../runs/final_v7.rst
 .. _release_1_1: ../runs/release_1_1.rst
 .. _release_1_2: ../runs/release_1_2.rst
+.. _release_1_3: ../runs/release_1_3.rst
 .. _release_2_0_clean: ../runs/release_2_0_clean.rst
 .. _leakage_eco: ../runs/leakage_eco.rst
 .. _clock_eco: ../runs/clock_eco.rst

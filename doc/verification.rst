@@ -554,3 +554,29 @@ Check                              Result on the 1.2 layout
 ================================== ===========================================================
 
 The sign-off run's own bench, gate-level, equivalence and mutant checks passed on the 1.2 layout in the same run, as `runs/release_1_2.rst` gives.
+
+Release 1.3
+-----------
+
+Release 1.3 changes the RTL, so its bench changes too. Both changes are one patch, ``eco/limit.patch``, which ``make limit-source`` applies to copies under ``build/limit/source``; ``tb/`` and ``rtl/`` keep release 1.2's files. The patch changes three expectations of the bench (the ``ID`` version at bring-up and in the AHB test, and ``set_limit``, which hands a written 0 to the model as 1) and adds three tests. The sign-off command runs at most 12 bench runs, so the run ``ahb`` also runs ``limit_read`` and ``id_version``, and the run ``full`` also runs ``limit_zero``. Each test can also run alone.
+
+=============== ============================================================================
+Test            What it checks
+=============== ============================================================================
+``limit_read``  Reset values; a write of 0 on every stream reads 1; ten values rotated over
+                the 32 streams, 0, 0x100 and 0xFFFFFF00 reading 1, 0x1FF reading 0xFF and
+                0x101 reading 1; reads right after a write with 0 to 2 idle cycles; a
+                write of 0 while ``hresetn`` is low and at each hclk offset 0 to 4 after it
+``limit_zero``  A stream at limit 4 with four live writes and a waiting header written
+                with 0, whose waiting write goes east only after the last live write
+                completes; ``rst_n`` alone with a stream at a written 0, then traffic at
+                the reloaded limit; one stream and then every stream written with 0 under
+                random traffic with back-pressure, at most one write issued and live and
+                three taken for each stream, and no stop for 4,000 cycles
+``id_version``  ``ID`` reads version 2 after bring-up, with ``rst_n`` low and after
+                ``hresetn``
+=============== ============================================================================
+
+The bench reads the ports and the reference model only, because the sign-off command refuses a bench that reaches inside the design. The clk side's copy of the limits and the allocation in the input stage are therefore not watched directly. The model's rule on writes issued and live at the east port stands in for the allocation rule, and a copy of 0 shows as the stop that ``limit_zero`` times out on.
+
+On release 1.2's RTL the three tests fail (``make limit-bench-old``): ``limit_zero`` on its time-out, ``limit_read`` on a readback of 0 and ``id_version`` on version 1. The 12 runs and the three tests pass on the patched RTL (``make limit-bench``) and on the ECO's final netlist without delays (``make limit-netlist-bench``). The sign-off command's bench, coverage, gate-level and mutant checks run on the patched copy, as the run record of release 1.3 gives.

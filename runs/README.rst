@@ -23,6 +23,8 @@ compact_route     routed ECO    +12.3 [11]_ 0        +5.8 [11]_  40 edges  0   1
 release_2_0       sign-off      +20.6 [13]_ 0        +12.2 [13]_ 40 edges  0   20,046
 leakage_2_0       leakage swap  +9.2 [14]_  0        +13.1 [14]_ 40 edges  0   20,046
 release_2_0_clean sign-off      +12.4 [15]_ 0        +12.2 [15]_ 40 edges  0   20,046
+limit_eco         functional    +8.3 [16]_  0        +9.5 [16]_  15 edges  0   20,300
+release_1_3       sign-off      +14.7 [17]_ 0        +18.2 [17]_ 15 edges  0   20,300
 ================= ============= =========== ======== =========== ========= === ============
 
 .. [1] Synthesized standard cells with scan flops, before placement repair.
@@ -40,5 +42,7 @@ release_2_0_clean sign-off      +12.4 [15]_ 0        +12.2 [15]_ 40 edges  0   2
 .. [13] From release 2.0's first sign-off run after its leakage swap and clock repair (`release_2_0`), SIGNOFF FAIL on the leakage goal and the record check. Shift hold was +6.5 ps at FF.
 .. [14] The router's timing in the swap's own session, func at SS and FF, after the derivative's guarded swap at 10 ps on the first build's routed database; the record also gives the swap at 30, 20, 15 and 12 ps and a flow from release 1.2's netlist, none kept. Shift hold was +5.8 ps at FF.
 .. [15] From the uninterrupted clean `make signoff-compact` run at commit 9644d1c (`release_2_0_clean`), SIGNOFF OPEN with only the four audits open. Shift hold was +6.5 ps at FF.
+.. [16] The router's timing in the stream limit ECO's own session, func at SS and FF with the flow's constraints, after the repair of the new cells in the clean run at commit 2ecef46; release 1.2's database read the same there. Overflow is that of the ECO's incremental global route, which keeps release 1.0's wires but for 41 nets.
+.. [17] From the clean `make signoff-limit` run at commit 2ecef46 (`release_1_3`), SIGNOFF OPEN with only the four audits open. Shift hold was +9.4 ps at FF.
 
-The record `route_congestion` is the global route of the layout of commit 61fdb2d with the new derates, judged by its overflow and the router's DRC after detailed routing; its slack was not recorded. The records `route_congestion` and `timing_audits` give the global route overflow and the cost of the timing audits, with the probe runs behind them. The record `stand_in_checks` gives the clock and exception checks on release 1.0, `leakage_eco` the leakage analysis and the threshold swap of release 1.1, whose wires, overflow and area are release 1.0's, `clock_skew_cause` the trace of the late port registers, and `clock_eco` the clock ECO of release 1.2, whose wires are release 1.0's too. The record `bench_stagger` gives the test that catches the stuck stagger step, first in the locked bench and withdrawn, then as an extra bench. The records `compact_floorplan` and `compact_route` give the compact derivative's global routes, the changes judged at them, the layout from the synthesized netlist that failed the frozen logic check and missed shift setup, and the layout from release 1.0's routed netlist that release 2.0 is built by. The record `release_2_0` gives release 2.0's first build, its sign-off run and own checks, which missed the leakage goal, `leakage_2_0` the leakage analysis, the swap margins tried and the correlation of the router's extraction with sign-off's that the derivative's swap settings rest on, and `release_2_0_clean` the uninterrupted clean build and sign-off run of release 2.0 with a table against release 1.2.
+The record `route_congestion` is the global route of the layout of commit 61fdb2d with the new derates, judged by its overflow and the router's DRC after detailed routing; its slack was not recorded. The records `route_congestion` and `timing_audits` give the global route overflow and the cost of the timing audits, with the probe runs behind them. The record `stand_in_checks` gives the clock and exception checks on release 1.0, `leakage_eco` the leakage analysis and the threshold swap of release 1.1, whose wires, overflow and area are release 1.0's, `clock_skew_cause` the trace of the late port registers, and `clock_eco` the clock ECO of release 1.2, whose wires are release 1.0's too. The record `bench_stagger` gives the test that catches the stuck stagger step, first in the locked bench and withdrawn, then as an extra bench. The records `compact_floorplan` and `compact_route` give the compact derivative's global routes, the changes judged at them, the layout from the synthesized netlist that failed the frozen logic check and missed shift setup, and the layout from release 1.0's routed netlist that release 2.0 is built by. The record `release_2_0` gives release 2.0's first build, its sign-off run and own checks, which missed the leakage goal, `leakage_2_0` the leakage analysis, the swap margins tried and the correlation of the router's extraction with sign-off's that the derivative's swap settings rest on, and `release_2_0_clean` the uninterrupted clean build and sign-off run of release 2.0 with a table against release 1.2. The record `limit_eco` gives release 1.3's patch, the cone search, the functional ECO on release 1.2's database with its cells, nets and slack before and after, and its proofs, and `release_1_3` its clean build and sign-off run with a table against release 1.2.

@@ -66,3 +66,20 @@ kaersutite_ha_eco,setup_slack_ns,0.015235
 kaersutite_ha_eco,standard_cell_leakage_mw,0.102846
 kaersutite_ha_eco,synth_cells,95039
 kaersutite_ha_eco,wire_length_um,1.04469e+06
+kaersutite_ha_limit,bench_ack_to_completion_cycles,4
+kaersutite_ha_limit,bench_cycles,7143
+kaersutite_ha_limit,bench_cycles_per_line,2
+kaersutite_ha_limit,bench_header_to_data_cycles,9
+kaersutite_ha_limit,bench_same_line_cycles_per_line,2
+kaersutite_ha_limit,bench_window_end_ns,6262.6
+kaersutite_ha_limit,bench_window_start_ns,1502.6
+kaersutite_ha_limit,cell_area_um2,20300.3
+kaersutite_ha_limit,core_area_um2,41575.7
+kaersutite_ha_limit,die_area_um2,43463
+kaersutite_ha_limit,hold_slack_ns,0.009441
+kaersutite_ha_limit,period_ns,0.952
+kaersutite_ha_limit,power_mw,96.9816
+kaersutite_ha_limit,setup_slack_ns,0.014664
+kaersutite_ha_limit,standard_cell_leakage_mw,0.102983
+kaersutite_ha_limit,synth_cells,95083
+kaersutite_ha_limit,wire_length_um,1.04494e+06
