@@ -4,9 +4,9 @@ Kaersutite-HA is one inbound write-ordering home agent slice of a server I/O die
 
 **Status: not signed off.** Each release's clean sign-off run gave `SIGNOFF OPEN`, with 25 checks passed and four timing audits open. The figures here come from the clean sign-off runs at commits 2ecef46 (release 1.3, run [release_1_3](runs/release_1_3.rst)) and 9644d1c (release 2.0, run [release_2_0_clean](runs/release_2_0_clean.rst)), unless a run is named in brackets. [doc/releases.rst](doc/releases.rst) gives them for every release.
 
-![Routed layout of release 2.0](runs/layout_2_0.png)
+![Routed layout of release 1.3](runs/layout_1_3.png)
 
-This is release 2.0's routed layout, from run `release_2_0_clean`. Releases 1.0 to 1.3 share the layout of [runs/layout.png](runs/layout.png): releases 1.1 and 1.2 differ from 1.0 only in cell thresholds, and release 1.3 adds 15 cells and removes 4 near the AHB pins ([limit_eco](runs/limit_eco.rst)).
+This is release 1.3's routed layout, drawn by `make final-pictures FLOW_VARIANT=limit LAYOUT_PICTURE=runs/layout_1_3.png` in the clone of run `release_1_3` after the run. Releases 1.0 to 1.2 share it ([runs/layout.png](runs/layout.png)): releases 1.1 and 1.2 differ from 1.0 only in cell thresholds, and release 1.3 adds 15 cells and removes 4 near the AHB pins ([limit_eco](runs/limit_eco.rst)). Release 2.0's layout, from run `release_2_0_clean`, is [runs/layout_2_0.png](runs/layout_2_0.png).
 
 ## Targets and results
 
