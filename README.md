@@ -60,7 +60,7 @@ A slack limit allows no negative slack. A bare check name is a sign-off check. S
 | 1.3 | 1.2's layout after a functional ECO: a written stream limit of 0 stores 1, ID version 2 | 2ecef46 | SIGNOFF OPEN | [release_1_3](runs/release_1_3.rst), [limit_eco](runs/limit_eco.rst) |
 | 2.0 | Compact derivative, 1.0's routed netlist in a 10.7% smaller outline, own swap margins, 1.2's clock repair | 9644d1c | SIGNOFF OPEN | [release_2_0_clean](runs/release_2_0_clean.rst), first build [release_2_0](runs/release_2_0.rst) |
 
-Release 1.3 meets every target of its table, and only the four timing audits stay open, as for every release. Commits after 2ecef46 add two own checks, the bench on the final netlist and the comparison of the integration views, which ran on the clean run's build afterwards, and the records and documents; the make include that gained them is the only other file changed.
+Release 1.3 meets every target of its table, and only the four timing audits stay open, as for every release. Commits after 2ecef46 add two own checks, the bench on the final netlist and the comparison of the integration views, which ran on the clean run's build afterwards, and the records and documents; besides those, only the two make includes that gained the checks and the comparison script changed.
 
 ## Using the repository
 
