@@ -65,7 +65,7 @@ The whole ``signoff run signoff/kaersutite_ha_limit.toml -j 8 --record`` ran fro
    N/A   record       17 figures were written to runs/signoff.csv, not compared
    SIGNOFF OPEN kaersutite_ha_limit (not signed off): 25 passed; open: clocks, sdc, constrained, exceptions; not applicable: antenna, rebuilt, levels, faults, record
 
-Every check but the four timing audits passed, and the verdict is ``SIGNOFF OPEN``: all that failed stands on the pending list under its 'tool:' row, as in every release. The audits started at about 15:23 UTC and each had its full hour. The frozen check held ports, pins, pin order, outline, placement, clock tree and the layers V7, M8, V8, M9 and V9 to release 1.2's final DEF with 0 changes beyond the four removed cells of its ``except`` list, and counted 15 cells added, 4 removed, 0 resized, 0 moved and 45 nets rerouted. The bench passed its 12 runs on the patched copy with the new tests folded into ``ahb`` and ``full``. Mutants caught 29 of 30 (96.7%, 93.3% by the slice's own bench alone, which binds at a release) and 20 of 20 control mutants; the one survivor is survivor 17 of the earlier releases, the payload SRAM clocked on the falling edge. Coverage reached 99.2% of lines and 96.4% of branches. All eight goals passed: func setup at SS +14.7 ps against 10 ps, and standard-cell leakage 0.10298 mW against 0.10400 mW. The worst func setup path at SS is ``w_cpl_ready`` to ``u_completion.w_cpl_valid``, as in release 1.2, which read +15.3 ps there. The ECO changes no cell of that path, and the 0.6 ps difference was not traced. With ``--record`` the command wrote the 17 main figures of ``kaersutite_ha_limit`` to ``runs/signoff.csv`` and compared none.
+Every check but the four timing audits passed, and the verdict is ``SIGNOFF OPEN``: all that failed stands on the pending list under its 'tool:' row, as in every release. The audits started at about 15:23 UTC and each had its full hour. The frozen check held ports, pins, pin order, outline, placement, clock tree and the layers V7, M8, V8, M9 and V9 to release 1.2's final DEF with 0 changes beyond the four removed cells of its ``except`` list, and counted 15 cells added, 4 removed, 0 resized, 0 moved and 45 nets rerouted. The bench passed its 12 runs on the patched copy with the new tests folded into ``ahb`` and ``full``. Mutants caught 29 of 30 (96.7%, 93.3% by the slice's own bench alone, which binds at a release) and 20 of 20 control mutants; the one survivor is survivor 17 of the earlier releases, the payload SRAM clocked on the falling edge. Coverage reached 99.2% of lines and 96.4% of branches. All eight goals passed: func setup at SS +14.7 ps against 10 ps, and standard-cell leakage 0.10298 mW against 0.10400 mW. The worst func setup path at SS is ``w_cpl_ready`` to ``u_completion.w_cpl_valid``, as in release 1.2, which read +15.3 ps there. The ECO changes no cell of that path, and the 0.6 ps difference was not traced. With ``--record`` the command wrote the 17 main figures of ``kaersutite_ha_limit`` to ``runs/signoff.csv`` and compared none; the partial run below compared them.
 
 Own checks
 ----------
@@ -102,6 +102,14 @@ Random-start resets         17 of 17, on the patched RTL and bench
 Leakage                     standard cells 107.77 uW at TT against release 1.2's 107.76 uW, +0.01%
                             (bound +1%); 853.21 uW at SS
 =========================== ======================================================================
+
+A second run in the same clone, ``signoff run signoff/kaersutite_ha_limit.toml --only bench,size,placement,routing,power,parasitics,corners,slack,goals,record -j 8`` with its own ``--out`` (16:36 to 17:06 UTC, at commit 17d4404 with the recorded ``runs/signoff.csv``), compared the recorded figures:
+
+.. code-block:: text
+
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PARTIAL kaersutite_ha_limit (not signed off): 10 passed; not run: lock, design, coverage, mutants, ...
 
 The stagger group map that ``make limit-stagger-map`` wrote (``handoff/limit/stagger_group_map.tsv``) has release 1.2's body, line for line; only its header, which names the run and the DEF, differs.
 
