@@ -156,7 +156,7 @@ In `func` and capture every group clock mux passes `clk`. In shift the mux of gr
 Resets
 ------
 
-Each reset is asserted asynchronously and clears its domain at once. The release of `rst_n` and `hresetn` goes through a two-stage synchronizer, and the domain leaves reset on the second edge of its clock after the port rises. `trst_n` has no synchronizer and clears the TAP flops directly, so you must release it while `tck` is stopped.
+Each reset is asserted asynchronously. On `rst_n` and `hresetn` the ready, valid, last and credit outputs of the domain go to their reset values at once, and the domain's flops clear at its next clock edge. The release of `rst_n` and `hresetn` goes through a two-stage synchronizer, and the domain leaves reset on the second edge of its clock after the port rises. `trst_n` has no synchronizer and clears the TAP flops directly, so you must release it while `tck` is stopped.
 
 =========== ======== ================ ================================================================================
 Reset       Domain   Minimum length   What it does

@@ -102,7 +102,7 @@ Bits         Field   Meaning
 95:91        stream  Stream of the write
 ============ ======= ====================================================================
 
-The poison bit of a beat is set when the header's poison bit was set, or when the write buffer copy of that beat had an error in one of its 64-bit words that the SEC-DED code could not correct. The memory controller must store such a beat as poisoned and still return its ack. A single-bit error in a word is corrected, and the beat goes east with correct data.
+The poison bit of a beat is set when the header's poison bit was set, or when the write buffer copy of that beat had an error in one of its 64-bit words that the SEC-DED code could not correct. The memory controller must store such a beat as poisoned and still return its ack. The data of a word with an uncorrectable error is undefined, and the other words of the beat go east corrected. A single-bit error in a word is corrected, and the beat goes east with correct data.
 
 Writes to the same line leave in the order of their headers. Writes to different lines may leave in any order. A write reaches the east port at least 8 cycles after its header, and at most 10 cycles after it when beat 0 transfers with the header and beat 1 in the next cycle, the line has no earlier live write, the scheduler is idle and `e_req_ready` is high (`header_to_data_cycles`: from the header's transfer cycle to the cycle in which its beat 0 is first valid).
 
@@ -143,7 +143,7 @@ The slice takes and issues one full-line write every two cycles, 33.6 GB/s at 1.
 Resets
 ------
 
-Each reset is asserted asynchronously and leaves its domain two cycles of that domain's clock after the port rises, because the release goes through a two-stage synchronizer. The domain counts as in reset until then.
+Each reset is asserted asynchronously. `rst_n` and `hresetn` leave their domains two cycles of that domain's clock after the port rises, because the release goes through a two-stage synchronizer, and the domain counts as in reset until then. `trst_n` has no synchronizer and clears the TAP at once, so it must be released while `tck` is stopped.
 
 ========== =========== ================ ================================================================
 Reset      Domain      Minimum length   What it does
@@ -153,7 +153,7 @@ Reset      Domain      Minimum length   What it does
 `trst_n`   `tck`       2 `tck` cycles   Puts the TAP in Test-Logic-Reset, selects IDCODE and clears `TESTCFG`
 ========== =========== ================ ================================================================
 
-While the `clk` domain is in reset, `w_hdr_ready`, `w_beat_ready`, `w_cpl_valid`, `e_req_valid`, `e_req_last` and `w_credit` are low, and acks are ignored. `e_req_last` stays low after reset until the first beat of the first write is presented. A write is taken in the first cycle in which `w_hdr_ready` is high after reset. The I/O agent's credit count and the memory controller's write path must be reset with `rst_n`.
+While the `clk` domain is in reset, `w_hdr_ready`, `w_beat_ready`, `w_cpl_valid`, `e_req_valid`, `e_req_last` and `w_credit` are low, and acks are ignored. An ack sampled at the first or second `clk` edge after `rst_n` rises is ignored. `w_hdr_ready` and `w_beat_ready` rise after the third edge, so the first header and beat transfer at the fourth edge at the earliest. `e_req_last` stays low after reset until the first beat of the first write is presented. A write is taken in the first cycle in which `w_hdr_ready` is high after reset. The I/O agent's credit count and the memory controller's write path must be reset with `rst_n`.
 
 A reset of one domain alone leaves the other domains running. After `rst_n` alone the `clk` domain loads `CTRL` and `STREAM_LIMIT` again from the AHB registers within 32 `clk` cycles after it leaves reset, and takes headers in the meantime with the reset values (both enables set, every limit 255). In that window headers are taken and writes issued even when `CTRL` holds 0, and a stream can take more writes than its stored limit. To keep ingress stopped across `rst_n`, the I/O agent must hold its headers back until 32 `clk` cycles after the `clk` domain has left reset. After `hresetn` alone the AHB registers hold their reset values, and the `clk` domain takes them within 32 `clk` cycles after `hclk` leaves reset. Traffic in the `clk` domain continues across an `hresetn`, and counters keep their values.
 
@@ -164,7 +164,7 @@ The slave takes no address phase while the `hclk` domain is in reset. If the bus
 AHB-Lite registers
 ------------------
 
-The slave takes 32-bit accesses (`ahb_hsize` = 2) to word-aligned addresses. Any other size, an unaligned address or an unmapped address gives an ERROR response (two cycles, `ahb_hresp` high, `ahb_hreadyout` low then high), and a write then changes nothing. `ahb_hburst` and `ahb_hprot` are not used. Registers marked `clk` are read from the `clk` domain through a handshake, so their reads take wait states (at most 16 `hclk` cycles). A read or write of a `clk` register while the `clk` domain is in reset gives an ERROR response.
+The slave takes 32-bit accesses (`ahb_hsize` = 2) to word-aligned addresses. Any other size, an unaligned address or an unmapped address gives an ERROR response (two cycles, `ahb_hresp` high, `ahb_hreadyout` low then high), and a write then changes nothing. A write to a read-only register changes nothing and gets the response that a read of it would get. `ahb_hburst` and `ahb_hprot` are not used. Registers marked `clk` are read from the `clk` domain through a handshake, so their reads take wait states (at most 16 `hclk` cycles). Writes of `hclk` registers wait while a transfer to the `clk` domain is in flight, also at most 16 `hclk` cycles. A read or write of a `clk` register while the `clk` domain is in reset gives an ERROR response.
 
 ========= ======================== ====== ======= ============ ================================================
 Address   Register                 Access Domain  Reset        Fields
@@ -176,7 +176,7 @@ Address   Register                 Access Domain  Reset        Fields
 0x010     `COUNT_CLEAR`            WO     hclk    0            Write 1 to clear: [0] corrected, [1] uncorrectable, [2] conflict, [3] dropped ack. Reads 0
 0x020     `ECC_CORRECTED`          RO     clk     0            [15:0] words with a corrected single-bit error
 0x024     `ECC_UNCORRECTABLE`      RO     clk     0            [15:0] words with an uncorrectable error
-0x028     `CONFLICT_COUNT`         RO     clk     0            [15:0] writes that found a live earlier write to their line
+0x028     `CONFLICT_COUNT`         RO     clk     0            [15:0] writes that, when allocated, found the latest earlier write to their line still live
 0x02C     `ACK_DROPPED`            RO     clk     0            [15:0] acks dropped
 0x100     `STREAM_LIMIT[0..31]`    RW     hclk    0xFF         [7:0] most live writes of stream n, at 0x100 + 4n. A write of 0 stores 1 from release 1.3
 ========= ======================== ====== ======= ============ ================================================
@@ -189,7 +189,7 @@ A write to `STREAM_LIMIT[n]` stores bits 7:0 of `ahb_hwdata` and ignores bits 31
 
 A write to `CTRL`, `STREAM_LIMIT`, `ECC_INJECT` or `COUNT_CLEAR` reaches the `clk` domain within 32 `clk` cycles after its data phase ends. The `clk` domain copies the stored AHB registers, never the write data, both after a write and in the reload after `rst_n`. From release 1.3 on it therefore never holds a limit of 0 once both resets have been applied. After a `STREAM_LIMIT` write, a header of that stream allocated in this window may be judged against the old or the new limit, and a header that still waits when the new limit arrives is judged against the new one. A new limit never discards a live write. After `rst_n` alone the `clk` domain runs with limit 255 until it reloads the stored limits (see Resets). In releases 1.0 to 1.2 and 2.0 a stored 0 returns with the reload. Writes of that stream allocated under limit 255 complete normally, and the next header of it waits as at any limit of 0.
 
-`ECC_INJECT` corrupts the next beat accepted at `w_beat` once the request has reached the `clk` domain. A single-bit request flips bit 0 of the beat's first 64-bit word after encoding, and a double-bit request flips bits 0 and 1. Setting both bits acts as a double-bit request. The single-bit error is corrected on the way east and counted, and the completion of that write has `corrected` set. The double-bit error is counted, the beat goes east with its poison bit set, and the completion has `uncorrected` set.
+`ECC_INJECT` corrupts the next beat accepted at `w_beat` once the request has reached the `clk` domain. A single-bit request flips bit 0 of the beat's first 64-bit word after encoding, and a double-bit request flips bits 0 and 1. Setting both bits acts as a double-bit request. The single-bit error is corrected on the way east and counted, and the completion of that write has `corrected` set. The double-bit error is counted, the beat goes east with its poison bit set, and the completion has `uncorrected` set. A write of 0 requests nothing. It leaves in place a request that has reached the `clk` domain, and cancels one that still waits on the `hclk` side while the `clk` domain is in reset.
 
 An `ECC_INJECT` or `COUNT_CLEAR` request that has not reached the `clk` domain when `rst_n` is asserted is either lost or applied after the reset, so software must repeat it after a `clk` reset. When an AHB access and a `clk` reset meet, the access either completes with its normal response before the reset reaches the handshake, or gets an ERROR response. It never waits for the end of the reset.
 
@@ -206,7 +206,7 @@ TESTCFG     1000    2 bits            [0] test mode, [1] stagger on. Updated in 
 BYPASS      1111    1 bit             Also selected by every unlisted code
 =========== ======= ================= ========================================================
 
-`TESTCFG` captures its current value in Capture-DR and shifts least significant bit first. Its outputs change in Update-DR and on a TAP reset. The tester must update it, and assert `trst_n`, only while `clk` is stopped, because its outputs switch the group clock muxes. With test mode set, the `hclk` domain is clocked from `clk`. With test mode and stagger on and `scan_en` high, the four stagger groups get their clocks through delay lines (shift). With `scan_en` low, every group takes `clk` directly (capture). Functional operation needs `TESTCFG` at 0, which `trst_n` sets.
+`TESTCFG` captures its current value in Capture-DR and shifts least significant bit first. Its outputs change in Update-DR and in Test-Logic-Reset, whether `trst_n` or `tap_tms` puts the TAP there. The tester must update it, assert `trst_n` or move the TAP to Test-Logic-Reset only while `clk` is stopped, because its outputs switch the group clock muxes. With test mode set, the `hclk` domain is clocked from `clk`. With test mode and stagger on and `scan_en` high, the four stagger groups get their clocks through delay lines (shift). With `scan_en` low, every group takes `clk` directly (capture). Functional operation needs `TESTCFG` at 0, which `trst_n` sets.
 
 IDCODE's manufacturer field (bits 11 to 1) is 0 and must be set at chip integration.
 

@@ -195,7 +195,7 @@ Every path into a synchronizer or from a held register is bounded by a datapath-
 Resets
 ------
 
-Every flop of a domain is cleared asynchronously as soon as its reset is asserted, so the minimum length of a reset is set by what another domain, or a partner outside the slice, must see of it.
+`rst_n` and `hresetn` assert their reset synchronizers at once, and the ready, valid, last and credit outputs of their domains go to their reset values at once. The other flops of the domain clear at the next edge of its clock. The minimum length of a reset is set by what another domain, or a partner outside the slice, must see of it.
 
 =========== ================ ======================================================================================
 Reset       Minimum length   Why it is long enough
@@ -205,8 +205,9 @@ Reset       Minimum length   Why it is long enough
                              so a waiting AHB access always ends with ERROR and its handshake restarts from idle.
 `hresetn`   8 `hclk` cycles  The `clk` side must see the configuration request fall through its two-stage
                              synchronizer, at most 3 `clk` cycles (2.9 ns). 8 `hclk` cycles are 13.3 ns.
-`trst_n`    2 `tck` cycles   No other domain has to see it, because `TESTCFG` is static. The two cycles cover the
-                             release of the TAP's own synchronizer.
+`trst_n`    2 `tck` cycles   No other domain has to see it, because `TESTCFG` is static. It clears the TAP flops at
+                             once and has no synchronizer to release, so its length only has to make a clean pulse.
+                             It must be released while `tck` is stopped.
 =========== ================ ======================================================================================
 
 A reset of one domain leaves the others running. After `rst_n` alone every tracked write is discarded. No ack can be owed across that reset, because the memory controller's write path and the I/O agent's credit count must be reset with `rst_n`. Acks during the reset are ignored, and an ack that arrives later for an entry that has not been picked is dropped and counted. When the `clk` domain leaves reset it runs with the reset configuration until the next transfer from the `hclk` side arrives. After `hresetn` alone the `hclk` registers take their reset values, and the next transfer carries them to the `clk` domain, which keeps running with its old configuration until then. After `trst_n` alone the TAP is in Test-Logic-Reset and `TESTCFG` is 0, which in functional operation changes nothing else.
