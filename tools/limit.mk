@@ -2,9 +2,14 @@
 #
 # Included by the top Makefile after eco.mk. The patch, the start database
 # and the output folder are inputs: LIMIT_PATCH, LIMIT_BASE_RESULTS and
-# LIMIT_DIR.
+# LIMIT_DIR. A later functional ECO runs the same targets with its own values
+# of these and of the LIMIT_ settings below (tools/repair.mk).
 
 LIMIT_PATCH ?= eco/limit.patch
+LIMIT_PATCH_BEFORE ?=
+LIMIT_ECO_CONFIG ?= eco/limit.mk
+LIMIT_CONE_PREFIX ?= limit_eco_
+LIMIT_HANDOFF ?= handoff/limit
 LIMIT_DIR ?= build/limit
 LIMIT_VARIANT ?= limit
 LIMIT_BASE_RESULTS ?= $(FLOW_WORK)/results/asap7/kaersutite_ha/clock
@@ -19,7 +24,7 @@ LIMIT_LIBS := $(foreach vt,RVT LVT SLVT,$(addprefix $(FLOW_HOME)/platforms/asap7
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 
 LIMIT_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(PROJECT_DIR)/eco/limit.mk \
+	DESIGN_CONFIG=$(PROJECT_DIR)/$(LIMIT_ECO_CONFIG) \
 	WORK_HOME=$(FLOW_WORK) \
 	OPENROAD_EXE=$(ROUTER_EXE) \
 	FLOW_VARIANT=$(LIMIT_VARIANT) \
@@ -34,7 +39,9 @@ limit-source:
 	rm -rf $(LIMIT_SOURCE)
 	mkdir -p $(LIMIT_SOURCE)
 	cp -r rtl tb model sim design.json $(LIMIT_SOURCE)/
-	patch -p1 --no-backup-if-mismatch -d $(LIMIT_SOURCE) < $(LIMIT_PATCH)
+	for file in $(LIMIT_PATCH_BEFORE) $(LIMIT_PATCH); do \
+		patch -p1 --no-backup-if-mismatch -d $(LIMIT_SOURCE) < $$file || exit 1; \
+	done
 	python3 scripts/relocate_design.py design.json $(LIMIT_SOURCE) > $(LIMIT_SOURCE)/design.json.relocated
 	mv $(LIMIT_SOURCE)/design.json.relocated $(LIMIT_SOURCE)/design.json
 	sed -E 's#^(-[yv] )?([a-z])#\1$(LIMIT_SOURCE)/\2#' $(LIMIT_SOURCE)/tb/files.f > $(LIMIT_SOURCE)/files.f
@@ -46,9 +53,13 @@ limit-synth: limit-source
 		$(SYNTH_EXE) tools/synth.tcl $(LIMIT_DIR)/synth 2>&1 | tee $(LIMIT_DIR)/synth/synth.log
 
 # Find the changed endpoints and their cones
+LIMIT_CONE_INPUTS ?= --old $(LIMIT_BASE_RESULTS)/1_2_yosys.v
+LIMIT_CONE_IGNORE ?=
+
 limit-cones:
-	set -o pipefail; python3 scripts/eco_cones.py --old $(LIMIT_BASE_RESULTS)/1_2_yosys.v --new $(LIMIT_NETLIST) \
-		$(addprefix --lib ,$(LIMIT_LIBS)) --prefix limit_eco_ --out $(LIMIT_DIR)/cones.tsv \
+	set -o pipefail; python3 scripts/eco_cones.py $(LIMIT_CONE_INPUTS) --new $(LIMIT_NETLIST) \
+		$(foreach pattern,$(LIMIT_CONE_IGNORE),--ignore '$(pattern)') \
+		$(addprefix --lib ,$(LIMIT_LIBS)) --prefix $(LIMIT_CONE_PREFIX) --out $(LIMIT_DIR)/cones.tsv \
 		--report $(LIMIT_DIR)/cones_report.tsv 2>&1 | tee $(LIMIT_DIR)/cones.log
 
 # The cone search must stop when nothing changed
@@ -80,7 +91,7 @@ limit-eco:
 	$(LIMIT_FLOW_MAKE) do-gds
 
 # Bench tests of the patch, beside the slice's
-LIMIT_TESTS := limit_read limit_zero id_version
+LIMIT_TESTS ?= limit_read limit_zero id_version
 LIMIT_BENCH_DIR := $(PROJECT_DIR)/$(LIMIT_DIR)/bench
 
 .PHONY: limit-bench limit-bench-old
@@ -168,9 +179,9 @@ limit-equivalence-old: limit-layout-netlist
 # The project's own checks, each on the ECO's layout
 #
 # The leakage check holds release 1.3 to at most 1% above release 1.2 at TT.
-LIMIT_CONFIG := signoff/kaersutite_ha_limit.toml
+LIMIT_CONFIG ?= signoff/kaersutite_ha_limit.toml
 LIMIT_CHECK_DIR := $(PROJECT_DIR)/$(LIMIT_DIR)/checks
-LIMIT_OWN := limit-check-slvt limit-check-groups limit-check-hold limit-check-route limit-constraint-check \
+LIMIT_OWN ?= limit-check-slvt limit-check-groups limit-check-hold limit-check-route limit-constraint-check \
 	limit-clock-check limit-exception-check limit-shift-sim limit-xcheck limit-stagger-report limit-stagger-map \
 	limit-signoff-ir limit-bench limit-bench-old limit-netlist-bench limit-equivalence limit-equivalence-old limit-reset-random \
 	limit-leakage
@@ -178,8 +189,8 @@ LIMIT_OVERRIDES := SYNTH_NETLIST=$(LIMIT_NETLIST) PLACED_DEF=$(LIMIT_RESULTS)/6_
 	FINAL_DEF=$(LIMIT_RESULTS)/6_final.def FLOW_RESULTS=$(LIMIT_RESULTS) SCAN_RESULTS=$(LIMIT_RESULTS) \
 	POWER_RESULTS=$(LIMIT_RESULTS) TIMING_CHECK_DB=$(LIMIT_RESULTS)/6_final.odb \
 	CHECK_DIR=$(LIMIT_CHECK_DIR)/constraint_check TIMING_CHECK_DIR=$(LIMIT_CHECK_DIR)/timing_check \
-	SHIFT_SUMMARY=handoff/limit/ir_shift.txt FUNCTIONAL_SUMMARY=handoff/limit/ir_functional.txt \
-	STAGGER_MAP_OUT=handoff/limit/stagger_group_map.tsv BENCH_LIST=$(LIMIT_SOURCE)/files.f \
+	SHIFT_SUMMARY=$(LIMIT_HANDOFF)/ir_shift.txt FUNCTIONAL_SUMMARY=$(LIMIT_HANDOFF)/ir_functional.txt \
+	STAGGER_MAP_OUT=$(LIMIT_HANDOFF)/stagger_group_map.tsv BENCH_LIST=$(LIMIT_SOURCE)/files.f \
 	BENCH_FILES="$(addprefix $(LIMIT_SOURCE)/,model/ha_reference.sv tb/ahb_master.sv tb/tap_driver.sv tb/kaersutite_ha_tb.sv)"
 
 .PHONY: limit-own limit-check-route limit-reset-random limit-leakage signoff-limit signoff-limit-command \
@@ -187,7 +198,7 @@ LIMIT_OVERRIDES := SYNTH_NETLIST=$(LIMIT_NETLIST) PLACED_DEF=$(LIMIT_RESULTS)/6_
 
 limit-check-slvt limit-check-groups limit-check-hold limit-constraint-check limit-clock-check \
 limit-exception-check limit-shift-sim limit-xcheck limit-stagger-report limit-stagger-map limit-signoff-ir:
-	mkdir -p handoff/limit
+	mkdir -p $(LIMIT_HANDOFF)
 	$(MAKE) --no-print-directory $(patsubst limit-%,%,$@) $(LIMIT_OVERRIDES)
 
 limit-check-route:
@@ -197,9 +208,11 @@ limit-reset-random:
 	$(MAKE) --no-print-directory reset-random BENCH_LIST=$(LIMIT_SOURCE)/files.f \
 		RESET_RANDOM_DIR=$(LIMIT_DIR)/reset_random
 
+LIMIT_LEAKAGE_BASE ?= $(LIMIT_BASE_RESULTS)/6_final.def
+
 limit-leakage:
 	mkdir -p $(LIMIT_CHECK_DIR)/leakage
-	$(MAKE) --no-print-directory leakage-compare LEAKAGE_BASE=$(LIMIT_BASE_RESULTS)/6_final.def \
+	$(MAKE) --no-print-directory leakage-compare LEAKAGE_BASE=$(LIMIT_LEAKAGE_BASE) \
 		LEAKAGE_DEF=$(LIMIT_RESULTS)/6_final.def LEAKAGE_DIR=$(LIMIT_CHECK_DIR)/leakage LEAKAGE_INCREASE=1
 
 limit-own:

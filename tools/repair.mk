@@ -1,0 +1,115 @@
+# Completion queue and configuration transfer ECO of release 1.4
+#
+# Included by the top Makefile after limit.mk. Release 1.4 runs release 1.3's
+# functional ECO targets with its own patches, start database, cone search,
+# tests and sign-off configuration: each repair-NAME target is limit-NAME
+# with the settings below.
+
+REPAIR_DIR := build/repair
+REPAIR_VARIANT := repair
+REPAIR_RESULTS := $(FLOW_WORK)/results/asap7/kaersutite_ha/$(REPAIR_VARIANT)
+REPAIR_START := $(FLOW_WORK)/results/asap7/kaersutite_ha/limit
+REPAIR_CONFIG := signoff/kaersutite_ha_repair.toml
+REPAIR_TESTS := cpl_stall reset_hold
+REPAIR_OWN := limit-check-slvt limit-check-groups limit-check-hold limit-check-route limit-constraint-check \
+	limit-clock-check limit-exception-check limit-shift-sim limit-xcheck limit-stagger-report limit-stagger-map \
+	limit-signoff-ir limit-bench repair-bench-old repair-bench-224 limit-netlist-bench limit-equivalence \
+	limit-equivalence-old limit-reset-random limit-leakage
+
+# The completion queue's cone is built by eco/repair_queue.py, so that its
+# cells sit beside the registers they read and load no critical net of the
+# layout with a long wire; the cone search builds the rest and checks both
+# against the new netlist. Only the scan pins and registers and the scan
+# outputs differ between the layout and a synthesis without scan.
+REPAIR_QUEUE_CONES := $(REPAIR_DIR)/queue_cones.tsv
+REPAIR_CONE_IGNORE := */SE */SI scan_out* scan_head_* scan_tail_*
+LIMIT_NETLIST_REPAIR := $(PROJECT_DIR)/$(REPAIR_DIR)/synth/kaersutite_ha.v
+REPAIR_OVERRIDES := LIMIT_PATCH_BEFORE="eco/limit.patch eco/repair_tests.patch" LIMIT_PATCH=eco/repair.patch \
+	LIMIT_DIR=$(REPAIR_DIR) LIMIT_VARIANT=$(REPAIR_VARIANT) LIMIT_BASE_RESULTS=$(REPAIR_START) \
+	LIMIT_ECO_CONFIG=eco/repair.mk LIMIT_CONE_PREFIX=repair_eco_ LIMIT_HANDOFF=handoff/repair \
+	LIMIT_CONE_INPUTS="--start $(REPAIR_START)/6_final.v --leave 'u_completion.*' --merge $(REPAIR_QUEUE_CONES)" \
+	LIMIT_CONE_IGNORE="$(REPAIR_CONE_IGNORE)" LIMIT_TESTS="$(REPAIR_TESTS)" LIMIT_CONFIG=$(REPAIR_CONFIG) \
+	LIMIT_LEAKAGE_BASE=$(FLOW_WORK)/results/asap7/kaersutite_ha/clock/6_final.def LIMIT_OWN="$(REPAIR_OWN)"
+
+REPAIR_TARGETS := source synth cones slack-before eco bench netlist-bench layout-netlist equivalence \
+	equivalence-old leakage own reset-random $(patsubst limit-%,%,$(filter limit-check-% \
+	limit-constraint-check limit-clock-check limit-exception-check limit-shift-sim limit-xcheck \
+	limit-stagger-report limit-stagger-map limit-signoff-ir,$(REPAIR_OWN)))
+
+.PHONY: $(addprefix repair-,$(REPAIR_TARGETS)) repair-queue-cones repair-cones-bad-input repair-bench-old repair-bench-224 release-1.4-layout \
+	signoff-repair signoff-repair-command
+
+$(addprefix repair-,$(REPAIR_TARGETS)):
+	$(MAKE) --no-print-directory $(patsubst repair-%,limit-%,$@) $(REPAIR_OVERRIDES)
+
+# The new tests on release 1.3's RTL with only the patch's bench, model and
+# check must fail: the completion as late, the reset as data that changed
+# under a load
+REPAIR_OLD := $(REPAIR_DIR)/old_source
+REPAIR_BENCH_DIR := $(PROJECT_DIR)/$(REPAIR_DIR)/bench
+
+repair-bench-old:
+	rm -rf $(REPAIR_OLD) $(REPAIR_BENCH_DIR)/old
+	mkdir -p $(REPAIR_OLD) $(REPAIR_BENCH_DIR)/old
+	cp -r rtl tb model sim $(REPAIR_OLD)/
+	for file in eco/limit.patch eco/repair_tests.patch; do \
+		patch -p1 --no-backup-if-mismatch -d $(REPAIR_OLD) < $$file || exit 1; \
+	done
+	@cd $(REPAIR_OLD) && status=0; \
+	for pair in $(REPAIR_OLD_EXPECTED); do \
+		test=$${pair%%:*}; expected=$${pair#*:}; expected=$${expected//_/ }; log=$(REPAIR_BENCH_DIR)/old/$$test.log; \
+		$(SIM_EXE) sim -f tb/files.f --top kaersutite_ha_tb --seed $(SIM_SEED) --threads 1 \
+			+test=$$test +period_ns=0.952 +error_limit=1000 > $$log 2>&1; \
+		if [ $$? -eq 0 ] && tail -n 1 $$log | grep -q "^BENCH PASS"; then \
+			echo "repair-bench-old: +test=$$test PASSED on release 1.3's RTL, so it does not see the fault"; status=1; \
+		elif grep -q "$$expected" $$log; then \
+			echo "repair-bench-old: +test=$$test failed as expected: $$(grep -m 1 "$$expected" $$log)"; \
+		else \
+			echo "repair-bench-old: +test=$$test failed without '$$expected', see $$log"; status=1; \
+		fi; \
+	done; \
+	exit $$status
+
+# The completion queue's cone on the start layout's nets
+repair-queue-cones:
+	set -o pipefail; python3 eco/repair_queue.py --start $(REPAIR_START)/6_final.v --def $(REPAIR_START)/6_final.def \
+		--new $(LIMIT_NETLIST_REPAIR) $(addprefix --lib ,$(LIMIT_LIBS)) \
+		--out $(REPAIR_QUEUE_CONES) 2>&1 | tee $(REPAIR_DIR)/queue_cones.log
+
+# Release 1.3's layout, then the patches and the ECO
+release-1.4-layout:
+	$(MAKE) --no-print-directory repair-synth
+	$(MAKE) --no-print-directory repair-queue-cones repair-cones repair-eco
+
+# Release 1.0 from a clean build, the ECOs of releases 1.2 and 1.3, this
+# ECO, then release 1.4's whole sign-off run beside the own checks; fails if
+# any of them fails
+signoff-repair:
+	rm -rf build/synth build/flow build/scan build/power build/constraint_check build/eco build/clock build/eq \
+		build/limit $(REPAIR_DIR) build/signoff/kaersutite_ha_repair
+	$(MAKE) --no-print-directory release-1.0-layout
+	$(MAKE) --no-print-directory release-1.2-layout
+	$(MAKE) --no-print-directory release-1.3-layout
+	$(MAKE) --no-print-directory release-1.4-layout
+	$(MAKE) --no-print-directory -k -j 2 signoff-repair-command repair-own
+
+signoff-repair-command:
+	signoff run $(REPAIR_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_REPAIR_ARGS)
+
+# The check of the cone search must fail when the hand-built cones miss a
+# load: one moved load of the queue's push is left out of a copy
+repair-cones-bad-input:
+	mkdir -p $(REPAIR_DIR)/bad_input
+	awk -F'\t' '$$1 == "endpoint" && !dropped { dropped = 1; next } { print }' $(REPAIR_QUEUE_CONES) \
+		> $(REPAIR_DIR)/bad_input/queue_cones.tsv
+	@if python3 scripts/eco_cones.py --start $(REPAIR_START)/6_final.v --leave 'u_completion.*' \
+		--merge $(REPAIR_DIR)/bad_input/queue_cones.tsv --new $(LIMIT_NETLIST_REPAIR) \
+		$(foreach pattern,$(REPAIR_CONE_IGNORE),--ignore '$(pattern)') $(addprefix --lib ,$(LIMIT_LIBS)) \
+		--prefix repair_eco_ --out $(REPAIR_DIR)/bad_input/cones.tsv --report $(REPAIR_DIR)/bad_input/report.tsv \
+		> $(REPAIR_DIR)/bad_input/cones.log 2>&1; then \
+		echo "repair-cones-bad-input: FAIL, the check passed cones that miss a load"; exit 1; \
+	elif grep -q "endpoints still differ" $(REPAIR_DIR)/bad_input/cones.log; then \
+		echo "repair-cones-bad-input: PASS, $$(grep -m 1 'endpoints still differ' $(REPAIR_DIR)/bad_input/cones.log)"; \
+	else \
+		echo "repair-cones-bad-input: FAIL, the search stopped for another reason"; tail -n 5 $(REPAIR_DIR)/bad_input/cones.log; exit 1; \
+	fi
