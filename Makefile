@@ -19,6 +19,7 @@ include tools/timing_checks.mk
 include tools/eco.mk
 include tools/compact.mk
 include tools/limit.mk
+include tools/repair.mk
 
 # Ordering models, outside CI
 model:

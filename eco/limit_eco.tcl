@@ -93,6 +93,7 @@ set leaves {}
 set cells {}
 set pins {}
 set endpoints {}
+set anchors {}
 set handle [open $cone_file]
 while {[gets $handle line] >= 0} {
     if {[string match "#*" $line] || $line eq ""} {
@@ -104,6 +105,7 @@ while {[gets $handle line] >= 0} {
         cell { lappend cells [lrange $fields 1 end] }
         pin { lappend pins [lrange $fields 1 end] }
         endpoint { lappend endpoints [lrange $fields 1 end] }
+        place { dict set anchors [lindex $fields 1] [lindex $fields 2] }
         default { error "unknown line in $cone_file: $line" }
     }
 }
@@ -146,6 +148,11 @@ foreach leaf $leaves {
     lassign $leaf cone_net kind name pin
     if {$kind eq "port"} {
         set net [find_port_signal $name]
+    } elseif {$kind eq "net"} {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "no net $name in the database"
+        }
     } else {
         set net [[[find_inst $name] findITerm $pin] getNet]
     }
@@ -167,6 +174,22 @@ foreach cell $cells {
         error "no master $master_name"
     }
     lappend new_insts [odb::dbInst_create $block $master $name]
+}
+
+# Start the new cells on one threshold when the settings name one, so that
+# the repair below spends faster cells only where a path needs them
+if {[info exists ::env(LIMIT_CELL_VT)] && $::env(LIMIT_CELL_VT) ne ""} {
+    set swapped 0
+    foreach inst $new_insts {
+        set name [[$inst getMaster] getName]
+        set target [regsub {_ASAP7_75t_[A-Z]+$} $name "_ASAP7_75t_$::env(LIMIT_CELL_VT)"]
+        set master [$tech_db findMaster $target]
+        if {$target ne $name && $master ne "NULL"} {
+            $inst swapMaster $master
+            incr swapped
+        }
+    }
+    puts "Moved $swapped new cells to threshold $::env(LIMIT_CELL_VT)"
 }
 foreach pin $pins {
     lassign $pin name pin_name cone_net
@@ -265,6 +288,7 @@ write_db $results/8_2_sweep.odb
 
 # Place each new cell at the middle of its pins' cells, then legalize it
 #
+# A cell that the cone file anchors starts at its anchor's place instead.
 # Ports do not count, and a place stays inside the core. A cell between new
 # cells waits until they have a place. Fill and decap
 # cells give way only in a window around each new cell, so that the rest of
@@ -280,6 +304,14 @@ set located {}
 while {[llength $pending] > 0} {
     set waiting {}
     foreach inst $pending {
+        if {[dict exists $anchors [$inst getName]]} {
+            set anchor [find_inst [dict get $anchors [$inst getName]]]
+            lassign [$anchor getLocation] x y
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            dict set located $inst 1
+            continue
+        }
         set xs {}
         set ys {}
         foreach iterm [$inst getITerms] {
@@ -359,9 +391,92 @@ foreach inst $new_insts {
 }
 write_db $results/8_3_place.odb
 
-# Route again only the nets whose pins changed
+# Repair the new cells on placed wires first, when the settings ask for it
+#
+# A large cone has paths that only sizing and buffering on placed wires can
+# bring near the clock; the repair after routing then has little left. As
+# there, every cell and net of the layout is marked dont_touch meanwhile.
+if {[info exists ::env(LIMIT_PLACE_REPAIR)] && $::env(LIMIT_PLACE_REPAIR)} {
+    set marked_cells {}
+    foreach inst [$block getInsts] {
+        if {![$inst isDoNotTouch] && [lsearch -exact $new_insts $inst] < 0} {
+            $inst setDoNotTouch 1
+            lappend marked_cells $inst
+        }
+    }
+    set marked_nets {}
+    foreach net [$block getNets] {
+        if {[$net isDoNotTouch]} {
+            continue
+        }
+        set driver_new 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [lsearch -exact $new_insts [$iterm getInst]] >= 0} {
+                set driver_new 1
+            }
+        }
+        if {!$driver_new} {
+            $net setDoNotTouch 1
+            lappend marked_nets $net
+        }
+    }
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $new_insts $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    estimate_parasitics -placement
+    repair_design
+    repair_timing -setup -setup_margin $::env(LIMIT_SETUP_MARGIN)
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    foreach inst $marked_cells {
+        $inst setDoNotTouch 0
+    }
+    foreach net $marked_nets {
+        $net setDoNotTouch 0
+    }
+
+    # Take the repair's buffers in with the new cells, without the cells
+    # that it removed, and legalize them
+    set new_insts {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $start_cells [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+            lappend new_insts $inst
+        }
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $new_insts $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+    foreach inst $new_insts {
+        foreach iterm [$inst getITerms] {
+            touch [$iterm getNet]
+        }
+    }
+    puts "Repaired on placed wires: [llength $new_insts] new cells"
+    report_worst_slack -max -digits 1
+    write_db $results/8_3_place_repair.odb
+}
+
+# Route again only the nets whose pins changed, of those that still exist
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        dict unset touched $name
+        continue
+    }
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
@@ -406,6 +521,20 @@ foreach inst $new_insts {
             unset_dont_touch [get_nets [[$iterm getNet] getName]]
         }
     }
+}
+
+# Let the repair buffer the layout's nets that the cones read, when the
+# settings allow it, so that new loads far from a net's driver can hang on a
+# buffer of their own; the drivers themselves stay as they are
+if {[info exists ::env(LIMIT_BUFFER_LEAVES)] && $::env(LIMIT_BUFFER_LEAVES)} {
+    set opened 0
+    dict for {cone_net net} $net_of {
+        if {[$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]] == 0} {
+            unset_dont_touch [get_nets [$net getName]]
+            incr opened
+        }
+    }
+    puts "The repair may buffer $opened layout nets that the cones read"
 }
 source $::env(LIMIT_REPAIR_TCL)
 unset_dont_touch [get_cells *]
