@@ -10,6 +10,8 @@ LIMIT_PATCH_BEFORE ?=
 LIMIT_ECO_CONFIG ?= eco/limit.mk
 LIMIT_CONE_PREFIX ?= limit_eco_
 LIMIT_HANDOFF ?= handoff/limit
+LIMIT_RELEASE ?= 1.3
+LIMIT_START_RELEASE ?= 1.2
 LIMIT_DIR ?= build/limit
 LIMIT_VARIANT ?= limit
 LIMIT_BASE_RESULTS ?= $(FLOW_WORK)/results/asap7/kaersutite_ha/clock
@@ -167,12 +169,12 @@ limit-equivalence: limit-layout-netlist
 	$(EQ_PROVE) reference --out $(LIMIT_EQ_DIR)/ref $(sort $(wildcard $(PROJECT_DIR)/$(LIMIT_SOURCE)/rtl/*.v))
 	$(EQ_PROVE) check --work $(LIMIT_EQ_DIR)/synth --label "patched synthesis = patched RTL" \
 		--reference $(LIMIT_EQ_DIR)/ref --candidate $(LIMIT_NETLIST) --budget $(EQ_BUDGET_S)
-	$(EQ_PROVE) check --work $(LIMIT_EQ_DIR)/layout --label "release 1.3 layout = patched synthesis" \
+	$(EQ_PROVE) check --work $(LIMIT_EQ_DIR)/layout --label "release $(LIMIT_RELEASE) layout = patched synthesis" \
 		--golden $(LIMIT_NETLIST) --candidate $(LIMIT_LAYOUT_NETLIST) --budget $(EQ_BUDGET_S)
-	@echo "eqcheck: VERDICT release 1.3 layout = patched RTL: PASS"
+	@echo "eqcheck: VERDICT release $(LIMIT_RELEASE) layout = patched RTL: PASS"
 
 limit-equivalence-old: limit-layout-netlist
-	$(EQ_PROVE) check --work $(LIMIT_EQ_DIR)/layout_old --label "release 1.3 layout = release 1.2 synthesis" \
+	$(EQ_PROVE) check --work $(LIMIT_EQ_DIR)/layout_old --label "release $(LIMIT_RELEASE) layout = release $(LIMIT_START_RELEASE) synthesis" \
 		--golden $(LIMIT_BASE_RESULTS)/1_2_yosys.v --candidate $(LIMIT_LAYOUT_NETLIST) --budget $(EQ_BUDGET_S) \
 		--changed $(LIMIT_DIR)/cones_report.tsv --paired
 
