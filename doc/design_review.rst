@@ -225,3 +225,43 @@ Release 1.3 stores a write of 0 to `STREAM_LIMIT[n]` as 1 and reports version 2 
      - Text only.
 
 The same review found no fault in the reset value of the limits, in writes of values other than 0, in byte or unaligned writes of 0 (ERROR, no change), in a write of 0 whose data phase meets `hresetn` (0xFF wins), in the clock gates of the limit registers, whose enables do not depend on the data, or in the `ECC_INJECT`, `COUNT_CLEAR` and counter paths.
+
+Completion queue and configuration transfer (release 1.4)
+---------------------------------------------------------
+
+Release 1.4 repairs two faults of every earlier release: a ready completion could wait behind queue slots of streams that had nothing to complete, and `hresetn` could change the configuration transfer's held data while the `clk` side loaded it (rows Q1 and Q2, found after release 1.3). The changed sections of the interface specification and the plan (Ordered completion, Resets, Clocks and crossings) and the patched RTL were then reviewed against the requirements in the same way, with the failing cases worked by hand and, where the review built a bench of its own, in simulation. Rows Q3 to Q5 are the faults that review found. The review found no fault in the same-cycle cases of the completion queue (a commit in its stream's pop cycle, a commit of an older write in the cycle in which a younger one is checked, allocation in the commit cycle, the last entry completing while a new one allocates, two commits of one stream in consecutive cycles) or in `hresetn` alone in each cycle of a transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - Q1
+     - High
+     - **Completion behind empty slots.** With `w_cpl_ready` low and a completion presented, 30 acks of writes that each still have an older unacked write of their stream queue 30 streams with nothing to complete; a stream acked after them with a run ready waits about 31 idle cycles once `w_cpl_ready` rises, far beyond 8 cycles plus the stalled cycles.
+     - The queue takes a stream only on a commit flagged at the ack stage as having no older uncommitted write (`commit_first`), or in the cycle in which that stream is popped. Interface, Ordered completion: the bound counts the cycles in which the channel is stalled or carries another completion.
+     - `+test=cpl_stall` (also in `+test=backpressure`), at 200 and 224 entries; fails on release 1.3's RTL.
+   * - Q2
+     - High
+     - **`hresetn` during a transfer.** A transfer toggles the request at an `hclk` edge, and `hresetn` is asserted before the next. At that edge the held registers take their reset values and the request returns to 0, while the `clk` side loads them up to 1.2 ns later, against a 952 ps bound on the data path: the `clk` configuration can take a mix of old and reset values, an injection can fire as the wrong kind and a clear reach only some counters. With an odd number of transfers since the last `hresetn`, the `clk` domain also takes the reset values while `hresetn` is low, and with an even number it does not.
+     - `hresetn` leaves the request alone while the `clk` domain runs and clears the held registers only once the acknowledge is back. Interface, Resets, and plan, Clocks and crossings: the `clk` domain runs with the configuration it last loaded until the first transfer after the reset.
+     - `+test=reset_hold` (also in `+test=reset_cross`) and the held-data check in `ha_csr.v`, which fires on release 1.3's RTL.
+   * - Q3
+     - Medium
+     - **Cut transfer after both resets.** `rst_n` is low and a read of a counter starts a transfer. `hresetn` is asserted and `rst_n` released within about 0.5 ns of the toggle. The `hclk` side still sees the `clk` domain in reset for up to three `hclk` cycles and clears the request, so the `clk` side, already out of reset, loads the same transfer twice. A pending `ECC_INJECT` then corrupts two beats, or a `COUNT_CLEAR` clears twice.
+     - None in release 1.4. The held data stay stable through both loads (two drain cycles), so the configuration is right. A blanking time after `rst_n` was tried, but it answered reads of `clk` registers right after `rst_n` with ERROR, which the interface specification and the bench forbid. Interface, Resets: a request in a transfer that meets both resets can take effect twice.
+     - Not covered by a bench run; the case was shown in a simulation of `ha_csr` alone.
+   * - Q4
+     - Low
+     - **`hresetn` length after a cut.** The plan's derivation of the minimum length (a transfer of 3 `clk` and 3 `hclk` cycles, 7.9 ns) leaves out a request cut while a transfer is in flight, which with the drain cycles and a second handshake clears the held registers up to 9 `hclk` cycles after the toggle.
+     - Plan, Resets: the derivation includes the cut; the registers clear before the `hclk` domain leaves reset on the second edge after `hresetn` rises, one cycle to spare.
+     - Text only.
+   * - Q5
+     - Low
+     - **Empty turn after a pop.** A stream is popped in the cycle in which an ack of a later write of it is applied while an older write of that stream is unacked. The commit queues the stream once more, and if it still has nothing ready at its turn, that turn costs a cycle for the completions behind it.
+     - Kept, because telling such a commit from one that readies a run needs a second flag across the tracker, which release 1.4's leakage budget has no room for. Interface, Ordered completion, names the extra cycle.
+     - The bound check of the bench on every completion (see Verification).

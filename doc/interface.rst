@@ -133,7 +133,7 @@ A completion of stream s with count n completes the n oldest writes of s that ha
 
 `w_cpl` is stable while `w_cpl_valid` is high and `w_cpl_ready` low. The credits for the writes of a completion are returned on `w_credit` in the cycle in which that completion is first presented, and `w_credit` is zero in every other cycle.
 
-When a write and all earlier writes of its stream have been acked, and the completion channel is idle and ready, the completion that covers it is presented at most 8 cycles after the ack's cycle (`ack_to_completion_cycles`). The design takes 4.
+When a write and all earlier writes of its stream have been acked, the completion that covers it is presented at most 8 cycles after the cycle of the last of those acks, plus each cycle in between in which `w_cpl_valid` is high with another completion, whether stalled by `w_cpl_ready` low or transferring (`ack_to_completion_cycles`). With the channel idle and ready the design takes 4. Streams whose oldest writes have been acked are served oldest first, one completion a cycle while `w_cpl_ready` is high. A stream whose completion is picked in the cycle in which an ack of a later write of it is applied, while an older write of that stream is still unacked, is queued once more, and if it has nothing ready at that turn, the turn adds one cycle for the completions behind it. Releases 1.0 to 1.3 and 2.0 meet the bound only while the channel is idle and ready: there an ack of a write whose stream still has an older unacked write takes a slot in the completion queue, and while a completion is stalled up to 32 such slots can pile up ahead of a stream with a completion ready, each costing an idle cycle once the channel is ready again.
 
 Throughput
 ----------
@@ -156,6 +156,8 @@ Reset      Domain      Minimum length   What it does
 While the `clk` domain is in reset, `w_hdr_ready`, `w_beat_ready`, `w_cpl_valid`, `e_req_valid`, `e_req_last` and `w_credit` are low, and acks are ignored. An ack sampled at the first or second `clk` edge after `rst_n` rises is ignored. `w_hdr_ready` and `w_beat_ready` rise after the third edge, so the first header and beat transfer at the fourth edge at the earliest. `e_req_last` stays low after reset until the first beat of the first write is presented. A write is taken in the first cycle in which `w_hdr_ready` is high after reset. The I/O agent's credit count and the memory controller's write path must be reset with `rst_n`.
 
 A reset of one domain alone leaves the other domains running. After `rst_n` alone the `clk` domain loads `CTRL` and `STREAM_LIMIT` again from the AHB registers within 32 `clk` cycles after it leaves reset, and takes headers in the meantime with the reset values (both enables set, every limit 255). In that window headers are taken and writes issued even when `CTRL` holds 0, and a stream can take more writes than its stored limit. To keep ingress stopped across `rst_n`, the I/O agent must hold its headers back until 32 `clk` cycles after the `clk` domain has left reset. After `hresetn` alone the AHB registers hold their reset values, and the `clk` domain takes them within 32 `clk` cycles after `hclk` leaves reset. Traffic in the `clk` domain continues across an `hresetn`, and counters keep their values.
+
+From the assertion of `hresetn` until that first transfer after the reset, the `clk` domain runs with the configuration that it last loaded. A transfer that started before `hresetn` was asserted still completes, so the `clk` domain takes its configuration and its `ECC_INJECT` or `COUNT_CLEAR` request takes effect once. The transfer of a write starts at the rising edge of `hclk` at which its data phase ends, unless the `clk` domain is in reset, so a write whose data phase ends at or after the assertion of `hresetn` never reaches the `clk` domain. If the `clk` domain is in reset as well, it runs with the reset values as after `rst_n`, and an `ECC_INJECT` or `COUNT_CLEAR` request of a transfer in flight can take effect twice when `rst_n` rises within a few ns of the assertion of `hresetn`. At power-up, hold `rst_n` and `hresetn` low together for at least 8 `hclk` cycles, because the transfer channel leaves its unknown power-up state only while both domains are in reset. This holds from release 1.4 on. In releases 1.0 to 1.3 and 2.0, `hresetn` restarts the transfer channel at once: the `clk` domain can take the reset values while `hresetn` is still low, and a transfer in flight can load a mix of old and reset values, or an injection request as the wrong kind, for up to two `clk` cycles.
 
 While `hresetn` is low, `ahb_hreadyout` is high and no transfer is taken. The `hclk` domain leaves reset on the second rising edge of `hclk` after `hresetn` rises, and until that edge `ahb_hreadyout` and `ahb_hresp` are low. A transfer that waits on `ahb_hready` through these cycles is taken in the first cycle after them and completes like any other access, so a write of 0 to a limit stores 1 from release 1.3, and a read of a limit not written since the reset returns 0xFF.
 

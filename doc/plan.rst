@@ -170,14 +170,15 @@ Clocks and crossings
 ========================== ================ ===========================================================================
 Crossing                   Direction        Scheme
 ========================== ================ ===========================================================================
-Configuration and events   `hclk` to `clk`  Held data. The `hclk` side copies `CTRL`, `STREAM_LIMIT` and pending
-                                            injection and clear requests into a transfer register, then raises a
-                                            four-phase request. The `clk` side loads the held data when it sees the
-                                            synchronized request. The transfer register is stable while the request
-                                            is high, and the transfer repeats without pause.
-Counters and `STATUS`      `clk` to `hclk`  Snapshot. A read sends the address with a four-phase request. The `clk`
-                                            side copies the register into a hold register and raises the ack, and the
-                                            `hclk` side samples the hold register when it sees the synchronized ack.
+Configuration and events   `hclk` to `clk`  Held data. The `hclk` registers `CTRL`, `STREAM_LIMIT`, the pending
+                                            injection and clear requests and the snapshot address are the held data.
+                                            A transfer toggles the request, and the `clk` side loads the held data
+                                            when it sees the synchronized toggle, then toggles the acknowledge. The
+                                            held data change only while no transfer is in flight.
+Counters and `STATUS`      `clk` to `hclk`  Snapshot. A read starts a transfer that carries the register's address.
+                                            The `clk` side copies the register into a hold register as it loads the
+                                            transfer, and the `hclk` side samples the hold register when it sees the
+                                            synchronized acknowledge.
 `clk` domain in reset      `clk` to `hclk`  Two-stage synchronizer. An access to a `clk` register that meets it gets
                                             an ERROR response instead of waiting.
 `TESTCFG` outputs          `tck` to `clk`   Static. They select the clock muxes and change only while `clk` is
@@ -186,9 +187,9 @@ Resets                     port to domain   Asynchronous assertion, release thro
                                             domain's own clock.
 ========================== ================ ===========================================================================
 
-Each side of a four-phase handshake acts only on the level it sees. A reset of either side therefore returns both to idle, and at worst the same transfer is loaded twice. A repeated configuration load or counter clear is harmless, and a repeated injection request still corrupts only one beat.
+The request and acknowledge take no reset, so that the channel keeps running through a reset of either side. `rst_n` leaves the channel running, and the `clk` side loads reset values while it is in reset. `hresetn` leaves the request alone while the `clk` domain runs, so that the reset starts no transfer and a transfer in flight completes, and it clears the held data only once the acknowledge has come back. The request is cleared only while both domains are in reset, which also takes the channel out of its unknown power-up state. A transfer that this clear cuts short can still be loaded as its pulse passes the synchronizer, so the held data then wait two more `hclk` cycles, which cover three `clk` cycles. Releases 1.0 to 1.3 and 2.0 cleared the request and the held data at the first edge of `hresetn`, which could change the data under a load in flight.
 
-A round trip of the configuration handshake takes about 17 ns (3 `clk` cycles for each request edge and 3 `hclk` cycles for each ack edge). A register write that just misses a transfer is therefore loaded in the `clk` domain within about 21 ns, which is about 22 `clk` cycles against the 32 that the interface specification allows (estimate). The `+test=ahb` and `+test=reset_cross` runs check the limit.
+A transfer takes about 8 ns from request to acknowledge (3 `clk` cycles for the request toggle and 3 `hclk` cycles for the acknowledge). A register write that just misses a transfer waits for it and is loaded in the `clk` domain within about 15 ns, which is about 16 `clk` cycles against the 32 that the interface specification allows (estimate). The `+test=ahb` and `+test=reset_cross` runs check the limit.
 
 Every path into a synchronizer or from a held register is bounded by a datapath-only maximum delay of one `clk` period rather than cut, because every path between clocks must have a bounded delay.
 
@@ -203,14 +204,17 @@ Reset       Minimum length   Why it is long enough
 `rst_n`     8 `clk` cycles   The `hclk` side must see the `clk` domain in reset through its two-stage
                              synchronizer, which takes at most 3 `hclk` cycles (5.0 ns). 8 `clk` cycles are 7.6 ns,
                              so a waiting AHB access always ends with ERROR and its handshake restarts from idle.
-`hresetn`   8 `hclk` cycles  The `clk` side must see the configuration request fall through its two-stage
-                             synchronizer, at most 3 `clk` cycles (2.9 ns). 8 `hclk` cycles are 13.3 ns.
+`hresetn`   8 `hclk` cycles  A transfer in flight must complete before the held data clear, at most 3 `clk`
+                             cycles for the request and 3 `hclk` cycles for the acknowledge (7.9 ns). 8 `hclk`
+                             cycles are 13.3 ns. A request cut with both domains in reset adds two drain cycles
+                             and a second handshake, so the held data clear at most 9 `hclk` cycles after the
+                             toggle, before the domain leaves reset on the second edge after `hresetn` rises.
 `trst_n`    2 `tck` cycles   No other domain has to see it, because `TESTCFG` is static. It clears the TAP flops at
                              once and has no synchronizer to release, so its length only has to make a clean pulse.
                              It must be released while `tck` is stopped.
 =========== ================ ======================================================================================
 
-A reset of one domain leaves the others running. After `rst_n` alone every tracked write is discarded. No ack can be owed across that reset, because the memory controller's write path and the I/O agent's credit count must be reset with `rst_n`. Acks during the reset are ignored, and an ack that arrives later for an entry that has not been picked is dropped and counted. When the `clk` domain leaves reset it runs with the reset configuration until the next transfer from the `hclk` side arrives. After `hresetn` alone the `hclk` registers take their reset values, and the next transfer carries them to the `clk` domain, which keeps running with its old configuration until then. After `trst_n` alone the TAP is in Test-Logic-Reset and `TESTCFG` is 0, which in functional operation changes nothing else.
+A reset of one domain leaves the others running. After `rst_n` alone every tracked write is discarded. No ack can be owed across that reset, because the memory controller's write path and the I/O agent's credit count must be reset with `rst_n`. Acks during the reset are ignored, and an ack that arrives later for an entry that has not been picked is dropped and counted. When the `clk` domain leaves reset it runs with the reset configuration until the next transfer from the `hclk` side arrives. After `hresetn` alone the `hclk` registers take their reset values once a transfer in flight has completed, and the next transfer carries them to the `clk` domain, which keeps running with the configuration it last loaded until then. After `trst_n` alone the TAP is in Test-Logic-Reset and `TESTCFG` is 0, which in functional operation changes nothing else.
 
 Note that `trst_n` clears `TESTCFG` and so switches the group clock muxes. In test mode you must assert it only while `clk` is stopped.
 

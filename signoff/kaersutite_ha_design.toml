@@ -99,7 +99,7 @@ reason = "each toggle of the request and acknowledge, and the released clk reset
 scheme = "qualified"
 from = ["u_csr.g_limit[*].limit", "u_csr.ingress_en_q", "u_csr.issue_en_q", "u_csr.inject_pending",
     "u_csr.clear_pending", "u_csr.snapshot_select"]
-reason = "hclk registers that change only while no transfer is in flight; the clk side takes them on transfer_load, which follows from u_req_sync"
+reason = "hclk registers that change only while no transfer is in flight, the clk side taking them on transfer_load, which follows from u_req_sync; from release 1.4 hresetn leaves the request alone while the clk domain runs and clears these registers only once the acknowledge is back, or two hclk cycles after a request that it cleared with both domains in reset, whereas releases 1.0 to 1.3 clear them at hresetn's first edge"
 
 [[crossing]]
 scheme = "qualified"
