@@ -44,10 +44,14 @@ $(addprefix repair-,$(REPAIR_TARGETS)):
 	$(MAKE) --no-print-directory $(patsubst repair-%,limit-%,$@) $(REPAIR_OVERRIDES)
 
 # The new tests on release 1.3's RTL with only the patch's bench, model and
-# check must fail: the completion as late, the reset as data that changed
-# under a load
+# check must fail: the completion as late, at both tracker sizes, and the
+# reset as data that changed under a load. Each entry is test, defines and
+# the expected message, with _ for a space.
 REPAIR_OLD := $(REPAIR_DIR)/old_source
 REPAIR_BENCH_DIR := $(PROJECT_DIR)/$(REPAIR_DIR)/bench
+REPAIR_OLD_EXPECTED := cpl_stall::cycles_after_its_run_was_ready,_bound_8 \
+	cpl_stall:+define+TB_TRACKER_ENTRIES=224:cycles_after_its_run_was_ready,_bound_8 \
+	reset_hold::held_data_changed_while_the_clk_side_owed_a_load
 
 repair-bench-old:
 	rm -rf $(REPAIR_OLD) $(REPAIR_BENCH_DIR)/old
@@ -57,16 +61,17 @@ repair-bench-old:
 		patch -p1 --no-backup-if-mismatch -d $(REPAIR_OLD) < $$file || exit 1; \
 	done
 	@cd $(REPAIR_OLD) && status=0; \
-	for pair in $(REPAIR_OLD_EXPECTED); do \
-		test=$${pair%%:*}; expected=$${pair#*:}; expected=$${expected//_/ }; log=$(REPAIR_BENCH_DIR)/old/$$test.log; \
-		$(SIM_EXE) sim -f tb/files.f --top kaersutite_ha_tb --seed $(SIM_SEED) --threads 1 \
+	for entry in $(REPAIR_OLD_EXPECTED); do \
+		test=$${entry%%:*}; rest=$${entry#*:}; defines=$${rest%%:*}; expected=$${rest#*:}; \
+		expected=$$(echo "$$expected" | tr _ ' '); log=$(REPAIR_BENCH_DIR)/old/$$test$${defines##*=}.log; \
+		$(SIM_EXE) sim -f tb/files.f --top kaersutite_ha_tb --seed $(SIM_SEED) --threads 1 $$defines \
 			+test=$$test +period_ns=0.952 +error_limit=1000 > $$log 2>&1; \
 		if [ $$? -eq 0 ] && tail -n 1 $$log | grep -q "^BENCH PASS"; then \
-			echo "repair-bench-old: +test=$$test PASSED on release 1.3's RTL, so it does not see the fault"; status=1; \
+			echo "repair-bench-old: +test=$$test $$defines PASSED on release 1.3's RTL, so it does not see the fault"; status=1; \
 		elif grep -q "$$expected" $$log; then \
-			echo "repair-bench-old: +test=$$test failed as expected: $$(grep -m 1 "$$expected" $$log)"; \
+			echo "repair-bench-old: +test=$$test $$defines failed as expected: $$(grep -m 1 "$$expected" $$log)"; \
 		else \
-			echo "repair-bench-old: +test=$$test failed without '$$expected', see $$log"; status=1; \
+			echo "repair-bench-old: +test=$$test $$defines failed without '$$expected', see $$log"; status=1; \
 		fi; \
 	done; \
 	exit $$status
@@ -76,6 +81,25 @@ repair-queue-cones:
 	set -o pipefail; python3 eco/repair_queue.py --start $(REPAIR_START)/6_final.v --def $(REPAIR_START)/6_final.def \
 		--new $(LIMIT_NETLIST_REPAIR) $(addprefix --lib ,$(LIMIT_LIBS)) \
 		--out $(REPAIR_QUEUE_CONES) 2>&1 | tee $(REPAIR_DIR)/queue_cones.log
+
+# The queue's test and the runs that hold it at 224 tracker entries, on the
+# patched RTL
+REPAIR_224_TESTS := cpl_stall backpressure
+
+repair-bench-224: repair-source
+	mkdir -p $(REPAIR_BENCH_DIR)/224
+	@status=0; \
+	for test in $(REPAIR_224_TESTS); do \
+		log=$(REPAIR_BENCH_DIR)/224/$$test.log; \
+		$(SIM_EXE) sim -f $(REPAIR_DIR)/source/files.f --top kaersutite_ha_tb --seed $(SIM_SEED) --threads 1 \
+			+define+TB_TRACKER_ENTRIES=224 +test=$$test +period_ns=0.952 > $$log 2>&1; \
+		if [ $$? -eq 0 ] && tail -n 1 $$log | grep -q "^BENCH PASS" && grep -q "224 tracker entries" $$log; then \
+			echo "repair-bench-224: +test=$$test passed at 224 tracker entries"; \
+		else \
+			echo "repair-bench-224: +test=$$test FAILED at 224 tracker entries, see $$log"; status=1; \
+		fi; \
+	done; \
+	exit $$status
 
 # Release 1.3's layout, then the patches and the ECO
 release-1.4-layout:
