@@ -19,9 +19,10 @@ rtl_lane() {
     step "sign-off: lock, design, bench, mutants, coverage"
     signoff run signoff/kaersutite_ha.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_rtl
 
-    step "release 1.3: patched copy, then sign-off's lock, design and bench on it"
-    make limit-source
-    signoff run signoff/kaersutite_ha_limit.toml --only lock,design,bench --out build/signoff/ci_limit
+    step "release 1.4: patched copy, then sign-off's lock, design and bench on it"
+    make repair-source
+    signoff run signoff/kaersutite_ha_repair.toml --only lock,design,bench --out build/signoff/ci_repair
+    make repair-bench-old
     make limit-cones-bad-input
 
     step "random-start reset runs and their bad input"
