@@ -607,9 +607,9 @@ def match_layout(args, cells):
         old_net = start.pins_of(inst)[pin]
         patched.nets[old_net].remove((inst, pin))
         patched.nets.setdefault(net_name(root), []).append((inst, pin))
-    for inst in cone_cells:
+    for inst in sorted(cone_cells):
         patched.components[cell_name(inst)] = new.components[inst]
-        for pin, net in new.pins_of(inst).items():
+        for pin, net in sorted(new.pins_of(inst).items()):
             patched.nets.setdefault(net_name(net), []).append((cell_name(inst), pin))
     merged = []
     if args.merge:
