@@ -372,18 +372,24 @@ foreach inst [$block getInsts] {
 }
 puts "Removed $freed fill and decap cells in the windows of the new cells"
 
-set locked {}
-foreach inst [$block getInsts] {
-    if {[lsearch -exact $new_insts $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+# Legalize only the new cells, with every other placed cell locked
+proc legalize_new_cells {} {
+    global block new_insts
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $new_insts $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement
+
+legalize_new_cells
 foreach inst $new_insts {
     lassign [$inst getLocation] x y
     puts [format "Placed %s (%s) at %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
@@ -448,18 +454,7 @@ if {[info exists ::env(LIMIT_PLACE_REPAIR)] && $::env(LIMIT_PLACE_REPAIR)} {
             lappend new_insts $inst
         }
     }
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[lsearch -exact $new_insts $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement
+    legalize_new_cells
     foreach inst $new_insts {
         foreach iterm [$inst getITerms] {
             touch [$iterm getNet]

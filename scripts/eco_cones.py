@@ -11,7 +11,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from netlist_reader import read_verilog, unescape  # noqa: E402
+from netlist_reader import read_verilog  # noqa: E402
 
 VECTORS_PER_BLOCK = 1024
 
@@ -79,32 +79,6 @@ def compile_function(function, inputs):
     return eval(f"lambda v: ({expression})")
 
 
-def read_verilog_bits(path):
-    """Like read_verilog, with each bit of a bus concatenation on its own pin."""
-    components = {}
-    nets = {}
-    text = open(path).read()
-    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
-    instance = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.S | re.M)
-    connection = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
-    for match in instance.finditer(text):
-        master, name, body = match.groups()
-        if master in ("module", "input", "output", "wire", "inout", "assign"):
-            continue
-        name = unescape(name)
-        components[name] = master
-        for pin, net in connection.findall(body):
-            if not net:
-                continue
-            if net.startswith("{"):
-                bits = [bit.strip() for bit in net.strip("{} ").split(",")]
-                for index, bit in enumerate(bits):
-                    nets.setdefault(unescape(bit), []).append((name, f"{pin}[{len(bits) - 1 - index}]"))
-            else:
-                nets.setdefault(unescape(net), []).append((name, pin))
-    return components, nets
-
-
 def base_name(inst):
     """Register name without the cell type that synthesis appends, such as $_DFFE_PP_."""
     return re.sub(r"\$_[A-Z0-9_]+$", "", inst)
@@ -128,7 +102,7 @@ class Netlist:
     def __init__(self, path, cells, bits=False):
         self.path = path
         self.bits = bits
-        self.components, self.nets = (read_verilog_bits if bits else read_verilog)(path)
+        self.components, self.nets = read_verilog(path, bits)
         self.cells = cells
         self.inputs, self.outputs = self.read_ports(path)
         self.driver = {}

@@ -53,8 +53,10 @@ def read_lefs(paths=None):
     return masters
 
 
-def read_verilog(path):
-    """Return (components {inst: master}, nets {net: [(inst, pin)]}) of a flat netlist."""
+def read_verilog(path, bits=False):
+    """Return (components {inst: master}, nets {net: [(inst, pin)]}) of a flat netlist.
+
+    With bits, each bit of a bus concatenation is a pin of its own, named pin[index]."""
     components = {}
     nets = {}
     text = open(path).read()
@@ -68,7 +70,11 @@ def read_verilog(path):
         name = unescape(name)
         components[name] = master
         for pin, net in connection.findall(body):
-            if net:
+            if bits and net.startswith("{"):
+                members = [member.strip() for member in net.strip("{} ").split(",")]
+                for index, member in enumerate(members):
+                    nets.setdefault(unescape(member), []).append((name, f"{pin}[{len(members) - 1 - index}]"))
+            elif net:
                 nets.setdefault(unescape(net), []).append((name, pin))
     return components, nets
 
