@@ -173,7 +173,10 @@ foreach cell $cells {
     if {$master eq "NULL"} {
         error "no master $master_name"
     }
-    lappend new_insts [odb::dbInst_create $block $master $name]
+    # A name with a bus index takes the escapes that the netlist reader gives
+    # the database's own registers, so that the DEF and the netlists name it
+    # alike
+    lappend new_insts [odb::dbInst_create $block $master [string map {[ \\[ ] \\]} $name]]
 }
 
 # Start the new cells on one threshold when the settings name one, so that
@@ -197,7 +200,7 @@ foreach pin $pins {
         dict set net_of $cone_net [odb::dbNet_create $block $cone_net]
     }
     set net [dict get $net_of $cone_net]
-    [[$block findInst $name] findITerm $pin_name] connect $net
+    [[find_inst $name] findITerm $pin_name] connect $net
     touch $net
 }
 

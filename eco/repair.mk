@@ -12,10 +12,14 @@ export LIMIT_BASE_RESULTS ?= $(WORK_HOME)/results/asap7/kaersutite_ha/limit
 export LIMIT_PREFIX = repair_eco_
 
 
-# Setup and hold margins of the repair on the new cells, in ps, as for
-# release 1.3
+# Setup and hold margins of the repair on the new cells, in ps
+#
+# The new cones from the AHB data inputs to the hclk registers are short.
+# In capture those registers take clk through the test mux, and sign-off
+# read their hold 21 to 35 ps below func at FF on the first build, down to
+# -7.6 ps, while the repair sees only func; so their func margin is 40 ps.
 export LIMIT_SETUP_MARGIN = 10
-export LIMIT_HOLD_MARGIN = 5
+export LIMIT_HOLD_MARGIN = 40
 
 # Half width and half height of the window around each new cell in which
 # fill and decap cells give way, in um: four rows up and down

@@ -638,7 +638,8 @@ def match_layout(args, cells):
     with open(args.report, "w") as report:
         report.write(f"changed endpoints\t{len(changed)}\n")
         for point in changed:
-            report.write(f"endpoint\t{point}\n")
+            inst, pin = start.point_pins[point]
+            report.write(f"endpoint\t{inst}/{pin}\n")
         report.write(f"added registers\t{len(added_registers)}\n")
         for register in added_registers:
             report.write(f"register\t{register}\n")
