@@ -200,7 +200,7 @@
 +    if (w_cpl_valid === 1'b1)
 +      model.presented++;
  
-@@ -2658,2 +2669,511 @@
+@@ -2658,2 +2669,540 @@
  
 +  // Completion behind acks that complete nothing. W (stream 0) holds the
 +  // channel while B of streams 1 to 30 is acked ahead of A, then X (stream 31)
@@ -655,6 +655,35 @@
 +      check_counters();
 +  endtask
 +
++  // hresetn just after a transfer starts while the clk domain is in reset,
++  // with rst_n released around the time the hclk side cuts the request.
++  // The check on the held data in ha_csr judges each round.
++  task automatic test_reset_cut();
++    int ticket;
++    int resp;
++    bit [31:0] rdata;
++    note("hresetn and the release of rst_n around a request cut with both resets");
++    for (int round = 0; round < 36; round++) begin
++      reg_write(REG_STREAM_LIMIT + 4 * (round % 32), 32'h20 + round);
++      cycles(SETTLE);
++      clk_reset_assert();
++      repeat (12) @(posedge hclk);
++      ahb.next_cycle();
++      ticket = ahb.post(REG_ACK_DROPPED, 1'b0, 0, 3'd2, 1'b1);
++      repeat (1 + round % 3) @(posedge hclk);
++      #(HCLK_PERIOD * 0.4);
++      ahb.reset_assert();
++      repeat (round / 3) @(posedge clk);
++      rst_request = 0;
++      repeat (8) @(posedge hclk);
++      ahb.reset_release();
++      ahb.collect(ticket, rdata, resp);
++      ahb.wait_ready();
++      cycles(40);
++    end
++    reg_expect(REG_CTRL, 32'h3);
++  endtask
++
 +  task automatic test_reset_hold();
 +    int ticket;
 +    longint post_edge;
@@ -712,7 +741,7 @@
 +  endtask
 +
    // Watchdog and verdict
-@@ -2677,2 +3197,7 @@
+@@ -2677,2 +3226,7 @@
                     model.dropped));
 +    if (model.bound_checked > 0)
 +      note($sformatf("completion bound: worst excess %0d cycles over %0d writes, %0d late", model.bound_worst,
@@ -720,25 +749,27 @@
 +    if (!model.bound_check)
 +      note("completion bound check off");
      $display("FIGURE cycles %0d", cycle);
-@@ -2692,2 +3217,3 @@
+@@ -2692,2 +3246,3 @@
        "tap":         limit_ns = 40000.0;
 +      "reset_mid":   limit_ns = 40000.0;
        default:       limit_ns = 30000.0;
-@@ -2713,2 +3239,3 @@
+@@ -2713,2 +3268,3 @@
      #0.5;
 +    model.bound_check = cpl_bound != 0;
      rng = rng ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
-@@ -2725,3 +3252,3 @@
+@@ -2725,3 +3281,3 @@
        "full":         begin test_full(); test_limit_zero(); end
 -      "backpressure": test_backpressure();
 +      "backpressure": begin test_backpressure(); test_cpl_stall(); end
        "ecc":          test_ecc();
-@@ -2729,5 +3256,7 @@
+@@ -2729,5 +3285,8 @@
        "tap":          test_tap();
 -      "reset_mid":    test_reset_mid();
 +      "reset_mid":    begin test_reset_mid(); test_reset_hold(); end
        "reset_min":    test_reset_min();
-       "reset_cross":  test_reset_cross();
+-      "reset_cross":  test_reset_cross();
++      "reset_cross":  begin test_reset_cross(); test_reset_cut(); end
 +      "cpl_stall":    test_cpl_stall();
 +      "reset_hold":   test_reset_hold();
++      "reset_cut":    test_reset_cut();
        "limit_read":   test_limit_read();
