@@ -8,22 +8,26 @@
 # build/handoff/RELEASE.
 
 # Release 1.0 is the routed database of the flow, release 1.1 the leakage
-# ECO's copy of it, release 1.2 the clock ECO's copy of 1.1 and release 1.3
-# the stream limit ECO's copy of 1.2. Release 2.0 is the compact derivative's
-# clock ECO. Each has its own committed stagger map and IR results.
-HANDOFF_RELEASE ?= 1.3
+# ECO's copy of it, release 1.2 the clock ECO's copy of 1.1, release 1.3
+# the stream limit ECO's copy of 1.2 and release 1.4 the completion queue
+# and configuration transfer ECO's copy of 1.3. Release 2.0 is the compact
+# derivative's clock ECO. Each has its own committed stagger map and IR
+# results.
+HANDOFF_RELEASE ?= 1.4
 HANDOFF_VARIANT_1.0 := base
 HANDOFF_VARIANT_1.1 := eco
 HANDOFF_VARIANT_1.2 := clock
 HANDOFF_VARIANT_1.3 := limit
+HANDOFF_VARIANT_1.4 := repair
 HANDOFF_VARIANT_2.0 := compact_clock
 HANDOFF_SUMMARIES_1.0 := handoff
 HANDOFF_SUMMARIES_1.1 := handoff/eco
 HANDOFF_SUMMARIES_1.2 := handoff/clock
 HANDOFF_SUMMARIES_1.3 := handoff/limit
+HANDOFF_SUMMARIES_1.4 := handoff/repair
 HANDOFF_SUMMARIES_2.0 := handoff/compact
 ifeq ($(HANDOFF_VARIANT_$(HANDOFF_RELEASE)),)
-$(error HANDOFF_RELEASE must be 1.0, 1.1, 1.2, 1.3 or 2.0, not $(HANDOFF_RELEASE))
+$(error HANDOFF_RELEASE must be 1.0, 1.1, 1.2, 1.3, 1.4 or 2.0, not $(HANDOFF_RELEASE))
 endif
 HANDOFF_RESULTS := $(FLOW_WORK)/results/asap7/kaersutite_ha/$(HANDOFF_VARIANT_$(HANDOFF_RELEASE))
 HANDOFF_SUMMARIES := $(HANDOFF_SUMMARIES_$(HANDOFF_RELEASE))
