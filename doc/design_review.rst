@@ -254,7 +254,7 @@ Release 1.4 repairs two faults of every earlier release: a ready completion coul
      - Medium
      - **Cut transfer after both resets.** `rst_n` is low and a read of a counter starts a transfer. `hresetn` is asserted and `rst_n` released within about 0.5 ns of the toggle. The `hclk` side still sees the `clk` domain in reset for up to three `hclk` cycles and clears the request, so the `clk` side, already out of reset, loads the same transfer twice. A pending `ECC_INJECT` then corrupts two beats, or a `COUNT_CLEAR` clears twice.
      - None in release 1.4. The held data stay stable through both loads (two drain cycles), so the configuration is right. A blanking time after `rst_n` was tried, but it answered reads of `clk` registers right after `rst_n` with ERROR, which the interface specification and the bench forbid. Interface, Resets: a request in a transfer that meets both resets can take effect twice.
-     - Not covered by a bench run; the case was shown in a simulation of `ha_csr` alone.
+     - `+test=reset_cut` (also in `+test=reset_cross`) releases `rst_n` around such a cut and holds the held data still through its loads; it fails with the drain cycles taken out. The double effect itself has no bench check; the review showed it in a simulation of `ha_csr` alone.
    * - Q4
      - Low
      - **`hresetn` length after a cut.** The plan's derivation of the minimum length (a transfer of 3 `clk` and 3 `hclk` cycles, 7.9 ns) leaves out a request cut while a transfer is in flight, which with the drain cycles and a second handshake clears the held registers up to 9 `hclk` cycles after the toggle.

@@ -167,7 +167,7 @@ Reset       Domain   Minimum length   What it does
 `trst_n`    `tck`    2 `tck` cycles   Puts the TAP in Test-Logic-Reset, selects IDCODE and clears `TESTCFG`
 =========== ======== ================ ================================================================================
 
-A reset of one domain alone leaves the other domains running. After `rst_n` alone the `clk` domain takes headers with the reset configuration (both enables set, every stream limit 255) and loads `CTRL` and `STREAM_LIMIT` again from the AHB registers within 32 `clk` cycles after it leaves reset. A `CTRL.INGRESS_EN` of 0 therefore does not hold headers back in that window, and the I/O agent must hold them itself if ingress is to stay stopped across `rst_n`. While the `clk` domain is in reset, `w_hdr_ready`, `w_beat_ready`, `w_cpl_valid`, `e_req_valid`, `e_req_last` and `w_credit` are low and acks are ignored. After `hresetn` alone the AHB registers hold their reset values, and the `clk` domain takes them within 32 `clk` cycles after the `hclk` domain leaves reset. Traffic continues across an `hresetn`, and the counters keep their values. While `hresetn` is low `ahb_hreadyout` is high and no transfer is taken. After `hresetn` rises `ahb_hreadyout` is low until the `hclk` domain leaves reset, two `hclk` edges later. The slave ignores a transfer whose address phase the bus takes at either of those edges, so if your interconnect drives `ahb_hready` from another slave then, the first transfer to the slave must be taken at the third edge or later. After `trst_n` alone nothing else changes in functional operation.
+A reset of one domain alone leaves the other domains running. After `rst_n` alone the `clk` domain takes headers with the reset configuration (both enables set, every stream limit 255) and loads `CTRL` and `STREAM_LIMIT` again from the AHB registers within 32 `clk` cycles after it leaves reset. A `CTRL.INGRESS_EN` of 0 therefore does not hold headers back in that window, and the I/O agent must hold them itself if ingress is to stay stopped across `rst_n`. While the `clk` domain is in reset, `w_hdr_ready`, `w_beat_ready`, `w_cpl_valid`, `e_req_valid`, `e_req_last` and `w_credit` are low and acks are ignored. After `hresetn` alone the AHB registers hold their reset values, and the `clk` domain takes them within 32 `clk` cycles after the `hclk` domain leaves reset. From release 1.4 the `clk` domain runs with the configuration that it last loaded until then, including a write whose transfer started before `hresetn`. In earlier releases it can take the reset values while `hresetn` is still low, and for up to two `clk` cycles a mix of old and reset values. Traffic continues across an `hresetn`, and the counters keep their values. At power-up you must hold `rst_n` and `hresetn` low together for at least 8 `hclk` cycles, because release 1.4's configuration transfer leaves its unknown power-up state only while both domains are in reset. While `hresetn` is low `ahb_hreadyout` is high and no transfer is taken. After `hresetn` rises `ahb_hreadyout` is low until the `hclk` domain leaves reset, two `hclk` edges later. The slave ignores a transfer whose address phase the bus takes at either of those edges, so if your interconnect drives `ahb_hready` from another slave then, the first transfer to the slave must be taken at the third edge or later. After `trst_n` alone nothing else changes in functional operation.
 
 The I/O agent's credit count and the memory controller's write path must be reset with `rst_n` of the same copy, so that no credit is lost and no ack is owed across a reset. In test mode `trst_n` switches the group clock muxes, because it clears `TESTCFG`, so you must assert it there only while `clk` is stopped. The tester holds `rst_n` and `hresetn` high through shift and capture. The interface specification, section Resets, gives the whole behaviour, and the design plan (Kaersutite-HA design plan), section Resets, derives the minimum lengths.
 

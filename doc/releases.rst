@@ -1,9 +1,9 @@
 Kaersutite-HA releases
 ======================
 
-Each release is named by the commit of its design files. The repository has no release tags. Releases 1.0 to 1.3 share one routed layout: releases 1.1 and 1.2 have the same cells in the same places and the same wires as release 1.0, and differ from it only in cell thresholds, and release 1.3 is release 1.2 with 15 cells added, 4 removed and 45 nets rerouted by a functional ECO. Release 2.0 is a new layout of release 1.2's logic in a smaller outline. The README's layout picture is release 2.0's. This page tells what each release is, how it was built and what its sign-off runs gave. The README gives the targets with the results of releases 1.3 and 2.0, and the section `Targets and results by release`_ at the end of this page gives every release's.
+Each release is named by the commit of its design files. The repository has no release tags. Releases 1.0 to 1.4 share one routed layout: releases 1.1 and 1.2 have the same cells in the same places and the same wires as release 1.0, and differ from it only in cell thresholds, release 1.3 is release 1.2 with 15 cells added, 4 removed and 45 nets rerouted by a functional ECO, and release 1.4 is release 1.3 with 923 cells added and 74 removed by a second one. Release 2.0 is a new layout of release 1.2's logic in a smaller outline. The README's layout picture is release 1.4's. This page tells what each release is, how it was built and what its sign-off runs gave. The README gives the targets with the results of releases 1.4 and 2.0, and the section `Targets and results by release`_ at the end of this page gives every release's.
 
-No release is signed off. Only the sign-off command's ``SIGNOFF PASS`` counts, and the clean sign-off run of each release gave ``SIGNOFF OPEN`` with 25 checks passed. In every release, the four timing audits ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` are open with 'tool:' rows in ``signoff/pending``, because the command's audit runs one timing search for each of the 1,001 port bits, twice, and on the routed layout it cannot end within the hours that a whole run can be given (run record `Timing audits on the routed layout`_). A search from one port takes 14 to 19 s in func on the routed layout with every exception in force. A probe on release 1.2 with five times the time-out was stopped after 3 hours 35 minutes with func still in its first pass, and a retry of the four checks alone on release 1.2 traced 530 of the 1,001 ports of func's first pass in its hour. Own checks stand in for them: ``make constraint-check``, ``make clock-check`` and ``make exception-check``. The clock check passes on releases 1.2 and 1.3 with nothing accepted, and fails on releases 1.0 and 1.1 on 40 and 42 ``entry_release`` registers up to 52.7 ps late at SS in func against a window of 47.6 ps (run record `Late port registers of the clk tree: cause`_). The open items are listed in the README, section Open items.
+No release is signed off. Only the sign-off command's ``SIGNOFF PASS`` counts, and the clean sign-off run of each release gave ``SIGNOFF OPEN`` with 25 checks passed. In every release, the four timing audits ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` are open with 'tool:' rows in ``signoff/pending``, because the command's audit runs one timing search for each of the 1,001 port bits, twice, and on the routed layout it cannot end within the hours that a whole run can be given (run record `Timing audits on the routed layout`_). A search from one port takes 14 to 19 s in func on the routed layout with every exception in force. A probe on release 1.2 with five times the time-out was stopped after 3 hours 35 minutes with func still in its first pass, and a retry of the four checks alone on release 1.2 traced 530 of the 1,001 ports of func's first pass in its hour. Own checks stand in for them: ``make constraint-check``, ``make clock-check`` and ``make exception-check``. The clock check passes on releases 1.2 to 1.4 with nothing accepted, and fails on releases 1.0 and 1.1 on 40 and 42 ``entry_release`` registers up to 52.7 ps late at SS in func against a window of 47.6 ps (run record `Late port registers of the clk tree: cause`_). The open items are listed in the README, section Open items.
 
 .. _Timing audits on the routed layout: ../runs/timing_audits.rst
 .. _`Late port registers of the clk tree: cause`: ../runs/clock_skew_cause.rst
@@ -82,6 +82,25 @@ Its clean run from a fresh clone at commit 2ecef46 took 2 hours 33 minutes with 
 .. _`Release 1.3: clean sign-off run`: ../runs/release_1_3.rst
 .. _`Stream limit ECO of release 1.3`: ../runs/limit_eco.rst
 
+Release 1.4
+-----------
+
+:Design files: commit d9f4cd2
+:Layout: ``make repair-eco`` on release 1.3's database, in ``build/flow/results/asap7/kaersutite_ha/repair``
+:Sign-off run: clean build and sign-off in a fresh clone, layout at commit d9f4cd2 (run record `Release 1.4: clean sign-off run`_)
+:Standard-cell leakage: 108.7 uW at TT, 859.7 uW at SS (Liberty), 0.85% over release 1.2 at TT against a bound of 1%
+
+Release 1.4 is release 1.3's routed layout after a second functional ECO, which repairs two faults of every earlier release (design review, rows Q1 and Q2). The completion queue now takes a stream only on a commit that readies a run, so that a ready completion no longer waits behind slots of streams with nothing to complete, and ``hresetn`` no longer changes the configuration transfer's held registers or its request while the ``clk`` side may still load them (interface specification, sections Ordered completion and Resets). The repair is ``eco/repair.patch``, applied after ``eco/limit.patch`` and the test patch ``eco/repair_tests.patch`` to copies under ``build/repair/source``; ``rtl/``, ``tb/`` and ``model/`` keep release 1.2's files. Both patches also apply to release 2.0's files, and the new tests pass there, but release 2.0 is not rebuilt with them, so only release 1.4 carries the repair.
+
+The cone search compares release 1.3's routed netlist with the patched synthesis and builds the CSR's new cones on the layout's own nets (65 cells); ``eco/repair_queue.py`` builds the queue's flag and push by hand beside the registers they read (725 cells), and the search checks both against the patched synthesis on every endpoint. ``eco/limit_eco.tcl`` with ``eco/repair.mk`` brings them into a copy of release 1.3's database with every other cell locked, repairs the new cells on placed and on routed wires, and reroutes 2,587 nets: 923 cells added, 74 removed, none of release 1.3's moved or resized, and three registers added without scan (run record `Completion queue and configuration transfer ECO of release 1.4`_). ``ID`` keeps version 2, because the register map does not change.
+
+The ECO has its own sign-off configuration, ``signoff/kaersutite_ha_repair.toml``, with the slice's locked limits, the patched copy as its design, a ``[frozen]`` table against release 1.3's final DEF (ports, pins, pin order, outline, placement and clock tree, with the 74 removed cells and the three new registers excepted, and the supply layers), and release 1.3's goals. ``make signoff-repair`` rebuilds releases 1.0 to 1.3 from a clean checkout, applies the patches and the ECO, and runs that configuration's whole sign-off beside ``make repair-own``.
+
+Its clean run built releases 1.0 to 1.3 in a fresh clone, byte for byte the project's, and release 1.4's layout from the commits that followed, with the same final DEF as the project's build. The first sign-off run found three faults of the ECO (parasitics of two new registers named with bare brackets, capture hold of -7.6 ps on the new CSR cones, and the own proof check matching no report name), which commit d9f4cd2 mends. The second run, on the layout of d9f4cd2 with 8 threads, gave ``SIGNOFF OPEN``: 25 checks passed, among them the frozen layout against release 1.3 (923 cells added, 74 removed, none moved, 2,861 nets rerouted), slack in every mode and corner (func setup at SS +13.9 ps), IR drop, DRC, LVS, equivalence, gate-level simulation, mutants (96.7% and 95%) and all eight goals (standard-cell leakage 0.10397 mW against 0.10400 mW), with only the four audits open. Every own check of ``make repair-own`` passed, among them the patched bench at 200 and 224 entries, the new tests failing on release 1.3's RTL, the proof of the layout against the patched RTL and the clock check with nothing accepted. Control mutant 105 survived the run; the test ``reset_cut``, added to the test patch afterwards at commit 9158a8b, catches it in the project's simulator, and sign-off's mutants have not been run again with it. After the run, the same clone wrote release 1.4's integration views (run record `Release 1.4: clean sign-off run`_).
+
+.. _`Release 1.4: clean sign-off run`: ../runs/release_1_4.rst
+.. _`Completion queue and configuration transfer ECO of release 1.4`: ../runs/repair_eco.rst
+
 Release 2.0
 -----------
 
@@ -113,13 +132,14 @@ Each release column names the run its figures come from:
 - release 1.1, the clean ``make signoff-eco`` at commit d3c4499 (run `release_1_1`_)
 - release 1.2, the clean ``make signoff-clock`` at commit 3091aff (run `release_1_2`_)
 - release 1.3, the clean ``make signoff-limit`` at commit 2ecef46 (run `release_1_3`_)
+- release 1.4, the clean build and sign-off run with the layout of commit d9f4cd2 (run `release_1_4`_)
 - release 2.0, the uninterrupted clean ``make signoff-compact`` at commit 9644d1c (run `release_2_0_clean`_)
 
 A figure from another run names that run after it. A new release adds one column.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 11 11 11 11 11 14
+   :widths: 13 13 10 10 10 10 10 10 14
 
    * - Target
      - Limit
@@ -127,6 +147,7 @@ A figure from another run names that run after it. A new release adds one column
      - 1.1, run `release_1_1`_
      - 1.2, run `release_1_2`_
      - 1.3, run `release_1_3`_
+     - 1.4, run `release_1_4`_
      - 2.0, run `release_2_0_clean`_
      - Check
    * - Setup, func, SS
@@ -135,6 +156,7 @@ A figure from another run names that run after it. A new release adds one column
      - +15.2 ps
      - +15.3 ps
      - +14.7 ps
+     - +13.9 ps
      - +12.4 ps
      - sign-off ``slack``
    * - Hold, func, FF
@@ -143,10 +165,12 @@ A figure from another run names that run after it. A new release adds one column
      - +18.2 ps
      - +18.2 ps
      - +18.2 ps
+     - +18.5 ps
      - +12.2 ps
      - sign-off ``slack``
    * - Setup, shift, SS
      - no negative slack at 10 ns
+     - +0.58 ns
      - +0.58 ns
      - +0.58 ns
      - +0.58 ns
@@ -159,10 +183,12 @@ A figure from another run names that run after it. A new release adds one column
      - +9.4 ps
      - +9.4 ps
      - +9.4 ps
+     - +8.2 ps
      - +6.5 ps
      - sign-off ``slack``
    * - Setup, capture, SS
      - no negative slack at 10 ns
+     - +0.58 ns
      - +0.58 ns
      - +0.58 ns
      - +0.58 ns
@@ -175,12 +201,14 @@ A figure from another run names that run after it. A new release adds one column
      - +18.2 ps
      - +18.2 ps
      - +18.2 ps
+     - +17.9 ps
      - +12.2 ps
      - sign-off ``slack``
    * - Port registers around the mean clock arrival, every clock, mode and corner
      - within 5% of the period or 30 ps
      - 40 registers up to 52.7 ps out of 47.6 ps at SS in func (run `release_1_2`_, project build)
      - 42 registers up to 52.7 ps out of 47.6 ps at SS in func
+     - every one within, latest +37.9 ps of 47.6 ps at SS in func
      - every one within, latest +37.9 ps of 47.6 ps at SS in func
      - every one within, latest +37.9 ps of 47.6 ps at SS in func
      - every one within, latest +41.5 ps of 47.6 ps at SS in func (after the clock repair)
@@ -191,6 +219,7 @@ A figure from another run names that run after it. A new release adds one column
      - 57.2 ps (64.1 ps at SS, run `clock_eco`_)
      - 57.2 ps (64.1 ps at SS)
      - 57.2 ps (64.1 ps at SS)
+     - 57.6 ps (64.6 ps at SS)
      - 58.9 ps (67.7 ps at SS)
      - ``make clock-check``
    * - Standard-cell leakage, TT
@@ -199,6 +228,7 @@ A figure from another run names that run after it. A new release adds one column
      - 107.5 uW (51.8% less), run `leakage_eco`_
      - 107.8 uW (+0.21%), run `clock_eco`_
      - 107.8 uW (+0.01% over release 1.2)
+     - 108.7 uW (+0.85%)
      - 109.2 uW (+1.29% over release 1.2), run `release_2_0_clean`_
      - ``make eco-leakage``, ``clock-leakage``, ``limit-leakage`` (Liberty)
    * - Standard-cell leakage, SS
@@ -207,6 +237,7 @@ A figure from another run names that run after it. A new release adds one column
      - 851.6 uW (45.5% less), run `leakage_eco`_
      - 853.1 uW (+0.18%), run `clock_eco`_
      - 853.2 uW (+0.01%)
+     - 859.7 uW (+0.8%)
      - 852.8 uW (-0.04% against release 1.2)
      - ``make eco-leakage``, ``clock-leakage``, ``limit-leakage`` (Liberty)
    * - Leakage of the workload, TT
@@ -215,6 +246,7 @@ A figure from another run names that run after it. A new release adds one column
      - 2.810 mW (standard cells 0.103 mW)
      - 2.810 mW (standard cells 0.1030 mW, +0.13%)
      - 2.810 mW (standard cells 0.1030 mW, goal at most 0.1040 mW)
+     - 2.811 mW (standard cells 0.10397 mW, +0.97% over 1.2's 0.10297)
      - 2.810 mW (standard cells 0.1031 mW, goal at most 0.1081 mW)
      - sign-off ``power``
    * - Power, functional workload
@@ -223,6 +255,7 @@ A figure from another run names that run after it. A new release adds one column
      - 97.0 mW at TT
      - 97.0 mW at TT
      - 97.0 mW at TT
+     - 97.1 mW at TT
      - 96.2 mW at TT
      - sign-off ``power``
    * - Cells
@@ -231,10 +264,12 @@ A figure from another run names that run after it. A new release adds one column
      - same netlist
      - same netlist
      - 95,083 synthesized from the patched RTL
+     - 95,691 (patched netlist)
      - same netlist
      - sign-off ``size``
    * - Die area
      - 43,460 to 43,466 um2; release 2.0 at most 39,116 um2
+     - 43,463 um2
      - 43,463 um2
      - 43,463 um2
      - 43,463 um2
@@ -247,6 +282,7 @@ A figure from another run names that run after it. A new release adds one column
      - 0 cells added, removed or moved, 17,014 resized, 0 nets rerouted
      - 0 cells added, removed or moved, 29 resized (7 of them clock buffers, excepted), 0 nets rerouted
      - 15 cells added, 4 removed (excepted), 0 moved or resized, 45 nets rerouted
+     - 923 cells added, 74 removed and 3 registers added (excepted), 0 moved or resized, 2,861 nets rerouted
      - ports, pin order and logic as release 1.2 (3 of 3)
      - sign-off ``frozen``
    * - Sustained throughput
@@ -255,6 +291,7 @@ A figure from another run names that run after it. A new release adds one column
      - same RTL
      - same RTL
      - 2.0 cycles per line
+     - 2.0 (patched RTL)
      - same RTL
      - bench ``+test=workload``
    * - Header to first east beat
@@ -263,6 +300,7 @@ A figure from another run names that run after it. A new release adds one column
      - same RTL
      - same RTL
      - 9 cycles
+     - 9
      - same RTL
      - bench ``+test=latency``
    * - Ack to ordered completion
@@ -271,11 +309,13 @@ A figure from another run names that run after it. A new release adds one column
      - same RTL
      - same RTL
      - 4 cycles
+     - 4; every completion within the bound of the interface specification, 4 cycles to spare
      - same RTL
      - bench ``+test=latency``
    * - SLVT share
      - at most 35% of cells
      - 8.0%
+     - 2.5%
      - 2.5%
      - 2.5%
      - 2.5%
@@ -287,10 +327,12 @@ A figure from another run names that run after it. A new release adds one column
      - 6.06%
      - 6.06%
      - 6.06%
+     - 6.03%
      - 5.67%
      - ``make check-hold``
    * - Scan flops per stagger group
      - 22 to 28%
+     - 25.8, 24.6, 24.6, 24.9%
      - 25.8, 24.6, 24.6, 24.9%
      - 25.8, 24.6, 24.6, 24.9%
      - 25.8, 24.6, 24.6, 24.9%
@@ -303,10 +345,12 @@ A figure from another run names that run after it. A new release adds one column
      - 2,247 ps at SS, 1,104 ps at FF
      - 2,264 ps at SS, 1,110 ps at FF
      - 2,264.4 ps at SS, 1,109.5 ps at FF
+     - 2,264 ps at SS, 1,109 ps at FF
      - 2,271 ps at SS, 1,114 ps at FF
      - ``make stagger-report``
    * - Static IR drop, functional
      - 2.4% per rail
+     - 1.81% VDD, 1.92% VSS
      - 1.81% VDD, 1.92% VSS
      - 1.81% VDD, 1.92% VSS
      - 1.81% VDD, 1.92% VSS
@@ -319,10 +363,12 @@ A figure from another run names that run after it. A new release adds one column
      - 1.40% VDD, 1.82% VSS
      - 1.40% VDD, 1.82% VSS
      - 1.40% VDD, 1.82% VSS
+     - 1.40% VDD, 1.82% VSS
      - 1.42% VDD, 1.98% VSS
      - ``make functional-ir``
    * - Static IR drop, shift
      - 2.4% per rail
+     - 0.20% VDD, 0.22% VSS
      - 0.20% VDD, 0.22% VSS
      - 0.20% VDD, 0.22% VSS
      - 0.20% VDD, 0.22% VSS
@@ -335,10 +381,12 @@ A figure from another run names that run after it. A new release adds one column
      - 93.3% and 100%
      - 93.3% and 100%; 96.7% and 100% with the stagger extra bench (run `bench_stagger`_)
      - 96.7% (93.3% by the own bench), 100%
+     - 93.3% and 95% (control mutant 105 survived; ``reset_cut``, added after the run, catches it); 96.7% with the stagger extra bench
      - 96.7% and 100% (with the stagger extra bench)
      - sign-off ``mutants``
    * - Scan shift simulation
      - every bit of 16 chains
+     - passes
      - passes
      - passes
      - passes
@@ -352,12 +400,14 @@ A figure from another run names that run after it. A new release adds one column
      - passes
      - passes
      - passes
+     - passes
      - ``make xcheck``, final netlist
    * - Random-start resets
      - every start passes
      - 17 of 17 (RTL; run `release_1_1`_, whose RTL is release 1.0's)
      - same RTL, 17 of 17
      - same RTL, 17 of 17
+     - 17 of 17 (patched RTL)
      - 17 of 17 (patched RTL)
      - 17 of 17
      - ``make reset-random``
@@ -368,10 +418,12 @@ A figure from another run names that run after it. A new release adds one column
      - clean in 3 modes at 3 corners
      - clean in 3 modes at SS, FF and TT
      - clean in 3 modes at 3 corners
+     - clean in 3 modes at 3 corners
      - ``make constraint-check``
    * - Exceptions matching paths
      - every one
      - 23 of 23, run `stand_in_checks`_
+     - 23 of 23
      - 23 of 23
      - 23 of 23
      - 23 of 23
@@ -383,9 +435,11 @@ A figure from another run names that run after it. A new release adds one column
      - proved
      - proved
      - proved against the patched RTL
+     - proved (patched RTL)
      - proved
      - sign-off ``equiv`` and ``rtl``, ``make equivalence-eco``
    * - DRC and LVS
+     - clean
      - clean
      - clean
      - clean
@@ -399,6 +453,7 @@ A figure from another run names that run after it. A new release adds one column
      - 0 violations, wires of release 1.0
      - 0 violations, wires of release 1.0
      - 0 violations, release 1.0's wires but 45 rerouted nets, 15 edges over capacity in the ECO's global route
+     - 0 violations, 5 edges over (ECO's global route)
      - 0 violations, 40 edges over capacity
      - ``make check-route``, flow log, sign-off ``routing``
 
@@ -408,6 +463,7 @@ The SRAM power and every IR figure rest on typical-only SRAM models and are esti
 .. _release_1_1: ../runs/release_1_1.rst
 .. _release_1_2: ../runs/release_1_2.rst
 .. _release_1_3: ../runs/release_1_3.rst
+.. _release_1_4: ../runs/release_1_4.rst
 .. _release_2_0_clean: ../runs/release_2_0_clean.rst
 .. _leakage_eco: ../runs/leakage_eco.rst
 .. _clock_eco: ../runs/clock_eco.rst

@@ -580,3 +580,39 @@ Test            What it checks
 The bench reads the ports and the reference model only, because the sign-off command refuses a bench that reaches inside the design. The clk side's copy of the limits and the allocation in the input stage are therefore not watched directly. The model's rule on writes issued and live at the east port stands in for the allocation rule, and a copy of 0 shows as the stop that ``limit_zero`` times out on.
 
 On release 1.2's RTL the three tests fail (``make limit-bench-old``): ``limit_zero`` on its time-out, ``limit_read`` on a readback of 0 and ``id_version`` on version 1. The 12 runs and the three tests pass on the patched RTL (``make limit-bench``) and on the ECO's final netlist without delays (``make limit-netlist-bench``). The sign-off command's bench, coverage, gate-level and mutant checks run on the patched copy, as the run record of release 1.3 gives.
+
+Release 1.4
+-----------
+
+Release 1.4's bench changes are one patch, ``eco/repair_tests.patch``, which ``make repair-source`` applies after ``eco/limit.patch`` and before the RTL repair ``eco/repair.patch``, to copies under ``build/repair/source``. It also carries a simulation-only check in ``ha_csr.v``, outside synthesis, that fails the run when the held data of the configuration transfer change while the ``clk`` side, out of reset, still owes a load of the last request. The run ``backpressure`` also runs ``cpl_stall``, the run ``reset_mid`` also runs ``reset_hold``, and the run ``reset_cross`` also runs ``reset_cut``. Each test can also run alone, and ``+define+TB_TRACKER_ENTRIES=224`` builds the RTL with 224 tracker entries.
+
+=============== ============================================================================
+Test            What it checks
+=============== ============================================================================
+``cpl_stall``   62 writes with acks held: W of stream 0, A(s) then B(s) of streams 1 to 30
+                and X of stream 31. With ``w_cpl_ready`` low W's completion is presented,
+                B(1) to B(30) are acked one a cycle and then X; ``w_cpl_ready`` rises ten
+                cycles later. W transfers in that cycle and X's completion must follow
+                within the bound of the interface specification.
+``reset_hold``  With traffic, ``hresetn`` for 8 hclk cycles from each hclk edge between 2
+                before and 20 after the end of the data phase of a write of ``CTRL``, a
+                limit, ``ECC_INJECT`` or ``COUNT_CLEAR``, or of a counter read: the
+                configuration in force at the ports (``w_hdr_ready`` for ``CTRL``, the
+                writes issued for a limit) is the last loaded until the reload and the
+                reset values within 32 cycles after it, an injection whose transfer
+                started corrupts exactly one beat and one that did not corrupts none, a
+                clear whose transfer started clears once, and the registers read their
+                reset values
+=============== ============================================================================
+
+``reset_cut`` (also in the run ``reset_cross``) was added after release 1.4's sign-off run, whose mutant check found control mutant 105 surviving: the drain cycles of ``held_reset`` taken out. In 36 rounds it starts a read of a counter with the ``clk`` domain in reset, asserts ``hresetn`` one to three ``hclk`` edges later and releases ``rst_n`` 0 to 11 ``clk`` cycles after that, with a limit written to a value other than its reset value; the check on the held data judges each round. It passes on the patched RTL and fails on that mutant, made by hand, with the check firing four times, in the project's simulator; the sign-off command's mutant check has not run with it.
+
+The reference model also holds every completion of every run to the interface's bound: at most 8 cycles after the ack that readies its run, plus each cycle in between with another completion on the channel. On release 1.4's RTL the worst completion of each run had 4 cycles to spare.
+
+On release 1.3's RTL with only the test patch, the new tests fail (``make repair-bench-old``): ``cpl_stall`` at 200 and 224 entries as a completion 41 cycles after its run was ready against a bound of 8 plus 10 cycles of other completions, and ``reset_hold`` on the held-data check, with its port check on ``CTRL`` failing as well. The 12 runs and the new tests pass on the patched RTL (``make repair-bench``), the queue's runs also at 224 entries (``make repair-bench-224``), and with the repair on release 2.0's RTL. What the new tests do not see:
+
+- The cycle in which the ``clk`` domain takes a value is not visible at the ports. ``reset_hold`` allows 32 cycles and 2 for the ready register, 8 more for a limit, and requires a started value to stay in force for at least 8 cycles before the reload; for offsets up to about 9 edges that rule is the whole check.
+- ``CTRL.ISSUE_EN`` stays set in ``reset_hold``, and only the double-bit injection is used, because a single-bit error is corrected before the east port.
+- A clear applied twice shows only when the dropped acks that the test sends, from 34 cycles after the data phase, land before the reload, and ``CONFLICT_COUNT``'s clear only while it is not 0.
+- The check on the held data reads inside ``ha_csr`` and runs only in simulation. A request or clear that a transfer cut under both resets fires twice (design review, row Q3) is not checked.
+- The runs at 224 entries were made with the simulator only, not in the sign-off command's simulator.

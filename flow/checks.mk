@@ -87,8 +87,8 @@ leakage-report-bad-input:
 	@echo "The leakage report failed on every bad input"
 
 # Pins and timing arcs of two releases' integration views
-VIEWS_BEFORE ?= build/handoff/1.2
-VIEWS_AFTER ?= build/handoff/1.3
+VIEWS_BEFORE ?= build/handoff/1.3
+VIEWS_AFTER ?= build/handoff/1.4
 views-compare:
 	python3 scripts/compare_views.py $(VIEWS_BEFORE) $(VIEWS_AFTER)
 

@@ -83,3 +83,20 @@ kaersutite_ha_limit,setup_slack_ns,0.014664
 kaersutite_ha_limit,standard_cell_leakage_mw,0.102983
 kaersutite_ha_limit,synth_cells,95083
 kaersutite_ha_limit,wire_length_um,1.04494e+06
+kaersutite_ha_repair,bench_ack_to_completion_cycles,4
+kaersutite_ha_repair,bench_cycles,7143
+kaersutite_ha_repair,bench_cycles_per_line,2
+kaersutite_ha_repair,bench_header_to_data_cycles,9
+kaersutite_ha_repair,bench_same_line_cycles_per_line,2
+kaersutite_ha_repair,bench_window_end_ns,6262.6
+kaersutite_ha_repair,bench_window_start_ns,1502.6
+kaersutite_ha_repair,cell_area_um2,20383.9
+kaersutite_ha_repair,core_area_um2,41575.7
+kaersutite_ha_repair,die_area_um2,43463
+kaersutite_ha_repair,hold_slack_ns,0.008165
+kaersutite_ha_repair,period_ns,0.952
+kaersutite_ha_repair,power_mw,97.1344
+kaersutite_ha_repair,setup_slack_ns,0.013901
+kaersutite_ha_repair,standard_cell_leakage_mw,0.103973
+kaersutite_ha_repair,synth_cells,95691
+kaersutite_ha_repair,wire_length_um,1.06277e+06

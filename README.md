@@ -2,43 +2,45 @@
 
 Kaersutite-HA is one inbound write-ordering home agent slice of a server I/O die. It takes line writes from the I/O agent on its west edge, holds them in a 200-entry tracker and a two-bank write buffer, and sends them to the memory controller on its east edge in arrival order for each line. It returns a cumulative ordered completion once memory has committed a write and every earlier one of its stream. It is built flat on ASAP7 at 1.05 GHz with 21 SRAM macros, four staggered scan shift groups, an AHB-Lite register port and an IEEE 1149.1 TAP, in 292.680 x 148.500 um (43,463 um2). Release 2.0 is a compact derivative for slots 10% smaller, with the same logic, ports and pin order in 276.480 x 140.400 um (38,817.8 um2).
 
-**Status: not signed off.** Each release's clean sign-off run gave `SIGNOFF OPEN`, with 25 checks passed and four timing audits open. The figures here come from the clean sign-off runs at commits 2ecef46 (release 1.3, run [release_1_3](runs/release_1_3.rst)) and 9644d1c (release 2.0, run [release_2_0_clean](runs/release_2_0_clean.rst)), unless a run is named in brackets. [doc/releases.rst](doc/releases.rst) gives them for every release.
+**Status: not signed off.** Each release's clean sign-off run gave `SIGNOFF OPEN`, with 25 checks passed and four timing audits open. The figures here come from the clean sign-off runs of release 1.4 (layout at commit d9f4cd2, run [release_1_4](runs/release_1_4.rst)) and of release 2.0 (commit 9644d1c, run [release_2_0_clean](runs/release_2_0_clean.rst)), unless a run is named in brackets. [doc/releases.rst](doc/releases.rst) gives them for every release.
 
-![Routed layout of release 1.3](runs/layout_1_3.png)
+![Routed layout of release 1.4](runs/layout_1_4.png)
 
-This is release 1.3's routed layout, drawn by `make final-pictures FLOW_VARIANT=limit LAYOUT_PICTURE=runs/layout_1_3.png` in the clone of run `release_1_3` after the run. Releases 1.0 to 1.2 share it ([runs/layout.png](runs/layout.png)): releases 1.1 and 1.2 differ from 1.0 only in cell thresholds, and release 1.3 adds 15 cells and removes 4 near the AHB pins ([limit_eco](runs/limit_eco.rst)). Release 2.0's layout, from run `release_2_0_clean`, is [runs/layout_2_0.png](runs/layout_2_0.png).
+This is release 1.4's routed layout, drawn by `make final-pictures FLOW_VARIANT=repair LAYOUT_PICTURE=runs/layout_1_4.png` in the project's build, whose final DEF is the one of run `release_1_4`. Releases 1.0 to 1.3 share it ([runs/layout.png](runs/layout.png), [runs/layout_1_3.png](runs/layout_1_3.png)): releases 1.1 and 1.2 differ from 1.0 only in cell thresholds, release 1.3 adds 15 cells and removes 4 near the AHB pins ([limit_eco](runs/limit_eco.rst)), and release 1.4 adds 923 cells, most of them beside the tracker's entries, and removes 74 ([repair_eco](runs/repair_eco.rst)). Release 2.0's layout, from run `release_2_0_clean`, is [runs/layout_2_0.png](runs/layout_2_0.png).
 
 ## Targets and results
 
-| Target | Limit | Release 1.3 | Release 2.0 | Check |
+| Target | Limit | Release 1.4 | Release 2.0 | Check |
 |---|---|---|---|---|
-| Stream limit of 0 | a write of 0 stores 1, ID version 2 (1.3 on) | new tests pass on the patched RTL and the final netlist, fail on 1.2's RTL | not in 2.0 | `make limit-bench`, `limit-netlist-bench`, `limit-bench-old` |
-| Setup, func, SS | slack at 0.952 ns, goal +10 ps | +14.7 ps | +12.4 ps | `slack` |
-| Hold, func, FF | slack | +18.2 ps | +12.2 ps | `slack` |
+| Completion behind queued streams with nothing ready | 8 cycles after the last ack that readies a run, plus the cycles in which the channel is stalled or carries another completion (1.4 on) | `cpl_stall` passes at 200 and 224 entries and fails by 23 cycles on 1.3's RTL; every completion of every run within the bound, 4 cycles to spare | not in 2.0 | `make repair-bench`, `repair-bench-224`, `repair-bench-old` |
+| `hresetn` during a configuration transfer | held data stable from request to load; the clk domain keeps its configuration to the reload (1.4 on) | `reset_hold` passes; on 1.3's RTL the held-data check fires and the port checks fail | not in 2.0 | `make repair-bench`, `repair-bench-old` |
+| Stream limit of 0 | a write of 0 stores 1, ID version 2 (1.3 on) | as 1.3, the tests pass on the patched RTL and the final netlist | not in 2.0 | `make repair-bench`, `repair-netlist-bench` |
+| Setup, func, SS | slack at 0.952 ns, goal +10 ps | +13.9 ps | +12.4 ps | `slack` |
+| Hold, func, FF | slack | +18.5 ps | +12.2 ps | `slack` |
 | Setup, shift, SS | slack at 10 ns | +0.58 ns | +0.60 ns | `slack` |
-| Hold, shift, FF | slack | +9.4 ps | +6.5 ps | `slack` |
+| Hold, shift, FF | slack | +8.2 ps | +6.5 ps | `slack` |
 | Setup, capture, SS | slack at 10 ns | +0.58 ns | +0.60 ns | `slack` |
-| Hold, capture, FF | slack | +18.2 ps | +12.2 ps | `slack` |
+| Hold, capture, FF | slack | +17.9 ps | +12.2 ps | `slack` |
 | Port register clock arrival | 5% of the period or 30 ps from the mean | latest +37.9 of 47.6 ps (SS, func) | latest +41.5 of 47.6 ps | `make clock-check` |
-| Clock pin slew | at most 60 ps at TT | 57.2 ps (64.1 ps at SS) | 58.9 ps (67.7 ps at SS) | `make clock-check` |
-| Cell leakage, TT | 1.3 at most 1% over 1.2, 2.0 at most 5% over 1.2 | 107.8 uW, +0.01% over 1.2 | 109.2 uW, +1.29% | `make limit-leakage`, `compact-leakage` |
-| Cell leakage, SS | none since 1.1 | 853.2 uW, +0.01% over 1.2 | 852.8 uW, -0.04% | `make limit-leakage`, `compact-leakage` |
-| Workload leakage, TT | none | 2.810 mW, cells 0.1030 mW (goal 0.1040) | 2.810 mW, cells 0.1031 mW (goal 0.1081) | `power` |
-| Power, func workload | none | 97.0 mW at TT | 96.2 mW at TT | `power` |
-| Cells | 95,000 planned, ceiling 190,000 | 95,083 (patched netlist) | same netlist | `size` |
+| Clock pin slew | at most 60 ps at TT | 57.6 ps (64.6 ps at SS) | 58.9 ps (67.7 ps at SS) | `make clock-check` |
+| Cell leakage, TT | 1.3 and 1.4 at most 1% over 1.2, 2.0 at most 5% over 1.2 | 108.7 uW, +0.85% over 1.2 | 109.2 uW, +1.29% | `make repair-leakage`, `compact-leakage` |
+| Cell leakage, SS | none since 1.1 | 859.7 uW, +0.8% over 1.2 | 852.8 uW, -0.04% | `make repair-leakage`, `compact-leakage` |
+| Workload leakage, TT | none | 2.811 mW, cells 0.10397 mW (goal 0.10400) | 2.810 mW, cells 0.1031 mW (goal 0.1081) | `power` |
+| Power, func workload | none | 97.1 mW at TT | 96.2 mW at TT | `power` |
+| Cells | 95,000 planned, ceiling 190,000 | 95,691 (patched netlist) | 95,039 | `size` |
 | Die area | 43,460 to 43,466 um2, 2.0 at most 39,116 | 43,463 um2 | 38,818 um2 | `goals` |
-| Layout against the release before | only ECO cells change, 2.0 keeps 1.2's ports, pin order, logic | 15 added, 4 removed (excepted), 0 moved or resized, 45 nets rerouted | as 1.2 (3 of 3) | `frozen` |
-| Throughput | at most 2.0 cycles per line | 2.0 | same RTL | bench `+test=workload` |
-| Header to first east beat | at most 10 cycles | 9 | same RTL | bench `+test=latency` |
-| Ack to ordered completion | at most 8 cycles | 4 | same RTL | bench `+test=latency` |
+| Layout against the release before | only ECO cells change, 2.0 keeps 1.2's ports, pin order, logic | 923 added, 74 removed and 3 registers added (excepted), 0 moved or resized, 2,861 nets rerouted | as 1.2 (3 of 3) | `frozen` |
+| Throughput | at most 2.0 cycles per line | 2.0 | 2.0 | bench `+test=workload` |
+| Header to first east beat | at most 10 cycles | 9 | 9 | bench `+test=latency` |
+| Ack to ordered completion | at most 8 cycles, channel idle and ready | 4 | 4 | bench `+test=latency` |
 | SLVT share | at most 35% of cells | 2.5% | 2.6% | `scripts/slvt_share.py` |
-| Hold buffers | under 7% of cell area | 6.06% | 5.67% | `make check-hold` |
+| Hold buffers | under 7% of cell area | 6.03% | 5.67% | `make check-hold` |
 | Scan flops per stagger group | 22 to 28% | 25.8, 24.6, 24.6, 24.9% | same | `make check-groups` |
-| Group shift edge separation | at least 1 ns, SS and FF | 2,264 ps SS, 1,110 ps FF | 2,271 ps SS, 1,114 ps FF | `make stagger-report` |
+| Group shift edge separation | at least 1 ns, SS and FF | 2,264 ps SS, 1,109 ps FF | 2,271 ps SS, 1,114 ps FF | `make stagger-report` |
 | Static IR, func (VDD, VSS) | 2.4% per rail | 1.81%, 1.92% | 1.85%, 1.92% | `ir` |
 | Static IR, func, SRAM budget | 2.4% per rail | 1.40%, 1.82% | 1.42%, 1.98% | `make functional-ir` |
 | Static IR, shift | 2.4% per rail | 0.20%, 0.22% | 0.22%, 0.23% | `make shift-ir` |
-| Mutants caught, all and control | 85% and 70% | 96.7% (93.3% own bench), 100% | 96.7%, 100% (extra bench) | `mutants` |
+| Mutants caught, all and control | 85% and 70% | 96.7% (93.3% own bench), 95%: control mutant 105 survived the run, and `reset_cut`, added after it, catches it | 96.7%, 100% (extra bench) | `mutants` |
 | Scan shift simulation | every bit of 16 chains | passes | passes | `make shift-sim` |
 | Control outputs known after reset | every one | passes | passes | `make xcheck` |
 | Random-start resets | every start passes | 17 of 17 | 17 of 17 | `make reset-random` |
@@ -46,7 +48,7 @@ This is release 1.3's routed layout, drawn by `make final-pictures FLOW_VARIANT=
 | Exceptions matching paths | every one | 23 of 23 | 23 of 23 | `make exception-check` |
 | Equivalence, layout to RTL | proved | proved (patched RTL) | proved | `equiv`, `rtl` |
 | DRC and LVS | clean | clean | clean | `drc`, `lvs` |
-| Router DRC, global route overflow | 0 violations | 0, 15 edges over (ECO's global route) | 0, 40 edges over | `make check-route`, `routing` |
+| Router DRC, global route overflow | 0 violations | 0, 5 edges over (ECO's global route) | 0, 40 edges over | `make check-route`, `routing` |
 
 A slack limit allows no negative slack. A bare check name is a sign-off check. SRAM power and IR figures are estimates from typical-only SRAM models. Cell leakage is the standard cells' Liberty leakage, without the SRAMs' 2.707 mW.
 
@@ -58,9 +60,10 @@ A slack limit allows no negative slack. A bare check name is a sign-off check. S
 | 1.1 | 1.0's layout after a leakage threshold swap | d3c4499 | SIGNOFF OPEN | [release_1_1](runs/release_1_1.rst) |
 | 1.2 | 1.1's layout after a clock ECO on 42 late registers | b4bc60e, clean run 3091aff | SIGNOFF OPEN | [release_1_2](runs/release_1_2.rst) |
 | 1.3 | 1.2's layout after a functional ECO: a written stream limit of 0 stores 1, ID version 2 | 2ecef46 | SIGNOFF OPEN | [release_1_3](runs/release_1_3.rst), [limit_eco](runs/limit_eco.rst) |
+| 1.4 | 1.3's layout after a second functional ECO: a ready completion no longer waits behind queued streams with nothing ready, and `hresetn` no longer changes the configuration transfer under a load | d9f4cd2 | SIGNOFF OPEN | [release_1_4](runs/release_1_4.rst), [repair_eco](runs/repair_eco.rst) |
 | 2.0 | Compact derivative, 1.0's routed netlist in a 10.7% smaller outline, own swap margins, 1.2's clock repair | 9644d1c | SIGNOFF OPEN | [release_2_0_clean](runs/release_2_0_clean.rst), first build [release_2_0](runs/release_2_0.rst) |
 
-Release 1.3 meets every target of its table, and only the four timing audits stay open, as for every release. Commits after 2ecef46 add two own checks, the bench on the final netlist and the comparison of the integration views, which ran on the clean run's build afterwards, and the records and documents; besides those, only the two make includes that gained the checks and the comparison script changed.
+Release 1.4 meets every target of its table, and only the four timing audits stay open, as for every release. It alone carries the repair of the completion queue and of the configuration transfer under `hresetn`: releases 1.0 to 1.3 and 2.0 keep both faults ([design review](doc/design_review.rst), rows Q1 and Q2). Release 1.4's patches also apply to release 2.0's files, where the new tests pass, but release 2.0 has not been built with them. Commits after d9f4cd2 add the test `reset_cut` to the test patch for a mutant that survived the run, the records and documents, and the settings that select release 1.4's integration views; the layout's inputs did not change.
 
 ## Using the repository
 
@@ -68,15 +71,15 @@ You need the tools listed in [tools/README.rst](tools/README.rst), which also sa
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs: RTL checks, sign-off's lock, design and bench on release 1.3's patched copy, release 1.0's flow and checks, and the derivative's flow |
-| `make signoff`, `signoff-eco`, `signoff-clock`, `signoff-limit`, `signoff-compact` | Release 1.0, 1.1, 1.2, 1.3 or 2.0 from an empty build folder to GDS, sign-off and own checks (two to three hours) |
-| `make handoff` | Integration views of release 1.3, or of `HANDOFF_RELEASE` (1.0 to 2.0); `make views-compare` holds 1.3's pins and arcs to 1.2's |
+| `make ci` | The test command that CI runs: RTL checks, sign-off's lock, design and bench on release 1.4's patched copy, release 1.4's new tests on release 1.3's RTL, release 1.0's flow and checks, and the derivative's flow |
+| `make signoff`, `signoff-eco`, `signoff-clock`, `signoff-limit`, `signoff-repair`, `signoff-compact` | Release 1.0, 1.1, 1.2, 1.3, 1.4 or 2.0 from an empty build folder to GDS, sign-off and own checks (two to three hours) |
+| `make handoff` | Integration views of release 1.4, or of `HANDOFF_RELEASE` (1.0 to 2.0); `make views-compare` holds 1.4's pins and arcs to 1.3's |
 | `make synth` to `finish`, `eco`, `leakage-eco`, `clock-eco` | Flow and ECO stages into `build/` |
-| `make limit-source`, `limit-synth`, `limit-cones`, `limit-eco` | Release 1.3's patched copy, its synthesis, the changed cones and the ECO on release 1.2's database |
-| `make bench`, `stagger-bench`, `reset-random`, `limit-bench` | Testbench runs, the last on release 1.3's patched copy |
-| `make clock-check` and other own checks, `eco-own`, `clock-own`, `limit-own`, `compact-own` | On the last layout, or on release 1.1, 1.2, 1.3 or 2.0 |
+| `make limit-source` to `limit-eco`, `repair-source` to `repair-eco` | Release 1.3's or 1.4's patched copy, its synthesis, the changed cones and the ECO on the release before's database |
+| `make bench`, `stagger-bench`, `reset-random`, `limit-bench`, `repair-bench` | Testbench runs, the last two on release 1.3's and 1.4's patched copies |
+| `make clock-check` and other own checks, `eco-own`, `clock-own`, `limit-own`, `repair-own`, `compact-own` | On the last layout, or on release 1.1, 1.2, 1.3, 1.4 or 2.0 |
 
-The last landing's CI run took 1,981 s (33 minutes), under the 60-minute bound and above the 30-minute aim. CI has since gained sign-off's lock, design and bench on release 1.3's patched copy in its RTL lane, which runs beside the flow; that step took 6 minutes in the project's build, and no whole CI run with it has been timed here.
+The last landing's CI run took 1,719 s (29 minutes), under the 60-minute bound and the 30-minute aim. CI now runs sign-off's lock, design and bench on release 1.4's patched copy instead of release 1.3's, and release 1.4's new tests on release 1.3's RTL, in its RTL lane beside the flow; no whole CI run with them has been timed here.
 
 ## Open items
 
@@ -97,6 +100,12 @@ The last landing's CI run took 1,981 s (33 minutes), under the 60-minute bound a
 - Release 1.3's frozen check compares only the supply layers M8, M9 and the vias on either side of M8, because the rails and straps below share their layers with signal wires; the ECO took out 989 fill and decap cells near its new cells and filled the rows again ([limit_eco](runs/limit_eco.rst)).
 - Release 1.3's bench reads only ports, so the clk side's copy of the limits and the input stage's allocation are judged through the east port and the stop that a copy of 0 would cause ([Verification](doc/verification.rst), Release 1.3).
 - An AHB transfer that the bus takes in the two hclk cycles after `hresetn` rises is ignored with an OKAY response, in every release; no constrained proof of the ECO against release 1.2 was made ([design review](doc/design_review.rst), rows L6 and L8).
+- Release 1.4: a configuration transfer that is cut while both resets are asserted, with `rst_n` released within a few ns of `hresetn`, can make its `ECC_INJECT` or `COUNT_CLEAR` take effect twice; no bench run checks that ([design review](doc/design_review.rst), row Q3).
+- Release 1.4's sign-off run found control mutant 105 (the drain cycles of the configuration transfer taken out) surviving, 95% of control. The test `reset_cut`, added after the run, catches it in the project's simulator; sign-off's mutant check has not run again ([Verification](doc/verification.rst), Release 1.4).
+- Release 1.4: a stream popped in the cycle in which a later write of it is acked, while an older write of it is unacked, is queued once more, and its empty turn can add a cycle for the completions behind it; every run had 4 cycles to spare on the bound ([design review](doc/design_review.rst), row Q5).
+- Release 1.4's three new registers (`commit_first`, `drain_wait[1:0]`) are not on a scan chain, so their faults are not tested in scan ([repair_eco](runs/repair_eco.rst)).
+- Release 1.4's proof against release 1.3's synthesis fails on `transfer_req` and leaves the other 40 changed endpoints undecided; its frozen check compares only the supply layers, as release 1.3's does ([release_1_4](runs/release_1_4.rst)).
+- Release 1.4's queue tests at 224 tracker entries ran in the project's simulator only, not in the sign-off command's ([Verification](doc/verification.rst), Release 1.4).
 - IDCODE's manufacturer field is 0 and must be set at chip integration, with a new synthesis and layout ([Integration guide](doc/integration.rst), IDCODE and TAP output).
 - CI leaves out slack, IR, DRC, LVS, gate-level simulation, the audits, the ECOs and release 2.0's sign-off, which only the four `make signoff` targets run ([Using the repository](#using-the-repository)).
 - Release 1.1's ECO takes about 37 minutes, and its 30 ps margin rests on release 1.0's extraction difference ([leakage_eco](runs/leakage_eco.rst)).
