@@ -96,7 +96,7 @@ The cone search compares release 1.3's routed netlist with the patched synthesis
 
 The ECO has its own sign-off configuration, ``signoff/kaersutite_ha_repair.toml``, with the slice's locked limits, the patched copy as its design, a ``[frozen]`` table against release 1.3's final DEF (ports, pins, pin order, outline, placement and clock tree, with the 74 removed cells and the three new registers excepted, and the supply layers), and release 1.3's goals. ``make signoff-repair`` rebuilds releases 1.0 to 1.3 from a clean checkout, applies the patches and the ECO, and runs that configuration's whole sign-off beside ``make repair-own``.
 
-Its clean run built releases 1.0 to 1.3 in a fresh clone, byte for byte the project's, and release 1.4's layout from the commits that followed, with the same final DEF as the project's build. The first sign-off run found three faults of the ECO (parasitics of two new registers named with bare brackets, capture hold of -7.6 ps on the new CSR cones, and the own proof check matching no report name), which commit d9f4cd2 mends. The second run, on the layout of d9f4cd2 with 8 threads, gave ``SIGNOFF OPEN``: 25 checks passed, among them the frozen layout against release 1.3 (923 cells added, 74 removed, none moved, 2,861 nets rerouted), slack in every mode and corner (func setup at SS +13.9 ps), IR drop, DRC, LVS, equivalence, gate-level simulation, mutants (96.7% and 95%) and all eight goals (standard-cell leakage 0.10397 mW against 0.10400 mW), with only the four audits open. Every own check of ``make repair-own`` passed, among them the patched bench at 200 and 224 entries, the new tests failing on release 1.3's RTL, the proof of the layout against the patched RTL and the clock check with nothing accepted. Control mutant 105 survived the run; the test ``reset_cut``, added to the test patch afterwards at commit 9158a8b, catches it in the project's simulator, and sign-off's mutants have not been run again with it. After the run, the same clone wrote release 1.4's integration views (run record `Release 1.4: clean sign-off run`_).
+Its clean run built releases 1.0 to 1.3 in a fresh clone, byte for byte the project's, and release 1.4's layout from the commits that followed, with the same final DEF as the project's build. The first sign-off run found three faults of the ECO (parasitics of two new registers named with bare brackets, capture hold of -7.6 ps on the new CSR cones, and the own proof check matching no report name), which commit d9f4cd2 mends. The second run, on the layout of d9f4cd2 with 8 threads, gave ``SIGNOFF OPEN``: 25 checks passed, among them the frozen layout against release 1.3 (923 cells added, 74 removed, none moved, 2,861 nets rerouted), slack in every mode and corner (func setup at SS +13.9 ps), IR drop, DRC, LVS, equivalence, gate-level simulation, mutants (96.7% and 95%) and all eight goals (standard-cell leakage 0.10397 mW against 0.10400 mW), with only the four audits open. Every own check of ``make repair-own`` passed, among them the patched bench at 200 and 224 entries, the new tests failing on release 1.3's RTL, the proof of the layout against the patched RTL and the clock check with nothing accepted. Control mutant 105 survived the run. The test ``reset_cut``, added to the test patch afterwards at commit 9158a8b, catches it in the project's simulator through the RTL's simulation-only check on the held data; sign-off's mutant check, run again with it, still counts the mutant as surviving, because its mutant build leaves that check out (Verification, section Release 1.4). After the run, release 1.4's integration views were written in the project's build, whose final DEF is the run's (run record `Release 1.4: clean sign-off run`_).
 
 .. _`Release 1.4: clean sign-off run`: ../runs/release_1_4.rst
 .. _`Completion queue and configuration transfer ECO of release 1.4`: ../runs/repair_eco.rst
@@ -381,7 +381,7 @@ A figure from another run names that run after it. A new release adds one column
      - 93.3% and 100%
      - 93.3% and 100%; 96.7% and 100% with the stagger extra bench (run `bench_stagger`_)
      - 96.7% (93.3% by the own bench), 100%
-     - 93.3% and 95% (control mutant 105 survived; ``reset_cut``, added after the run, catches it); 96.7% with the stagger extra bench
+     - 93.3% and 95% (control mutant 105 survived, also in a rerun with ``reset_cut``); 96.7% with the stagger extra bench
      - 96.7% and 100% (with the stagger extra bench)
      - sign-off ``mutants``
    * - Scan shift simulation

@@ -605,7 +605,7 @@ Test            What it checks
                 reset values
 =============== ============================================================================
 
-``reset_cut`` (also in the run ``reset_cross``) was added after release 1.4's sign-off run, whose mutant check found control mutant 105 surviving: the drain cycles of ``held_reset`` taken out. In 36 rounds it starts a read of a counter with the ``clk`` domain in reset, asserts ``hresetn`` one to three ``hclk`` edges later and releases ``rst_n`` 0 to 11 ``clk`` cycles after that, with a limit written to a value other than its reset value; the check on the held data judges each round. It passes on the patched RTL and fails on that mutant, made by hand, with the check firing four times, in the project's simulator; the sign-off command's mutant check has not run with it.
+``reset_cut`` (also in the run ``reset_cross``) was added after release 1.4's sign-off run, whose mutant check found control mutant 105 surviving: the drain cycles of ``held_reset`` taken out. In 36 rounds it starts a read of a counter with the ``clk`` domain in reset, asserts ``hresetn`` one to three ``hclk`` edges later and releases ``rst_n`` 0 to 11 ``clk`` cycles after that, with a limit written to a value other than its reset value; the check on the held data judges each round. It passes on the patched RTL and fails on that mutant, made by hand, with the check firing four times, in the project's simulator. The sign-off command's mutant check, run again with ``reset_cut`` in the bench (``--only mutants`` on release 1.4's patched copy), still counts mutant 105 as surviving, because its mutant build leaves out the simulation-only check. By a reading of the RTL, the mutant's only effect in a zero-delay simulation is that a load of the cut transfer after ``rst_n`` rises takes the reset values and no pending request, instead of the old ones; the interface specification, section Resets, gives the ``clk`` domain the reset values when both resets meet a transfer and does not say whether such a request takes effect, so no check at the ports can tell the two apart. Mutant 105 therefore stays a listed survivor.
 
 The reference model also holds every completion of every run to the interface's bound: at most 8 cycles after the ack that readies its run, plus each cycle in between with another completion on the channel. On release 1.4's RTL the worst completion of each run had 4 cycles to spare.
 

@@ -87,9 +87,24 @@ The whole ``signoff run signoff/kaersutite_ha_repair.toml -j 8 --record`` ran fr
    N/A   record       17 figures were written to runs/signoff.csv, not compared
    SIGNOFF OPEN kaersutite_ha_repair (not signed off): 25 passed; open: clocks, sdc, constrained, exceptions; not applicable: antenna, rebuilt, levels, faults, record
 
-Every check but the four timing audits passed, and the verdict is ``SIGNOFF OPEN``: all that failed stands on the pending list under its 'tool:' row, as in every release. The audits were tried again with their full hour each and did not finish. The frozen check held ports, pins, pin order, outline, placement, clock tree and the layers V7, M8, V8, M9 and V9 to release 1.3's final DEF with 0 changes beyond its ``except`` list, and counted 923 cells added, 74 removed, 0 resized, 0 moved and 2,861 nets rerouted. The bench passed its 12 runs on the patched copy with ``cpl_stall`` folded into ``backpressure`` and ``reset_hold`` into ``reset_mid``. Mutants caught 29 of 30 (96.7%, 93.3% by the slice's own bench alone) and 19 of 20 control mutants (95%); the survivors are survivor 17 of the earlier releases and control mutant 105, ``held_reset`` without its drain cycles, which the test ``reset_cut`` catches since commit 9158a8b. Coverage reached 99.2% of lines and 96.5% of branches. All eight goals passed: func setup at SS +13.9 ps against 10 ps, on ``w_cpl_ready`` to ``u_completion.w_cpl_valid`` as in release 1.3, and standard-cell leakage 0.10397 mW against 0.10400 mW. With ``--record`` the command wrote the 17 main figures of ``kaersutite_ha_repair`` to ``runs/signoff.csv`` and compared none; no run has compared them yet.
+Every check but the four timing audits passed, and the verdict is ``SIGNOFF OPEN``: all that failed stands on the pending list under its 'tool:' row, as in every release. The audits were tried again with their full hour each and did not finish. The frozen check held ports, pins, pin order, outline, placement, clock tree and the layers V7, M8, V8, M9 and V9 to release 1.3's final DEF with 0 changes beyond its ``except`` list, and counted 923 cells added, 74 removed, 0 resized, 0 moved and 2,861 nets rerouted. The bench passed its 12 runs on the patched copy with ``cpl_stall`` folded into ``backpressure`` and ``reset_hold`` into ``reset_mid``. Mutants caught 29 of 30 (96.7%, 93.3% by the slice's own bench alone) and 19 of 20 control mutants (95%); the survivors are survivor 17 of the earlier releases and control mutant 105, ``held_reset`` without its drain cycles, which the test ``reset_cut``, added at commit 9158a8b, catches only through the RTL's simulation-only check (section Mutant check with reset_cut). Coverage reached 99.2% of lines and 96.5% of branches. All eight goals passed: func setup at SS +13.9 ps against 10 ps, on ``w_cpl_ready`` to ``u_completion.w_cpl_valid`` as in release 1.3, and standard-cell leakage 0.10397 mW against 0.10400 mW. With ``--record`` the command wrote the 17 main figures of ``kaersutite_ha_repair`` to ``runs/signoff.csv`` and compared none; no run has compared them yet.
 
 After the run, ``make handoff HANDOFF_RELEASE=1.3``, ``make handoff`` (release 1.4) and ``make views-compare`` ran in the project's build, whose final DEF is the run's: release 1.4's timing models differ from flat timing by at most 0.72 ps at SS and 1.85 ps at FF with the cell derates (MODEL COMPARE PASS, limit 5 ps), and its LEF pins (1,003) and the pin directions and arcs of both models (1,423 arcs each) equal release 1.3's. ``make views-compare-bad-input`` passed.
+
+Mutant check with reset_cut
+---------------------------
+
+After commit 9158a8b added ``reset_cut`` to the run ``reset_cross``, ``signoff run signoff/kaersutite_ha_repair.toml --only mutants -j 8`` ran on release 1.4's patched copy in the project's build, with its own output folder (06:02 UTC, 442 s, same draw):
+
+.. code-block:: text
+
+   PASS  mutants      3 of 3 items passed, 442 s
+           note: all: 93.3% by the design's own bench alone, which is what binds at a release
+           note: control: 95.0% by the design's own bench alone, which is what binds at a release
+           note: survivor 105 (control): .../rtl/ha_csr.v:187: 'drain_wait == 2'b00' stuck at 1 in
+                 '!hrst_n && channel_match && (drain_wait == 2'b00)', in the logic of u_csr.held_reset
+
+Mutant 105 still survives. The command builds its mutants from the RTL as synthesis reads it, so the simulation-only check on the held data in ``ha_csr.v``, which fails ``reset_cut`` on this mutant in the project's simulator, is not in them. At the ports the mutant differs, by a reading of the RTL, only in that a load of a cut transfer after ``rst_n`` rises takes the reset values and no pending request instead of the old ones, which the interface specification, section Resets, leaves open when both resets meet a transfer.
 
 Own checks
 ----------

@@ -40,7 +40,7 @@ This is release 1.4's routed layout, drawn by `make final-pictures FLOW_VARIANT=
 | Static IR, func (VDD, VSS) | 2.4% per rail | 1.81%, 1.92% | 1.85%, 1.92% | `ir` |
 | Static IR, func, SRAM budget | 2.4% per rail | 1.40%, 1.82% | 1.42%, 1.98% | `make functional-ir` |
 | Static IR, shift | 2.4% per rail | 0.20%, 0.22% | 0.22%, 0.23% | `make shift-ir` |
-| Mutants caught, all and control | 85% and 70% | 96.7% (93.3% own bench), 95%: control mutant 105 survived the run, and `reset_cut`, added after it, catches it | 96.7%, 100% (extra bench) | `mutants` |
+| Mutants caught, all and control | 85% and 70% | 96.7% (93.3% own bench), 95%: control mutant 105 survives, also in a rerun with `reset_cut` | 96.7%, 100% (extra bench) | `mutants` |
 | Scan shift simulation | every bit of 16 chains | passes | passes | `make shift-sim` |
 | Control outputs known after reset | every one | passes | passes | `make xcheck` |
 | Random-start resets | every start passes | 17 of 17 | 17 of 17 | `make reset-random` |
@@ -101,7 +101,7 @@ The last landing's CI run took 1,719 s (29 minutes), under the 60-minute bound a
 - Release 1.3's bench reads only ports, so the clk side's copy of the limits and the input stage's allocation are judged through the east port and the stop that a copy of 0 would cause ([Verification](doc/verification.rst), Release 1.3).
 - An AHB transfer that the bus takes in the two hclk cycles after `hresetn` rises is ignored with an OKAY response, in every release; no constrained proof of the ECO against release 1.2 was made ([design review](doc/design_review.rst), rows L6 and L8).
 - Release 1.4: a configuration transfer that is cut while both resets are asserted, with `rst_n` released within a few ns of `hresetn`, can make its `ECC_INJECT` or `COUNT_CLEAR` take effect twice; no bench run checks that ([design review](doc/design_review.rst), row Q3).
-- Release 1.4's sign-off run found control mutant 105 (the drain cycles of the configuration transfer taken out) surviving, 95% of control. The test `reset_cut`, added after the run, catches it in the project's simulator; sign-off's mutant check has not run again ([Verification](doc/verification.rst), Release 1.4).
+- Release 1.4: control mutant 105 (the drain cycles of the configuration transfer taken out) survives sign-off's mutant check, 95% of control, also in a rerun with the test `reset_cut`, which catches it in the project's simulator only through the RTL's simulation-only check on the held data; sign-off's mutant build leaves that check out, and at the ports the mutant changes only what the interface leaves open ([Verification](doc/verification.rst), Release 1.4).
 - Release 1.4: a stream popped in the cycle in which a later write of it is acked, while an older write of it is unacked, is queued once more, and its empty turn can add a cycle for the completions behind it; every run had 4 cycles to spare on the bound ([design review](doc/design_review.rst), row Q5).
 - Release 1.4's three new registers (`commit_first`, `drain_wait[1:0]`) are not on a scan chain, so their faults are not tested in scan ([repair_eco](runs/repair_eco.rst)).
 - Release 1.4's proof against release 1.3's synthesis fails on `transfer_req` and leaves the other 40 changed endpoints undecided; its frozen check compares only the supply layers, as release 1.3's does ([release_1_4](runs/release_1_4.rst)).
