@@ -249,7 +249,7 @@ Release 1.4 repairs two faults of every earlier release: a ready completion coul
      - High
      - **`hresetn` during a transfer.** A transfer toggles the request at an `hclk` edge, and `hresetn` is asserted before the next. At that edge the held registers take their reset values and the request returns to 0, while the `clk` side loads them up to 1.2 ns later, against a 952 ps bound on the data path: the `clk` configuration can take a mix of old and reset values, an injection can fire as the wrong kind and a clear reach only some counters. With an odd number of transfers since the last `hresetn`, the `clk` domain also takes the reset values while `hresetn` is low, and with an even number it does not.
      - `hresetn` leaves the request alone while the `clk` domain runs and clears the held registers only once the acknowledge is back. Interface, Resets, and plan, Clocks and crossings: the `clk` domain runs with the configuration it last loaded until the first transfer after the reset.
-     - `+test=reset_hold` (also in `+test=reset_cross`) and the held-data check in `ha_csr.v`, which fires on release 1.3's RTL.
+     - `+test=reset_hold` (also in `+test=reset_mid`) and the held-data check in `ha_csr.v`, which fires on release 1.3's RTL.
    * - Q3
      - Medium
      - **Cut transfer after both resets.** `rst_n` is low and a read of a counter starts a transfer. `hresetn` is asserted and `rst_n` released within about 0.5 ns of the toggle. The `hclk` side still sees the `clk` domain in reset for up to three `hclk` cycles and clears the request, so the `clk` side, already out of reset, loads the same transfer twice. A pending `ECC_INJECT` then corrupts two beats, or a `COUNT_CLEAR` clears twice.

@@ -609,7 +609,7 @@ Test            What it checks
 
 The reference model also holds every completion of every run to the interface's bound: at most 8 cycles after the ack that readies its run, plus each cycle in between with another completion on the channel. On release 1.4's RTL the worst completion of each run had 4 cycles to spare.
 
-On release 1.3's RTL with only the test patch, the new tests fail (``make repair-bench-old``): ``cpl_stall`` at 200 and 224 entries as a completion 41 cycles after its run was ready against a bound of 8 plus 10 cycles of other completions, and ``reset_hold`` on the held-data check, with its port check on ``CTRL`` failing as well. The 12 runs and the new tests pass on the patched RTL (``make repair-bench``), the queue's runs also at 224 entries (``make repair-bench-224``), and with the repair on release 2.0's RTL. What the new tests do not see:
+On release 1.3's RTL with only the test patch, the new tests fail (``make repair-bench-old``): ``cpl_stall`` at 200 and 224 entries as a completion 41 cycles after its run was ready against a bound of 8 plus 10 cycles of other completions, and ``reset_hold`` on the held-data check, with its port check on ``CTRL`` failing as well. The 12 runs and the new tests pass on the patched RTL (``make repair-bench``), the queue's runs also at 224 entries (``make repair-bench-224``), on the ECO's final netlist without delays (``make repair-netlist-bench``, with ``reset_cut`` in ``reset_cross``), and with the repair on release 2.0's RTL. What the new tests do not see:
 
 - The cycle in which the ``clk`` domain takes a value is not visible at the ports. ``reset_hold`` allows 32 cycles and 2 for the ready register, 8 more for a limit, and requires a started value to stay in force for at least 8 cycles before the reload; for offsets up to about 9 edges that rule is the whole check.
 - ``CTRL.ISSUE_EN`` stays set in ``reset_hold``, and only the double-bit injection is used, because a single-bit error is corrected before the east port.

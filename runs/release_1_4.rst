@@ -106,6 +106,8 @@ After commit 9158a8b added ``reset_cut`` to the run ``reset_cross``, ``signoff r
 
 Mutant 105 still survives. The command builds its mutants from the RTL as synthesis reads it, so the simulation-only check on the held data in ``ha_csr.v``, which fails ``reset_cut`` on this mutant in the project's simulator, is not in them. At the ports the mutant differs, by a reading of the RTL, only in that a load of a cut transfer after ``rst_n`` rises takes the reset values and no pending request instead of the old ones, which the interface specification, section Resets, leaves open when both resets meet a transfer.
 
+``make repair-netlist-bench`` then ran the 12 runs and the two new tests on release 1.4's final netlist again, in the project's build with the bench of commit 9158a8b, ``reset_cut`` within ``reset_cross``: 14 of 14 passed (06:45 UTC). The simulation-only check on the held data is not in the netlist, so there ``reset_cut`` judges only the ports.
+
 Own checks
 ----------
 

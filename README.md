@@ -63,7 +63,7 @@ A slack limit allows no negative slack. A bare check name is a sign-off check. S
 | 1.4 | 1.3's layout after a second functional ECO: a ready completion no longer waits behind queued streams with nothing ready, and `hresetn` no longer changes the configuration transfer under a load | d9f4cd2 | SIGNOFF OPEN | [release_1_4](runs/release_1_4.rst), [repair_eco](runs/repair_eco.rst) |
 | 2.0 | Compact derivative, 1.0's routed netlist in a 10.7% smaller outline, own swap margins, 1.2's clock repair | 9644d1c | SIGNOFF OPEN | [release_2_0_clean](runs/release_2_0_clean.rst), first build [release_2_0](runs/release_2_0.rst) |
 
-Release 1.4 meets every target of its table, and only the four timing audits stay open, as for every release. It alone carries the repair of the completion queue and of the configuration transfer under `hresetn`: releases 1.0 to 1.3 and 2.0 keep both faults ([design review](doc/design_review.rst), rows Q1 and Q2). Release 1.4's patches also apply to release 2.0's files, where the new tests pass, but release 2.0 has not been built with them. Commits after d9f4cd2 add the test `reset_cut` to the test patch for a mutant that survived the run, the records and documents, and the settings that select release 1.4's integration views; the layout's inputs did not change.
+Release 1.4 meets every target of its table, and only the four timing audits stay open in sign-off, as for every release. It falls short of the required full scan by its three new registers (Open items). It alone carries the repair of the completion queue and of the configuration transfer under `hresetn`: releases 1.0 to 1.3 and 2.0 keep both faults ([design review](doc/design_review.rst), rows Q1 and Q2). Release 1.4's patches also apply to release 2.0's files, where the new tests pass, but release 2.0 has not been built with them. Commits after d9f4cd2 add the test `reset_cut` to the test patch for a mutant that survived the run, the records and documents, and the settings that select release 1.4's integration views; the layout's inputs did not change.
 
 ## Using the repository
 
@@ -79,7 +79,7 @@ You need the tools listed in [tools/README.rst](tools/README.rst), which also sa
 | `make bench`, `stagger-bench`, `reset-random`, `limit-bench`, `repair-bench` | Testbench runs, the last two on release 1.3's and 1.4's patched copies |
 | `make clock-check` and other own checks, `eco-own`, `clock-own`, `limit-own`, `repair-own`, `compact-own` | On the last layout, or on release 1.1, 1.2, 1.3, 1.4 or 2.0 |
 
-The last landing's CI run took 1,719 s (29 minutes), under the 60-minute bound and the 30-minute aim. CI now runs sign-off's lock, design and bench on release 1.4's patched copy instead of release 1.3's, and release 1.4's new tests on release 1.3's RTL, in its RTL lane beside the flow; no whole CI run with them has been timed here.
+The last landing's CI run took 1,719 s (29 minutes), under the 60-minute bound and the 30-minute aim. CI now runs sign-off's lock, design and bench on release 1.4's patched copy instead of release 1.3's, and release 1.4's new tests on release 1.3's RTL, in its RTL lane beside the flow. `.ci/run` from a fresh clone at commit f17dcaf passed on this machine in 1,232 s (21 minutes), its RTL lane in 9 minutes.
 
 ## Open items
 
@@ -103,7 +103,7 @@ The last landing's CI run took 1,719 s (29 minutes), under the 60-minute bound a
 - Release 1.4: a configuration transfer that is cut while both resets are asserted, with `rst_n` released within a few ns of `hresetn`, can make its `ECC_INJECT` or `COUNT_CLEAR` take effect twice; no bench run checks that ([design review](doc/design_review.rst), row Q3).
 - Release 1.4: control mutant 105 (the drain cycles of the configuration transfer taken out) survives sign-off's mutant check, 95% of control, also in a rerun with the test `reset_cut`, which catches it in the project's simulator only through the RTL's simulation-only check on the held data; sign-off's mutant build leaves that check out, and at the ports the mutant changes only what the interface leaves open ([Verification](doc/verification.rst), Release 1.4).
 - Release 1.4: a stream popped in the cycle in which a later write of it is acked, while an older write of it is unacked, is queued once more, and its empty turn can add a cycle for the completions behind it; every run had 4 cycles to spare on the bound ([design review](doc/design_review.rst), row Q5).
-- Release 1.4's three new registers (`commit_first`, `drain_wait[1:0]`) are not on a scan chain, so their faults are not tested in scan ([repair_eco](runs/repair_eco.rst)).
+- Release 1.4's three new registers (`commit_first`, `drain_wait[1:0]`) are not on a scan chain, so release 1.4 falls short of the required full scan by these three registers and their faults are not tested in scan ([repair_eco](runs/repair_eco.rst)).
 - Release 1.4's proof against release 1.3's synthesis fails on `transfer_req` and leaves the other 40 changed endpoints undecided; its frozen check compares only the supply layers, as release 1.3's does ([release_1_4](runs/release_1_4.rst)).
 - Release 1.4's queue tests at 224 tracker entries ran in the project's simulator only, not in the sign-off command's ([Verification](doc/verification.rst), Release 1.4).
 - IDCODE's manufacturer field is 0 and must be set at chip integration, with a new synthesis and layout ([Integration guide](doc/integration.rst), IDCODE and TAP output).
