@@ -10,7 +10,7 @@ REPAIR_VARIANT := repair
 REPAIR_RESULTS := $(FLOW_WORK)/results/asap7/kaersutite_ha/$(REPAIR_VARIANT)
 REPAIR_START := $(FLOW_WORK)/results/asap7/kaersutite_ha/limit
 REPAIR_CONFIG := signoff/kaersutite_ha_repair.toml
-REPAIR_TESTS := cpl_stall reset_hold
+REPAIR_TESTS := cpl_stall cpl_turns reset_hold
 REPAIR_OWN := limit-check-slvt limit-check-groups limit-check-hold limit-check-route limit-constraint-check \
 	limit-clock-check limit-exception-check limit-shift-sim limit-xcheck limit-stagger-report limit-stagger-map \
 	limit-signoff-ir limit-bench repair-bench-old repair-bench-224 limit-netlist-bench limit-equivalence \
@@ -51,6 +51,8 @@ REPAIR_OLD := $(REPAIR_DIR)/old_source
 REPAIR_BENCH_DIR := $(PROJECT_DIR)/$(REPAIR_DIR)/bench
 REPAIR_OLD_EXPECTED := cpl_stall::cycles_after_its_run_was_ready,_bound_8 \
 	cpl_stall:+define+TB_TRACKER_ENTRIES=224:cycles_after_its_run_was_ready,_bound_8 \
+	cpl_turns::cycles_after_its_run_was_ready,_bound_8 \
+	cpl_turns:+define+TB_TRACKER_ENTRIES=224:cycles_after_its_run_was_ready,_bound_8 \
 	reset_hold::held_data_changed_while_the_clk_side_owed_a_load
 
 repair-bench-old:
