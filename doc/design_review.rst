@@ -229,7 +229,7 @@ The same review found no fault in the reset value of the limits, in writes of va
 Completion queue and configuration transfer (release 1.4)
 ---------------------------------------------------------
 
-Release 1.4 repairs two faults of every earlier release: a ready completion could wait behind queue slots of streams that had nothing to complete, and `hresetn` could change the configuration transfer's held data while the `clk` side loaded it (rows Q1 and Q2, found after release 1.3). The changed sections of the interface specification and the plan (Ordered completion, Resets, Clocks and crossings) and the patched RTL were then reviewed against the requirements in the same way, with the failing cases worked by hand and, where the review built a bench of its own, in simulation. Rows Q3 to Q5 are the faults that review found. The review found no fault in the same-cycle cases of the completion queue (a commit in its stream's pop cycle, a commit of an older write in the cycle in which a younger one is checked, allocation in the commit cycle, the last entry completing while a new one allocates, two commits of one stream in consecutive cycles) or in `hresetn` alone in each cycle of a transfer.
+Release 1.4 repairs two faults of every earlier release: a ready completion could wait behind queue slots of streams that had nothing to complete, and `hresetn` could change the configuration transfer's held data while the `clk` side loaded it (rows Q1 and Q2, found after release 1.3). The changed sections of the interface specification and the plan (Ordered completion, Resets, Clocks and crossings) and the patched RTL were then reviewed against the requirements in the same way, with the failing cases worked by hand and, where the review built a bench of its own, in simulation. Rows Q3 to Q5 are the faults that review found; row Q5 was first judged low and then shown, by the test `cpl_turns`, to miss the requirement. Beyond row Q5 the review found no fault in the same-cycle cases of the completion queue (a commit in its stream's pop cycle, a commit of an older write in the cycle in which a younger one is checked, allocation in the commit cycle, the last entry completing while a new one allocates, two commits of one stream in consecutive cycles) or in `hresetn` alone in each cycle of a transfer.
 
 .. list-table::
    :header-rows: 1
@@ -261,7 +261,7 @@ Release 1.4 repairs two faults of every earlier release: a ready completion coul
      - Plan, Resets: the derivation includes the cut; the registers clear before the `hclk` domain leaves reset on the second edge after `hresetn` rises, one cycle to spare.
      - Text only.
    * - Q5
-     - Low
-     - **Empty turn after a pop.** A stream is popped in the cycle in which an ack of a later write of it is applied while an older write of that stream is unacked. The commit queues the stream once more, and if it still has nothing ready at its turn, that turn costs a cycle for the completions behind it.
-     - Kept, because telling such a commit from one that readies a run needs a second flag across the tracker, which release 1.4's leakage budget has no room for. Interface, Ordered completion, names the extra cycle.
-     - The bound check of the bench on every completion (see Verification).
+     - High
+     - **Empty turns after pops.** A stream is popped in the cycle in which an ack of a later write of it is applied while an older write of that stream is unacked. The commit queues the stream once more, and if it still has nothing ready at its turn, that turn costs a cycle in which nothing is presented. One such turn can stand in the queue for each stream: with 31 streams popped in consecutive cycles, each with such an ack, a write of the 32nd stream acked right after them completes 24 cycles after its bound, which misses the requirement's 8 cycles.
+     - None in release 1.4. An exact flag, which also counts the commit of the ack-stage cycle when that commit is of the same stream and readies a run, passes every test in simulation, but as an ECO on release 1.3's layout its six forms missed setup by 29 to 411 ps, and the five whose leakage was measured rose 1.9 to 3.9% over release 1.2 against the bound of 1% (run record of the ECO). Interface, Ordered completion, states the extra turns and the miss.
+     - `+test=cpl_turns`, which fails on release 1.4's RTL by 24 cycles and on release 1.3's by 23 to 24 cycles; it is not one of the sign-off bench's runs, because a failing run would stop the mutant and gate-level checks.

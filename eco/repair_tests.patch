@@ -176,15 +176,25 @@
                          s, count, cpl[31:16], describe(stream_queue[s][count - 1])));
 --- a/tb/kaersutite_ha_tb.sv
 +++ b/tb/kaersutite_ha_tb.sv
-@@ -38,2 +38,3 @@
+@@ -36,6 +36,7 @@
+   int seed = 1;
+   bit trace = 0;
    int error_limit = 10;
 +  int cpl_bound = 1;
  
-@@ -52,2 +53,3 @@
+   // Clocks
+   logic clk = 1'b0;
+@@ -50,6 +51,7 @@
+     void'($value$plusargs("seed=%d", seed));
+     trace = $test$plusargs("trace");
      void'($value$plusargs("error_limit=%d", error_limit));
 +    void'($value$plusargs("cpl_bound=%d", cpl_bound));
    end
-@@ -113,3 +115,10 @@
+ 
+   initial begin
+@@ -111,7 +113,14 @@
+   logic [15:0]  scan_in = '0;
+   logic [15:0]  scan_out;
  
 +  // Define TB_TRACKER_ENTRIES on the command line to build the RTL with
 +  // another tracker size. A netlist has no parameter to take it, so the
@@ -195,16 +205,113 @@
    kaersutite_ha dut (
 +`endif
      .clk           (clk),
-@@ -521,2 +530,4 @@
+     .rst_n         (rst_n),
+     .hclk          (hclk),
+@@ -519,6 +528,8 @@
+       error($sformatf("agent holds %0d credits, more than %0d entries", credits, entries));
+     if (w_cpl_valid || !w_cpl_ready)
        busy++;
 +    if (w_cpl_valid === 1'b1)
 +      model.presented++;
  
-@@ -2658,2 +2669,540 @@
+     // Acks
+     if (e_ack_valid)
+@@ -2656,6 +2667,633 @@
+     cycles(SETTLE);
+   endtask
  
 +  // Completion behind acks that complete nothing. W (stream 0) holds the
 +  // channel while B of streams 1 to 30 is acked ahead of A, then X (stream 31)
 +  // is acked and must not wait behind those streams.
++  // Completions behind streams queued again in their pick cycle. Streams
++  // 1 to 31 each have a completion ready (P) and two more writes, Q unacked
++  // and R, which is acked around the cycle in which the stream's completion
++  // of P is picked. X of stream 0 is acked right after the last R and has no
++  // predecessor, so its completion must follow within the bound of the
++  // interface specification, section Ordered completion. The ack of R is
++  // swept over the cycles around the pick, one round for each offset.
++  task automatic test_cpl_turns();
++    int w;
++    int p[32];
++    int q[32];
++    int r[32];
++    int x;
++    bit [45:0] base;
++    longint rise;
++    longint acked;
++    longint busy_cycles;
++    longint bound;
++    int worst = -1000;
++
++    note("completions behind streams queued again in their pick cycle");
++    model.east_ready_always = 1;
++    east_ready_pct = 100;
++    cpl_ready_pct = 100;
++    hdr_stall_pct = 0;
++    beat_stall_pct = 0;
++    for (int offset = 0; offset <= 6; offset++) begin
++      ack_mode = ACK_HOLD;
++      base = 46'h3E00_0000 + 46'h10_0000 * offset;
++      w = queue_full(base, 0);
++      for (int s = 1; s <= 31; s++) begin
++        p[s] = queue_full(base + 46'd256 * s, s);
++        q[s] = queue_full(base + 46'd256 * s + 46'd64, s);
++        r[s] = queue_full(base + 46'd256 * s + 46'd128, s);
++      end
++      x = queue_full(base + 46'd256 * 40, 0);
++      for (int id = w; id <= x; id++)
++        wait_issued(id, 900);
++      cycles(10);
++
++      // Hold the channel with W's completion, and ready P of each stream
++      cpl_ready_pct = 0;
++      cycles(2);
++      void'(release_write(w, cycle + 1));
++      wait_completed(w, 40);
++      for (int s = 1; s <= 31; s++)
++        void'(release_write(p[s], cycle + s));
++      cycles(45);
++
++      // Release the channel at a planned cycle, with R of stream s acked
++      // s cycles after it less the offset, and X after the last R
++      rise = cycle + 20;
++      for (int s = 1; s <= 31; s++)
++        void'(release_write(r[s], rise + s - offset));
++      acked = rise + 32 - offset;
++      void'(release_write(x, acked));
++      while (cycle < rise - 1)
++        @(sampled);
++      cpl_ready_pct = 100;
++      busy_cycles = 0;
++      while (!model.pool[x].completed && cycle < rise + 300) begin
++        @(sampled);
++        if (cycle > acked && w_cpl_valid === 1'b1 && !model.pool[x].completed)
++          busy_cycles++;
++      end
++      if (model.pool[x].ack_cycle != acked)
++        error($sformatf("offset %0d: X acked in cycle %0d, %0d expected", offset, model.pool[x].ack_cycle, acked));
++      bound = acked + 8 + busy_cycles;
++      if (!model.pool[x].completed)
++        error($sformatf("offset %0d: X never completed", offset));
++      else begin
++        note($sformatf("offset %0d: X acked in cycle %0d, presented in cycle %0d, %0d cycles from its bound", offset,
++                       acked, model.pool[x].cpl_cycle, model.pool[x].cpl_cycle - bound));
++        if (model.pool[x].cpl_cycle - bound > worst)
++          worst = model.pool[x].cpl_cycle - bound;
++        if (model.pool[x].cpl_cycle > bound)
++          error($sformatf("offset %0d: X presented in cycle %0d, %0d cycles after its bound", offset,
++                          model.pool[x].cpl_cycle, model.pool[x].cpl_cycle - bound));
++      end
++
++      // Ack Q of every stream and drain
++      release_acks(2, 1);
++      ack_mode = ACK_FIXED;
++      ack_r = 6;
++      drain(900);
++    end
++    note($sformatf("worst X against its bound: %0d cycles", worst));
++  endtask
++
 +  task automatic test_cpl_stall();
 +    int first;
 +    int younger[31];
@@ -741,7 +848,11 @@
 +  endtask
 +
    // Watchdog and verdict
-@@ -2677,2 +3226,7 @@
+   function automatic int total_errors();
+     return errors + (model == null ? 0 : model.errors) + ahb.errors + tap.errors;
+@@ -2675,6 +3313,11 @@
+     note($sformatf("%0d writes taken, %0d completed in %0d completions, %0d acks applied, %0d dropped",
+                    model.taken_total, model.completed_total, model.completions_total, model.acks_applied,
                     model.dropped));
 +    if (model.bound_checked > 0)
 +      note($sformatf("completion bound: worst excess %0d cycles over %0d writes, %0d late", model.bound_worst,
@@ -749,20 +860,32 @@
 +    if (!model.bound_check)
 +      note("completion bound check off");
      $display("FIGURE cycles %0d", cycle);
-@@ -2692,2 +3246,3 @@
+     if (total_errors() == 0)
+       $display("BENCH PASS");
+@@ -2690,6 +3333,7 @@
+     #1;
+     case (test_name)
        "tap":         limit_ns = 40000.0;
 +      "reset_mid":   limit_ns = 40000.0;
        default:       limit_ns = 30000.0;
-@@ -2713,2 +3268,3 @@
+     endcase
+     #(limit_ns);
+@@ -2711,6 +3355,7 @@
+     $timeformat(-9, 1, "", 10);
+     model = new(0);
      #0.5;
 +    model.bound_check = cpl_bound != 0;
      rng = rng ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
-@@ -2725,3 +3281,3 @@
+     for (int i = 0; i < test_name.len(); i++)
+       rng = rng ^ (64'(test_name[i]) << (i % 56));
+@@ -2723,13 +3368,17 @@
+       "ordering":     test_ordering();
+       "acks":         test_acks();
        "full":         begin test_full(); test_limit_zero(); end
 -      "backpressure": test_backpressure();
 +      "backpressure": begin test_backpressure(); test_cpl_stall(); end
        "ecc":          test_ecc();
-@@ -2729,5 +3285,8 @@
+       "ahb":          begin test_ahb(); test_limit_read(); test_id_version(); end
        "tap":          test_tap();
 -      "reset_mid":    test_reset_mid();
 +      "reset_mid":    begin test_reset_mid(); test_reset_hold(); end
@@ -770,6 +893,9 @@
 -      "reset_cross":  test_reset_cross();
 +      "reset_cross":  begin test_reset_cross(); test_reset_cut(); end
 +      "cpl_stall":    test_cpl_stall();
++      "cpl_turns":    test_cpl_turns();
 +      "reset_hold":   test_reset_hold();
 +      "reset_cut":    test_reset_cut();
        "limit_read":   test_limit_read();
+       "limit_zero":   test_limit_zero();
+       "id_version":   test_id_version();

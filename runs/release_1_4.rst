@@ -108,6 +108,22 @@ Mutant 105 still survives. The command builds its mutants from the RTL as synthe
 
 ``make repair-netlist-bench`` then ran the 12 runs and the two new tests on release 1.4's final netlist again, in the project's build with the bench of commit 9158a8b, ``reset_cut`` within ``reset_cross``: 14 of 14 passed (06:45 UTC). The simulation-only check on the held data is not in the netlist, so there ``reset_cut`` judges only the ports.
 
+Test cpl_turns after the run
+----------------------------
+
+A later review of the queue's same-cycle cases added the test ``cpl_turns`` to ``eco/repair_tests.patch`` (run record `Completion queue and configuration transfer ECO of release 1.4`_, section Empty turns after pops), with the RTL, synthesis and layout of d9f4cd2 unchanged: the project's build rebuilt the final DEF with the same md5, 6c277e30. In the project's build:
+
+.. code-block:: text
+
+   limit-bench: +test=cpl_turns FAILED, see .../build/repair/bench/cpl_turns.log
+     offset 3: X acked in cycle 1447, presented in cycle 1481, 24 cycles from its bound
+     completion bound: worst excess 24 cycles over 665 writes, 1 late
+   repair-bench-old: +test=cpl_turns  failed as expected: ... completed 31 cycles after its run was
+     ready, bound 8 with 0 cycles of other completions
+   limit-netlist-bench: +test=cpl_turns FAILED (final netlist, 24 cycles after its bound)
+
+The other 14 runs and tests of ``make repair-bench`` and of ``make repair-netlist-bench`` passed, as did ``make repair-bench-224``, and ``make repair-bench-old`` found all five expected failures on release 1.3's RTL. Release 1.4 therefore misses the requirement's 8 cycles from ack to completion in this pattern, and ``make repair-own`` now fails on ``limit-bench`` and ``limit-netlist-bench``. ``cpl_turns`` is not in the sign-off bench's 12 runs, which sign-off's lock, design and bench checks then passed on the patched copy with the new test file (``--only lock,design,bench``).
+
 Own checks
 ----------
 
@@ -173,6 +189,7 @@ Not checked or open
 -------------------
 
 - The four timing audits, as in every release.
+- ``cpl_turns`` fails: behind 31 streams queued again in their pop cycle, a completion comes 24 cycles after its bound.
 - The three new registers are not on a scan chain, and the shift simulation does not reach them.
 - The proof against release 1.3 names one changed endpoint; the cone search and the bench show the others.
 - The frozen check compares only the supply layers M8, M9 and the vias on either side of M8, and the ECO took out and refilled the fill and decap cells in the windows of its new cells.

@@ -12,7 +12,7 @@ This is release 1.4's routed layout, drawn by `make final-pictures FLOW_VARIANT=
 
 | Target | Limit | Release 1.4 | Release 2.0 | Check |
 |---|---|---|---|---|
-| Completion behind queued streams with nothing ready | 8 cycles after the last ack that readies a run, plus the cycles in which the channel is stalled or carries another completion (1.4 on) | `cpl_stall` passes at 200 and 224 entries and fails by 23 cycles on 1.3's RTL; every completion of every run within the bound, 4 cycles to spare | not in 2.0 | `make repair-bench`, `repair-bench-224`, `repair-bench-old` |
+| Completion behind queued streams with nothing ready | 8 cycles after the last ack that readies a run, plus the cycles in which the channel is stalled or carries another completion (1.4 on) | `cpl_stall` passes at 200 and 224 entries and fails by 23 cycles on 1.3's RTL; **missed** behind streams queued again in their pop cycle: `cpl_turns` fails by 24 cycles (by 23 on 1.3's RTL) | not in 2.0 | `make repair-bench`, `repair-bench-224`, `repair-bench-old` |
 | `hresetn` during a configuration transfer | held data stable from request to load; the clk domain keeps its configuration to the reload (1.4 on) | `reset_hold` passes; on 1.3's RTL the held-data check fires and the port checks fail | not in 2.0 | `make repair-bench`, `repair-bench-old` |
 | Stream limit of 0 | a write of 0 stores 1, ID version 2 (1.3 on) | as 1.3, the tests pass on the patched RTL and the final netlist | not in 2.0 | `make repair-bench`, `repair-netlist-bench` |
 | Setup, func, SS | slack at 0.952 ns, goal +10 ps | +13.9 ps | +12.4 ps | `slack` |
@@ -63,7 +63,7 @@ A slack limit allows no negative slack. A bare check name is a sign-off check. S
 | 1.4 | 1.3's layout after a second functional ECO: a ready completion no longer waits behind queued streams with nothing ready, and `hresetn` no longer changes the configuration transfer under a load | d9f4cd2 | SIGNOFF OPEN | [release_1_4](runs/release_1_4.rst), [repair_eco](runs/repair_eco.rst) |
 | 2.0 | Compact derivative, 1.0's routed netlist in a 10.7% smaller outline, own swap margins, 1.2's clock repair | 9644d1c | SIGNOFF OPEN | [release_2_0_clean](runs/release_2_0_clean.rst), first build [release_2_0](runs/release_2_0.rst) |
 
-Release 1.4 meets every target of its table, and only the four timing audits stay open in sign-off, as for every release. It falls short of the required full scan by its three new registers (Open items). It alone carries the repair of the completion queue and of the configuration transfer under `hresetn`: releases 1.0 to 1.3 and 2.0 keep both faults ([design review](doc/design_review.rst), rows Q1 and Q2). Release 1.4's patches also apply to release 2.0's files, where the new tests pass, but release 2.0 has not been built with them. Commits after d9f4cd2 add the test `reset_cut` to the test patch for a mutant that survived the run, the records and documents, and the settings that select release 1.4's integration views; the layout's inputs did not change.
+Release 1.4 meets every target of its table but one, and only the four timing audits stay open in sign-off, as for every release. It misses the 8-cycle bound from ack to completion behind streams queued again in their pop cycle (test `cpl_turns`, 24 cycles late), and falls short of the required full scan by its three new registers (Open items). It alone carries the repair of the completion queue and of the configuration transfer under `hresetn`: releases 1.0 to 1.3 and 2.0 keep both faults ([design review](doc/design_review.rst), rows Q1 and Q2). Release 1.4's patches also apply to release 2.0's files, where the new tests pass, but release 2.0 has not been built with them. Commits after d9f4cd2 add the test `reset_cut` to the test patch for a mutant that survived the run, the records and documents, and the settings that select release 1.4's integration views; the layout's inputs did not change.
 
 ## Using the repository
 
@@ -102,7 +102,7 @@ The last landing's CI run took 1,719 s (29 minutes), under the 60-minute bound a
 - An AHB transfer that the bus takes in the two hclk cycles after `hresetn` rises is ignored with an OKAY response, in every release; no constrained proof of the ECO against release 1.2 was made ([design review](doc/design_review.rst), rows L6 and L8).
 - Release 1.4: a configuration transfer that is cut while both resets are asserted, with `rst_n` released within a few ns of `hresetn`, can make its `ECC_INJECT` or `COUNT_CLEAR` take effect twice; no bench run checks that ([design review](doc/design_review.rst), row Q3).
 - Release 1.4: control mutant 105 (the drain cycles of the configuration transfer taken out) survives sign-off's mutant check, 95% of control, also in a rerun with the test `reset_cut`, which catches it in the project's simulator only through the RTL's simulation-only check on the held data; sign-off's mutant build leaves that check out, and at the ports the mutant changes only what the interface leaves open ([Verification](doc/verification.rst), Release 1.4).
-- Release 1.4: a stream popped in the cycle in which a later write of it is acked, while an older write of it is unacked, is queued once more, and its empty turn can add a cycle for the completions behind it; every run had 4 cycles to spare on the bound ([design review](doc/design_review.rst), row Q5).
+- Release 1.4 misses the requirement's 8 cycles from ack to completion when streams are queued again in their pop cycle: a stream popped in the cycle in which a later write of it is acked, while an older write of it is unacked, is queued once more with nothing ready, and such turns add up, one for each stream. The test `cpl_turns` (run alone, outside the sign-off bench) fails by 24 cycles, so `make repair-own` fails on `limit-bench` and `limit-netlist-bench` (row `ack-to-completion-1.4` of `signoff/pending`). An exact flag passes every test in simulation, but as an ECO on release 1.3's layout it missed setup by 29 to 411 ps and the 1% leakage bound in every trial, so it needs a new layout ([design review](doc/design_review.rst), row Q5; [repair_eco](runs/repair_eco.rst)).
 - Release 1.4's three new registers (`commit_first`, `drain_wait[1:0]`) are not on a scan chain, so release 1.4 falls short of the required full scan by these three registers and their faults are not tested in scan ([repair_eco](runs/repair_eco.rst)).
 - Release 1.4's proof against release 1.3's synthesis fails on `transfer_req` and leaves the other 40 changed endpoints undecided; its frozen check compares only the supply layers, as release 1.3's does ([release_1_4](runs/release_1_4.rst)).
 - Release 1.4's queue tests at 224 tracker entries ran in the project's simulator only, not in the sign-off command's ([Verification](doc/verification.rst), Release 1.4).
