@@ -263,5 +263,5 @@ Release 1.4 repairs two faults of every earlier release: a ready completion coul
    * - Q5
      - High
      - **Empty turns after pops.** A stream is popped in the cycle in which an ack of a later write of it is applied while an older write of that stream is unacked. The commit queues the stream once more, and if it still has nothing ready at its turn, that turn costs a cycle in which nothing is presented. One such turn can stand in the queue for each stream: with 31 streams popped in consecutive cycles, each with such an ack, a write of the 32nd stream acked right after them completes 24 cycles after its bound, which misses the requirement's 8 cycles.
-     - None in release 1.4. An exact flag, which also counts the commit of the ack-stage cycle when that commit is of the same stream and readies a run, passes every test in simulation, but as an ECO on release 1.3's layout its six forms missed setup by 29 to 411 ps, and the five whose leakage was measured rose 1.9 to 3.9% over release 1.2 against the bound of 1% (run record of the ECO). Interface, Ordered completion, states the extra turns and the miss.
+     - None in release 1.4. An exact flag, which also counts the commit of the ack-stage cycle when that commit is of the same stream and readies a run, passes every test in simulation, but as an ECO on release 1.3's layout its seven forms missed setup by 29 to 411 ps, and the six whose leakage was measured rose 1.9 to 3.9% over release 1.2 against the bound of 1% (run record of the ECO). Interface, Ordered completion, states the extra turns and the miss.
      - `+test=cpl_turns`, which fails on release 1.4's RTL by 24 cycles and on release 1.3's by 23 to 24 cycles; it is not one of the sign-off bench's runs, because a failing run would stop the mutant and gate-level checks.

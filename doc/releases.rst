@@ -98,7 +98,7 @@ The ECO has its own sign-off configuration, ``signoff/kaersutite_ha_repair.toml`
 
 Its clean run built releases 1.0 to 1.3 in a fresh clone, byte for byte the project's, and release 1.4's layout from the commits that followed, with the same final DEF as the project's build. The first sign-off run found three faults of the ECO (parasitics of two new registers named with bare brackets, capture hold of -7.6 ps on the new CSR cones, and the own proof check matching no report name), which commit d9f4cd2 mends. The second run, on the layout of d9f4cd2 with 8 threads, gave ``SIGNOFF OPEN``: 25 checks passed, among them the frozen layout against release 1.3 (923 cells added, 74 removed, none moved, 2,861 nets rerouted), slack in every mode and corner (func setup at SS +13.9 ps), IR drop, DRC, LVS, equivalence, gate-level simulation, mutants (96.7% and 95%) and all eight goals (standard-cell leakage 0.10397 mW against 0.10400 mW), with only the four audits open. Every own check of ``make repair-own`` passed, among them the patched bench at 200 and 224 entries, the new tests failing on release 1.3's RTL, the proof of the layout against the patched RTL and the clock check with nothing accepted. Control mutant 105 survived the run. The test ``reset_cut``, added to the test patch afterwards at commit 9158a8b, catches it in the project's simulator through the RTL's simulation-only check on the held data; sign-off's mutant check, run again with it, still counts the mutant as surviving, because its mutant build leaves that check out (Verification, section Release 1.4). After the run, release 1.4's integration views were written in the project's build, whose final DEF is the run's (run record `Release 1.4: clean sign-off run`_).
 
-Release 1.4 misses the requirement's 8 cycles from ack to completion in one pattern, which a review after the run found and the test ``cpl_turns`` shows: a stream popped in the cycle in which a later write of it is acked, while an older write of it is unacked, is queued once more with nothing ready, and such turns add up ahead of a ready stream, one for each stream. Behind 31 of them a completion comes 24 cycles after its bound (design review, row Q5; run record `Release 1.4: clean sign-off run`_, section Test cpl_turns after the run). An exact flag passes every test in simulation, but as an ECO on release 1.3's layout it missed setup and the leakage bound in every trial (run record `Completion queue and configuration transfer ECO of release 1.4`_, section Empty turns after pops), so the repair of this pattern needs a new layout. Release 1.4 keeps the layout of d9f4cd2, and the miss stands in ``signoff/pending`` as row ``ack-to-completion-1.4``.
+Release 1.4 misses the requirement's 8 cycles from ack to completion in one pattern, which a review after the run found and the test ``cpl_turns`` shows: a stream popped in the cycle in which a later write of it is acked, while an older write of it is unacked, is queued once more with nothing ready, and such turns add up ahead of a ready stream, one for each stream. Behind 31 of them a completion comes 24 cycles after its bound (design review, row Q5; run record `Release 1.4: clean sign-off run`_, section Test cpl_turns after the run). An exact flag passes every test in simulation, but as an ECO on release 1.3's layout it missed setup in each of seven trials and the leakage bound in each trial measured (run record `Completion queue and configuration transfer ECO of release 1.4`_, section Empty turns after pops), so release 1.4 does not carry it, and a new layout is the next step. Release 1.4 keeps the layout of d9f4cd2, and the miss stands in ``signoff/pending`` as row ``ack-to-completion-1.4``.
 
 .. _`Release 1.4: clean sign-off run`: ../runs/release_1_4.rst
 .. _`Completion queue and configuration transfer ECO of release 1.4`: ../runs/repair_eco.rst

@@ -58,7 +58,7 @@ Empty turns after pops: test and ECO trials
 
 After the clean run, a review of the queue's same-cycle cases built the test ``cpl_turns`` (in ``eco/repair_tests.patch``, run alone): streams 1 to 31 each hold a ready completion P, an unacked write Q and a write R, the channel is released at a planned cycle, R of stream s is acked s cycles later less an offset of 0 to 6, and X of stream 0, with no predecessor, is acked right after the last R. At offset 3 each R is applied in the cycle in which its stream is popped, so the push in the pop cycle queues 31 streams with nothing ready, and X completes in cycle 1481 after its ack in cycle 1447, 24 cycles after its bound with the channel idle. Release 1.3's RTL misses by 23 to 24 cycles at offsets 0 to 3. Both tracker sizes give the same.
 
-An exact flag removes the push in the pop cycle: at the ack stage it also counts the commit of that cycle, when that commit is of the same stream and its own flag is set. In the project's simulator, with the patches applied to copies, the 12 runs, the four new tests and 48 more runs with other seeds pass with it, ``cpl_turns`` among them with 4 cycles to spare, at 200 and 224 entries. As an ECO on release 1.3's database it did not close (project build, ``eco/repair_queue.py`` adapted for each trial, the ECO as above, router timing at SS):
+An exact flag removes the push in the pop cycle: at the ack stage it also counts the commit of that cycle, when that commit is of the same stream and its own flag is set. In the project's simulator, with the patches applied to copies, the 12 runs, the four new tests and 48 more runs with other seeds pass with it, ``cpl_turns`` among them with 4 cycles to spare, at 200 and 224 entries. As an ECO on release 1.3's database it did not close in seven trials (project build, ``eco/repair_queue.py`` adapted for each trial, the ECO as above, router timing at SS):
 
 =============================================================== ============ ======================== ============
 Form of the flag in the layout                                  Worst setup  Where                    Leakage, TT
@@ -72,9 +72,10 @@ Same, first gates beside the entries' registers                 -195.7 ps    pic
 Same-stream nets in AND-OR gates of three entries               -50.5 ps     next_committed (loaded   +1.91%
                                                                              same-stream nets)
 Same, gates beside the same-stream drivers                      -29.2 ps     an entry's older count   +2.04%
+Same, with a buffer beside each same-stream driver              -44.7 ps     flag register            +2.24%
 =============================================================== ============ ======================== ============
 
-Every form matched the patched synthesis on every endpoint in the cone search. The layout's same-stream and younger terms arrive late, behind the buffer tree of ``commit_stream`` to 200 entries, and new loads on them or on the entries' stream registers slow the pick, which had 10 to 20 ps to spare. The repair then reaches for SLVT cells, 131 to 189 of them, which takes leakage past the bound. Release 1.4 keeps the form of commit d9f4cd2, whose final DEF the project rebuilt afterwards (md5 6c277e30), and the miss stands as an open item.
+Every form matched the patched synthesis on every endpoint in the cone search. The layout's same-stream and younger terms arrive late, behind the buffer tree of ``commit_stream`` to 200 entries, and new loads on them or on the entries' stream registers slow the pick, which had 10 to 20 ps to spare. The repair then reaches for SLVT cells, 117 to 189 of them, which takes leakage past the bound. Release 1.4 keeps the form of commit d9f4cd2, whose final DEF the project rebuilt afterwards (md5 6c277e30), and the miss stands as an open item.
 
 Not checked or open
 -------------------

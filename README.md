@@ -102,7 +102,7 @@ The last landing's CI run took 1,719 s (29 minutes), under the 60-minute bound a
 - An AHB transfer that the bus takes in the two hclk cycles after `hresetn` rises is ignored with an OKAY response, in every release; no constrained proof of the ECO against release 1.2 was made ([design review](doc/design_review.rst), rows L6 and L8).
 - Release 1.4: a configuration transfer that is cut while both resets are asserted, with `rst_n` released within a few ns of `hresetn`, can make its `ECC_INJECT` or `COUNT_CLEAR` take effect twice; no bench run checks that ([design review](doc/design_review.rst), row Q3).
 - Release 1.4: control mutant 105 (the drain cycles of the configuration transfer taken out) survives sign-off's mutant check, 95% of control, also in a rerun with the test `reset_cut`, which catches it in the project's simulator only through the RTL's simulation-only check on the held data; sign-off's mutant build leaves that check out, and at the ports the mutant changes only what the interface leaves open ([Verification](doc/verification.rst), Release 1.4).
-- Release 1.4 misses the requirement's 8 cycles from ack to completion when streams are queued again in their pop cycle: a stream popped in the cycle in which a later write of it is acked, while an older write of it is unacked, is queued once more with nothing ready, and such turns add up, one for each stream. The test `cpl_turns` (run alone, outside the sign-off bench) fails by 24 cycles, so `make repair-own` fails on `limit-bench` and `limit-netlist-bench` (row `ack-to-completion-1.4` of `signoff/pending`). An exact flag passes every test in simulation, but as an ECO on release 1.3's layout it missed setup by 29 to 411 ps and the 1% leakage bound in every trial, so it needs a new layout ([design review](doc/design_review.rst), row Q5; [repair_eco](runs/repair_eco.rst)).
+- Release 1.4 misses the requirement's 8 cycles from ack to completion when streams are queued again in their pop cycle: a stream popped in the cycle in which a later write of it is acked, while an older write of it is unacked, is queued once more with nothing ready, and such turns add up, one for each stream. The test `cpl_turns` (run alone, outside the sign-off bench) fails by 24 cycles, so `make repair-own` fails on `limit-bench` and `limit-netlist-bench` (row `ack-to-completion-1.4` of `signoff/pending`). An exact flag passes every test in simulation, but as an ECO on release 1.3's layout it missed setup by 29 to 411 ps in seven trials and the 1% leakage bound in each trial measured, so release 1.4 does not carry it and a new layout is the next step ([design review](doc/design_review.rst), row Q5; [repair_eco](runs/repair_eco.rst)).
 - Release 1.4's three new registers (`commit_first`, `drain_wait[1:0]`) are not on a scan chain, so release 1.4 falls short of the required full scan by these three registers and their faults are not tested in scan ([repair_eco](runs/repair_eco.rst)).
 - Release 1.4's proof against release 1.3's synthesis fails on `transfer_req` and leaves the other 40 changed endpoints undecided; its frozen check compares only the supply layers, as release 1.3's does ([release_1_4](runs/release_1_4.rst)).
 - Release 1.4's queue tests at 224 tracker entries ran in the project's simulator only, not in the sign-off command's ([Verification](doc/verification.rst), Release 1.4).
