@@ -2,7 +2,7 @@
 
 Kaersutite-HA is one inbound write-ordering home agent slice of a server I/O die. It takes line writes from the I/O agent on its west edge, holds them in a 200-entry tracker and a two-bank write buffer, and sends them to the memory controller on its east edge in arrival order for each line. It returns a cumulative ordered completion once memory has committed a write and every earlier one of its stream. It is built flat on ASAP7 at 1.05 GHz with 21 SRAM macros, four staggered scan shift groups, an AHB-Lite register port and an IEEE 1149.1 TAP, in 292.680 x 148.500 um (43,463 um2). Release 2.0 is a compact derivative for slots 10% smaller, with the same logic, ports and pin order in 276.480 x 140.400 um (38,817.8 um2).
 
-**Status: not signed off.** Each release's clean sign-off run gave `SIGNOFF OPEN`, with 25 checks passed and four timing audits open. The figures here come from the clean sign-off runs of release 1.4 (layout at commit d9f4cd2, run [release_1_4](runs/release_1_4.rst)) and of release 2.0 (commit 9644d1c, run [release_2_0_clean](runs/release_2_0_clean.rst)), unless a run is named in brackets. [doc/releases.rst](doc/releases.rst) gives them for every release.
+**Status: not signed off.** Each release's clean sign-off run gave `SIGNOFF OPEN`, with 25 checks passed and four timing audits open. Release 1.4 also misses the requirement's 8 cycles from ack to completion in one traffic pattern, which the test `cpl_turns` shows (Open items). The figures here come from the clean sign-off runs of release 1.4 (layout at commit d9f4cd2, run [release_1_4](runs/release_1_4.rst)) and of release 2.0 (commit 9644d1c, run [release_2_0_clean](runs/release_2_0_clean.rst)), unless a run is named in brackets. [doc/releases.rst](doc/releases.rst) gives them for every release.
 
 ![Routed layout of release 1.4](runs/layout_1_4.png)
 
