@@ -79,7 +79,7 @@ You need the tools listed in [tools/README.rst](tools/README.rst), which also sa
 | `make bench`, `stagger-bench`, `reset-random`, `limit-bench`, `repair-bench` | Testbench runs, the last two on release 1.3's and 1.4's patched copies |
 | `make clock-check` and other own checks, `eco-own`, `clock-own`, `limit-own`, `repair-own`, `compact-own` | On the last layout, or on release 1.1, 1.2, 1.3, 1.4 or 2.0 |
 
-The last landing's CI run took 1,719 s (29 minutes), under the 60-minute bound and the 30-minute aim. CI now runs sign-off's lock, design and bench on release 1.4's patched copy instead of release 1.3's, and release 1.4's new tests on release 1.3's RTL, in its RTL lane beside the flow. `.ci/run` from a fresh clone at commit f17dcaf passed on this machine in 1,232 s (21 minutes), its RTL lane in 9 minutes.
+The last landing's CI run took 1,719 s (29 minutes), under the 60-minute bound and the 30-minute aim. CI now runs sign-off's lock, design and bench on release 1.4's patched copy instead of release 1.3's, and release 1.4's new tests on release 1.3's RTL, in its RTL lane beside the flow. `.ci/run` from fresh clones passed on this machine at commit f17dcaf in 1,232 s (21 minutes, RTL lane 9 minutes) and at commit dd8a029, with the test `cpl_turns` in the patch, in 1,347 s.
 
 ## Open items
 
