@@ -436,9 +436,21 @@ if {[info exists ::env(LIMIT_PLACE_REPAIR)] && $::env(LIMIT_PLACE_REPAIR)} {
             lappend held $inst
         }
     }
+    # Bar the cells that the settings name from this repair, such as the
+    # fastest threshold, whose leakage the repair on placed wires would
+    # otherwise spend freely; the platform's own bars are set again after it
+    set barred [expr {[info exists ::env(LIMIT_PLACE_REPAIR_BAR)] && $::env(LIMIT_PLACE_REPAIR_BAR) ne ""}]
+    if {$barred} {
+        set_dont_use [get_lib_cells $::env(LIMIT_PLACE_REPAIR_BAR)]
+        puts "The repair on placed wires does not use $::env(LIMIT_PLACE_REPAIR_BAR)"
+    }
     estimate_parasitics -placement
     repair_design
     repair_timing -setup -setup_margin $::env(LIMIT_SETUP_MARGIN)
+    if {$barred} {
+        unset_dont_use [get_lib_cells $::env(LIMIT_PLACE_REPAIR_BAR)]
+        set_dont_use $::env(DONT_USE_CELLS)
+    }
     foreach inst $held {
         $inst setPlacementStatus PLACED
     }
@@ -534,7 +546,24 @@ if {[info exists ::env(LIMIT_BUFFER_LEAVES)] && $::env(LIMIT_BUFFER_LEAVES)} {
     }
     puts "The repair may buffer $opened layout nets that the cones read"
 }
+
+# Hold the start layout's cells where they are during that repair, when the
+# settings ask for it: the repair legalizes the buffers that it adds, which
+# can otherwise shift a neighbouring cell of the start layout by a site
+set held_cells {}
+if {[info exists ::env(LIMIT_HOLD_PLACEMENT)] && $::env(LIMIT_HOLD_PLACEMENT)} {
+    foreach inst [$block getInsts] {
+        if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held_cells $inst
+        }
+    }
+    puts "Held [llength $held_cells] cells of the start layout in place for the repair"
+}
 source $::env(LIMIT_REPAIR_TCL)
+foreach inst $held_cells {
+    $inst setPlacementStatus PLACED
+}
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
 foreach inst $kept_cells {

@@ -34,6 +34,21 @@ export LIMIT_BUFFER_LEAVES = 0
 
 # Repair the new cells on placed wires before routing
 #
-# The completion queue's flag gathers 200 entries across the tracker in one
-# cycle, which its unsized cone misses by hundreds of ps.
+# The completion queue's flags gather 200 entries across the tracker in one
+# cycle, which their unsized cones miss by hundreds of ps.
 export LIMIT_PLACE_REPAIR = 1
+
+# Hold the start layout's cells in place while the router's repair legalizes
+# its buffers
+#
+# Without it, a trial of this ECO shifted seven cells of release 1.3 by one
+# site, which the frozen check does not allow.
+export LIMIT_HOLD_PLACEMENT = 1
+
+# Keep the fastest threshold out of the repair on placed wires
+#
+# In four trials of this ECO that repair, on estimated wires, added 62 to 102
+# SLVT cells to the flags' reductions and decoded lines, which took leakage
+# 0.3 to 0.6 points over its bound; the repair on extracted wires may still
+# use them.
+export LIMIT_PLACE_REPAIR_BAR = *_ASAP7_75t_SL

@@ -1,63 +1,85 @@
 --- a/rtl/ha_completion.v
 +++ b/rtl/ha_completion.v
-@@ -72,6 +72,7 @@
+@@ -72,6 +72,8 @@
      // the cycle after that. The commit flag, the decrement of the younger
      // counts and the queue push then all start from registers.
      reg       commit_valid;
 +    reg       commit_first;
++    reg       commit_second;
      reg [7:0] commit_entry;
      reg [4:0] commit_stream;
      reg [8:0] commit_ord;
-@@ -109,6 +110,7 @@
+@@ -109,6 +111,8 @@
      wire [ENTRIES-1:0] ack_hit;
      wire [ENTRIES-1:0] member;
      wire [ENTRIES-1:0] newest;
 +    wire [ENTRIES-1:0] ack_first;
++    wire [ENTRIES-1:0] ack_second;
  
      // Commit state of each entry
      //
-@@ -152,6 +154,10 @@
+@@ -152,6 +156,11 @@
              assign member[i] = completable & (stream == pop_stream);
              assign newest[i] = member[i] & !next_committed;
  
 +            // Flag an ack of this entry whose write has no older uncommitted
-+            // write
++            // write, and one whose write has at most one
 +            assign ack_first[i] = acked & (older == 8'd0);
++            assign ack_second[i] = acked & (older[7:1] == 7'd0);
 +
              // Load the fields that change only at allocation
              always @(posedge alloc_clk[i]) begin
                  stream <= alloc_stream;
-@@ -228,6 +234,7 @@
+@@ -228,6 +237,8 @@
              commit_valid <= ack_applied;
              ev_ack_dropped <= ack_valid & !ack_applied;
          end
 +        commit_first <= |ack_first;
++        commit_second <= |ack_second;
          commit_entry <= ack_entry;
          commit_stream <= ack_stream;
          commit_ord <= ack_ord;
-@@ -245,9 +252,22 @@
+@@ -245,9 +256,40 @@
      wire       cpl_uncorrected = |(member & uncorrected_flags);
      wire [7:0] pop_last_ord = stream_last_ord[8*pop_stream +: 8];
  
 -    // A stream is queued once. It may be pushed again in the cycle in which
 -    // it is popped, because that pick does not see this cycle's commit.
 -    wire push = commit_valid & (!stream_queued[commit_stream] | (pop & (pop_stream == commit_stream)));
-+    // A stream is queued once, and only by a commit that makes a run ready.
-+    // A commit behind an older uncommitted write completes nothing, and its
-+    // slot would cost a pop cycle while ready streams wait behind it.
++    // A stream is queued once, and only by a commit that makes a run ready,
++    // that is, of a write with no older uncommitted write once the commit
++    // of the cycle before has applied. A commit behind an older uncommitted
++    // write completes nothing, and its slot would cost a pop cycle while
++    // ready streams wait behind it.
 +    //
-+    // The commit of a write whose only older uncommitted write commits in
-+    // the cycle before is not flagged, because the flag is taken before that
-+    // commit applies. Its stream is then queued already, by the commit before
-+    // it or by an earlier one. A stream is pushed again by any commit in the
-+    // cycle in which it is popped, because that pick does not see this
-+    // cycle's commit.
++    // The flags are taken at the ack stage, before the commit of that cycle
++    // applies. A write that then has one older uncommitted write becomes
++    // ready exactly when the commit of that cycle is of the same stream and
++    // itself readied a run: a write that readies a run has no older
++    // uncommitted write, so it is the older one of this write, and then its
++    // only one. So the stream compare works on the commit stage's
++    // registers, away from the entries.
++    reg       last_ready;
++    reg [4:0] last_stream;
++
++    wire commit_ready = commit_first | (commit_second & last_ready & (last_stream == commit_stream));
++
++    always @(posedge clk) begin
++        if (!rst_sync_n)
++            last_ready <= 1'b0;
++        else
++            last_ready <= commit_valid & commit_ready;
++        last_stream <= commit_stream;
++    end
++
++    // A stream is pushed again by such a commit in the cycle in which it is
++    // popped, because that pick does not see this cycle's commit.
 +    //
 +    // The terms are kept as nets, so that an ECO on the layout of an earlier
 +    // release, which pushes on push_any, can reuse them from there.
 +    (* keep *) wire pop_commit = pop & (pop_stream == commit_stream);
 +    (* keep *) wire push_any = commit_valid & (!stream_queued[commit_stream] | pop_commit);
-+    (* keep *) wire push = push_any & (commit_first | pop_commit);
++    (* keep *) wire push = push_any & commit_ready;
  
      generate
          for (s = 0; s < STREAMS; s = s + 1) begin : stream_state

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hand-built cone of the completion queue's push flag, on the routed layout's nets."""
+"""Hand-built cones of the completion queue's push flags, on the routed layout's nets."""
 
 import argparse
 import os
@@ -12,13 +12,19 @@ from netlist_reader import read_def  # noqa: E402
 
 ENTRIES = 200
 PREFIX = "repair_queue_"
+AND3 = "AND3x1_ASAP7_75t_R"
 AND4 = "AND4x1_ASAP7_75t_R"
+AO31 = "AO31x2_ASAP7_75t_R"
+XNOR2 = "XNOR2xp5_ASAP7_75t_R"
+XOR2 = "XOR2xp5_ASAP7_75t_R"
 AND5 = "AND5x1_ASAP7_75t_R"
 AND2 = "AND2x2_ASAP7_75t_R"
 NAND2 = "NAND2x1_ASAP7_75t_R"
 OR2 = "OR2x2_ASAP7_75t_R"
 OR4 = "OR4x1_ASAP7_75t_R"
 INV = "INVx1_ASAP7_75t_R"
+BUF = "BUFx2_ASAP7_75t_R"
+FLAG_CLOCK_BUFFERS = 6
 
 
 def main():
@@ -72,6 +78,18 @@ def main():
     design = read_def(args.def_file)
     positions = {name: place[1][:2] for name, place in design["components"].items()}
 
+    def nearest(value, place, what):
+        """The layout net of this function whose driver sits nearest to place,
+        positive if there is one, else an inverter on the nearest complement."""
+        for polarity, target in ((1, value), (0, mask & ~value)):
+            nets = [net for net in by_value.get(target, []) if start.driver[net][0] in positions]
+            if nets:
+                net = min(nets, key=lambda net: (abs(positions[start.driver[net][0]][0] - place[0])
+                                                 + abs(positions[start.driver[net][0]][1] - place[1]), net))
+                return leaf(net) if polarity else cell(INV, {"A": leaf(net)}, anchor=start.driver[net][0])[0]
+        print(f"repair_queue: no layout net computes {what}")
+        return None
+
     lines = []
     leaves = {}
     count = [0]
@@ -81,10 +99,10 @@ def main():
         leaves[net] = net
         return net
 
-    def cell(master, pins, output="Y", anchor=None):
+    def cell(master, pins, output="Y", anchor=None, name=None):
         count[0] += 1
-        name = f"{PREFIX}{count[0]}"
         out = f"{PREFIX}n{count[0]}"
+        name = name or f"{PREFIX}{count[0]}"
         if anchor is not None:
             anchors.append(f"place\t{name}\t{anchor}")
         lines.append(f"cell\t{name}\t{master}")
@@ -106,30 +124,38 @@ def main():
         literals[(bit, 0)], _ = cell(INV, {"A": literals[(bit, 1)]}, anchor=inst)
     valid_inst = registers["u_completion.ack_valid"]
     valid, _ = cell(INV, {"A": leaf(output_net(valid_inst))}, anchor=valid_inst)
-    low = [cell(AND4, {pin: literals[(bit, (index >> bit) & 1)] for pin, bit in zip(("A", "B", "C", "D"), range(4))},
-                anchor=registers["u_completion.ack_tag[0]"])[0] for index in range(16)]
+    # The decoded lines sit at the median of their pins, among the entries
+    # that they reach, rather than beside the ack registers at the edge
+    low = [cell(AND4, {pin: literals[(bit, (index >> bit) & 1)] for pin, bit in zip(("A", "B", "C", "D"), range(4))})[0]
+           for index in range(16)]
     high = [cell(AND5, dict({"A": valid}, **{pin: literals[(bit + 4, (index >> bit) & 1)]
-                                             for pin, bit in zip(("B", "C", "D", "E"), range(4))}),
-                 anchor=registers["u_completion.ack_tag[4]"])[0] for index in range(16)]
+                                             for pin, bit in zip(("B", "C", "D", "E"), range(4))}))[0]
+            for index in range(16)]
 
-    # Each entry: its ack and an older count of zero
+    # Each entry: its ack and an older count of zero (the first terms), and
+    # its ack and an older count of at most one (the second terms)
     terms = []
+    seconds = []
     for entry in range(ENTRIES):
         older = [registers[f"u_completion.entry[{entry}].older[{bit}]"] for bit in range(8)]
         if any("QN" not in start.pins_of(inst) for inst in older):
             print(f"repair_queue: an older count register of entry {entry} has no QN output")
             return 1
-        # The halves are built anew, beside the registers, because the
+        # The parts are built anew, beside the registers, because the
         # layout's own gates of this kind are small and on critical paths
-        halves = []
-        for first_bit in (0, 4):
-            net, _ = cell(AND4, {pin: leaf(output_net(inst))
-                                 for pin, inst in zip(("A", "B", "C", "D"), older[first_bit:first_bit + 4])},
-                          anchor=older[first_bit])
-            halves.append(net)
-        term, _ = cell(AND4, {"A": low[entry & 15], "B": high[entry >> 4], "C": halves[0], "D": halves[1]},
+        upper, _ = cell(AND4, {pin: leaf(output_net(inst))
+                               for pin, inst in zip(("A", "B", "C", "D"), older[4:8])}, anchor=older[4])
+        lower, _ = cell(AND3, {pin: leaf(output_net(inst))
+                               for pin, inst in zip(("A", "B", "C"), older[1:4])}, anchor=older[1])
+        place = positions.get(older[0], (0, 0))
+        # The entry's ack once, so that each decoded line has one load for
+        # each entry, as for a single flag
+        acked, _ = cell(AND2, {"A": low[entry & 15], "B": high[entry >> 4]}, anchor=older[0])
+        term, _ = cell(AND4, {"A": acked, "B": lower, "C": upper, "D": leaf(output_net(older[0]))},
                        anchor=older[0])
-        terms.append((term, positions.get(older[0], (0, 0))))
+        terms.append((term, place))
+        second, _ = cell(AND3, {"A": acked, "B": lower, "C": upper}, anchor=older[1])
+        seconds.append((second, place))
     print(f"repair_queue: {ENTRIES} entries")
 
     # OR tree by place: split the terms in two along their longer spread until four remain
@@ -153,27 +179,82 @@ def main():
         return tree(outputs)
 
     first_d = tree(terms)
+    second_d = tree(seconds)
 
-    # The flag register, clocked with commit_valid
-    flag = new_registers["u_completion.commit_first"]
+    # The flag registers and the others of the commit stage, clocked with
+    # commit_valid
     commit_valid = registers["u_completion.commit_valid"]
-    flag_qn = f"{PREFIX}first_n"
-    lines.append(f"cell\t{flag}\t{new.components[flag]}")
-    lines.append(f"pin\t{flag}\tD\t{first_d}")
-    lines.append(f"pin\t{flag}\tCLK\t{leaf(start.pins_of(commit_valid)['CLK'])}")
-    lines.append(f"pin\t{flag}\tQN\t{flag_qn}")
+    clock = leaf(start.pins_of(commit_valid)["CLK"])
 
-    # The push: the old push and either the flag or a pop of the committing
-    # stream in the same cycle, which the old push already holds as a term
-    slot_valid = register_value("u_completion.slot[0].valid")
-    cpl_valid = register_value("u_completion.w_cpl_valid")
-    cpl_ready = start_values["w_cpl_ready"]
-    pop = slot_valid & ((mask & ~cpl_valid) | cpl_ready)
-    same = mask
+    def register(name, d, clock=clock):
+        """A new register of the patched synthesis, its positive output."""
+        inst = new_registers[name]
+        qn = f"{PREFIX}{name.split('.')[-1].replace('[', '_').replace(']', '')}_n"
+        lines.append(f"cell\t{inst}\t{new.components[inst]}")
+        lines.append(f"pin\t{inst}\tD\t{d}")
+        lines.append(f"pin\t{inst}\tCLK\t{clock}")
+        lines.append(f"pin\t{inst}\tQN\t{qn}")
+        anchors.append(f"place\t{inst}\t{commit_valid}")
+        return cell(INV, {"A": qn}, anchor=commit_valid)[0], qn
+
+    def q_net(inst):
+        """A net of a layout register's value."""
+        if "Q" in start.pins_of(inst):
+            return leaf(start.pins_of(inst)["Q"])
+        return cell(INV, {"A": leaf(start.pins_of(inst)["QN"])}, anchor=inst)[0]
+
+    # The two flags take the clock later, through a chain of buffers, so
+    # that their reductions over the tracker get part of the commit stage's
+    # slack: the flags' own paths to the push end within the commit stage
+    # with about 290 ps in hand
+    late_clock = clock
+    for index in range(FLAG_CLOCK_BUFFERS):
+        late_clock, _ = cell(BUF, {"A": late_clock}, anchor=commit_valid, name=f"{PREFIX}flag_clock_{index}")
+    first, _ = register("u_completion.commit_first", first_d, late_clock)
+    second, _ = register("u_completion.commit_second", second_d, late_clock)
+
+    # The stream of the commit before, and its compare with this commit's
+    equal = []
     for bit in range(5):
-        same &= mask & ~(register_value(f"u_completion.slot[0].stream[{bit}]")
-                         ^ register_value(f"u_completion.commit_stream[{bit}]"))
-    first, _ = cell(INV, {"A": flag_qn})
+        stream_inst = registers[f"u_completion.commit_stream[{bit}]"]
+        _, last_n = register(f"u_completion.last_stream[{bit}]", q_net(stream_inst))
+        stream_positive = "Q" in start.pins_of(stream_inst)
+        equal.append(cell(XOR2 if stream_positive else XNOR2,
+                          {"A": last_n, "B": leaf(output_net(stream_inst))}, anchor=stream_inst)[0])
+    same_stream, _ = cell(AND5, dict(zip(("A", "B", "C", "D", "E"), equal)), anchor=commit_valid)
+
+    # The commit readies a run: a first flag, or a second flag behind a
+    # commit of the same stream in the cycle before that readied a run. The
+    # register of that holds it under the slice's reset, as synthesis does,
+    # from the layout's reset net nearest to it.
+    def flag_value(name):
+        return mask & ~leaf_vector(f"{base_name(new_registers[name])}/QN")
+
+    equal_value = mask
+    for bit in range(5):
+        equal_value &= mask & ~(flag_value(f"u_completion.last_stream[{bit}]")
+                                ^ register_value(f"u_completion.commit_stream[{bit}]"))
+    ready_value = flag_value("u_completion.commit_first") | (
+        flag_value("u_completion.commit_second") & flag_value("u_completion.last_ready") & equal_value)
+    valid_value = register_value("u_completion.commit_valid")
+    last_ready_inst = new_registers["u_completion.last_ready"]
+    last_gate = new.driver[new.pins_of(last_ready_inst)["D"]][0]
+    others = [new_values.get(net, 0) for pin, net in sorted(new.pins_of(last_gate).items())
+              if new.direction(new.cells[new.components[last_gate]], pin) == "input"
+              and new_values.get(net, 0) not in (valid_value, mask & ~valid_value, ready_value, mask & ~ready_value)]
+    if len(others) != 1:
+        print(f"repair_queue: {len(others)} inputs of the synthesized gate before last_ready are neither "
+              "commit_valid nor the ready flag, one expected")
+        return 1
+    reset_net = nearest(others[0], positions.get(commit_valid, (0, 0)), "the slice's reset")
+    if reset_net is None:
+        return 1
+    last_ready_placeholder = f"{PREFIX}last_ready_q"
+    ready, _ = cell(AO31, {"A1": second, "A2": last_ready_placeholder, "A3": same_stream, "B": first},
+                    anchor=commit_valid)
+    last_ready_d, _ = cell(AND3, {"A": reset_net, "B": q_net(commit_valid), "C": ready}, anchor=commit_valid)
+    last_ready, _ = register("u_completion.last_ready", last_ready_d)
+    lines[:] = [line.replace(last_ready_placeholder, last_ready) for line in lines]
 
     # Find where the layout first computes the old push: the net of that
     # function whose driver reads no other net of it
@@ -189,47 +270,44 @@ def main():
     root = roots[0]
     positive = start_values[root] == old_push
 
-    # Best, gate one input of that net's driver with the flag, off the pop's
-    # path: the input for which this gives the new push is the stream's
-    # queued term
+    # Best, gate input nets of that net's driver with the ready flag, off the
+    # pop's path, where this gives the new push: each input pin alone, then
+    # each input net at every pin of the driver that it reaches
     new_push = new_values["u_completion.push"]
     wanted = new_push if positive else mask & ~new_push
-    flag_value = mask & ~leaf_vector(f"{base_name(flag)}/QN")
     driver, driver_pin = start.driver[root]
     master = start.cells[start.components[driver]]
     function = compile_function(master["outputs"][driver_pin], master["inputs"])
-    inputs = {pin: start_values.get(net, 0) for pin, net in start.pins_of(driver).items() if pin in master["inputs"]}
-    for pin, net in sorted(start.pins_of(driver).items()):
-        if pin not in master["inputs"]:
-            continue
-        for gate, value in (("AND2x2_ASAP7_75t_SL", inputs[pin] & flag_value),
-                            ("OR2x2_ASAP7_75t_SL", inputs[pin] | (mask & ~flag_value))):
+    pins = [(pin, net) for pin, net in sorted(start.pins_of(driver).items()) if pin in master["inputs"]]
+    inputs = {pin: start_values.get(net, 0) for pin, net in pins}
+    sites = [[pin] for pin, _ in pins]
+    for net in sorted({net for _, net in pins}):
+        shared = [pin for pin, other in pins if other == net]
+        if len(shared) > 1:
+            sites.append(shared)
+    for site in sites:
+        net = dict(pins)[site[0]]
+        for gate, value in ((AND2, inputs[site[0]] & ready_value),
+                            (OR2, inputs[site[0]] | (mask & ~ready_value))):
             trial = dict(inputs)
-            trial[pin] = value
-            if function(trial) & mask == wanted:
-                if gate.startswith("AND"):
-                    gated, _ = cell(gate, {"A": leaf(net), "B": first}, anchor=driver)
-                else:
-                    gated, _ = cell(gate, {"A": leaf(net), "B": flag_qn}, anchor=driver)
+            for pin in site:
+                trial[pin] = value
+            if function(trial) & mask != wanted:
+                continue
+            if gate == AND2:
+                gated, _ = cell(gate, {"A": leaf(net), "B": ready}, anchor=driver)
+            else:
+                not_ready, _ = cell(INV, {"A": ready}, anchor=commit_valid)
+                gated, _ = cell(gate, {"A": leaf(net), "B": not_ready}, anchor=driver)
+            for pin in site:
                 lines.append(f"endpoint\tpin\t{driver}\t{pin}\t{gated}")
-                print(f"repair_queue: the old push's first gate {driver} takes the flag at its pin {pin}")
-                return write(args.out, leaves, lines, anchors, count)
+            print(f"repair_queue: the old push's first gate {driver} takes the flag at its pins {' '.join(site)}")
+            return write(args.out, leaves, lines, anchors, count)
 
-    # Neither the flag nor that pop, in one gate after the pop, which is late
-    found = find(pop & same, "")
-    if found is not None and found[1]:
-        neither, _ = cell("NOR2x2_ASAP7_75t_SL", {"A": leaf(found[0]), "B": first})
-    else:
-        pop_found = find(pop, "the pop of the queue head")
-        same_found = find(same, "the match of the popped and the committing stream")
-        if pop_found is None or same_found is None:
-            return 1
-        inputs = []
-        for net, polarity in (pop_found, same_found):
-            inputs.append(leaf(net) if polarity else cell(INV, {"A": leaf(net)})[0])
-        neither, _ = cell("AOI21x1_ASAP7_75t_SL", {"A1": inputs[0], "A2": inputs[1], "B": first})
-    either, _ = cell(INV, {"A": neither})
-
+    # Else the flag gates the old push itself, after the pop, which is late
+    print(f"repair_queue: no input of the old push's first gate {driver} takes the flag; it gates the push")
+    either = ready
+    neither, _ = cell(INV, {"A": ready}, anchor=commit_valid)
 
     # Take the new term in at the first inverter or buffer after that net,
     # so that the layout's buffer tree of the push stays as it is, or at the
