@@ -883,7 +883,7 @@
        "acks":         test_acks();
        "full":         begin test_full(); test_limit_zero(); end
 -      "backpressure": test_backpressure();
-+      "backpressure": begin test_backpressure(); test_cpl_stall(); end
++      "backpressure": begin test_backpressure(); test_cpl_stall(); test_cpl_turns(); end
        "ecc":          test_ecc();
        "ahb":          begin test_ahb(); test_limit_read(); test_id_version(); end
        "tap":          test_tap();
