@@ -153,7 +153,10 @@ limit-bench-old: limit-source
 # checker named only ports that differ under a guessed pairing. Paired, it
 # named 32 of the 34 changed endpoints, and in one run also two completion
 # registers that the change does not reach, so points outside the change are
-# listed but do not fail the target.
+# listed but do not fail the target. A later ECO that adds registers which
+# the checker cannot pair (tools/repair.mk) sets LIMIT_EQ_OLD_PAIRING to
+# --settled, where the checker pairs registers by behaviour.
+LIMIT_EQ_OLD_PAIRING ?= --paired
 LIMIT_EQ_DIR := $(PROJECT_DIR)/$(LIMIT_DIR)/eq
 LIMIT_LAYOUT_NETLIST := $(LIMIT_EQ_DIR)/layout_netlist/$(LIMIT_VARIANT).v
 
@@ -176,7 +179,7 @@ limit-equivalence: limit-layout-netlist
 limit-equivalence-old: limit-layout-netlist
 	$(EQ_PROVE) check --work $(LIMIT_EQ_DIR)/layout_old --label "release $(LIMIT_RELEASE) layout = release $(LIMIT_START_RELEASE) synthesis" \
 		--golden $(LIMIT_BASE_RESULTS)/1_2_yosys.v --candidate $(LIMIT_LAYOUT_NETLIST) --budget $(EQ_BUDGET_S) \
-		--changed $(LIMIT_DIR)/cones_report.tsv --paired
+		--changed $(LIMIT_DIR)/cones_report.tsv $(LIMIT_EQ_OLD_PAIRING)
 
 # The project's own checks, each on the ECO's layout
 #

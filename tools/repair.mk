@@ -16,6 +16,11 @@ REPAIR_OWN := limit-check-slvt limit-check-groups limit-check-hold limit-check-r
 	limit-signoff-ir limit-bench repair-bench-old repair-bench-224 limit-netlist-bench limit-equivalence \
 	limit-equivalence-old limit-reset-random limit-leakage
 
+# The proof against release 1.3's synthesis pairs registers by behaviour:
+# paired by name, the checker gave no answer on the layout of 1b23a4d, whose
+# eight new queue registers have no partner (unmatched registers), while by
+# behaviour it named 38 of the 41 changed endpoints and the queue's slots.
+#
 # The completion queue's cone is built by eco/repair_queue.py, so that its
 # cells sit beside the registers they read and load no critical net of the
 # layout with a long wire; the cone search builds the rest and checks both
@@ -30,7 +35,8 @@ REPAIR_OVERRIDES := LIMIT_PATCH_BEFORE="eco/limit.patch eco/repair_tests.patch" 
 	LIMIT_RELEASE=1.4 LIMIT_START_RELEASE=1.3 \
 	LIMIT_CONE_INPUTS="--start $(REPAIR_START)/6_final.v --leave 'u_completion.*' --merge $(REPAIR_QUEUE_CONES)" \
 	LIMIT_CONE_IGNORE="$(REPAIR_CONE_IGNORE)" LIMIT_TESTS="$(REPAIR_TESTS)" LIMIT_CONFIG=$(REPAIR_CONFIG) \
-	LIMIT_LEAKAGE_BASE=$(FLOW_WORK)/results/asap7/kaersutite_ha/clock/6_final.def LIMIT_OWN="$(REPAIR_OWN)"
+	LIMIT_LEAKAGE_BASE=$(FLOW_WORK)/results/asap7/kaersutite_ha/clock/6_final.def LIMIT_OWN="$(REPAIR_OWN)" \
+	LIMIT_EQ_OLD_PAIRING=--settled
 
 REPAIR_TARGETS := source synth cones slack-before eco bench netlist-bench layout-netlist equivalence \
 	equivalence-old leakage own reset-random $(patsubst limit-%,%,$(filter limit-check-% \

@@ -155,7 +155,7 @@ def pick_layout(args):
     return 0
 
 
-def write_job(folder, golden, candidate, coarse, threads, budget, paired=False):
+def write_job(folder, golden, candidate, coarse, threads, budget, paired=False, settled=False):
     quoted = ", ".join(f"'{path}'" for path in libraries())
     lines = [
         "input_paths:",
@@ -164,11 +164,13 @@ def write_job(folder, golden, candidate, coarse, threads, budget, paired=False):
         f"verilog_design1_top: '{TOP}'",
         f"verilog_design2_top: '{TOP}'",
         f"liberty_files: [{quoted}]",
-        "mode: replace",
+        "mode: settled" if settled else "mode: replace",
         "golden_x: free",
     ]
     if paired:
         lines += ["registers: paired", "max_reported_differences: 1024"]
+    elif settled:
+        lines += ["max_reported_differences: 1024"]
     if coarse:
         lines.append("coarse_cells: true")
     lines += [
@@ -209,7 +211,7 @@ def check(args):
         inject_fault(os.path.join(inputs, "candidate.v"))
 
     write_job(folder, golden, candidate, args.reference is not None, args.threads, args.budget,
-              paired=args.paired)
+              paired=args.paired, settled=args.settled)
 
     # Run the checker with a hard stop beyond its own budget
     say(f"{args.label}: proving in {folder}, {args.threads} threads, budget {args.budget} s")
@@ -316,7 +318,10 @@ def main():
     command.add_argument("--budget", type=int, default=1800)
     command.add_argument("--fault", action="store_true")
     command.add_argument("--changed", help="cone report whose endpoints alone may differ; the proof must fail")
-    command.add_argument("--paired", action="store_true", help="pair registers one to one")
+    pairing = command.add_mutually_exclusive_group()
+    pairing.add_argument("--paired", action="store_true", help="pair registers one to one")
+    pairing.add_argument("--settled", action="store_true",
+                         help="let the checker pair registers by behaviour, where new registers have no partner")
     command.set_defaults(run=check)
 
 
