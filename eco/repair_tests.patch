@@ -216,7 +216,7 @@
  
      // Acks
      if (e_ack_valid)
-@@ -2656,6 +2667,633 @@
+@@ -2656,6 +2667,685 @@
      cycles(SETTLE);
    endtask
  
@@ -310,6 +310,58 @@
 +      drain(900);
 +    end
 +    note($sformatf("worst X against its bound: %0d cycles", worst));
++  endtask
++
++  // A run of one stream committed in order while a completion stalls the
++  // channel. Each write of the run is ready before its successor commits,
++  // and that commit must leave it ready. The run takes every entry but the
++  // first, in two rounds whose ordinals differ by an odd number, so that
++  // each entry holds an odd and an even ordinal. Then the same lines are
++  // written again into every entry with the acks held, which stops if an
++  // entry was not freed.
++  task automatic test_cpl_held_run();
++    int w;
++    int ids[$];
++    bit [45:0] base;
++
++    note("runs of one stream committed in order behind a stalled completion");
++    model.east_ready_always = 1;
++    east_ready_pct = 100;
++    cpl_ready_pct = 100;
++    hdr_stall_pct = 0;
++    beat_stall_pct = 0;
++    drain(900);
++    for (int round = 0; round < 2; round++) begin
++      ack_mode = ACK_HOLD;
++      base = 46'h3A00_0000 + 46'h40_0000 * round;
++      w = queue_full(base, 1);
++      ids.delete();
++      for (int i = 1; i < entries; i++)
++        ids.push_back(queue_full(base + 46'd64 * i, 2));
++      wait_issued(ids[ids.size() - 1], 4 * entries);
++      cycles(10);
++
++      // Hold the channel with W's completion, then ack the run in order
++      cpl_ready_pct = 0;
++      cycles(2);
++      void'(release_write(w, cycle + 1));
++      wait_completed(w, 40);
++      foreach (ids[i])
++        void'(release_write(ids[i], cycle + 2 + i));
++      cycles(ids.size() + 20);
++      cpl_ready_pct = 100;
++      drain(900);
++
++      // Every entry again, on the same lines
++      note($sformatf("round %0d: every entry written again", round));
++      ids.delete();
++      for (int i = 0; i < entries; i++)
++        ids.push_back(queue_full(base + 46'd64 * i, 3));
++      wait_issued(ids[ids.size() - 1], 4 * entries);
++      release_acks(0, 1);
++      ack_mode = ACK_FIXED;
++      drain(900);
++    end
 +  endtask
 +
 +  task automatic test_cpl_stall();
@@ -850,7 +902,7 @@
    // Watchdog and verdict
    function automatic int total_errors();
      return errors + (model == null ? 0 : model.errors) + ahb.errors + tap.errors;
-@@ -2675,6 +3313,11 @@
+@@ -2675,6 +3365,11 @@
      note($sformatf("%0d writes taken, %0d completed in %0d completions, %0d acks applied, %0d dropped",
                     model.taken_total, model.completed_total, model.completions_total, model.acks_applied,
                     model.dropped));
@@ -862,7 +914,7 @@
      $display("FIGURE cycles %0d", cycle);
      if (total_errors() == 0)
        $display("BENCH PASS");
-@@ -2690,6 +3333,7 @@
+@@ -2690,6 +3385,7 @@
      #1;
      case (test_name)
        "tap":         limit_ns = 40000.0;
@@ -870,7 +922,7 @@
        default:       limit_ns = 30000.0;
      endcase
      #(limit_ns);
-@@ -2711,6 +3355,7 @@
+@@ -2711,6 +3407,7 @@
      $timeformat(-9, 1, "", 10);
      model = new(0);
      #0.5;
@@ -878,9 +930,12 @@
      rng = rng ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
      for (int i = 0; i < test_name.len(); i++)
        rng = rng ^ (64'(test_name[i]) << (i % 56));
-@@ -2723,13 +3368,17 @@
+@@ -2721,15 +3418,20 @@
+       "workload":     test_workload();
+       "latency":      test_latency();
        "ordering":     test_ordering();
-       "acks":         test_acks();
+-      "acks":         test_acks();
++      "acks":         begin test_acks(); test_cpl_held_run(); end
        "full":         begin test_full(); test_limit_zero(); end
 -      "backpressure": test_backpressure();
 +      "backpressure": begin test_backpressure(); test_cpl_stall(); test_cpl_turns(); end
@@ -894,6 +949,7 @@
 +      "reset_cross":  begin test_reset_cross(); test_reset_cut(); end
 +      "cpl_stall":    test_cpl_stall();
 +      "cpl_turns":    test_cpl_turns();
++      "cpl_held_run": test_cpl_held_run();
 +      "reset_hold":   test_reset_hold();
 +      "reset_cut":    test_reset_cut();
        "limit_read":   test_limit_read();
