@@ -10,7 +10,7 @@ REPAIR_VARIANT := repair
 REPAIR_RESULTS := $(FLOW_WORK)/results/asap7/kaersutite_ha/$(REPAIR_VARIANT)
 REPAIR_START := $(FLOW_WORK)/results/asap7/kaersutite_ha/limit
 REPAIR_CONFIG := signoff/kaersutite_ha_repair.toml
-REPAIR_TESTS := cpl_stall cpl_turns reset_hold
+REPAIR_TESTS := cpl_stall cpl_turns cpl_held_run reset_hold
 REPAIR_OWN := limit-check-slvt limit-check-groups limit-check-hold limit-check-route limit-constraint-check \
 	limit-clock-check limit-exception-check limit-shift-sim limit-xcheck limit-stagger-report limit-stagger-map \
 	limit-signoff-ir limit-bench repair-bench-old repair-bench-224 limit-netlist-bench limit-equivalence \
