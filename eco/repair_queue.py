@@ -15,7 +15,6 @@ PREFIX = "repair_queue_"
 AND3 = "AND3x1_ASAP7_75t_R"
 AND4 = "AND4x1_ASAP7_75t_R"
 AO31 = "AO31x2_ASAP7_75t_R"
-XNOR2 = "XNOR2xp5_ASAP7_75t_R"
 XOR2 = "XOR2xp5_ASAP7_75t_R"
 AND5 = "AND5x1_ASAP7_75t_R"
 AND2 = "AND2x2_ASAP7_75t_R"
@@ -216,11 +215,12 @@ def main():
     # The stream of the commit before, and its compare with this commit's
     equal = []
     for bit in range(5):
+        # One load on the register's output, which the entries' same-stream
+        # compare reads on the slice's worst path
         stream_inst = registers[f"u_completion.commit_stream[{bit}]"]
-        _, last_n = register(f"u_completion.last_stream[{bit}]", q_net(stream_inst))
-        stream_positive = "Q" in start.pins_of(stream_inst)
-        equal.append(cell(XOR2 if stream_positive else XNOR2,
-                          {"A": last_n, "B": leaf(output_net(stream_inst))}, anchor=stream_inst)[0])
+        stream = q_net(stream_inst)
+        _, last_n = register(f"u_completion.last_stream[{bit}]", stream)
+        equal.append(cell(XOR2, {"A": last_n, "B": stream}, anchor=stream_inst)[0])
     same_stream, _ = cell(AND5, dict(zip(("A", "B", "C", "D", "E"), equal)), anchor=commit_valid)
 
     # The commit readies a run: a first flag, or a second flag behind a
