@@ -229,7 +229,7 @@ The same review found no fault in the reset value of the limits, in writes of va
 Completion queue and configuration transfer (release 1.4)
 ---------------------------------------------------------
 
-Release 1.4 repairs two faults of every earlier release: a ready completion could wait behind queue slots of streams that had nothing to complete, and `hresetn` could change the configuration transfer's held data while the `clk` side loaded it (rows Q1 and Q2, found after release 1.3). The changed sections of the interface specification and the plan (Ordered completion, Resets, Clocks and crossings) and the patched RTL were then reviewed against the requirements in the same way, with the failing cases worked by hand and, where the review built a bench of its own, in simulation. Rows Q3 to Q5 are the faults that review found; row Q5 was first judged low and then shown, by the test `cpl_turns`, to miss the requirement. Beyond row Q5 the review found no fault in the same-cycle cases of the completion queue (a commit in its stream's pop cycle, a commit of an older write in the cycle in which a younger one is checked, allocation in the commit cycle, the last entry completing while a new one allocates, two commits of one stream in consecutive cycles) or in `hresetn` alone in each cycle of a transfer.
+Release 1.4 repairs two faults of every earlier release: a ready completion could wait behind queue slots of streams that had nothing to complete, and `hresetn` could change the configuration transfer's held data while the `clk` side loaded it (rows Q1 and Q2, found after release 1.3). The changed sections of the interface specification and the plan (Ordered completion, Resets, Clocks and crossings) and the patched RTL were then reviewed against the requirements in the same way, with the failing cases worked by hand and, where the review built a bench of its own, in simulation. Rows Q3 to Q5 are the faults that review found; row Q5 was first judged low and then shown, by the test `cpl_turns`, to miss the requirement, and release 1.4's ECO was then built again with an exact flag (commit 1b23a4d). The exact flag's same-cycle cases were worked by hand in the same way: a commit in its stream's pop cycle, two commits of one stream in consecutive cycles, a dropped ack between two commits of one stream, and an ack whose only older uncommitted write commits in the cycle of its check. Beyond row Q5 the review found no fault in the same-cycle cases of the completion queue (a commit in its stream's pop cycle, a commit of an older write in the cycle in which a younger one is checked, allocation in the commit cycle, the last entry completing while a new one allocates, two commits of one stream in consecutive cycles) or in `hresetn` alone in each cycle of a transfer.
 
 .. list-table::
    :header-rows: 1
@@ -243,7 +243,7 @@ Release 1.4 repairs two faults of every earlier release: a ready completion coul
    * - Q1
      - High
      - **Completion behind empty slots.** With `w_cpl_ready` low and a completion presented, 30 acks of writes that each still have an older unacked write of their stream queue 30 streams with nothing to complete; a stream acked after them with a run ready waits about 31 idle cycles once `w_cpl_ready` rises, far beyond 8 cycles plus the stalled cycles.
-     - The queue takes a stream only on a commit flagged at the ack stage as having no older uncommitted write (`commit_first`), or in the cycle in which that stream is popped. Interface, Ordered completion: the bound counts the cycles in which the channel is stalled or carries another completion.
+     - The queue takes a stream only on a commit that readies a run: one flagged at the ack stage as having no older uncommitted write (`commit_first`), or as having one while the commit of that cycle is of the same stream and readied a run (`commit_second`, `last_ready`, `last_stream`), also in the cycle in which that stream is popped. Interface, Ordered completion: the bound counts the cycles in which the channel is stalled or carries another completion.
      - `+test=cpl_stall` (also in `+test=backpressure`), at 200 and 224 entries; fails on release 1.3's RTL.
    * - Q2
      - High
@@ -263,5 +263,5 @@ Release 1.4 repairs two faults of every earlier release: a ready completion coul
    * - Q5
      - High
      - **Empty turns after pops.** A stream is popped in the cycle in which an ack of a later write of it is applied while an older write of that stream is unacked. The commit queues the stream once more, and if it still has nothing ready at its turn, that turn costs a cycle in which nothing is presented. One such turn can stand in the queue for each stream: with 31 streams popped in consecutive cycles, each with such an ack, a write of the 32nd stream acked right after them completes 24 cycles after its bound, which misses the requirement's 8 cycles.
-     - None in release 1.4. An exact flag, which also counts the commit of the ack-stage cycle when that commit is of the same stream and readies a run, passes every test in simulation, but as an ECO on release 1.3's layout its seven forms missed setup by 29 to 411 ps, and the six whose leakage was measured rose 1.9 to 3.9% over release 1.2 against the bound of 1% (run record of the ECO). Interface, Ordered completion, states the extra turns and the miss.
-     - `+test=cpl_turns`, which fails on release 1.4's RTL by 24 cycles and on release 1.3's by 23 to 24 cycles; it is not one of the sign-off bench's runs, because a failing run would stop the mutant and gate-level checks.
+     - Release 1.4 from commit 1b23a4d: the flag is exact, as in row Q1, so the push in a pop cycle queues a stream only with a run ready. On release 1.3's layout, seven forms that compared the streams at the entries missed setup by 29 to 411 ps; the form of release 1.4 compares them between two registers of the commit stage (run record of the ECO). Interface, Ordered completion: the bound holds in every case.
+     - `+test=cpl_turns` (also in `+test=backpressure`), at 200 and 224 entries; fails on release 1.3's RTL by 23 to 24 cycles and on the RTL of release 1.4's first ECO (commit d9f4cd2) by 24.

@@ -133,7 +133,7 @@ A completion of stream s with count n completes the n oldest writes of s that ha
 
 `w_cpl` is stable while `w_cpl_valid` is high and `w_cpl_ready` low. The credits for the writes of a completion are returned on `w_credit` in the cycle in which that completion is first presented, and `w_credit` is zero in every other cycle.
 
-When a write and all earlier writes of its stream have been acked, the completion that covers it is presented at most 8 cycles after the cycle of the last of those acks, plus each cycle in between in which `w_cpl_valid` is high with another completion, whether stalled by `w_cpl_ready` low or transferring (`ack_to_completion_cycles`), except behind the turns described below. With the channel idle and ready the design takes 4. Streams whose oldest writes have been acked are served oldest first, one completion a cycle while `w_cpl_ready` is high. A stream whose completion is picked in the cycle in which an ack of a later write of it is applied, while an older write of that stream is still unacked, is queued once more, and if it has nothing ready at that turn, the turn adds one cycle for the completions behind it. Such turns add up, at most one for each stream, so that in release 1.4 a completion queued behind them can come later than the bound above by up to one cycle for each other stream: 24 cycles for 31 streams queued again in consecutive cycles, which misses the 8-cycle bound of the requirements. Releases 1.0 to 1.3 and 2.0 meet the bound only while the channel is idle and ready: there an ack of a write whose stream still has an older unacked write takes a slot in the completion queue, and while a completion is stalled up to 32 such slots can pile up ahead of a stream with a completion ready, each costing an idle cycle once the channel is ready again.
+When a write and all earlier writes of its stream have been acked, the completion that covers it is presented at most 8 cycles after the cycle of the last of those acks, plus each cycle in between in which `w_cpl_valid` is high with another completion, whether stalled by `w_cpl_ready` low or transferring (`ack_to_completion_cycles`). With the channel idle and ready the design takes 4. Streams whose oldest writes have been acked are served oldest first, one completion a cycle while `w_cpl_ready` is high. In release 1.4 a stream is queued only by an ack that makes a run of its writes ready, so each turn of the queue presents a completion and the bound holds in every case. Releases 1.0 to 1.3 and 2.0 meet it only while the channel is idle and ready: there an ack of a write whose stream still has an older unacked write takes a slot in the completion queue, and while a completion is stalled up to 32 such slots can pile up ahead of a stream with a completion ready, each costing an idle cycle once the channel is ready again.
 
 Throughput
 ----------

@@ -1,9 +1,9 @@
 Kaersutite-HA releases
 ======================
 
-Each release is named by the commit of its design files. The repository has no release tags. Releases 1.0 to 1.4 share one routed layout: releases 1.1 and 1.2 have the same cells in the same places and the same wires as release 1.0, and differ from it only in cell thresholds, release 1.3 is release 1.2 with 15 cells added, 4 removed and 45 nets rerouted by a functional ECO, and release 1.4 is release 1.3 with 923 cells added and 74 removed by a second one. Release 2.0 is a new layout of release 1.2's logic in a smaller outline. The README's layout picture is release 1.4's. This page tells what each release is, how it was built and what its sign-off runs gave. The README gives the targets with the results of releases 1.4 and 2.0, and the section `Targets and results by release`_ at the end of this page gives every release's.
+Each release is named by the commit of its design files. The repository has no release tags. Releases 1.0 to 1.4 share one routed layout: releases 1.1 and 1.2 have the same cells in the same places and the same wires as release 1.0, and differ from it only in cell thresholds, release 1.3 is release 1.2 with 15 cells added, 4 removed and 45 nets rerouted by a functional ECO, and release 1.4 is release 1.3 with 2,240 cells added and 74 removed by a second one. Release 2.0 is a new layout of release 1.2's logic in a smaller outline. The README's layout picture is release 1.4's. This page tells what each release is, how it was built and what its sign-off runs gave. The README gives the targets with the results of releases 1.4 and 2.0, and the section `Targets and results by release`_ at the end of this page gives every release's.
 
-No release is signed off. Only the sign-off command's ``SIGNOFF PASS`` counts, and the clean sign-off run of each release gave ``SIGNOFF OPEN`` with 25 checks passed. In every release, the four timing audits ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` are open with 'tool:' rows in ``signoff/pending``, because the command's audit runs one timing search for each of the 1,001 port bits, twice, and on the routed layout it cannot end within the hours that a whole run can be given (run record `Timing audits on the routed layout`_). A search from one port takes 14 to 19 s in func on the routed layout with every exception in force. A probe on release 1.2 with five times the time-out was stopped after 3 hours 35 minutes with func still in its first pass, and a retry of the four checks alone on release 1.2 traced 530 of the 1,001 ports of func's first pass in its hour. Own checks stand in for them: ``make constraint-check``, ``make clock-check`` and ``make exception-check``. The clock check passes on releases 1.2 to 1.4 with nothing accepted, and fails on releases 1.0 and 1.1 on 40 and 42 ``entry_release`` registers up to 52.7 ps late at SS in func against a window of 47.6 ps (run record `Late port registers of the clk tree: cause`_). The open items are listed in the README, section Open items.
+No release is signed off. Only the sign-off command's ``SIGNOFF PASS`` counts. The clean sign-off run of each release up to 1.3 and of release 2.0 gave ``SIGNOFF OPEN`` with 25 checks passed; release 1.4's clean run on its present layout lost its last checks to the machine's memory, and a run of those checks alone stands beside it (section Release 1.4). In every release, the four timing audits ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` are open with 'tool:' rows in ``signoff/pending``, because the command's audit runs one timing search for each of the 1,001 port bits, twice, and on the routed layout it cannot end within the hours that a whole run can be given (run record `Timing audits on the routed layout`_). A search from one port takes 14 to 19 s in func on the routed layout with every exception in force. A probe on release 1.2 with five times the time-out was stopped after 3 hours 35 minutes with func still in its first pass, and a retry of the four checks alone on release 1.2 traced 530 of the 1,001 ports of func's first pass in its hour. Own checks stand in for them: ``make constraint-check``, ``make clock-check`` and ``make exception-check``. The clock check passes on releases 1.2 to 1.4 with nothing accepted, and fails on releases 1.0 and 1.1 on 40 and 42 ``entry_release`` registers up to 52.7 ps late at SS in func against a window of 47.6 ps (run record `Late port registers of the clk tree: cause`_). The open items are listed in the README, section Open items.
 
 .. _Timing audits on the routed layout: ../runs/timing_audits.rst
 .. _`Late port registers of the clk tree: cause`: ../runs/clock_skew_cause.rst
@@ -85,21 +85,22 @@ Its clean run from a fresh clone at commit 2ecef46 took 2 hours 33 minutes with 
 Release 1.4
 -----------
 
-:Design files: commit d9f4cd2
+:Design files: commit 5d5820a (test patch of commit d4d214f)
 :Layout: ``make repair-eco`` on release 1.3's database, in ``build/flow/results/asap7/kaersutite_ha/repair``
-:Sign-off run: clean build and sign-off in a fresh clone, layout at commit d9f4cd2 (run record `Release 1.4: clean sign-off run`_)
-:Standard-cell leakage: 108.7 uW at TT, 859.7 uW at SS (Liberty), 0.85% over release 1.2 at TT against a bound of 1%
+:Sign-off run: clean build and sign-off in a fresh clone, layout at commit 5d5820a (run record `Release 1.4 with the exact queue flag: clean sign-off run`_)
+:Standard-cell leakage: 108.43 uW at TT, 860.20 uW at SS (Liberty), 0.63% over release 1.2 at TT against a bound of 1%
 
-Release 1.4 is release 1.3's routed layout after a second functional ECO, which repairs two faults of every earlier release (design review, rows Q1 and Q2). The completion queue now takes a stream only on a commit that readies a run, so that a ready completion no longer waits behind slots of streams with nothing to complete, and ``hresetn`` no longer changes the configuration transfer's held registers or its request while the ``clk`` side may still load them (interface specification, sections Ordered completion and Resets). The repair is ``eco/repair.patch``, applied after ``eco/limit.patch`` and the test patch ``eco/repair_tests.patch`` to copies under ``build/repair/source``; ``rtl/``, ``tb/`` and ``model/`` keep release 1.2's files. Both patches also apply to release 2.0's files, and the new tests pass there, but release 2.0 is not rebuilt with them, so only release 1.4 carries the repair.
+Release 1.4 is release 1.3's routed layout after a second functional ECO, which repairs two faults of every earlier release (design review, rows Q1 and Q2). The completion queue now takes a stream only on a commit that readies a run, so that each turn of the queue presents a completion and a ready completion no longer waits behind slots of streams with nothing to complete, and ``hresetn`` no longer changes the configuration transfer's held registers or its request while the ``clk`` side may still load them (interface specification, sections Ordered completion and Resets). The repair is ``eco/repair.patch``, applied after ``eco/limit.patch`` and the test patch ``eco/repair_tests.patch`` to copies under ``build/repair/source``; ``rtl/``, ``tb/`` and ``model/`` keep release 1.2's files. Both patches also apply to release 2.0's files, which hold the same RTL, but release 2.0 is not rebuilt with them, so only release 1.4 carries the repair.
 
-The cone search compares release 1.3's routed netlist with the patched synthesis and builds the CSR's new cones on the layout's own nets (65 cells); ``eco/repair_queue.py`` builds the queue's flag and push by hand beside the registers they read (725 cells), and the search checks both against the patched synthesis on every endpoint. ``eco/limit_eco.tcl`` with ``eco/repair.mk`` brings them into a copy of release 1.3's database with every other cell locked, repairs the new cells on placed and on routed wires, and reroutes 2,587 nets: 923 cells added, 74 removed, none of release 1.3's moved or resized, and three registers added without scan (run record `Completion queue and configuration transfer ECO of release 1.4`_). ``ID`` keeps version 2, because the register map does not change.
+The cone search compares release 1.3's routed netlist with the patched synthesis and builds the CSR's new cones on the layout's own nets (67 cells); ``eco/repair_queue.py`` builds the queue's two flags, their registers and the push by hand beside the registers they read (1,233 cells), and the search checks both against the patched synthesis on every endpoint. The two flag registers take their clock through a chain of six buffers, 185 ps later at SS, so that their reductions over the tracker get part of the commit stage's slack. ``eco/limit_eco.tcl`` with ``eco/repair.mk`` brings the cones into a copy of release 1.3's database with every other cell locked, repairs the new cells on placed wires without SLVT cells and on routed wires with release 1.3's cells held in place, and reroutes 3,104 nets: 2,240 cells added, 74 removed, none of release 1.3's moved or resized, and ten registers added without scan (run record `Completion queue and configuration transfer ECO of release 1.4`_). ``ID`` keeps version 2, because the register map does not change.
 
-The ECO has its own sign-off configuration, ``signoff/kaersutite_ha_repair.toml``, with the slice's locked limits, the patched copy as its design, a ``[frozen]`` table against release 1.3's final DEF (ports, pins, pin order, outline, placement and clock tree, with the 74 removed cells and the three new registers excepted, and the supply layers), and release 1.3's goals. ``make signoff-repair`` rebuilds releases 1.0 to 1.3 from a clean checkout, applies the patches and the ECO, and runs that configuration's whole sign-off beside ``make repair-own``.
+The ECO has its own sign-off configuration, ``signoff/kaersutite_ha_repair.toml``, with the slice's locked limits, the patched copy as its design, a ``[frozen]`` table against release 1.3's final DEF (ports, pins, pin order, outline, placement and clock tree, with the 74 removed cells, the ten new registers and the six clock buffers excepted, and the supply layers), and release 1.3's goals. ``make signoff-repair`` rebuilds releases 1.0 to 1.3 from a clean checkout, applies the patches and the ECO, and runs that configuration's whole sign-off beside ``make repair-own``.
 
-Its clean run built releases 1.0 to 1.3 in a fresh clone, byte for byte the project's, and release 1.4's layout from the commits that followed, with the same final DEF as the project's build. The first sign-off run found three faults of the ECO (parasitics of two new registers named with bare brackets, capture hold of -7.6 ps on the new CSR cones, and the own proof check matching no report name), which commit d9f4cd2 mends. The second run, on the layout of d9f4cd2 with 8 threads, gave ``SIGNOFF OPEN``: 25 checks passed, among them the frozen layout against release 1.3 (923 cells added, 74 removed, none moved, 2,861 nets rerouted), slack in every mode and corner (func setup at SS +13.9 ps), IR drop, DRC, LVS, equivalence, gate-level simulation, mutants (96.7% and 95%) and all eight goals (standard-cell leakage 0.10397 mW against 0.10400 mW), with only the four audits open. Every own check of ``make repair-own`` passed, among them the patched bench at 200 and 224 entries, the new tests failing on release 1.3's RTL, the proof of the layout against the patched RTL and the clock check with nothing accepted. Control mutant 105 survived the run. The test ``reset_cut``, added to the test patch afterwards at commit 9158a8b, catches it in the project's simulator through the RTL's simulation-only check on the held data; sign-off's mutant check, run again with it, still counts the mutant as surviving, because its mutant build leaves that check out (Verification, section Release 1.4). After the run, release 1.4's integration views were written in the project's build, whose final DEF is the run's (run record `Release 1.4: clean sign-off run`_).
+Its clean runs built releases 1.0 to 1.3 in a fresh clone, byte for byte the project's, and release 1.4's layout with the same final DEF as a trial build of the same commit. The first run, on the layout of commit 1b23a4d, failed one goal: func setup at SS +8.8 ps against 10 ps, on a path that the queue's cone had loaded; commit 5d5820a mends it. The second run, on the layout of 5d5820a, passed the 20 checks that had ended when the machine ran out of memory at 14:33 UTC and stopped the command, among them the frozen layout against release 1.3, slack in every mode and corner, IR drop, LVS, equivalence, gate-level simulation and coverage; a run of the remaining checks alone then passed ``drc``, ``routing``, ``mutants`` (96.7% and 95%, with ``cpl_held_run`` catching the mutant that the changed RTL drew), ``power`` and ``slack``, and of the goals judged the two whose figures it measured (func setup at SS +12.4 ps, standard-cell leakage 0.10373 mW); the other five goals and the four audits were not run again, so no single run gave a verdict. Every own check of ``make repair-own`` passed, among them the patched bench at 200 and 224 entries with ``cpl_turns`` and ``cpl_held_run``, the new tests failing on release 1.3's RTL, the proof of the layout against the patched RTL, the proof against release 1.3 with registers paired by behaviour, and the clock check with nothing accepted.
 
-Release 1.4 misses the requirement's 8 cycles from ack to completion in one pattern, which a review after the run found and the test ``cpl_turns`` shows: a stream popped in the cycle in which a later write of it is acked, while an older write of it is unacked, is queued once more with nothing ready, and such turns add up ahead of a ready stream, one for each stream. Behind 31 of them a completion comes 24 cycles after its bound (design review, row Q5; run record `Release 1.4: clean sign-off run`_, section Test cpl_turns after the run). An exact flag passes every test in simulation, but as an ECO on release 1.3's layout it missed setup in each of seven trials and the leakage bound in each trial measured (run record `Completion queue and configuration transfer ECO of release 1.4`_, section Empty turns after pops), so release 1.4 does not carry it, and a new layout is the next step. Release 1.4 keeps the layout of d9f4cd2, and the miss stands in ``signoff/pending`` as row ``ack-to-completion-1.4``.
+Release 1.4 was first built at commit d9f4cd2 with a queue flag that left out the commit of the ack-stage cycle, so that a stream popped in the cycle of a commit was queued again whatever that commit readied; behind 31 such turns a completion came 24 cycles after its bound in the test ``cpl_turns`` (design review, row Q5; run record `Release 1.4: clean sign-off run`_). That layout is replaced. Its ECO scripts and patches are those of the commits up to d9f4cd2, and ``make signoff-repair`` at that commit rebuilds it.
 
+.. _`Release 1.4 with the exact queue flag: clean sign-off run`: ../runs/release_1_4_flag.rst
 .. _`Release 1.4: clean sign-off run`: ../runs/release_1_4.rst
 .. _`Completion queue and configuration transfer ECO of release 1.4`: ../runs/repair_eco.rst
 
@@ -134,7 +135,7 @@ Each release column names the run its figures come from:
 - release 1.1, the clean ``make signoff-eco`` at commit d3c4499 (run `release_1_1`_)
 - release 1.2, the clean ``make signoff-clock`` at commit 3091aff (run `release_1_2`_)
 - release 1.3, the clean ``make signoff-limit`` at commit 2ecef46 (run `release_1_3`_)
-- release 1.4, the clean build and sign-off run with the layout of commit d9f4cd2 (run `release_1_4`_)
+- release 1.4, the clean build and sign-off run with the layout of commit 5d5820a (run `release_1_4_flag`_)
 - release 2.0, the uninterrupted clean ``make signoff-compact`` at commit 9644d1c (run `release_2_0_clean`_)
 
 A figure from another run names that run after it. A new release adds one column.
@@ -149,7 +150,7 @@ A figure from another run names that run after it. A new release adds one column
      - 1.1, run `release_1_1`_
      - 1.2, run `release_1_2`_
      - 1.3, run `release_1_3`_
-     - 1.4, run `release_1_4`_
+     - 1.4, run `release_1_4_flag`_
      - 2.0, run `release_2_0_clean`_
      - Check
    * - Setup, func, SS
@@ -158,7 +159,7 @@ A figure from another run names that run after it. A new release adds one column
      - +15.2 ps
      - +15.3 ps
      - +14.7 ps
-     - +13.9 ps
+     - +12.4 ps
      - +12.4 ps
      - sign-off ``slack``
    * - Hold, func, FF
@@ -167,7 +168,7 @@ A figure from another run names that run after it. A new release adds one column
      - +18.2 ps
      - +18.2 ps
      - +18.2 ps
-     - +18.5 ps
+     - +5.4 ps
      - +12.2 ps
      - sign-off ``slack``
    * - Setup, shift, SS
@@ -185,7 +186,7 @@ A figure from another run names that run after it. A new release adds one column
      - +9.4 ps
      - +9.4 ps
      - +9.4 ps
-     - +8.2 ps
+     - +8.0 ps
      - +6.5 ps
      - sign-off ``slack``
    * - Setup, capture, SS
@@ -203,7 +204,7 @@ A figure from another run names that run after it. A new release adds one column
      - +18.2 ps
      - +18.2 ps
      - +18.2 ps
-     - +17.9 ps
+     - +5.4 ps
      - +12.2 ps
      - sign-off ``slack``
    * - Port registers around the mean clock arrival, every clock, mode and corner
@@ -212,7 +213,7 @@ A figure from another run names that run after it. A new release adds one column
      - 42 registers up to 52.7 ps out of 47.6 ps at SS in func
      - every one within, latest +37.9 ps of 47.6 ps at SS in func
      - every one within, latest +37.9 ps of 47.6 ps at SS in func
-     - every one within, latest +37.9 ps of 47.6 ps at SS in func
+     - every one within, latest +39.2 ps of 47.6 ps at SS in func
      - every one within, latest +41.5 ps of 47.6 ps at SS in func (after the clock repair)
      - ``make clock-check``
    * - Clock pin slew
@@ -221,7 +222,7 @@ A figure from another run names that run after it. A new release adds one column
      - 57.2 ps (64.1 ps at SS, run `clock_eco`_)
      - 57.2 ps (64.1 ps at SS)
      - 57.2 ps (64.1 ps at SS)
-     - 57.6 ps (64.6 ps at SS)
+     - 57.4 ps (64.3 ps at SS)
      - 58.9 ps (67.7 ps at SS)
      - ``make clock-check``
    * - Standard-cell leakage, TT
@@ -230,7 +231,7 @@ A figure from another run names that run after it. A new release adds one column
      - 107.5 uW (51.8% less), run `leakage_eco`_
      - 107.8 uW (+0.21%), run `clock_eco`_
      - 107.8 uW (+0.01% over release 1.2)
-     - 108.7 uW (+0.85%)
+     - 108.4 uW (+0.63%)
      - 109.2 uW (+1.29% over release 1.2), run `release_2_0_clean`_
      - ``make eco-leakage``, ``clock-leakage``, ``limit-leakage`` (Liberty)
    * - Standard-cell leakage, SS
@@ -239,7 +240,7 @@ A figure from another run names that run after it. A new release adds one column
      - 851.6 uW (45.5% less), run `leakage_eco`_
      - 853.1 uW (+0.18%), run `clock_eco`_
      - 853.2 uW (+0.01%)
-     - 859.7 uW (+0.8%)
+     - 860.2 uW (+0.8%)
      - 852.8 uW (-0.04% against release 1.2)
      - ``make eco-leakage``, ``clock-leakage``, ``limit-leakage`` (Liberty)
    * - Leakage of the workload, TT
@@ -248,7 +249,7 @@ A figure from another run names that run after it. A new release adds one column
      - 2.810 mW (standard cells 0.103 mW)
      - 2.810 mW (standard cells 0.1030 mW, +0.13%)
      - 2.810 mW (standard cells 0.1030 mW, goal at most 0.1040 mW)
-     - 2.811 mW (standard cells 0.10397 mW, +0.97% over 1.2's 0.10297)
+     - 2.811 mW (standard cells 0.10373 mW, +0.74% over 1.2's 0.10297)
      - 2.810 mW (standard cells 0.1031 mW, goal at most 0.1081 mW)
      - sign-off ``power``
    * - Power, functional workload
@@ -257,7 +258,7 @@ A figure from another run names that run after it. A new release adds one column
      - 97.0 mW at TT
      - 97.0 mW at TT
      - 97.0 mW at TT
-     - 97.1 mW at TT
+     - 97.2 mW at TT
      - 96.2 mW at TT
      - sign-off ``power``
    * - Cells
@@ -266,7 +267,7 @@ A figure from another run names that run after it. A new release adds one column
      - same netlist
      - same netlist
      - 95,083 synthesized from the patched RTL
-     - 95,691 (patched netlist)
+     - 95,438 (patched netlist)
      - same netlist
      - sign-off ``size``
    * - Die area
@@ -284,7 +285,7 @@ A figure from another run names that run after it. A new release adds one column
      - 0 cells added, removed or moved, 17,014 resized, 0 nets rerouted
      - 0 cells added, removed or moved, 29 resized (7 of them clock buffers, excepted), 0 nets rerouted
      - 15 cells added, 4 removed (excepted), 0 moved or resized, 45 nets rerouted
-     - 923 cells added, 74 removed and 3 registers added (excepted), 0 moved or resized, 2,861 nets rerouted
+     - 2,240 cells added, 74 removed and 10 registers and 6 clock buffers added (excepted), 0 moved or resized, 4,300 nets rerouted
      - ports, pin order and logic as release 1.2 (3 of 3)
      - sign-off ``frozen``
    * - Sustained throughput
@@ -311,7 +312,7 @@ A figure from another run names that run after it. A new release adds one column
      - same RTL
      - same RTL
      - 4 cycles
-     - 4; every completion of the sign-off bench within the bound, 4 cycles to spare; **missed** in ``cpl_turns``, 24 cycles after the bound
+     - 4; every completion of the sign-off bench and of the new tests within the bound, 4 cycles to spare
      - same RTL
      - bench ``+test=latency``
    * - SLVT share
@@ -329,7 +330,7 @@ A figure from another run names that run after it. A new release adds one column
      - 6.06%
      - 6.06%
      - 6.06%
-     - 6.03%
+     - 6.33%
      - 5.67%
      - ``make check-hold``
    * - Scan flops per stagger group
@@ -347,7 +348,7 @@ A figure from another run names that run after it. A new release adds one column
      - 2,247 ps at SS, 1,104 ps at FF
      - 2,264 ps at SS, 1,110 ps at FF
      - 2,264.4 ps at SS, 1,109.5 ps at FF
-     - 2,264 ps at SS, 1,109 ps at FF
+     - 2,101 ps at SS, 1,032 ps at FF
      - 2,271 ps at SS, 1,114 ps at FF
      - ``make stagger-report``
    * - Static IR drop, functional
@@ -383,7 +384,7 @@ A figure from another run names that run after it. A new release adds one column
      - 93.3% and 100%
      - 93.3% and 100%; 96.7% and 100% with the stagger extra bench (run `bench_stagger`_)
      - 96.7% (93.3% by the own bench), 100%
-     - 93.3% and 95% (control mutant 105 survived, also in a rerun with ``reset_cut``); 96.7% with the stagger extra bench
+     - 93.3% and 95% (control mutant 105 survived; mutant 29 of the new draw caught by ``cpl_held_run``); 96.7% with the stagger extra bench
      - 96.7% and 100% (with the stagger extra bench)
      - sign-off ``mutants``
    * - Scan shift simulation
@@ -455,7 +456,7 @@ A figure from another run names that run after it. A new release adds one column
      - 0 violations, wires of release 1.0
      - 0 violations, wires of release 1.0
      - 0 violations, release 1.0's wires but 45 rerouted nets, 15 edges over capacity in the ECO's global route
-     - 0 violations, 5 edges over (ECO's global route)
+     - 0 violations, 6 edges over (ECO's global route)
      - 0 violations, 40 edges over capacity
      - ``make check-route``, flow log, sign-off ``routing``
 
@@ -465,7 +466,7 @@ The SRAM power and every IR figure rest on typical-only SRAM models and are esti
 .. _release_1_1: ../runs/release_1_1.rst
 .. _release_1_2: ../runs/release_1_2.rst
 .. _release_1_3: ../runs/release_1_3.rst
-.. _release_1_4: ../runs/release_1_4.rst
+.. _release_1_4_flag: ../runs/release_1_4_flag.rst
 .. _release_2_0_clean: ../runs/release_2_0_clean.rst
 .. _leakage_eco: ../runs/leakage_eco.rst
 .. _clock_eco: ../runs/clock_eco.rst

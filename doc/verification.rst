@@ -584,36 +584,42 @@ On release 1.2's RTL the three tests fail (``make limit-bench-old``): ``limit_ze
 Release 1.4
 -----------
 
-Release 1.4's bench changes are one patch, ``eco/repair_tests.patch``, which ``make repair-source`` applies after ``eco/limit.patch`` and before the RTL repair ``eco/repair.patch``, to copies under ``build/repair/source``. It also carries a simulation-only check in ``ha_csr.v``, outside synthesis, that fails the run when the held data of the configuration transfer change while the ``clk`` side, out of reset, still owes a load of the last request. The run ``backpressure`` also runs ``cpl_stall``, the run ``reset_mid`` also runs ``reset_hold``, and the run ``reset_cross`` also runs ``reset_cut``. ``cpl_turns`` runs only alone, through make, because it fails on release 1.4 and a failing run in the sign-off bench would stop its mutant and gate-level checks. Each test can also run alone, and ``+define+TB_TRACKER_ENTRIES=224`` builds the RTL with 224 tracker entries.
+Release 1.4's bench changes are one patch, ``eco/repair_tests.patch``, which ``make repair-source`` applies after ``eco/limit.patch`` and before the RTL repair ``eco/repair.patch``, to copies under ``build/repair/source``. It also carries a simulation-only check in ``ha_csr.v``, outside synthesis, that fails the run when the held data of the configuration transfer change while the ``clk`` side, out of reset, still owes a load of the last request. The run ``backpressure`` also runs ``cpl_stall`` and ``cpl_turns``, the run ``acks`` also runs ``cpl_held_run``, the run ``reset_mid`` also runs ``reset_hold``, and the run ``reset_cross`` also runs ``reset_cut``. ``cpl_turns`` joined ``backpressure`` at commit 727ce0a, once release 1.4's exact queue flag passed it; before, it ran only alone, because it failed on release 1.4's first ECO and a failing run in the sign-off bench would stop its mutant and gate-level checks. Each test can also run alone, and ``+define+TB_TRACKER_ENTRIES=224`` builds the RTL with 224 tracker entries.
 
-=============== ============================================================================
-Test            What it checks
-=============== ============================================================================
-``cpl_stall``   62 writes with acks held: W of stream 0, A(s) then B(s) of streams 1 to 30
-                and X of stream 31. With ``w_cpl_ready`` low W's completion is presented,
-                B(1) to B(30) are acked one a cycle and then X; ``w_cpl_ready`` rises ten
-                cycles later. W transfers in that cycle and X's completion must follow
-                within the bound of the interface specification.
-``cpl_turns``   Streams 1 to 31 each with a ready completion P, an unacked write Q and a
-                write R; R of each stream is acked around the cycle in which the stream
-                is popped, one offset from 0 to 6 in each round, and X of stream 0 right
-                after the last R. X's completion must follow within the bound.
-``reset_hold``  With traffic, ``hresetn`` for 8 hclk cycles from each hclk edge between 2
-                before and 20 after the end of the data phase of a write of ``CTRL``, a
-                limit, ``ECC_INJECT`` or ``COUNT_CLEAR``, or of a counter read: the
-                configuration in force at the ports (``w_hdr_ready`` for ``CTRL``, the
-                writes issued for a limit) is the last loaded until the reload and the
-                reset values within 32 cycles after it, an injection whose transfer
-                started corrupts exactly one beat and one that did not corrupts none, a
-                clear whose transfer started clears once, and the registers read their
-                reset values
-=============== ============================================================================
+================ ============================================================================
+Test             What it checks
+================ ============================================================================
+``cpl_stall``    62 writes with acks held: W of stream 0, A(s) then B(s) of streams 1 to 30
+                 and X of stream 31. With ``w_cpl_ready`` low W's completion is presented,
+                 B(1) to B(30) are acked one a cycle and then X; ``w_cpl_ready`` rises ten
+                 cycles later. W transfers in that cycle and X's completion must follow
+                 within the bound of the interface specification.
+``cpl_turns``    Streams 1 to 31 each with a ready completion P, an unacked write Q and a
+                 write R; R of each stream is acked around the cycle in which the stream
+                 is popped, one offset from 0 to 6 in each round, and X of stream 0 right
+                 after the last R. X's completion must follow within the bound.
+``cpl_held_run`` With the channel stalled behind one completion, a run of one stream fills
+                 every other entry and is acked in order, in two rounds whose ordinals
+                 differ by an odd number; then the same lines are written into every entry
+                 with the acks held, which stops if an entry was not freed.
+``reset_hold``   With traffic, ``hresetn`` for 8 hclk cycles from each hclk edge between 2
+                 before and 20 after the end of the data phase of a write of ``CTRL``, a
+                 limit, ``ECC_INJECT`` or ``COUNT_CLEAR``, or of a counter read: the
+                 configuration in force at the ports (``w_hdr_ready`` for ``CTRL``, the
+                 writes issued for a limit) is the last loaded until the reload and the
+                 reset values within 32 cycles after it, an injection whose transfer
+                 started corrupts exactly one beat and one that did not corrupts none, a
+                 clear whose transfer started clears once, and the registers read their
+                 reset values
+================ ============================================================================
 
 ``reset_cut`` (also in the run ``reset_cross``) was added after release 1.4's sign-off run, whose mutant check found control mutant 105 surviving: the drain cycles of ``held_reset`` taken out. In 36 rounds it starts a read of a counter with the ``clk`` domain in reset, asserts ``hresetn`` one to three ``hclk`` edges later and releases ``rst_n`` 0 to 11 ``clk`` cycles after that, with a limit written to a value other than its reset value; the check on the held data judges each round. It passes on the patched RTL and fails on that mutant, made by hand, with the check firing four times, in the project's simulator. The sign-off command's mutant check, run again with ``reset_cut`` in the bench (``--only mutants`` on release 1.4's patched copy), still counts mutant 105 as surviving, because its mutant build leaves out the simulation-only check. By a reading of the RTL, the mutant's only effect in a zero-delay simulation is that a load of the cut transfer after ``rst_n`` rises takes the reset values and no pending request, instead of the old ones; the interface specification, section Resets, gives the ``clk`` domain the reset values when both resets meet a transfer and does not say whether such a request takes effect, so no check at the ports can tell the two apart. Mutant 105 therefore stays a listed survivor.
 
-The reference model also holds every completion of every run to the interface's bound: at most 8 cycles after the ack that readies its run, plus each cycle in between with another completion on the channel. On release 1.4's RTL the worst completion of each of the 12 runs and of the other new tests had 4 cycles to spare; in ``cpl_turns`` one completion is 24 cycles late.
+``cpl_held_run`` (also in the run ``acks``) was added after the clean run of release 1.4 with the exact queue flag, whose mutant check drew, from the changed RTL, mutant 29: bit 0 of entry 129's ordinal stuck at 1 in its distance to the committing write. A commit of the entry's successor then lowers the entry's count of older uncommitted writes; a committed, ready entry takes the count 255 and is never released, while the completion still counts its write. On that mutant, made by hand in a copy, the refill of ``cpl_held_run`` stops at its last write, alone and within ``acks``; sign-off's mutant check, run again with the test (``--only design,bench,coverage,gatesim,mutants`` on a trial build of the same layout), caught it, 29 of 30 (96.7%, 93.3% by the slice's own bench alone).
 
-On release 1.3's RTL with only the test patch, the new tests fail (``make repair-bench-old``): ``cpl_stall`` at 200 and 224 entries as a completion 41 cycles after its run was ready against a bound of 8 plus 10 cycles of other completions, ``cpl_turns`` at both sizes as one 31 cycles after its run was ready with the channel idle, and ``reset_hold`` on the held-data check, with its port check on ``CTRL`` failing as well. ``cpl_turns`` also fails on release 1.4's RTL and final netlist: at offset 3, X comes 24 cycles after its bound, which is a miss of the requirement (interface specification, section Ordered completion). The 12 runs and the other new tests pass on the patched RTL (``make repair-bench``), the queue's runs also at 224 entries (``make repair-bench-224``), on the ECO's final netlist without delays (``make repair-netlist-bench``, with ``reset_cut`` in ``reset_cross``, ``cpl_turns`` failing there too), and with the repair on release 2.0's RTL. What the new tests do not see:
+The reference model also holds every completion of every run to the interface's bound: at most 8 cycles after the ack that readies its run, plus each cycle in between with another completion on the channel. On release 1.4's RTL the worst completion of each of the 12 runs and of the new tests has 4 cycles to spare, with none late (``make repair-bench`` in the clean run of release 1.4 with the exact queue flag). On the RTL of release 1.4's first ECO (commit d9f4cd2), one completion in ``cpl_turns`` was 24 cycles late.
+
+On release 1.3's RTL with only the test patch, the new tests fail (``make repair-bench-old``): ``cpl_stall`` at 200 and 224 entries as a completion 41 cycles after its run was ready against a bound of 8 plus 10 cycles of other completions, ``cpl_turns`` at both sizes as one 31 cycles after its run was ready with the channel idle, and ``reset_hold`` on the held-data check, with its port check on ``CTRL`` failing as well. ``cpl_turns`` also failed on the RTL and final netlist of release 1.4's first ECO (commit d9f4cd2): at offset 3, X came 24 cycles after its bound. The 12 runs and the new tests pass on the patched RTL (``make repair-bench``), the queue's runs also at 224 entries (``make repair-bench-224``, ``cpl_turns`` within ``backpressure``), and on the ECO's final netlist without delays (``make repair-netlist-bench``), as the run record of release 1.4 with the exact queue flag gives; the patches apply to release 2.0's files, which are release 1.2's RTL. What the new tests do not see:
 
 - The cycle in which the ``clk`` domain takes a value is not visible at the ports. ``reset_hold`` allows 32 cycles and 2 for the ready register, 8 more for a limit, and requires a started value to stay in force for at least 8 cycles before the reload; for offsets up to about 9 edges that rule is the whole check.
 - ``CTRL.ISSUE_EN`` stays set in ``reset_hold``, and only the double-bit injection is used, because a single-bit error is corrected before the east port.

@@ -87,6 +87,26 @@ Retry with sign-off 1.6d
 
 On 25 December the four checks were run once more on release 1.2 in the project's build, with the committed release 1.2 configuration (`patience = 1`) and `--only clocks,sdc,constrained,exceptions -j 3 --out` a folder outside the repository, from 05:12 UTC. The timing of every scene took until 06:06 UTC. The func audit session then read the constraints until 06:13 UTC and had traced 530 of the 1,001 ports of its first pass when it ran out of its hour at 07:06 UTC, about ten ports a minute. The shift session had just started when the run was stopped at 07:10 UTC. So the audits still cannot end: the first pass of func alone needs about two hours, and its second pass, with the exceptions in force, costs more for each search.
 
+Retry with a longer patience on release 1.4
+-------------------------------------------
+
+On 26 December the four checks ran twice more on release 1.4's first layout (commit d9f4cd2) in the project's build, each from a copy of release 1.4's configuration outside the repository that differed only in ``patience``, with ``--only clocks,sdc,constrained,exceptions`` and an output folder of its own.
+
+============================== ================================ ===========================================
+Try                            Progress read from the results   End
+============================== ================================ ===========================================
+``patience = 6``, ``-j 4``,    func: first pass done, 740 port  stopped with the machine at about 09:35 UTC;
+from 06:02 UTC                 rows of its second pass by       shift had written 446 port rows of its first
+                               09:07 UTC                        pass by 07:44 UTC, capture had not started
+``patience = 8``, ``-j 6``,    func: session started 10:41 UTC, stopped at 15:31 UTC, before landing;
+from 10:23 UTC                 first pass (930 port rows) and   capture, started at 14:16 UTC, had written
+                               second pass (950 rows) done,     890 port rows of its first pass by 15:27
+                               ``SCRIPT FINISHED`` at 14:08 UTC UTC, and shift 485 of its first pass by
+                                                                14:32 UTC
+============================== ================================ ===========================================
+
+The result files are written in blocks, so their row counts lag the sessions. With eight hours for each session the func audit ended after 3 hours 27 minutes, the first audit session of this slice seen to end; the command judges the four checks only once all three sessions have ended, so neither try gave a verdict. Func and shift ran side by side, and capture started only when func ended.
+
 What stands in
 --------------
 

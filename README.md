@@ -2,45 +2,45 @@
 
 Kaersutite-HA is one inbound write-ordering home agent slice of a server I/O die. It takes line writes from the I/O agent on its west edge, holds them in a 200-entry tracker and a two-bank write buffer, and sends them to the memory controller on its east edge in arrival order for each line. It returns a cumulative ordered completion once memory has committed a write and every earlier one of its stream. It is built flat on ASAP7 at 1.05 GHz with 21 SRAM macros, four staggered scan shift groups, an AHB-Lite register port and an IEEE 1149.1 TAP, in 292.680 x 148.500 um (43,463 um2). Release 2.0 is a compact derivative for slots 10% smaller, with the same logic, ports and pin order in 276.480 x 140.400 um (38,817.8 um2).
 
-**Status: not signed off.** Each release's clean sign-off run gave `SIGNOFF OPEN`, with 25 checks passed and four timing audits open. Release 1.4 also misses the requirement's 8 cycles from ack to completion in one traffic pattern, which the test `cpl_turns` shows (Open items). The figures here come from the clean sign-off runs of release 1.4 (layout at commit d9f4cd2, run [release_1_4](runs/release_1_4.rst)) and of release 2.0 (commit 9644d1c, run [release_2_0_clean](runs/release_2_0_clean.rst)), unless a run is named in brackets. [doc/releases.rst](doc/releases.rst) gives them for every release.
+**Status: not signed off.** The clean sign-off run of each release up to 1.3 and of release 2.0 gave `SIGNOFF OPEN`, with 25 checks passed and four timing audits open. Release 1.4's clean run on its present layout passed the 20 checks that had ended when the machine ran out of memory and stopped the command; a run of the remaining checks alone passed `drc`, `routing`, `mutants`, `power` and `slack` and the two goals it could judge, so all of the release's checks but the four audits have passed, though not in one run ([release_1_4_flag](runs/release_1_4_flag.rst)). The figures here come from the clean sign-off runs of release 1.4 (layout at commit 5d5820a, run [release_1_4_flag](runs/release_1_4_flag.rst)) and of release 2.0 (commit 9644d1c, run [release_2_0_clean](runs/release_2_0_clean.rst)), unless a run is named in brackets. [doc/releases.rst](doc/releases.rst) gives them for every release.
 
 ![Routed layout of release 1.4](runs/layout_1_4.png)
 
-This is release 1.4's routed layout, drawn by `make final-pictures FLOW_VARIANT=repair LAYOUT_PICTURE=runs/layout_1_4.png` in the project's build, whose final DEF is the one of run `release_1_4`. Releases 1.0 to 1.3 share it ([runs/layout.png](runs/layout.png), [runs/layout_1_3.png](runs/layout_1_3.png)): releases 1.1 and 1.2 differ from 1.0 only in cell thresholds, release 1.3 adds 15 cells and removes 4 near the AHB pins ([limit_eco](runs/limit_eco.rst)), and release 1.4 adds 923 cells, most of them beside the tracker's entries, and removes 74 ([repair_eco](runs/repair_eco.rst)). Release 2.0's layout, from run `release_2_0_clean`, is [runs/layout_2_0.png](runs/layout_2_0.png).
+This is release 1.4's routed layout, drawn by `make final-pictures FLOW_VARIANT=repair LAYOUT_PICTURE=runs/layout_1_4.png` in the clean clone of run `release_1_4_flag`. Releases 1.0 to 1.3 share it ([runs/layout.png](runs/layout.png), [runs/layout_1_3.png](runs/layout_1_3.png)): releases 1.1 and 1.2 differ from 1.0 only in cell thresholds, release 1.3 adds 15 cells and removes 4 near the AHB pins ([limit_eco](runs/limit_eco.rst)), and release 1.4 adds 2,240 cells, most of them beside the tracker's entries, and removes 74 ([repair_eco](runs/repair_eco.rst)). Release 2.0's layout, from run `release_2_0_clean`, is [runs/layout_2_0.png](runs/layout_2_0.png).
 
 ## Targets and results
 
 | Target | Limit | Release 1.4 | Release 2.0 | Check |
 |---|---|---|---|---|
-| Completion behind queued streams with nothing ready | 8 cycles after the last ack that readies a run, plus the cycles in which the channel is stalled or carries another completion (1.4 on) | `cpl_stall` passes at 200 and 224 entries and fails by 23 cycles on 1.3's RTL; **missed** behind streams queued again in their pop cycle: `cpl_turns` fails by 24 cycles (by 23 on 1.3's RTL) | not in 2.0 | `make repair-bench`, `repair-bench-224`, `repair-bench-old` |
+| Completion behind queued streams with nothing ready | 8 cycles after the last ack that readies a run, plus the cycles in which the channel is stalled or carries another completion (1.4 on) | `cpl_stall` and `cpl_turns` pass at 200 and 224 entries, 4 cycles inside the bound, and on the final netlist; on 1.3's RTL they fail by 23 and 23 to 24 cycles | not in 2.0 | `make repair-bench`, `repair-bench-224`, `repair-netlist-bench`, `repair-bench-old` |
 | `hresetn` during a configuration transfer | held data stable from request to load; the clk domain keeps its configuration to the reload (1.4 on) | `reset_hold` passes; on 1.3's RTL the held-data check fires and the port checks fail | not in 2.0 | `make repair-bench`, `repair-bench-old` |
 | Stream limit of 0 | a write of 0 stores 1, ID version 2 (1.3 on) | as 1.3, the tests pass on the patched RTL and the final netlist | not in 2.0 | `make repair-bench`, `repair-netlist-bench` |
-| Setup, func, SS | slack at 0.952 ns, goal +10 ps | +13.9 ps | +12.4 ps | `slack` |
-| Hold, func, FF | slack | +18.5 ps | +12.2 ps | `slack` |
+| Setup, func, SS | slack at 0.952 ns, goal +10 ps | +12.4 ps | +12.4 ps | `slack` |
+| Hold, func, FF | slack | +5.4 ps | +12.2 ps | `slack` |
 | Setup, shift, SS | slack at 10 ns | +0.58 ns | +0.60 ns | `slack` |
-| Hold, shift, FF | slack | +8.2 ps | +6.5 ps | `slack` |
+| Hold, shift, FF | slack | +8.0 ps | +6.5 ps | `slack` |
 | Setup, capture, SS | slack at 10 ns | +0.58 ns | +0.60 ns | `slack` |
-| Hold, capture, FF | slack | +17.9 ps | +12.2 ps | `slack` |
-| Port register clock arrival | 5% of the period or 30 ps from the mean | latest +37.9 of 47.6 ps (SS, func) | latest +41.5 of 47.6 ps | `make clock-check` |
-| Clock pin slew | at most 60 ps at TT | 57.6 ps (64.6 ps at SS) | 58.9 ps (67.7 ps at SS) | `make clock-check` |
-| Cell leakage, TT | 1.3 and 1.4 at most 1% over 1.2, 2.0 at most 5% over 1.2 | 108.7 uW, +0.85% over 1.2 | 109.2 uW, +1.29% | `make repair-leakage`, `compact-leakage` |
-| Cell leakage, SS | none since 1.1 | 859.7 uW, +0.8% over 1.2 | 852.8 uW, -0.04% | `make repair-leakage`, `compact-leakage` |
-| Workload leakage, TT | none | 2.811 mW, cells 0.10397 mW (goal 0.10400) | 2.810 mW, cells 0.1031 mW (goal 0.1081) | `power` |
-| Power, func workload | none | 97.1 mW at TT | 96.2 mW at TT | `power` |
-| Cells | 95,000 planned, ceiling 190,000 | 95,691 (patched netlist) | 95,039 | `size` |
+| Hold, capture, FF | slack | +5.4 ps | +12.2 ps | `slack` |
+| Port register clock arrival | 5% of the period or 30 ps from the mean | latest +39.2 of 47.6 ps (SS, func) | latest +41.5 of 47.6 ps | `make clock-check` |
+| Clock pin slew | at most 60 ps at TT | 57.4 ps (64.3 ps at SS) | 58.9 ps (67.7 ps at SS) | `make clock-check` |
+| Cell leakage, TT | 1.3 and 1.4 at most 1% over 1.2, 2.0 at most 5% over 1.2 | 108.4 uW, +0.63% over 1.2 | 109.2 uW, +1.29% | `make repair-leakage`, `compact-leakage` |
+| Cell leakage, SS | none since 1.1 | 860.2 uW, +0.8% over 1.2 | 852.8 uW, -0.04% | `make repair-leakage`, `compact-leakage` |
+| Workload leakage, TT | none | 2.811 mW, cells 0.10373 mW (goal 0.10400) | 2.810 mW, cells 0.1031 mW (goal 0.1081) | `power` |
+| Power, func workload | none | 97.2 mW at TT | 96.2 mW at TT | `power` |
+| Cells | 95,000 planned, ceiling 190,000 | 95,438 (patched netlist) | 95,039 | `size` |
 | Die area | 43,460 to 43,466 um2, 2.0 at most 39,116 | 43,463 um2 | 38,818 um2 | `goals` |
-| Layout against the release before | only ECO cells change, 2.0 keeps 1.2's ports, pin order, logic | 923 added, 74 removed and 3 registers added (excepted), 0 moved or resized, 2,861 nets rerouted | as 1.2 (3 of 3) | `frozen` |
+| Layout against the release before | only ECO cells change, 2.0 keeps 1.2's ports, pin order, logic | 2,240 added, 74 removed, 10 registers and 6 clock buffers added (excepted), 0 moved or resized, 4,300 nets rerouted | as 1.2 (3 of 3) | `frozen` |
 | Throughput | at most 2.0 cycles per line | 2.0 | 2.0 | bench `+test=workload` |
 | Header to first east beat | at most 10 cycles | 9 | 9 | bench `+test=latency` |
 | Ack to ordered completion | at most 8 cycles, channel idle and ready | 4 | 4 | bench `+test=latency` |
 | SLVT share | at most 35% of cells | 2.5% | 2.6% | `scripts/slvt_share.py` |
-| Hold buffers | under 7% of cell area | 6.03% | 5.67% | `make check-hold` |
+| Hold buffers | under 7% of cell area | 6.33% | 5.67% | `make check-hold` |
 | Scan flops per stagger group | 22 to 28% | 25.8, 24.6, 24.6, 24.9% | same | `make check-groups` |
-| Group shift edge separation | at least 1 ns, SS and FF | 2,264 ps SS, 1,109 ps FF | 2,271 ps SS, 1,114 ps FF | `make stagger-report` |
+| Group shift edge separation | at least 1 ns, SS and FF | 2,101 ps SS, 1,032 ps FF | 2,271 ps SS, 1,114 ps FF | `make stagger-report` |
 | Static IR, func (VDD, VSS) | 2.4% per rail | 1.81%, 1.92% | 1.85%, 1.92% | `ir` |
 | Static IR, func, SRAM budget | 2.4% per rail | 1.40%, 1.82% | 1.42%, 1.98% | `make functional-ir` |
 | Static IR, shift | 2.4% per rail | 0.20%, 0.22% | 0.22%, 0.23% | `make shift-ir` |
-| Mutants caught, all and control | 85% and 70% | 96.7% (93.3% own bench), 95%: control mutant 105 survives, also in a rerun with `reset_cut` | 96.7%, 100% (extra bench) | `mutants` |
+| Mutants caught, all and control | 85% and 70% | 96.7% (93.3% own bench), 95%: control mutant 105 survives; mutant 29 of the new draw caught by `cpl_held_run` | 96.7%, 100% (extra bench) | `mutants` |
 | Scan shift simulation | every bit of 16 chains | passes | passes | `make shift-sim` |
 | Control outputs known after reset | every one | passes | passes | `make xcheck` |
 | Random-start resets | every start passes | 17 of 17 | 17 of 17 | `make reset-random` |
@@ -48,7 +48,7 @@ This is release 1.4's routed layout, drawn by `make final-pictures FLOW_VARIANT=
 | Exceptions matching paths | every one | 23 of 23 | 23 of 23 | `make exception-check` |
 | Equivalence, layout to RTL | proved | proved (patched RTL) | proved | `equiv`, `rtl` |
 | DRC and LVS | clean | clean | clean | `drc`, `lvs` |
-| Router DRC, global route overflow | 0 violations | 0, 5 edges over (ECO's global route) | 0, 40 edges over | `make check-route`, `routing` |
+| Router DRC, global route overflow | 0 violations | 0, 6 edges over (ECO's global route) | 0, 40 edges over | `make check-route`, `routing` |
 
 A slack limit allows no negative slack. A bare check name is a sign-off check. SRAM power and IR figures are estimates from typical-only SRAM models. Cell leakage is the standard cells' Liberty leakage, without the SRAMs' 2.707 mW.
 
@@ -60,10 +60,10 @@ A slack limit allows no negative slack. A bare check name is a sign-off check. S
 | 1.1 | 1.0's layout after a leakage threshold swap | d3c4499 | SIGNOFF OPEN | [release_1_1](runs/release_1_1.rst) |
 | 1.2 | 1.1's layout after a clock ECO on 42 late registers | b4bc60e, clean run 3091aff | SIGNOFF OPEN | [release_1_2](runs/release_1_2.rst) |
 | 1.3 | 1.2's layout after a functional ECO: a written stream limit of 0 stores 1, ID version 2 | 2ecef46 | SIGNOFF OPEN | [release_1_3](runs/release_1_3.rst), [limit_eco](runs/limit_eco.rst) |
-| 1.4 | 1.3's layout after a second functional ECO: a ready completion no longer waits behind queued streams with nothing ready, and `hresetn` no longer changes the configuration transfer under a load | d9f4cd2 | SIGNOFF OPEN | [release_1_4](runs/release_1_4.rst), [repair_eco](runs/repair_eco.rst) |
+| 1.4 | 1.3's layout after a second functional ECO: a ready completion no longer waits behind queued streams with nothing ready, and `hresetn` no longer changes the configuration transfer under a load | 5d5820a (first layout d9f4cd2, replaced) | no whole run: 20 checks passed before a memory stop, the rest alone (goals judged 2 of 7) | [release_1_4_flag](runs/release_1_4_flag.rst), [repair_eco](runs/repair_eco.rst), first layout [release_1_4](runs/release_1_4.rst) |
 | 2.0 | Compact derivative, 1.0's routed netlist in a 10.7% smaller outline, own swap margins, 1.2's clock repair | 9644d1c | SIGNOFF OPEN | [release_2_0_clean](runs/release_2_0_clean.rst), first build [release_2_0](runs/release_2_0.rst) |
 
-Release 1.4 meets every target of its table but one, and only the four timing audits stay open in sign-off, as for every release. It misses the 8-cycle bound from ack to completion behind streams queued again in their pop cycle (test `cpl_turns`, 24 cycles late), and falls short of the required full scan by its three new registers (Open items). It alone carries the repair of the completion queue and of the configuration transfer under `hresetn`: releases 1.0 to 1.3 and 2.0 keep both faults ([design review](doc/design_review.rst), rows Q1 and Q2). Release 1.4's patches also apply to release 2.0's files, where the new tests pass, but release 2.0 has not been built with them. Commits after d9f4cd2 add the test `reset_cut` to the test patch for a mutant that survived the run, the records and documents, and the settings that select release 1.4's integration views; the layout's inputs did not change.
+Release 1.4 meets every target of its table, and only the four timing audits stay open in sign-off, as for every release; it falls short of the required full scan by its ten new registers (Open items). It alone carries the repair of the completion queue and of the configuration transfer under `hresetn`: releases 1.0 to 1.3 and 2.0 keep both faults ([design review](doc/design_review.rst), rows Q1, Q2 and Q5). Release 1.4's patches also apply to release 2.0's files, which hold the same RTL, but release 2.0 has not been built with them. Release 1.4 was first laid out at commit d9f4cd2 with a queue flag that missed the completion bound behind streams queued again in their pop cycle (test `cpl_turns`, 24 cycles late); that layout is replaced, and `make signoff-repair` at commit d9f4cd2 rebuilds it. Commits after 5d5820a change only records and documents.
 
 ## Using the repository
 
@@ -79,13 +79,13 @@ You need the tools listed in [tools/README.rst](tools/README.rst), which also sa
 | `make bench`, `stagger-bench`, `reset-random`, `limit-bench`, `repair-bench` | Testbench runs, the last two on release 1.3's and 1.4's patched copies |
 | `make clock-check` and other own checks, `eco-own`, `clock-own`, `limit-own`, `repair-own`, `compact-own` | On the last layout, or on release 1.1, 1.2, 1.3, 1.4 or 2.0 |
 
-The last landing's CI run took 1,719 s (29 minutes), under the 60-minute bound and the 30-minute aim. CI now runs sign-off's lock, design and bench on release 1.4's patched copy instead of release 1.3's, and release 1.4's new tests on release 1.3's RTL, in its RTL lane beside the flow. `.ci/run` from fresh clones passed on this machine at commit f17dcaf in 1,232 s (21 minutes, RTL lane 9 minutes) and at commit dd8a029, with the test `cpl_turns` in the patch, in 1,347 s.
+The last landing's CI run took 1,344 s (22 minutes), under the 60-minute bound and the 30-minute aim. CI runs sign-off's lock, design and bench on release 1.4's patched copy, and release 1.4's new tests on release 1.3's RTL, in its RTL lane beside the flow. `.ci/run` from a fresh clone passed on this machine at commit 5d5820a, with the exact queue flag and the tests `cpl_turns` and `cpl_held_run` in the bench runs, in 1,377 s (23 minutes).
 
 ## Open items
 
 `signoff/pending` lists every sign-off miss with its figures. Items hold for every release unless one is named.
 
-- The timing audits `clocks`, `sdc`, `constrained` and `exceptions` do not finish on the routed layout in a run's hour or in a probe of 3 hours 35 minutes ([timing_audits](runs/timing_audits.rst)).
+- The timing audits `clocks`, `sdc`, `constrained` and `exceptions` do not finish on the routed layout in a run's hour; given eight hours for each session, the func session ended after 3 hours 27 minutes, but shift and capture were still in their first pass when the try was stopped, so no verdict came ([timing_audits](runs/timing_audits.rst)).
 - The stand-in checks do not judge exception comments, blanket exceptions or clock pin slew away from TT ([stand_in_checks](runs/stand_in_checks.rst)).
 - Releases 1.0 and 1.1 keep 40 and 42 late `entry_release` registers (row `clock-check-1.0-1.1`), so their `make signoff` and `make signoff-eco` fail, and CI requires the 40 on 1.0 ([clock_skew_cause](runs/clock_skew_cause.rst)).
 - Release 1.2 mends the skew with faster thresholds, and a rebuilt tree needs a new layout ([clock_eco](runs/clock_eco.rst)).
@@ -102,9 +102,9 @@ The last landing's CI run took 1,719 s (29 minutes), under the 60-minute bound a
 - An AHB transfer that the bus takes in the two hclk cycles after `hresetn` rises is ignored with an OKAY response, in every release; no constrained proof of the ECO against release 1.2 was made ([design review](doc/design_review.rst), rows L6 and L8).
 - Release 1.4: a configuration transfer that is cut while both resets are asserted, with `rst_n` released within a few ns of `hresetn`, can make its `ECC_INJECT` or `COUNT_CLEAR` take effect twice; no bench run checks that ([design review](doc/design_review.rst), row Q3).
 - Release 1.4: control mutant 105 (the drain cycles of the configuration transfer taken out) survives sign-off's mutant check, 95% of control, also in a rerun with the test `reset_cut`, which catches it in the project's simulator only through the RTL's simulation-only check on the held data; sign-off's mutant build leaves that check out, and at the ports the mutant changes only what the interface leaves open ([Verification](doc/verification.rst), Release 1.4).
-- Release 1.4 misses the requirement's 8 cycles from ack to completion when streams are queued again in their pop cycle: a stream popped in the cycle in which a later write of it is acked, while an older write of it is unacked, is queued once more with nothing ready, and such turns add up, one for each stream. The test `cpl_turns` (run alone, outside the sign-off bench) fails by 24 cycles, so `make repair-own` fails on `limit-bench` and `limit-netlist-bench` (row `ack-to-completion-1.4` of `signoff/pending`). An exact flag passes every test in simulation, but as an ECO on release 1.3's layout it missed setup by 29 to 411 ps in seven trials and the 1% leakage bound in each trial measured, so release 1.4 does not carry it and a new layout is the next step ([design review](doc/design_review.rst), row Q5; [repair_eco](runs/repair_eco.rst)).
-- Release 1.4's three new registers (`commit_first`, `drain_wait[1:0]`) are not on a scan chain, so release 1.4 falls short of the required full scan by these three registers and their faults are not tested in scan ([repair_eco](runs/repair_eco.rst)).
-- Release 1.4's proof against release 1.3's synthesis fails on `transfer_req` and leaves the other 40 changed endpoints undecided; its frozen check compares only the supply layers, as release 1.3's does ([release_1_4](runs/release_1_4.rst)).
+- Release 1.4's ten new registers (`commit_first`, `commit_second`, `last_ready`, `last_stream[4:0]`, `drain_wait[1:0]`) are not on a scan chain, so release 1.4 falls short of the required full scan by these ten registers and their faults are not tested in scan ([repair_eco](runs/repair_eco.rst)).
+- Release 1.4's two queue flag registers take their clock through six buffers, 185 ps late at SS, which leaves func hold at FF +5.4 ps into them and the group 0 to group 1 shift separation at FF 32 ps over its 1 ns ([repair_eco](runs/repair_eco.rst)).
+- Release 1.4's proof against release 1.3's synthesis pairs registers by behaviour, because paired by name the checker gives no answer with the eight new queue registers; it names 38 of the 41 changed endpoints and leaves `ingress_en_q`, `issue_en_q` and `transfer_req` undecided. Its frozen check compares only the supply layers, as release 1.3's does ([release_1_4_flag](runs/release_1_4_flag.rst)).
 - Release 1.4's queue tests at 224 tracker entries ran in the project's simulator only, not in the sign-off command's ([Verification](doc/verification.rst), Release 1.4).
 - IDCODE's manufacturer field is 0 and must be set at chip integration, with a new synthesis and layout ([Integration guide](doc/integration.rst), IDCODE and TAP output).
 - CI leaves out slack, IR, DRC, LVS, gate-level simulation, the audits, the ECOs and release 2.0's sign-off, which only the four `make signoff` targets run ([Using the repository](#using-the-repository)).
