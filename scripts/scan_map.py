@@ -19,6 +19,11 @@ PASS_CELL = re.compile(r"^(BUF|HB|INV|CKINV)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 DELAY_CELL = re.compile(r"^HB4xp67_")
 GROUP_MUX = re.compile(r"group_mux\D*(\d+)")
+ANY_FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
+
+# Flops that full scan leaves out: the TAP's, TESTCFG's among them, and both
+# stages of each reset synchronizer
+UNSCANNED = re.compile(r"^(u_tap\.|u_clock_ctrl\.u_\w*rst_sync\.reset_stage[12]\b)")
 SIMPLE_NAME = re.compile(r"^[A-Za-z_][A-Za-z0-9_$]*$")
 
 
@@ -106,6 +111,12 @@ class Design:
             todo.extend(self.net(driver, pin) for pin in inputs)
         cache[start] = group
         return group
+
+
+def flops_off_chain(design, traced):
+    """Flops that full scan must chain but that no chain holds."""
+    return sorted(inst for inst, master in design.components.items()
+                  if ANY_FLOP.match(master) and inst not in traced and not UNSCANNED.match(inst))
 
 
 def read_verilog_ports(path):
@@ -220,6 +231,13 @@ def main():
         problems.append(f"... {len(scan_flops - traced) - 10} more scan flops are in no chain")
     if len(traced) != len(flop_rows):
         problems.append("a scan flop appears twice in the chains")
+
+    # Full scan: every other flop must be in a chain too
+    missing = flops_off_chain(design, {row[4] for row in rows})
+    print(f"  full scan: {len(missing)} flops outside the TAP and the reset synchronizers are in no chain")
+    for inst in missing:
+        print(f"    not scanned: {inst} ({design.master(inst)})")
+        problems.append(f"flop {inst} is in no chain")
 
     # Compare with the stitch step's map
     if args.flow_map:
