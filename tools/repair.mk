@@ -8,10 +8,13 @@
 REPAIR_DIR := build/repair
 REPAIR_VARIANT := repair
 REPAIR_RESULTS := $(FLOW_WORK)/results/asap7/kaersutite_ha/$(REPAIR_VARIANT)
+REPAIR_REPORTS := $(FLOW_WORK)/reports/asap7/kaersutite_ha/$(REPAIR_VARIANT)
+REPAIR_FUNCTIONAL_VARIANT := repair_functional
+REPAIR_FUNCTIONAL := $(FLOW_WORK)/results/asap7/kaersutite_ha/$(REPAIR_FUNCTIONAL_VARIANT)
 REPAIR_START := $(FLOW_WORK)/results/asap7/kaersutite_ha/limit
 REPAIR_CONFIG := signoff/kaersutite_ha_repair.toml
 REPAIR_TESTS := cpl_stall cpl_turns cpl_held_run reset_hold
-REPAIR_OWN := limit-check-slvt limit-check-groups limit-check-hold limit-check-route limit-constraint-check \
+REPAIR_OWN := repair-full-scan-before limit-check-slvt limit-check-groups limit-check-hold limit-check-route limit-constraint-check \
 	limit-clock-check limit-exception-check limit-shift-sim limit-xcheck limit-stagger-report limit-stagger-map \
 	limit-signoff-ir limit-bench repair-bench-old repair-bench-224 limit-netlist-bench limit-equivalence \
 	limit-equivalence-old limit-reset-random limit-leakage
@@ -38,16 +41,78 @@ REPAIR_OVERRIDES := LIMIT_PATCH_BEFORE="eco/limit.patch eco/repair_tests.patch" 
 	LIMIT_LEAKAGE_BASE=$(FLOW_WORK)/results/asap7/kaersutite_ha/clock/6_final.def LIMIT_OWN="$(REPAIR_OWN)" \
 	LIMIT_EQ_OLD_PAIRING=--settled
 
-REPAIR_TARGETS := source synth cones slack-before eco bench netlist-bench layout-netlist equivalence \
+REPAIR_TARGETS := source synth cones slack-before bench netlist-bench layout-netlist equivalence \
 	equivalence-old leakage own reset-random $(patsubst limit-%,%,$(filter limit-check-% \
 	limit-constraint-check limit-clock-check limit-exception-check limit-shift-sim limit-xcheck \
 	limit-stagger-report limit-stagger-map limit-signoff-ir,$(REPAIR_OWN)))
 
-.PHONY: $(addprefix repair-,$(REPAIR_TARGETS)) repair-queue-cones repair-cones-bad-input repair-bench-old repair-bench-224 release-1.4-layout \
+.PHONY: $(addprefix repair-,$(REPAIR_TARGETS)) repair-eco repair-scan-plan repair-scan-eco repair-full-scan-before repair-queue-cones repair-cones-bad-input repair-bench-old repair-bench-224 release-1.4-layout \
 	signoff-repair signoff-repair-command
 
 $(addprefix repair-,$(REPAIR_TARGETS)):
 	$(MAKE) --no-print-directory $(patsubst repair-%,limit-%,$@) $(REPAIR_OVERRIDES)
+
+# The functional ECO writes a variant of its own, which the scan ECO starts
+# from; the checks and sign-off read the scan ECO's result
+repair-eco:
+	$(MAKE) --no-print-directory limit-eco $(REPAIR_OVERRIDES) LIMIT_VARIANT=$(REPAIR_FUNCTIONAL_VARIANT)
+
+# Scan ECO: every flop of the functional ECO that no chain holds becomes a
+# scan flop and joins a chain of its group, in the laypnr sessions of
+# eco/scan_eco.tcl, with the plan and the new stitch map from
+# scripts/scan_eco_plan.py
+REPAIR_SCAN_PLAN := $(REPAIR_DIR)/scan_plan.tsv
+
+# Sessions of the scan ECO, as step:constraints. Hold is repaired first with
+# the flow's constraints, as the flow does for every chain, then in shift.
+REPAIR_SCAN_RUNS := stitch:flow hold:flow hold:constraints/kaersutite_ha_shift.sdc finish:flow
+REPAIR_SCAN_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT_DIR)/eco/repair_scan.mk \
+	WORK_HOME=$(FLOW_WORK) \
+	OPENROAD_EXE=$(ROUTER_EXE) \
+	FLOW_VARIANT=$(REPAIR_VARIANT) \
+	SCAN_ECO_BASE=$(REPAIR_FUNCTIONAL) \
+	SCAN_ECO_PLAN=$(PROJECT_DIR)/$(REPAIR_SCAN_PLAN) \
+	SCAN_HOLD_REPAIR_TCL=$(PROJECT_DIR)/tools/hooks/scan_hold_repair.tcl
+
+repair-scan-plan:
+	mkdir -p $(REPAIR_DIR) $(REPAIR_RESULTS)
+	set -o pipefail; python3 scripts/scan_eco_plan.py $(REPAIR_FUNCTIONAL)/6_final.def \
+		--flow-map $(REPAIR_FUNCTIONAL)/scan_map.tsv --plan $(REPAIR_SCAN_PLAN) \
+		--map $(REPAIR_RESULTS)/scan_map.tsv 2>&1 | tee $(REPAIR_DIR)/scan_plan.log
+
+repair-scan-eco:
+	rm -rf $(REPAIR_RESULTS) $(REPAIR_REPORTS) $(FLOW_WORK)/logs/asap7/kaersutite_ha/$(REPAIR_VARIANT)
+	mkdir -p $(REPAIR_RESULTS) $(REPAIR_REPORTS)
+	cp $(REPAIR_FUNCTIONAL)/1_2_yosys.v $(REPAIR_FUNCTIONAL)/6_final.sdc $(REPAIR_RESULTS)/
+	$(MAKE) --no-print-directory repair-scan-plan
+	for run in $(REPAIR_SCAN_RUNS); do \
+		step=$${run%%:*}; sdc=$${run#*:}; \
+		$(REPAIR_SCAN_FLOW_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/eco/scan_eco.tcl \
+			RUN_LOG_NAME_STEM=9_scan_$${step}_$$(basename $$sdc .sdc) SCAN_ECO_STEP=$$step SCAN_ECO_SDC=$$sdc || exit 1; \
+	done
+	$(REPAIR_SCAN_FLOW_MAKE) do-gds
+
+# The full-scan check of the group map's script must fail on the functional
+# ECO's layout, on exactly the registers that the functional ECO adds
+REPAIR_UNSCANNED := u_completion.commit_first u_completion.commit_second u_completion.last_ready \
+	$(foreach bit,0 1 2 3 4,u_completion.last_stream[$(bit)]) u_csr.drain_wait[0] u_csr.drain_wait[1]
+REPAIR_BEFORE_DIR := $(REPAIR_DIR)/full_scan_before
+
+repair-full-scan-before:
+	mkdir -p $(REPAIR_BEFORE_DIR)
+	@python3 scripts/scan_map.py $(REPAIR_FUNCTIONAL)/6_final.def --flow-map $(REPAIR_FUNCTIONAL)/scan_map.tsv \
+		--run "functional ECO" --output $(REPAIR_BEFORE_DIR)/stagger_group_map.tsv > $(REPAIR_BEFORE_DIR)/scan_map.log 2>&1; \
+	status=$$?; \
+	found=$$(sed -n 's/^    not scanned: \([^$$ ]*\).*/\1/p' $(REPAIR_BEFORE_DIR)/scan_map.log | sort | tr '\n' ' '); \
+	expected=$$(printf '%s\n' $(REPAIR_UNSCANNED) | sort | tr '\n' ' '); \
+	if [ $$status -eq 0 ]; then \
+		echo "repair-full-scan-before: FAIL, the check passed the functional ECO's layout"; exit 1; \
+	elif [ "$$found" != "$$expected" ]; then \
+		echo "repair-full-scan-before: FAIL, the check named: $$found"; tail -n 5 $(REPAIR_BEFORE_DIR)/scan_map.log; exit 1; \
+	else \
+		echo "repair-full-scan-before: PASS, the check failed on the functional ECO's layout, on $$found"; \
+	fi
 
 # The new tests on release 1.3's RTL with only the patch's bench, model and
 # check must fail: the completion as late, at both tracker sizes, and the
@@ -113,10 +178,13 @@ repair-bench-224: repair-source
 release-1.4-layout:
 	$(MAKE) --no-print-directory repair-synth
 	$(MAKE) --no-print-directory repair-queue-cones repair-cones repair-eco
+	$(MAKE) --no-print-directory repair-scan-eco
 
 # Release 1.0 from a clean build, the ECOs of releases 1.2 and 1.3, this
-# ECO, then release 1.4's whole sign-off run beside the own checks; fails if
-# any of them fails
+# release's functional and scan ECOs, then release 1.4's whole sign-off run
+# and after it the own checks; fails if any of them fails. The two run one
+# after the other, since side by side with a CI run they took the machine's
+# whole memory.
 signoff-repair:
 	rm -rf build/synth build/flow build/scan build/power build/constraint_check build/eco build/clock build/eq \
 		build/limit $(REPAIR_DIR) build/signoff/kaersutite_ha_repair
@@ -124,7 +192,10 @@ signoff-repair:
 	$(MAKE) --no-print-directory release-1.2-layout
 	$(MAKE) --no-print-directory release-1.3-layout
 	$(MAKE) --no-print-directory release-1.4-layout
-	$(MAKE) --no-print-directory -k -j 2 signoff-repair-command repair-own
+	status=0; \
+	$(MAKE) --no-print-directory signoff-repair-command || status=1; \
+	$(MAKE) --no-print-directory repair-own || status=1; \
+	exit $$status
 
 signoff-repair-command:
 	signoff run $(REPAIR_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_REPAIR_ARGS)
