@@ -30,6 +30,8 @@ release_1_4       sign-off      +13.9 [19]_ 0        +18.5 [19]_ 5 edges   0   2
 repair_eco        flag trial    -29.2 [20]_ -46.7    +8.6 [20]_              0
 repair_eco        exact flag    +4.1 [21]_  0        +8.2 [21]_  6 edges   0   20,494
 release_1_4_flag  sign-off      +12.4 [22]_ 0        +5.4 [22]_  6 edges   0   20,494
+release_1_4_scan  scan ECO      +4.1 [23]_  0        +8.1 [23]_  0 edges   0   20,496
+release_1_4_scan  sign-off      +13.7 [24]_ 0        +11.4 [24]_ 6 edges   0   20,496
 ================= ============= =========== ======== =========== ========= === ============
 
 .. [1] Synthesized standard cells with scan flops, before placement repair.
@@ -54,5 +56,7 @@ release_1_4_flag  sign-off      +12.4 [22]_ 0        +5.4 [22]_  6 edges   0   2
 .. [20] The best of seven ECO trials of an exact completion flag, in the ECO's own session as for [18]_, gates beside the same-stream drivers; the worst endpoint is an entry's older count. Its standard-cell leakage at TT was 2.04% over release 1.2 (bound 1%), and release 1.4 does not take it. Overflow and area were not recorded.
 .. [21] The router's timing in the ECO's own session as for [18]_, after the repairs of the new cells, for the exact completion flag of commit 5d5820a, in the clean clone of `release_1_4_flag` and a trial build alike (final DEF a3a8da7d). Overflow is that of the ECO's incremental global route, 6 edges one track over their adjusted capacity, all with free tracks. The record `repair_eco` gives the six trials of this form.
 .. [22] From the sign-off checks of `release_1_4_flag` on the layout of commit 5d5820a: the second whole run, stopped by the machine's memory after 20 checks, and a run of the remaining checks, whose slack check gave these figures; the area from sign-off's placement check on the trial build of the same DEF. Shift hold was +8.0 ps at FF. Its first run, on the layout of commit 1b23a4d, missed the goal of +10 ps on func setup at SS by 1.2 ps.
+.. [23] The router's timing in the last session of release 1.4's scan ECO on the functional ECO's database of [21]_, func at SS and FF with the flow's constraints, in the project's build and the clean clone alike (final DEF md5 1eb9714b). Overflow is that of the stitch's incremental global route, which stored no congestion marker. Area from the placement check of the sign-off run [24]_ on the same DEF.
+.. [24] From the whole sign-off run of release 1.4 on the layout of commit 51a2f67 (`release_1_4_scan`), area from its placement check. Overflow as for [21]_. Shift hold was +7.8 ps at FF.
 
-The record `route_congestion` is the global route of the layout of commit 61fdb2d with the new derates, judged by its overflow and the router's DRC after detailed routing; its slack was not recorded. The records `route_congestion` and `timing_audits` give the global route overflow and the cost of the timing audits, with the probe runs behind them. The record `stand_in_checks` gives the clock and exception checks on release 1.0, `leakage_eco` the leakage analysis and the threshold swap of release 1.1, whose wires, overflow and area are release 1.0's, `clock_skew_cause` the trace of the late port registers, and `clock_eco` the clock ECO of release 1.2, whose wires are release 1.0's too. The record `bench_stagger` gives the test that catches the stuck stagger step, first in the locked bench and withdrawn, then as an extra bench. The records `compact_floorplan` and `compact_route` give the compact derivative's global routes, the changes judged at them, the layout from the synthesized netlist that failed the frozen logic check and missed shift setup, and the layout from release 1.0's routed netlist that release 2.0 is built by. The record `release_2_0` gives release 2.0's first build, its sign-off run and own checks, which missed the leakage goal, `leakage_2_0` the leakage analysis, the swap margins tried and the correlation of the router's extraction with sign-off's that the derivative's swap settings rest on, and `release_2_0_clean` the uninterrupted clean build and sign-off run of release 2.0 with a table against release 1.2. The record `limit_eco` gives release 1.3's patch, the cone search, the functional ECO on release 1.2's database with its cells, nets and slack before and after, and its proofs, and `release_1_3` its clean build and sign-off run with a table against release 1.2. The record `repair_eco` gives release 1.4's repair, the cone search on the layout's own nets, the forms of the queue's cone that were tried and their timing, and the ECO on release 1.3's database, `release_1_4` the clean build and sign-off run of release 1.4's first layout, with the first run's three findings and their fixes, and a table against release 1.3, and `release_1_4_flag` the clean build and sign-off runs of the layout with the exact completion flag that replaces it, with a table against the first layout.
+The record `route_congestion` is the global route of the layout of commit 61fdb2d with the new derates, judged by its overflow and the router's DRC after detailed routing; its slack was not recorded. The records `route_congestion` and `timing_audits` give the global route overflow and the cost of the timing audits, with the probe runs behind them. The record `stand_in_checks` gives the clock and exception checks on release 1.0, `leakage_eco` the leakage analysis and the threshold swap of release 1.1, whose wires, overflow and area are release 1.0's, `clock_skew_cause` the trace of the late port registers, and `clock_eco` the clock ECO of release 1.2, whose wires are release 1.0's too. The record `bench_stagger` gives the test that catches the stuck stagger step, first in the locked bench and withdrawn, then as an extra bench. The records `compact_floorplan` and `compact_route` give the compact derivative's global routes, the changes judged at them, the layout from the synthesized netlist that failed the frozen logic check and missed shift setup, and the layout from release 1.0's routed netlist that release 2.0 is built by. The record `release_2_0` gives release 2.0's first build, its sign-off run and own checks, which missed the leakage goal, `leakage_2_0` the leakage analysis, the swap margins tried and the correlation of the router's extraction with sign-off's that the derivative's swap settings rest on, and `release_2_0_clean` the uninterrupted clean build and sign-off run of release 2.0 with a table against release 1.2. The record `limit_eco` gives release 1.3's patch, the cone search, the functional ECO on release 1.2's database with its cells, nets and slack before and after, and its proofs, and `release_1_3` its clean build and sign-off run with a table against release 1.2. The record `repair_eco` gives release 1.4's repair, the cone search on the layout's own nets, the forms of the queue's cone that were tried and their timing, and the ECO on release 1.3's database, `release_1_4` the clean build and sign-off run of release 1.4's first layout, with the first run's three findings and their fixes, and a table against release 1.3, `release_1_4_flag` the clean build and sign-off runs of the layout with the exact completion flag that replaces it, with a table against the first layout, and `release_1_4_scan` the full-scan check, the scan ECO that chains the ten registers of that layout's ECO, its clean rebuild and the whole sign-off run of the result, with a table against the layout without scan.

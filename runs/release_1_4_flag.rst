@@ -1,10 +1,11 @@
 Release 1.4 with the exact queue flag: clean sign-off run
 =========================================================
 
-Release 1.4 is release 1.3's routed layout after the completion queue and configuration transfer ECO, in the form of commit 5d5820a, whose queue flag is exact (run record `Completion queue and configuration transfer ECO of release 1.4`_). It replaces the layout of commit d9f4cd2 (run record `Release 1.4: clean sign-off run`_), which missed the completion bound in the test ``cpl_turns``. A fresh clone of the repository at commit 1b23a4d, with ``build/`` linked to an empty folder outside it, ran ``make signoff-repair SIGNOFF_REPAIR_ARGS=--record`` from 11:06 UTC with 8 threads. Commit 727ce0a, which only runs ``cpl_turns`` within the bench run ``backpressure``, was pulled into the clone during release 1.0's placement, before the patches were applied; no layout reads the test patch. That first run failed one goal, and commit 5d5820a changed the queue's cone; the clone then took it by ``git pull`` and ran ``make release-1.4-layout`` and ``make -k -j 2 signoff-repair-command repair-own SIGNOFF_REPAIR_ARGS=--record`` from 13:51 UTC (sign-off from 13:55 UTC), on releases 1.0 to 1.3 as built in the first run. The second run is the release's.
+Release 1.4 is release 1.3's routed layout after the completion queue and configuration transfer ECO, in the form of commit 5d5820a, whose queue flag is exact (run record `Completion queue and configuration transfer ECO of release 1.4`_). It replaces the layout of commit d9f4cd2 (run record `Release 1.4: clean sign-off run`_), which missed the completion bound in the test ``cpl_turns``. A fresh clone of the repository at commit 1b23a4d, with ``build/`` linked to an empty folder outside it, ran ``make signoff-repair SIGNOFF_REPAIR_ARGS=--record`` from 11:06 UTC with 8 threads. Commit 727ce0a, which only runs ``cpl_turns`` within the bench run ``backpressure``, was pulled into the clone during release 1.0's placement, before the patches were applied; no layout reads the test patch. That first run failed one goal, and commit 5d5820a changed the queue's cone; the clone then took it by ``git pull`` and ran ``make release-1.4-layout`` and ``make -k -j 2 signoff-repair-command repair-own SIGNOFF_REPAIR_ARGS=--record`` from 13:51 UTC (sign-off from 13:55 UTC), on releases 1.0 to 1.3 as built in the first run. The second run was the release's until a scan ECO chained the ten registers that this layout leaves outside the chains (run record `Release 1.4 with full scan: scan ECO and sign-off run`_).
 
 .. _`Completion queue and configuration transfer ECO of release 1.4`: repair_eco.rst
 .. _`Release 1.4: clean sign-off run`: release_1_4.rst
+.. _`Release 1.4 with full scan: scan ECO and sign-off run`: release_1_4_scan.rst
 
 Layout stages
 -------------

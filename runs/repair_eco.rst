@@ -5,8 +5,11 @@ Release 1.4 is release 1.3's routed layout after a second functional ECO, which 
 
 Release 1.4 was first built at commit d9f4cd2 with a queue flag that missed one case (section Empty turns after pops), and from commit 1b23a4d with an exact flag, whose cone commit 5d5820a changed after a first clean run. The figures here come from the ECO at commit 5d5820a (log ``8_limit_eco.log`` of the variant ``repair``) in the clean clone of the run record `Release 1.4 with the exact queue flag: clean sign-off run`_, which wrote the same final DEF (md5 a3a8da7d) as a trial build of that commit in a copy of the project's build. The figures of the first form stand in the run record `Release 1.4: clean sign-off run`_.
 
+This ECO adds its ten registers as plain flops. From commit 51a2f67 it writes the variant ``repair_functional``, and a scan ECO on that database chains the ten and makes release 1.4's layout (run record `Release 1.4 with full scan: scan ECO and sign-off run`_).
+
 .. _`Release 1.4 with the exact queue flag: clean sign-off run`: release_1_4_flag.rst
 .. _`Release 1.4: clean sign-off run`: release_1_4.rst
+.. _`Release 1.4 with full scan: scan ECO and sign-off run`: release_1_4_scan.rst
 
 The RTL repair
 --------------

@@ -90,13 +90,13 @@ kaersutite_ha_repair,bench_header_to_data_cycles,9
 kaersutite_ha_repair,bench_same_line_cycles_per_line,2
 kaersutite_ha_repair,bench_window_end_ns,6262.6
 kaersutite_ha_repair,bench_window_start_ns,1502.6
-kaersutite_ha_repair,cell_area_um2,20383.9
+kaersutite_ha_repair,cell_area_um2,20495.7
 kaersutite_ha_repair,core_area_um2,41575.7
 kaersutite_ha_repair,die_area_um2,43463
-kaersutite_ha_repair,hold_slack_ns,0.005371
+kaersutite_ha_repair,hold_slack_ns,0.007849
 kaersutite_ha_repair,period_ns,0.952
-kaersutite_ha_repair,power_mw,97.2115
-kaersutite_ha_repair,setup_slack_ns,0.012417
-kaersutite_ha_repair,standard_cell_leakage_mw,0.103725
-kaersutite_ha_repair,synth_cells,95691
-kaersutite_ha_repair,wire_length_um,1.06812e+06
+kaersutite_ha_repair,power_mw,97.2211
+kaersutite_ha_repair,setup_slack_ns,0.013669
+kaersutite_ha_repair,standard_cell_leakage_mw,0.10378
+kaersutite_ha_repair,synth_cells,95438
+kaersutite_ha_repair,wire_length_um,1.06842e+06
