@@ -229,7 +229,7 @@ The same review found no fault in the reset value of the limits, in writes of va
 Completion queue and configuration transfer (release 1.4)
 ---------------------------------------------------------
 
-Release 1.4 repairs two faults of every earlier release: a ready completion could wait behind queue slots of streams that had nothing to complete, and `hresetn` could change the configuration transfer's held data while the `clk` side loaded it (rows Q1 and Q2, found after release 1.3). The changed sections of the interface specification and the plan (Ordered completion, Resets, Clocks and crossings) and the patched RTL were then reviewed against the requirements in the same way, with the failing cases worked by hand and, where the review built a bench of its own, in simulation. Rows Q3 to Q5 are the faults that review found; row Q5 was first judged low and then shown, by the test `cpl_turns`, to miss the requirement, and release 1.4's ECO was then built again with an exact flag (commit 1b23a4d). The exact flag's same-cycle cases were worked by hand in the same way: a commit in its stream's pop cycle, two commits of one stream in consecutive cycles, a dropped ack between two commits of one stream, and an ack whose only older uncommitted write commits in the cycle of its check. Beyond row Q5 the review found no fault in the same-cycle cases of the completion queue (a commit in its stream's pop cycle, a commit of an older write in the cycle in which a younger one is checked, allocation in the commit cycle, the last entry completing while a new one allocates, two commits of one stream in consecutive cycles) or in `hresetn` alone in each cycle of a transfer.
+Release 1.4 repairs two faults of every earlier release: a ready completion could wait behind queue slots of streams that had nothing to complete, and `hresetn` could change the configuration transfer's held data while the `clk` side loaded it (rows Q1 and Q2, found after release 1.3). The changed sections of the interface specification and the plan (Ordered completion, Resets, Clocks and crossings) and the patched RTL were then reviewed against the requirements in the same way, with the failing cases worked by hand and, where the review built a bench of its own, in simulation. Rows Q3 to Q5 are the faults that review found, and row Q6 a shortfall of release 1.4's first layouts against full scan; row Q5 was first judged low and then shown, by the test `cpl_turns`, to miss the requirement, and release 1.4's ECO was then built again with an exact flag (commit 1b23a4d). The exact flag's same-cycle cases were worked by hand in the same way: a commit in its stream's pop cycle, two commits of one stream in consecutive cycles, a dropped ack between two commits of one stream, and an ack whose only older uncommitted write commits in the cycle of its check. Beyond row Q5 the review found no fault in the same-cycle cases of the completion queue (a commit in its stream's pop cycle, a commit of an older write in the cycle in which a younger one is checked, allocation in the commit cycle, the last entry completing while a new one allocates, two commits of one stream in consecutive cycles) or in `hresetn` alone in each cycle of a transfer.
 
 .. list-table::
    :header-rows: 1
@@ -265,3 +265,8 @@ Release 1.4 repairs two faults of every earlier release: a ready completion coul
      - **Empty turns after pops.** A stream is popped in the cycle in which an ack of a later write of it is applied while an older write of that stream is unacked. The commit queues the stream once more, and if it still has nothing ready at its turn, that turn costs a cycle in which nothing is presented. One such turn can stand in the queue for each stream: with 31 streams popped in consecutive cycles, each with such an ack, a write of the 32nd stream acked right after them completes 24 cycles after its bound, which misses the requirement's 8 cycles.
      - Release 1.4 from commit 1b23a4d: the flag is exact, as in row Q1, so the push in a pop cycle queues a stream only with a run ready. On release 1.3's layout, seven forms that compared the streams at the entries missed setup by 29 to 411 ps; the form of release 1.4 compares them between two registers of the commit stage (run record of the ECO). Interface, Ordered completion: the bound holds in every case.
      - `+test=cpl_turns` (also in `+test=backpressure`), at 200 and 224 entries; fails on release 1.3's RTL by 23 to 24 cycles and on the RTL of release 1.4's first ECO (commit d9f4cd2) by 24.
+   * - Q6
+     - High
+     - **ECO registers outside the chains.** Release 1.4's functional ECO adds ten registers (`commit_first`, `commit_second`, `last_ready`, `last_stream[4:0]`, `drain_wait[1:0]`) as plain flops, and scan is swapped in and stitched only in release 1.0's flow. Their faults and those of the queue push and the transfer's drain that they feed can be neither set nor observed in capture, against the required full scan. The group map and the shift simulation follow only the chains that exist, so both passed.
+     - Release 1.4's layout is the functional ECO's database after a scan ECO (`eco/scan_eco.tcl`), which swaps the ten for scan flops and puts each between the two nearest scan flops of its group, two in chain 0 and eight in chain 2. The group map's script fails on every flop outside the chains but the TAP's, `TESTCFG`'s and the reset synchronizers'. Release 1.3's ECO added no register.
+     - `make repair-full-scan-before` (the check fails on the functional ECO's layout on exactly the ten), `make repair-stagger-map` and `make repair-shift-sim` on the final layout.

@@ -3,7 +3,7 @@ Kaersutite-HA integration guide
 
 Kaersutite-HA is one slice of the inbound write path of the I/O die, built flat as `kaersutite_ha` on ASAP7. The chip takes it twelve times, once for each DDR5 channel. Each copy has the I/O agent's mesh stop on its west edge and the memory controller of its channel on its east edge, and it takes its clocks, resets, AHB-Lite registers, TAP and scan ports on its north edge. Supply comes from the bumps above it. The fields of the ports and registers are given in the interface specification (Kaersutite-HA interface) and are not repeated here.
 
-The slice is not signed off. Five releases exist. Releases 1.0 to 1.3 share one routed layout of cells and wires. Release 1.1 differs from release 1.0 only in the threshold of some standard cells, which a leakage ECO swapped to a slower one of the same footprint and pins. Release 1.2 differs from release 1.1 in the threshold of seven clock tree buffers and 22 data cells, which a clock ECO swapped to a faster one of the same footprint and pins, so that every port register of the clk tree arrives within 47.6 ps of the mean (+37.9 ps at the latest, at SS). Release 1.3 differs from release 1.2 by a functional ECO, which added 15 cells and removed 4 in the register block near the AHB pins and rerouted 45 nets, and which changes what a write of 0 to a stream limit does (section Stream limit fix). Every pin and placement figure of this guide holds for all four, and every wire figure for releases 1.0 to 1.2. Release 2.0, the compact derivative, is laid out anew (section Release 2.0). On release 1.0, rebuilt from a clean checkout of commit fce221f, the whole sign-off run passed 25 checks, among them slack in every mode and corner, IR drop, DRC, LVS and equivalence, and gave SIGNOFF OPEN. Release 1.1's clean sign-off run, on release 1.0 rebuilt from commit d3c4499 and the ECO, passed the same 25 checks, the frozen layout against release 1.0 among them, and also gave SIGNOFF OPEN. Release 1.2's clean sign-off run, which rebuilt release 1.0 from commit 3091aff and applied both ECOs, gave SIGNOFF OPEN with 25 checks passed, the same checks as release 1.1 with the frozen layout against release 1.1. The timing audits `clocks`, `sdc`, `constrained` and `exceptions` cannot end within the time that a run allows on the routed layout, and checks of the constraints, of the clock tree at the port registers and of the exceptions stand in for them, as the run records Timing audits on the routed layout and Clock and exception checks on release 1.0 explain. In releases 1.0 and 1.1 the clock check finds 40 and 42 port registers (`entry_release` of the completion block, from `w_cpl_ready`) up to 52.7 ps after the mean clock arrival at SS in func, against a window of 47.6 ps, which release 1.2 mends (run records Late port registers of the clk tree: cause, and Clock skew repair of release 1.2).
+The slice is not signed off. Six releases exist. Releases 1.0 to 1.3 share one routed layout of cells and wires. Release 1.1 differs from release 1.0 only in the threshold of some standard cells, which a leakage ECO swapped to a slower one of the same footprint and pins. Release 1.2 differs from release 1.1 in the threshold of seven clock tree buffers and 22 data cells, which a clock ECO swapped to a faster one of the same footprint and pins, so that every port register of the clk tree arrives within 47.6 ps of the mean (+37.9 ps at the latest, at SS). Release 1.3 differs from release 1.2 by a functional ECO, which added 15 cells and removed 4 in the register block near the AHB pins and rerouted 45 nets, and which changes what a write of 0 to a stream limit does (section Stream limit fix). Release 1.4 differs from release 1.3 by a functional ECO of the completion queue and the configuration transfer, which added 2,240 cells and removed 74, and by a scan ECO, which took the ten registers that it added into the chains (section Test). Every pin and placement figure of this guide holds for releases 1.0 to 1.3, and every wire figure for releases 1.0 to 1.2. Release 2.0, the compact derivative, is laid out anew (section Release 2.0). On release 1.0, rebuilt from a clean checkout of commit fce221f, the whole sign-off run passed 25 checks, among them slack in every mode and corner, IR drop, DRC, LVS and equivalence, and gave SIGNOFF OPEN. Release 1.1's clean sign-off run, on release 1.0 rebuilt from commit d3c4499 and the ECO, passed the same 25 checks, the frozen layout against release 1.0 among them, and also gave SIGNOFF OPEN. Release 1.2's clean sign-off run, which rebuilt release 1.0 from commit 3091aff and applied both ECOs, gave SIGNOFF OPEN with 25 checks passed, the same checks as release 1.1 with the frozen layout against release 1.1. The timing audits `clocks`, `sdc`, `constrained` and `exceptions` cannot end within the time that a run allows on the routed layout, and checks of the constraints, of the clock tree at the port registers and of the exceptions stand in for them, as the run records Timing audits on the routed layout and Clock and exception checks on release 1.0 explain. In releases 1.0 and 1.1 the clock check finds 40 and 42 port registers (`entry_release` of the completion block, from `w_cpl_ready`) up to 52.7 ps after the mean clock arrival at SS in func, against a window of 47.6 ps, which release 1.2 mends (run records Late port registers of the clk tree: cause, and Clock skew repair of release 1.2).
 
 Releases
 --------
@@ -225,7 +225,7 @@ The slice sustains one 64-byte line every two cycles (33.6 GB/s) as long as the 
 Test
 ----
 
-The slice has full muxed-D scan in 16 chains, four in each of four stagger groups. The TAP and `TESTCFG`, which set up the test, and the reset synchronizers are not scanned.
+The slice has full muxed-D scan in 16 chains, four in each of four stagger groups. The TAP and `TESTCFG`, which set up the test, and the reset synchronizers are not scanned. Release 1.4 has ten more scan flops than the earlier releases, eight in chain 2 and two in chain 0, so that its chains 0 and 2 hold 1,825 and 1,831 flops and its group 0 holds 7,300 (25.9%).
 
 ============ ======== ============== ========== ==============================================
 Mode         `clk`    `TESTCFG`      `scan_en`  Group clocks
@@ -243,7 +243,7 @@ Protocol
 1. Stop `clk` low and hold `hclk` low. Keep `rst_n` and `hresetn` high for the whole test.
 2. Load `TESTCFG` through the TAP. Shift the instruction 1000 into the 4-bit instruction register, then shift 0b11 into the 2-bit data register, least significant bit first. The outputs change in Update-DR. The IR captures 0b0001, and `TESTCFG` captures its current value in Capture-DR, so a second scan reads it back.
 3. With `clk` held low for at least 20 ns (one skipped pulse) before and after the change, set `scan_en` high.
-4. Shift at 100 MHz. A chain of n flops takes n + 2 cycles, for its head and tail registers, so a full load of the longest chain (1,823 flops) takes 1,825 cycles.
+4. Shift at 100 MHz. A chain of n flops takes n + 2 cycles, for its head and tail registers, so a full load of the longest chain (1,823 flops, 1,831 in release 1.4) takes 1,825 cycles (1,833 in release 1.4).
 5. Stop `clk` for 20 ns, set `scan_en` low, wait 20 ns and give the capture pulses at 10 ns, with `scan_in` low.
 6. Stop `clk` for 20 ns, set `scan_en` high, wait 20 ns and unload while you load the next pattern.
 7. To leave test mode, stop `clk`, set `scan_en` low and clear `TESTCFG` by a TAP load of 0 or by `trst_n`.
@@ -278,7 +278,7 @@ Reading the group map
 
 The group map `stagger_group_map.tsv` lists every scan flop with its chain, position, group and polarity. It is a tab-separated file. Lines that begin with `#` are comments, which give the DEF that the chains were traced from with the first 16 hex digits of its SHA-256, a map id, the flops and chains of each group, and for each chain its group, its length, the delay cells at its head and the polarity of `scan_out` against `scan_in`. The hash in the hand-off map, c22ea2f56d476a75, is that of the final DEF from which the pins above were counted, so the map belongs to this layout.
 
-The body has a header line and the columns below. Each chain has a `head` row, rows 0 to n-1 for its scan flops, a `tail` row and an `out` row, in that order from `scan_in` to `scan_out`. The map has 28,218 scan flop rows in all.
+The body has a header line and the columns below. Each chain has a `head` row, rows 0 to n-1 for its scan flops, a `tail` row and an `out` row, in that order from `scan_in` to `scan_out`. The map has 28,218 scan flop rows in all, and release 1.4's map 28,228.
 
 =========== ========================================================================================
 Column      Meaning

@@ -85,22 +85,25 @@ Its clean run from a fresh clone at commit 2ecef46 took 2 hours 33 minutes with 
 Release 1.4
 -----------
 
-:Design files: commit 5d5820a (test patch of commit d4d214f)
-:Layout: ``make repair-eco`` on release 1.3's database, in ``build/flow/results/asap7/kaersutite_ha/repair``
-:Sign-off run: clean build and sign-off in a fresh clone, layout at commit 5d5820a (run record `Release 1.4 with the exact queue flag: clean sign-off run`_)
-:Standard-cell leakage: 108.43 uW at TT, 860.20 uW at SS (Liberty), 0.63% over release 1.2 at TT against a bound of 1%
+:Design files: commit 51a2f67 (RTL repair of commit 5d5820a, test patch of commit d4d214f)
+:Layout: ``make repair-eco`` on release 1.3's database, in ``build/flow/results/asap7/kaersutite_ha/repair_functional``, then ``make repair-scan-eco`` on that database, in ``build/flow/results/asap7/kaersutite_ha/repair``
+:Sign-off run: whole sign-off run on the layout of commit 51a2f67, which a fresh clone rebuilt byte for byte (run record `Release 1.4 with full scan: scan ECO and sign-off run`_)
+:Standard-cell leakage: 108.49 uW at TT, 860.53 uW at SS (Liberty), 0.68% over release 1.2 at TT against a bound of 1%
 
 Release 1.4 is release 1.3's routed layout after a second functional ECO, which repairs two faults of every earlier release (design review, rows Q1 and Q2). The completion queue now takes a stream only on a commit that readies a run, so that each turn of the queue presents a completion and a ready completion no longer waits behind slots of streams with nothing to complete, and ``hresetn`` no longer changes the configuration transfer's held registers or its request while the ``clk`` side may still load them (interface specification, sections Ordered completion and Resets). The repair is ``eco/repair.patch``, applied after ``eco/limit.patch`` and the test patch ``eco/repair_tests.patch`` to copies under ``build/repair/source``; ``rtl/``, ``tb/`` and ``model/`` keep release 1.2's files. Both patches also apply to release 2.0's files, which hold the same RTL, but release 2.0 is not rebuilt with them, so only release 1.4 carries the repair.
 
-The cone search compares release 1.3's routed netlist with the patched synthesis and builds the CSR's new cones on the layout's own nets (67 cells); ``eco/repair_queue.py`` builds the queue's two flags, their registers and the push by hand beside the registers they read (1,233 cells), and the search checks both against the patched synthesis on every endpoint. The two flag registers take their clock through a chain of six buffers, 185 ps later at SS, so that their reductions over the tracker get part of the commit stage's slack. ``eco/limit_eco.tcl`` with ``eco/repair.mk`` brings the cones into a copy of release 1.3's database with every other cell locked, repairs the new cells on placed wires without SLVT cells and on routed wires with release 1.3's cells held in place, and reroutes 3,104 nets: 2,240 cells added, 74 removed, none of release 1.3's moved or resized, and ten registers added without scan (run record `Completion queue and configuration transfer ECO of release 1.4`_). ``ID`` keeps version 2, because the register map does not change.
+The cone search compares release 1.3's routed netlist with the patched synthesis and builds the CSR's new cones on the layout's own nets (67 cells); ``eco/repair_queue.py`` builds the queue's two flags, their registers and the push by hand beside the registers they read (1,233 cells), and the search checks both against the patched synthesis on every endpoint. The two flag registers take their clock through a chain of six buffers, 185 ps later at SS, so that their reductions over the tracker get part of the commit stage's slack. ``eco/limit_eco.tcl`` with ``eco/repair.mk`` brings the cones into a copy of release 1.3's database with every other cell locked, repairs the new cells on placed wires without SLVT cells and on routed wires with release 1.3's cells held in place, and reroutes 3,104 nets: 2,240 cells added, 74 removed, none of release 1.3's moved or resized, among them ten new registers (run record `Completion queue and configuration transfer ECO of release 1.4`_). ``ID`` keeps version 2, because the register map does not change.
 
-The ECO has its own sign-off configuration, ``signoff/kaersutite_ha_repair.toml``, with the slice's locked limits, the patched copy as its design, a ``[frozen]`` table against release 1.3's final DEF (ports, pins, pin order, outline, placement and clock tree, with the 74 removed cells, the ten new registers and the six clock buffers excepted, and the supply layers), and release 1.3's goals. ``make signoff-repair`` rebuilds releases 1.0 to 1.3 from a clean checkout, applies the patches and the ECO, and runs that configuration's whole sign-off beside ``make repair-own``.
+The scan ECO (``eco/scan_eco.tcl`` with ``eco/repair_scan.mk``, planned by ``scripts/scan_eco_plan.py``) then swaps the ten registers for scan flops of the same size and threshold and puts each between the two nearest scan flops of its stagger group, all in group 0: two in chain 0 and eight in chain 2, which grow to 1,825 and 1,831 flops. It moves the two queue flags to SLVT, where the scan mux left their data input under the setup margin, and pads the new links for hold with 11 delay cells, mostly on the flags' scan inputs, whose clock comes through the flags' clock chain. Every other cell is locked and the nets of the layout other than those links are left alone. The group map's script fails on any flop outside the chains other than the TAP's, ``TESTCFG``'s and the reset synchronizers' (run record `Release 1.4 with full scan: scan ECO and sign-off run`_).
 
-Its clean runs built releases 1.0 to 1.3 in a fresh clone, byte for byte the project's, and release 1.4's layout with the same final DEF as a trial build of the same commit. The first run, on the layout of commit 1b23a4d, failed one goal: func setup at SS +8.8 ps against 10 ps, on a path that the queue's cone had loaded; commit 5d5820a mends it. The second run, on the layout of 5d5820a, passed the 20 checks that had ended when the machine ran out of memory at 14:33 UTC and stopped the command, among them the frozen layout against release 1.3, slack in every mode and corner, IR drop, LVS, equivalence, gate-level simulation and coverage; a run of the remaining checks alone then passed ``drc``, ``routing``, ``mutants`` (96.7% and 95%, with ``cpl_held_run`` catching the mutant that the changed RTL drew), ``power`` and ``slack``, and of the goals judged the two whose figures it measured (func setup at SS +12.4 ps, standard-cell leakage 0.10373 mW); the other five goals and the four audits were not run again, so no single run gave a verdict. Every own check of ``make repair-own`` passed, among them the patched bench at 200 and 224 entries with ``cpl_turns`` and ``cpl_held_run``, the new tests failing on release 1.3's RTL, the proof of the layout against the patched RTL, the proof against release 1.3 with registers paired by behaviour, and the clock check with nothing accepted.
+The ECO has its own sign-off configuration, ``signoff/kaersutite_ha_repair.toml``, with the slice's locked limits, the patched copy as its design, a ``[frozen]`` table against release 1.3's final DEF (ports, pins, pin order, outline, placement and clock tree, with the 74 removed cells, the ten new registers and the six clock buffers excepted, and the supply layers), and release 1.3's goals. ``make signoff-repair`` rebuilds releases 1.0 to 1.3 from a clean checkout, applies the patches and both ECOs, and runs that configuration's whole sign-off and then ``make repair-own``.
 
-Release 1.4 was first built at commit d9f4cd2 with a queue flag that left out the commit of the ack-stage cycle, so that a stream popped in the cycle of a commit was queued again whatever that commit readied; behind 31 such turns a completion came 24 cycles after its bound in the test ``cpl_turns`` (design review, row Q5; run record `Release 1.4: clean sign-off run`_). That layout is replaced. Its ECO scripts and patches are those of the commits up to d9f4cd2, and ``make signoff-repair`` at that commit rebuilds it.
+A fresh clone that held releases 1.0 to 1.3 byte for byte as the project's rebuilt both ECOs at commit 51a2f67 with the same final DEF as the project's build. The whole sign-off run of that layout, alone on the machine, gave ``SIGNOFF OPEN`` with 25 checks passed and only the four timing audits open: the lock, the frozen layout against release 1.3, slack in every mode and corner (func setup at SS +13.7 ps, hold at FF +11.4 ps in func and capture and +7.8 ps in shift), every goal (standard-cell leakage 0.10378 mW against at most 0.10400 mW), IR drop, DRC, LVS, routing, equivalence, gate-level simulation, coverage and mutants (96.7% and 95%, control mutant 105 surviving) among them, and it wrote the configuration's figures to ``runs/signoff.csv`` (``--record``). Every own check of ``make repair-own`` passed on the same layout, among them the full-scan check before and after the scan ECO, the shift simulation through the ten new scan flops, the patched bench at 200 and 224 entries, the new tests failing on release 1.3's RTL, the proofs against the patched RTL and against release 1.3, and the clock check with nothing accepted (run record `Release 1.4 with full scan: scan ECO and sign-off run`_).
+
+Release 1.4 was first built at commit d9f4cd2 with a queue flag that left out the commit of the ack-stage cycle, so that a stream popped in the cycle of a commit was queued again whatever that commit readied; behind 31 such turns a completion came 24 cycles after its bound in the test ``cpl_turns`` (design review, row Q5; run record `Release 1.4: clean sign-off run`_). That layout is replaced. Its ECO scripts and patches are those of the commits up to d9f4cd2, and ``make signoff-repair`` at that commit rebuilds it. The layout of commit 5d5820a, which left the ten new registers outside the scan chains (design review, row Q6; run record `Release 1.4 with the exact queue flag: clean sign-off run`_), is replaced too, and ``make signoff-repair`` at that commit rebuilds it.
 
 .. _`Release 1.4 with the exact queue flag: clean sign-off run`: ../runs/release_1_4_flag.rst
+.. _`Release 1.4 with full scan: scan ECO and sign-off run`: ../runs/release_1_4_scan.rst
 .. _`Release 1.4: clean sign-off run`: ../runs/release_1_4.rst
 .. _`Completion queue and configuration transfer ECO of release 1.4`: ../runs/repair_eco.rst
 
@@ -135,7 +138,7 @@ Each release column names the run its figures come from:
 - release 1.1, the clean ``make signoff-eco`` at commit d3c4499 (run `release_1_1`_)
 - release 1.2, the clean ``make signoff-clock`` at commit 3091aff (run `release_1_2`_)
 - release 1.3, the clean ``make signoff-limit`` at commit 2ecef46 (run `release_1_3`_)
-- release 1.4, the clean build and sign-off run with the layout of commit 5d5820a (run `release_1_4_flag`_)
+- release 1.4, the whole sign-off run on the layout of commit 51a2f67 (run `release_1_4_scan`_)
 - release 2.0, the uninterrupted clean ``make signoff-compact`` at commit 9644d1c (run `release_2_0_clean`_)
 
 A figure from another run names that run after it. A new release adds one column.
@@ -150,7 +153,7 @@ A figure from another run names that run after it. A new release adds one column
      - 1.1, run `release_1_1`_
      - 1.2, run `release_1_2`_
      - 1.3, run `release_1_3`_
-     - 1.4, run `release_1_4_flag`_
+     - 1.4, run `release_1_4_scan`_
      - 2.0, run `release_2_0_clean`_
      - Check
    * - Setup, func, SS
@@ -159,7 +162,7 @@ A figure from another run names that run after it. A new release adds one column
      - +15.2 ps
      - +15.3 ps
      - +14.7 ps
-     - +12.4 ps
+     - +13.7 ps
      - +12.4 ps
      - sign-off ``slack``
    * - Hold, func, FF
@@ -168,7 +171,7 @@ A figure from another run names that run after it. A new release adds one column
      - +18.2 ps
      - +18.2 ps
      - +18.2 ps
-     - +5.4 ps
+     - +11.4 ps
      - +12.2 ps
      - sign-off ``slack``
    * - Setup, shift, SS
@@ -177,7 +180,7 @@ A figure from another run names that run after it. A new release adds one column
      - +0.58 ns
      - +0.58 ns
      - +0.58 ns
-     - +0.58 ns
+     - +0.99 ns
      - +0.60 ns
      - sign-off ``slack``
    * - Hold, shift, FF
@@ -186,7 +189,7 @@ A figure from another run names that run after it. A new release adds one column
      - +9.4 ps
      - +9.4 ps
      - +9.4 ps
-     - +8.0 ps
+     - +7.8 ps
      - +6.5 ps
      - sign-off ``slack``
    * - Setup, capture, SS
@@ -195,7 +198,7 @@ A figure from another run names that run after it. A new release adds one column
      - +0.58 ns
      - +0.58 ns
      - +0.58 ns
-     - +0.58 ns
+     - +8.55 ns
      - +0.60 ns
      - sign-off ``slack``
    * - Hold, capture, FF
@@ -204,7 +207,7 @@ A figure from another run names that run after it. A new release adds one column
      - +18.2 ps
      - +18.2 ps
      - +18.2 ps
-     - +5.4 ps
+     - +11.4 ps
      - +12.2 ps
      - sign-off ``slack``
    * - Port registers around the mean clock arrival, every clock, mode and corner
@@ -231,7 +234,7 @@ A figure from another run names that run after it. A new release adds one column
      - 107.5 uW (51.8% less), run `leakage_eco`_
      - 107.8 uW (+0.21%), run `clock_eco`_
      - 107.8 uW (+0.01% over release 1.2)
-     - 108.4 uW (+0.63%)
+     - 108.5 uW (+0.68%)
      - 109.2 uW (+1.29% over release 1.2), run `release_2_0_clean`_
      - ``make eco-leakage``, ``clock-leakage``, ``limit-leakage`` (Liberty)
    * - Standard-cell leakage, SS
@@ -240,7 +243,7 @@ A figure from another run names that run after it. A new release adds one column
      - 851.6 uW (45.5% less), run `leakage_eco`_
      - 853.1 uW (+0.18%), run `clock_eco`_
      - 853.2 uW (+0.01%)
-     - 860.2 uW (+0.8%)
+     - 860.5 uW (+0.9%)
      - 852.8 uW (-0.04% against release 1.2)
      - ``make eco-leakage``, ``clock-leakage``, ``limit-leakage`` (Liberty)
    * - Leakage of the workload, TT
@@ -249,7 +252,7 @@ A figure from another run names that run after it. A new release adds one column
      - 2.810 mW (standard cells 0.103 mW)
      - 2.810 mW (standard cells 0.1030 mW, +0.13%)
      - 2.810 mW (standard cells 0.1030 mW, goal at most 0.1040 mW)
-     - 2.811 mW (standard cells 0.10373 mW, +0.74% over 1.2's 0.10297)
+     - 2.811 mW (standard cells 0.10378 mW, +0.79% over 1.2's 0.10297)
      - 2.810 mW (standard cells 0.1031 mW, goal at most 0.1081 mW)
      - sign-off ``power``
    * - Power, functional workload
@@ -285,7 +288,7 @@ A figure from another run names that run after it. A new release adds one column
      - 0 cells added, removed or moved, 17,014 resized, 0 nets rerouted
      - 0 cells added, removed or moved, 29 resized (7 of them clock buffers, excepted), 0 nets rerouted
      - 15 cells added, 4 removed (excepted), 0 moved or resized, 45 nets rerouted
-     - 2,240 cells added, 74 removed and 10 registers and 6 clock buffers added (excepted), 0 moved or resized, 4,300 nets rerouted
+     - 12 of 12 items; by the ECOs' cell lists 2,251 cells added and 74 removed (excepted), the 10 registers and 6 clock buffers on the clock trees excepted, none of release 1.3's moved or resized
      - ports, pin order and logic as release 1.2 (3 of 3)
      - sign-off ``frozen``
    * - Sustained throughput
@@ -339,7 +342,7 @@ A figure from another run names that run after it. A new release adds one column
      - 25.8, 24.6, 24.6, 24.9%
      - 25.8, 24.6, 24.6, 24.9%
      - 25.8, 24.6, 24.6, 24.9%
-     - 25.8, 24.6, 24.6, 24.9%
+     - 25.9, 24.6, 24.6, 24.9%
      - 25.8, 24.6, 24.6, 24.9%
      - ``make check-groups``
    * - Group shift edge separation
@@ -348,7 +351,7 @@ A figure from another run names that run after it. A new release adds one column
      - 2,247 ps at SS, 1,104 ps at FF
      - 2,264 ps at SS, 1,110 ps at FF
      - 2,264.4 ps at SS, 1,109.5 ps at FF
-     - 2,101 ps at SS, 1,032 ps at FF
+     - 2,102 ps at SS, 1,032 ps at FF
      - 2,271 ps at SS, 1,114 ps at FF
      - ``make stagger-report``
    * - Static IR drop, functional
@@ -384,9 +387,18 @@ A figure from another run names that run after it. A new release adds one column
      - 93.3% and 100%
      - 93.3% and 100%; 96.7% and 100% with the stagger extra bench (run `bench_stagger`_)
      - 96.7% (93.3% by the own bench), 100%
-     - 93.3% and 95% (control mutant 105 survived; mutant 29 of the new draw caught by ``cpl_held_run``); 96.7% with the stagger extra bench
+     - 96.7% (93.3% by the own bench) and 95% (control mutant 105 survived)
      - 96.7% and 100% (with the stagger extra bench)
      - sign-off ``mutants``
+   * - Full scan
+     - every flop but the TAP's, ``TESTCFG``'s and the reset synchronizers' in a chain
+     - none left out (run `release_1_4_scan`_, clean clone)
+     - none left out (run `release_1_4_scan`_, clean clone)
+     - none left out (run `release_1_4_scan`_, clean clone)
+     - none left out (run `release_1_4_scan`_, clean clone)
+     - none left out, 28,228 scan flops; the functional ECO's layout fails on its ten registers
+     - not run; chains of release 1.2
+     - ``make stagger-map``, ``repair-full-scan-before``
    * - Scan shift simulation
      - every bit of 16 chains
      - passes
@@ -456,7 +468,7 @@ A figure from another run names that run after it. A new release adds one column
      - 0 violations, wires of release 1.0
      - 0 violations, wires of release 1.0
      - 0 violations, release 1.0's wires but 45 rerouted nets, 15 edges over capacity in the ECO's global route
-     - 0 violations, 6 edges over (ECO's global route)
+     - 0 violations, 6 edges over (functional ECO's global route), none in the scan ECO's
      - 0 violations, 40 edges over capacity
      - ``make check-route``, flow log, sign-off ``routing``
 
@@ -466,7 +478,7 @@ The SRAM power and every IR figure rest on typical-only SRAM models and are esti
 .. _release_1_1: ../runs/release_1_1.rst
 .. _release_1_2: ../runs/release_1_2.rst
 .. _release_1_3: ../runs/release_1_3.rst
-.. _release_1_4_flag: ../runs/release_1_4_flag.rst
+.. _release_1_4_scan: ../runs/release_1_4_scan.rst
 .. _release_2_0_clean: ../runs/release_2_0_clean.rst
 .. _leakage_eco: ../runs/leakage_eco.rst
 .. _clock_eco: ../runs/clock_eco.rst

@@ -626,3 +626,5 @@ On release 1.3's RTL with only the test patch, the new tests fail (``make repair
 - A clear applied twice shows only when the dropped acks that the test sends, from 34 cycles after the data phase, land before the reload, and ``CONFLICT_COUNT``'s clear only while it is not 0.
 - The check on the held data reads inside ``ha_csr`` and runs only in simulation. A request or clear that a transfer cut under both resets fires twice (design review, row Q3) is not checked.
 - The runs at 224 entries were made with the simulator only, not in the sign-off command's simulator.
+
+Release 1.4's scan is checked on the layout, not by the bench. The group map's script fails on any flop outside the chains other than the TAP's, ``TESTCFG``'s and the reset synchronizers'. ``make repair-full-scan-before`` holds it to failing on the functional ECO's layout on exactly the ten registers that ECO adds, and ``make repair-stagger-map`` and ``make repair-shift-sim`` run it on the final layout, where the shift simulation then loads and unloads every bit of the 16 chains, the ten included.

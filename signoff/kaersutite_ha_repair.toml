@@ -7,7 +7,7 @@ design = "build/repair/source/design.json"
 patience = 1
 
 # Release 1.4: release 1.3's routed database after the completion queue and
-# configuration transfer ECO
+# configuration transfer ECO and the scan ECO that chains its new registers
 [files]
 synth = "build/repair/synth/kaersutite_ha.v"
 def = "build/flow/results/asap7/kaersutite_ha/repair/6_final.def"
@@ -33,7 +33,10 @@ min = 0.010
 # completion queue on the clk domain's clock, two of them behind a chain of
 # six buffers that delays their clock, and two drain registers on the hclk
 # domain's clock, and removes the 74 cells that then drive nothing, which its
-# cell list (8_eco_cells.tsv) names.
+# cell list (8_eco_cells.tsv of the variant repair_functional) names. The scan
+# ECO then swaps those ten registers for scan flops under the same names,
+# legalized near their places, chains them and adds 11 hold buffers on their
+# scan links (9_scan_cells.tsv).
 [frozen]
 start = "build/flow/results/asap7/kaersutite_ha/limit/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]

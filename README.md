@@ -2,11 +2,11 @@
 
 Kaersutite-HA is one inbound write-ordering home agent slice of a server I/O die. It takes line writes from the I/O agent on its west edge, holds them in a 200-entry tracker and a two-bank write buffer, and sends them to the memory controller on its east edge in arrival order for each line. It returns a cumulative ordered completion once memory has committed a write and every earlier one of its stream. It is built flat on ASAP7 at 1.05 GHz with 21 SRAM macros, four staggered scan shift groups, an AHB-Lite register port and an IEEE 1149.1 TAP, in 292.680 x 148.500 um (43,463 um2). Release 2.0 is a compact derivative for slots 10% smaller, with the same logic, ports and pin order in 276.480 x 140.400 um (38,817.8 um2).
 
-**Status: not signed off.** The clean sign-off run of each release up to 1.3 and of release 2.0 gave `SIGNOFF OPEN`, with 25 checks passed and four timing audits open. Release 1.4's clean run on its present layout passed the 20 checks that had ended when the machine ran out of memory and stopped the command; a run of the remaining checks alone passed `drc`, `routing`, `mutants`, `power` and `slack` and the two goals it could judge, so all of the release's checks but the four audits have passed, though not in one run ([release_1_4_flag](runs/release_1_4_flag.rst)). The figures here come from the clean sign-off runs of release 1.4 (layout at commit 5d5820a, run [release_1_4_flag](runs/release_1_4_flag.rst)) and of release 2.0 (commit 9644d1c, run [release_2_0_clean](runs/release_2_0_clean.rst)), unless a run is named in brackets. [doc/releases.rst](doc/releases.rst) gives them for every release.
+**Status: not signed off.** The clean sign-off run of each release up to 1.3 and of release 2.0, and the whole sign-off run of release 1.4's present layout (commit 51a2f67), gave `SIGNOFF OPEN`, with 25 checks passed and the four timing audits open ([release_1_4_scan](runs/release_1_4_scan.rst)). The figures here come from the sign-off runs of release 1.4 (layout at commit 51a2f67, run [release_1_4_scan](runs/release_1_4_scan.rst)) and of release 2.0 (commit 9644d1c, run [release_2_0_clean](runs/release_2_0_clean.rst)), unless a run is named in brackets. [doc/releases.rst](doc/releases.rst) gives them for every release.
 
 ![Routed layout of release 1.4](runs/layout_1_4.png)
 
-This is release 1.4's routed layout, drawn by `make final-pictures FLOW_VARIANT=repair LAYOUT_PICTURE=runs/layout_1_4.png` in the clean clone of run `release_1_4_flag`. Releases 1.0 to 1.3 share it ([runs/layout.png](runs/layout.png), [runs/layout_1_3.png](runs/layout_1_3.png)): releases 1.1 and 1.2 differ from 1.0 only in cell thresholds, release 1.3 adds 15 cells and removes 4 near the AHB pins ([limit_eco](runs/limit_eco.rst)), and release 1.4 adds 2,240 cells, most of them beside the tracker's entries, and removes 74 ([repair_eco](runs/repair_eco.rst)). Release 2.0's layout, from run `release_2_0_clean`, is [runs/layout_2_0.png](runs/layout_2_0.png).
+This is release 1.4's routed layout, drawn by `make final-pictures FLOW_VARIANT=repair LAYOUT_PICTURE=runs/layout_1_4.png` in the project's build of run `release_1_4_scan`. Releases 1.0 to 1.3 share it ([runs/layout.png](runs/layout.png), [runs/layout_1_3.png](runs/layout_1_3.png)): releases 1.1 and 1.2 differ from 1.0 only in cell thresholds, release 1.3 adds 15 cells and removes 4 near the AHB pins ([limit_eco](runs/limit_eco.rst)), and release 1.4 adds 2,240 cells, most of them beside the tracker's entries, and removes 74 ([repair_eco](runs/repair_eco.rst)), then swaps its ten new registers for scan flops and adds 11 hold buffers on their scan links ([release_1_4_scan](runs/release_1_4_scan.rst)). Release 2.0's layout, from run `release_2_0_clean`, is [runs/layout_2_0.png](runs/layout_2_0.png).
 
 ## Targets and results
 
@@ -15,32 +15,33 @@ This is release 1.4's routed layout, drawn by `make final-pictures FLOW_VARIANT=
 | Completion behind queued streams with nothing ready | 8 cycles after the last ack that readies a run, plus the cycles in which the channel is stalled or carries another completion (1.4 on) | `cpl_stall` and `cpl_turns` pass at 200 and 224 entries, 4 cycles inside the bound, and on the final netlist; on 1.3's RTL they fail by 23 and 23 to 24 cycles | not in 2.0 | `make repair-bench`, `repair-bench-224`, `repair-netlist-bench`, `repair-bench-old` |
 | `hresetn` during a configuration transfer | held data stable from request to load; the clk domain keeps its configuration to the reload (1.4 on) | `reset_hold` passes; on 1.3's RTL the held-data check fires and the port checks fail | not in 2.0 | `make repair-bench`, `repair-bench-old` |
 | Stream limit of 0 | a write of 0 stores 1, ID version 2 (1.3 on) | as 1.3, the tests pass on the patched RTL and the final netlist | not in 2.0 | `make repair-bench`, `repair-netlist-bench` |
-| Setup, func, SS | slack at 0.952 ns, goal +10 ps | +12.4 ps | +12.4 ps | `slack` |
-| Hold, func, FF | slack | +5.4 ps | +12.2 ps | `slack` |
-| Setup, shift, SS | slack at 10 ns | +0.58 ns | +0.60 ns | `slack` |
-| Hold, shift, FF | slack | +8.0 ps | +6.5 ps | `slack` |
-| Setup, capture, SS | slack at 10 ns | +0.58 ns | +0.60 ns | `slack` |
-| Hold, capture, FF | slack | +5.4 ps | +12.2 ps | `slack` |
+| Setup, func, SS | slack at 0.952 ns, goal +10 ps | +13.7 ps | +12.4 ps | `slack` |
+| Hold, func, FF | slack | +11.4 ps | +12.2 ps | `slack` |
+| Setup, shift, SS | slack at 10 ns | +0.99 ns | +0.60 ns | `slack` |
+| Hold, shift, FF | slack | +7.8 ps | +6.5 ps | `slack` |
+| Setup, capture, SS | slack at 10 ns | +8.55 ns | +0.60 ns | `slack` |
+| Hold, capture, FF | slack | +11.4 ps | +12.2 ps | `slack` |
 | Port register clock arrival | 5% of the period or 30 ps from the mean | latest +39.2 of 47.6 ps (SS, func) | latest +41.5 of 47.6 ps | `make clock-check` |
 | Clock pin slew | at most 60 ps at TT | 57.4 ps (64.3 ps at SS) | 58.9 ps (67.7 ps at SS) | `make clock-check` |
-| Cell leakage, TT | 1.3 and 1.4 at most 1% over 1.2, 2.0 at most 5% over 1.2 | 108.4 uW, +0.63% over 1.2 | 109.2 uW, +1.29% | `make repair-leakage`, `compact-leakage` |
-| Cell leakage, SS | none since 1.1 | 860.2 uW, +0.8% over 1.2 | 852.8 uW, -0.04% | `make repair-leakage`, `compact-leakage` |
-| Workload leakage, TT | none | 2.811 mW, cells 0.10373 mW (goal 0.10400) | 2.810 mW, cells 0.1031 mW (goal 0.1081) | `power` |
+| Cell leakage, TT | 1.3 and 1.4 at most 1% over 1.2, 2.0 at most 5% over 1.2 | 108.5 uW, +0.68% over 1.2 | 109.2 uW, +1.29% | `make repair-leakage`, `compact-leakage` |
+| Cell leakage, SS | none since 1.1 | 860.5 uW, +0.9% over 1.2 | 852.8 uW, -0.04% | `make repair-leakage`, `compact-leakage` |
+| Workload leakage, TT | none | 2.811 mW, cells 0.10378 mW (goal 0.10400) | 2.810 mW, cells 0.1031 mW (goal 0.1081) | `power` |
 | Power, func workload | none | 97.2 mW at TT | 96.2 mW at TT | `power` |
 | Cells | 95,000 planned, ceiling 190,000 | 95,438 (patched netlist) | 95,039 | `size` |
 | Die area | 43,460 to 43,466 um2, 2.0 at most 39,116 | 43,463 um2 | 38,818 um2 | `goals` |
-| Layout against the release before | only ECO cells change, 2.0 keeps 1.2's ports, pin order, logic | 2,240 added, 74 removed, 10 registers and 6 clock buffers added (excepted), 0 moved or resized, 4,300 nets rerouted | as 1.2 (3 of 3) | `frozen` |
+| Layout against the release before | only ECO cells change, 2.0 keeps 1.2's ports, pin order, logic | 12 of 12 items; by the ECOs' cell lists 2,251 added, 74 removed (excepted), the 10 registers and 6 clock buffers on the clock trees excepted, none of 1.3's moved or resized | as 1.2 (3 of 3) | `frozen` |
 | Throughput | at most 2.0 cycles per line | 2.0 | 2.0 | bench `+test=workload` |
 | Header to first east beat | at most 10 cycles | 9 | 9 | bench `+test=latency` |
 | Ack to ordered completion | at most 8 cycles, channel idle and ready | 4 | 4 | bench `+test=latency` |
 | SLVT share | at most 35% of cells | 2.5% | 2.6% | `scripts/slvt_share.py` |
 | Hold buffers | under 7% of cell area | 6.33% | 5.67% | `make check-hold` |
-| Scan flops per stagger group | 22 to 28% | 25.8, 24.6, 24.6, 24.9% | same | `make check-groups` |
-| Group shift edge separation | at least 1 ns, SS and FF | 2,101 ps SS, 1,032 ps FF | 2,271 ps SS, 1,114 ps FF | `make stagger-report` |
+| Scan flops per stagger group | 22 to 28% | 25.9, 24.6, 24.6, 24.9% | 25.8, 24.6, 24.6, 24.9% | `make check-groups` |
+| Group shift edge separation | at least 1 ns, SS and FF | 2,102 ps SS, 1,032 ps FF | 2,271 ps SS, 1,114 ps FF | `make stagger-report` |
 | Static IR, func (VDD, VSS) | 2.4% per rail | 1.81%, 1.92% | 1.85%, 1.92% | `ir` |
 | Static IR, func, SRAM budget | 2.4% per rail | 1.40%, 1.82% | 1.42%, 1.98% | `make functional-ir` |
 | Static IR, shift | 2.4% per rail | 0.20%, 0.22% | 0.22%, 0.23% | `make shift-ir` |
-| Mutants caught, all and control | 85% and 70% | 96.7% (93.3% own bench), 95%: control mutant 105 survives; mutant 29 of the new draw caught by `cpl_held_run` | 96.7%, 100% (extra bench) | `mutants` |
+| Mutants caught, all and control | 85% and 70% | 96.7% (93.3% own bench), 95%: control mutant 105 survives | 96.7%, 100% (extra bench) | `mutants` |
+| Full scan | every flop but the TAP's, `TESTCFG`'s and the reset synchronizers' on a chain | 28,228 scan flops, none left out | not run (chains of 1.2, which passes) | `make stagger-map`, `repair-full-scan-before` |
 | Scan shift simulation | every bit of 16 chains | passes | passes | `make shift-sim` |
 | Control outputs known after reset | every one | passes | passes | `make xcheck` |
 | Random-start resets | every start passes | 17 of 17 | 17 of 17 | `make reset-random` |
@@ -48,7 +49,7 @@ This is release 1.4's routed layout, drawn by `make final-pictures FLOW_VARIANT=
 | Exceptions matching paths | every one | 23 of 23 | 23 of 23 | `make exception-check` |
 | Equivalence, layout to RTL | proved | proved (patched RTL) | proved | `equiv`, `rtl` |
 | DRC and LVS | clean | clean | clean | `drc`, `lvs` |
-| Router DRC, global route overflow | 0 violations | 0, 6 edges over (ECO's global route) | 0, 40 edges over | `make check-route`, `routing` |
+| Router DRC, global route overflow | 0 violations | 0, 6 edges over (functional ECO's global route) | 0, 40 edges over | `make check-route`, `routing` |
 
 A slack limit allows no negative slack. A bare check name is a sign-off check. SRAM power and IR figures are estimates from typical-only SRAM models. Cell leakage is the standard cells' Liberty leakage, without the SRAMs' 2.707 mW.
 
@@ -60,10 +61,10 @@ A slack limit allows no negative slack. A bare check name is a sign-off check. S
 | 1.1 | 1.0's layout after a leakage threshold swap | d3c4499 | SIGNOFF OPEN | [release_1_1](runs/release_1_1.rst) |
 | 1.2 | 1.1's layout after a clock ECO on 42 late registers | b4bc60e, clean run 3091aff | SIGNOFF OPEN | [release_1_2](runs/release_1_2.rst) |
 | 1.3 | 1.2's layout after a functional ECO: a written stream limit of 0 stores 1, ID version 2 | 2ecef46 | SIGNOFF OPEN | [release_1_3](runs/release_1_3.rst), [limit_eco](runs/limit_eco.rst) |
-| 1.4 | 1.3's layout after a second functional ECO: a ready completion no longer waits behind queued streams with nothing ready, and `hresetn` no longer changes the configuration transfer under a load | 5d5820a (first layout d9f4cd2, replaced) | no whole run: 20 checks passed before a memory stop, the rest alone (goals judged 2 of 7) | [release_1_4_flag](runs/release_1_4_flag.rst), [repair_eco](runs/repair_eco.rst), first layout [release_1_4](runs/release_1_4.rst) |
+| 1.4 | 1.3's layout after a second functional ECO: a ready completion no longer waits behind queued streams with nothing ready, and `hresetn` no longer changes the configuration transfer under a load; then a scan ECO that chains the ECO's ten new registers | 51a2f67 (layouts of d9f4cd2 and 5d5820a replaced) | SIGNOFF OPEN | [release_1_4_scan](runs/release_1_4_scan.rst), [repair_eco](runs/repair_eco.rst), earlier layouts [release_1_4_flag](runs/release_1_4_flag.rst), [release_1_4](runs/release_1_4.rst) |
 | 2.0 | Compact derivative, 1.0's routed netlist in a 10.7% smaller outline, own swap margins, 1.2's clock repair | 9644d1c | SIGNOFF OPEN | [release_2_0_clean](runs/release_2_0_clean.rst), first build [release_2_0](runs/release_2_0.rst) |
 
-Release 1.4 meets every target of its table, and only the four timing audits stay open in sign-off, as for every release; it falls short of the required full scan by its ten new registers (Open items). It alone carries the repair of the completion queue and of the configuration transfer under `hresetn`: releases 1.0 to 1.3 and 2.0 keep both faults ([design review](doc/design_review.rst), rows Q1, Q2 and Q5). Release 1.4's patches also apply to release 2.0's files, which hold the same RTL, but release 2.0 has not been built with them. Release 1.4 was first laid out at commit d9f4cd2 with a queue flag that missed the completion bound behind streams queued again in their pop cycle (test `cpl_turns`, 24 cycles late); that layout is replaced, and `make signoff-repair` at commit d9f4cd2 rebuilds it. Commits after 5d5820a change only records and documents.
+Release 1.4 meets every target of its table, full scan among them, and only the four timing audits stay open in sign-off, as for every release. It alone carries the repair of the completion queue and of the configuration transfer under `hresetn`: releases 1.0 to 1.3 and 2.0 keep both faults ([design review](doc/design_review.rst), rows Q1, Q2 and Q5). Release 1.4's patches also apply to release 2.0's files, which hold the same RTL, but release 2.0 has not been built with them. Release 1.4 was first laid out at commit d9f4cd2 with a queue flag that missed the completion bound behind streams queued again in their pop cycle (test `cpl_turns`, 24 cycles late), and then at commit 5d5820a with the exact flag but its ten new registers outside the scan chains (design review, row Q6). Both layouts are replaced, and `make signoff-repair` at either commit rebuilds it. Commits after 51a2f67 change only records, documents and comments.
 
 ## Using the repository
 
@@ -75,7 +76,7 @@ You need the tools listed in [tools/README.rst](tools/README.rst), which also sa
 | `make signoff`, `signoff-eco`, `signoff-clock`, `signoff-limit`, `signoff-repair`, `signoff-compact` | Release 1.0, 1.1, 1.2, 1.3, 1.4 or 2.0 from an empty build folder to GDS, sign-off and own checks (two to three hours) |
 | `make handoff` | Integration views of release 1.4, or of `HANDOFF_RELEASE` (1.0 to 2.0); `make views-compare` holds 1.4's pins and arcs to 1.3's |
 | `make synth` to `finish`, `eco`, `leakage-eco`, `clock-eco` | Flow and ECO stages into `build/` |
-| `make limit-source` to `limit-eco`, `repair-source` to `repair-eco` | Release 1.3's or 1.4's patched copy, its synthesis, the changed cones and the ECO on the release before's database |
+| `make limit-source` to `limit-eco`, `repair-source` to `repair-scan-eco` | Release 1.3's or 1.4's patched copy, its synthesis, the changed cones and the ECO on the release before's database, and for 1.4 the scan ECO after it |
 | `make bench`, `stagger-bench`, `reset-random`, `limit-bench`, `repair-bench` | Testbench runs, the last two on release 1.3's and 1.4's patched copies |
 | `make clock-check` and other own checks, `eco-own`, `clock-own`, `limit-own`, `repair-own`, `compact-own` | On the last layout, or on release 1.1, 1.2, 1.3, 1.4 or 2.0 |
 
@@ -102,8 +103,8 @@ The last landing's CI run took 1,344 s (22 minutes), under the 60-minute bound a
 - An AHB transfer that the bus takes in the two hclk cycles after `hresetn` rises is ignored with an OKAY response, in every release; no constrained proof of the ECO against release 1.2 was made ([design review](doc/design_review.rst), rows L6 and L8).
 - Release 1.4: a configuration transfer that is cut while both resets are asserted, with `rst_n` released within a few ns of `hresetn`, can make its `ECC_INJECT` or `COUNT_CLEAR` take effect twice; no bench run checks that ([design review](doc/design_review.rst), row Q3).
 - Release 1.4: control mutant 105 (the drain cycles of the configuration transfer taken out) survives sign-off's mutant check, 95% of control, also in a rerun with the test `reset_cut`, which catches it in the project's simulator only through the RTL's simulation-only check on the held data; sign-off's mutant build leaves that check out, and at the ports the mutant changes only what the interface leaves open ([Verification](doc/verification.rst), Release 1.4).
-- Release 1.4's ten new registers (`commit_first`, `commit_second`, `last_ready`, `last_stream[4:0]`, `drain_wait[1:0]`) are not on a scan chain, so release 1.4 falls short of the required full scan by these ten registers and their faults are not tested in scan ([repair_eco](runs/repair_eco.rst)).
-- Release 1.4's two queue flag registers take their clock through six buffers, 185 ps late at SS, which leaves func hold at FF +5.4 ps into them and the group 0 to group 1 shift separation at FF 32 ps over its 1 ns ([repair_eco](runs/repair_eco.rst)).
+- Release 1.4's chain 2 holds 1,831 flops, so a full scan load takes 1,833 shift cycles instead of 1,825. No test patterns were generated and no fault coverage was measured for any release ([release_1_4_scan](runs/release_1_4_scan.rst)).
+- Release 1.4's two queue flag registers take their clock through six buffers, 185 ps late at SS, which leaves func hold at FF +11.4 ps into them, needs eight delay cells on their scan inputs and leaves the group 0 to group 1 shift separation at FF 32 ps over its 1 ns ([repair_eco](runs/repair_eco.rst), [release_1_4_scan](runs/release_1_4_scan.rst)).
 - Release 1.4's proof against release 1.3's synthesis pairs registers by behaviour, because paired by name the checker gives no answer with the eight new queue registers; it names 38 of the 41 changed endpoints and leaves `ingress_en_q`, `issue_en_q` and `transfer_req` undecided. Its frozen check compares only the supply layers, as release 1.3's does ([release_1_4_flag](runs/release_1_4_flag.rst)).
 - Release 1.4's queue tests at 224 tracker entries ran in the project's simulator only, not in the sign-off command's ([Verification](doc/verification.rst), Release 1.4).
 - IDCODE's manufacturer field is 0 and must be set at chip integration, with a new synthesis and layout ([Integration guide](doc/integration.rst), IDCODE and TAP output).
