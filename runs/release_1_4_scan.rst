@@ -66,15 +66,16 @@ Stitch, flow's constraints   each flop swapped for the scan flop of its size and
 Hold, flow's constraints     10 hold buffers on three new scan inputs: ``commit_first`` -68.7 to +74.6 ps,
                              ``commit_second`` -51.6 to +73.7 ps, ``last_stream[0]`` +3.8 to +39.4 ps
 Hold, shift                  1 hold buffer on the link from ``drain_wait[1]`` to ``u_req_sync``'s first
-                             stage, +6.3 to +8.1 ps
-Finish                       rows filled again; against the functional ECO 11 cells added, 10 resized and
-                             moved (the ten flops), none of release 1.3's moved; router DRC 0; func setup
-                             +4.1 ps and hold +8.1 ps in the router's extraction
+                             stage, which had +6.3 ps; the worst shift hold is then +8.1 ps, on
+                             ``u_ack_sync`` of release 1.3
+Finish                       rows filled again; against the functional ECO 11 cells added and the ten flops
+                             resized and moved, besides fill and decap cells, none of release 1.3's moved;
+                             router DRC 0; func setup +4.1 ps and hold +8.1 ps in the router's extraction
 ============================ ==================================================================================
 
-The two queue flags take their clock through the six-buffer chain of the functional ECO, 185 ps late at SS, so their scan inputs from ``commit_stream[4]`` and ``commit_valid`` missed hold by 52 to 69 ps until the hold sessions padded them with four delay cells each. The hold sessions may only pad the nets into the new scan inputs and out of the new flops' QN: every other cell and net is marked dont_touch and every placed cell locked. The scan mux in front of D cost the two flags a few ps of setup, which the move to SLVT gave back; the standard cells' leakage at TT rose by 0.06 uW.
+The two queue flags take their clock through the six-buffer chain of the functional ECO, 185 ps late at SS, so their scan inputs from ``commit_stream[4]`` and ``commit_valid`` missed hold by 52 to 69 ps in the flow's constraints until the hold sessions padded them with four delay cells each. The hold sessions may only pad the nets into the new scan inputs and out of the new flops' QN: every other cell and net is marked dont_touch and every placed cell locked. The scan mux in front of D cost the two flags a few ps of setup, which the move to SLVT gave back; the standard cells' leakage at TT rose by 0.06 uW.
 
-The final DEF was md5 1eb9714b in the project's build and in a fresh clone (below) alike, and ``make repair-scan-eco`` run twice in the project's build wrote it both times.
+The final DEF was md5 1eb9714b in the project's build and in the clone below alike, and ``make repair-scan-eco`` run twice in the project's build wrote it both times.
 
 Clean build
 -----------
