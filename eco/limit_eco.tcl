@@ -24,6 +24,7 @@ set_propagated_clock [all_clocks]
 source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 puts "Functional ECO on $base/6_final.odb with $cone_file"
+source [file join [file dirname [info script]] eco_steps.tcl]
 
 # Note each cell's master and place, to list the changes at the end
 set start_cells {}
@@ -31,19 +32,7 @@ foreach inst [$block getInsts] {
     dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Find a cell or a port by its netlist name
-proc find_inst {name} {
-    global block
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-    }
-    if {$inst eq "NULL"} {
-        error "no cell $name in the database"
-    }
-    return $inst
-}
-
+# Find a port's net by its netlist name
 proc find_port_net {name} {
     global block
     set port [$block findBTerm $name]
@@ -351,48 +340,11 @@ while {[llength $pending] > 0} {
     }
     set pending $waiting
 }
-set window_x [expr {int($::env(LIMIT_FILL_WINDOW_X) * 1000)}]
-set window_y [expr {int($::env(LIMIT_FILL_WINDOW_Y) * 1000)}]
-set windows {}
-foreach inst $new_insts {
-    lassign [$inst getLocation] x y
-    lappend windows [list [expr {$x - $window_x}] [expr {$y - $window_y}] [expr {$x + $window_x}] [expr {$y + $window_y}]]
-}
-set freed 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
-        continue
-    }
-    set box [$inst getBBox]
-    foreach window $windows {
-        lassign $window x0 y0 x1 y1
-        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-            odb::dbInst_destroy $inst
-            incr freed
-            break
-        }
-    }
-}
+set freed [free_fill $new_insts [expr {int($::env(LIMIT_FILL_WINDOW_X) * 1000)}] \
+    [expr {int($::env(LIMIT_FILL_WINDOW_Y) * 1000)}]]
 puts "Removed $freed fill and decap cells in the windows of the new cells"
 
-# Legalize only the new cells, with every other placed cell locked
-proc legalize_new_cells {} {
-    global block new_insts
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[lsearch -exact $new_insts $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement
-}
-
-legalize_new_cells
+legalize_only $new_insts
 foreach inst $new_insts {
     lassign [$inst getLocation] x y
     puts [format "Placed %s (%s) at %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
@@ -469,7 +421,7 @@ if {[info exists ::env(LIMIT_PLACE_REPAIR)] && $::env(LIMIT_PLACE_REPAIR)} {
             lappend new_insts $inst
         }
     }
-    legalize_new_cells
+    legalize_only $new_insts
     foreach inst $new_insts {
         foreach iterm [$inst getITerms] {
             touch [$iterm getNet]
@@ -510,20 +462,7 @@ report_endpoints "after routing"
 # Every other cell and net is marked dont_touch, so the repair can only size
 # the new cells and buffer or pad their output nets. The marks that the
 # database had before are put back afterwards.
-set kept_cells {}
-foreach inst [$block getInsts] {
-    if {[$inst isDoNotTouch]} {
-        lappend kept_cells $inst
-    }
-}
-set kept_nets {}
-foreach net [$block getNets] {
-    if {[$net isDoNotTouch]} {
-        lappend kept_nets $net
-    }
-}
-set_dont_touch [get_cells *]
-set_dont_touch [get_nets *]
+set kept [protect_all]
 foreach inst $new_insts {
     unset_dont_touch [get_cells [$inst getName]]
     foreach iterm [$inst getITerms] {
@@ -564,15 +503,7 @@ source $::env(LIMIT_REPAIR_TCL)
 foreach inst $held_cells {
     $inst setPlacementStatus PLACED
 }
-unset_dont_touch [get_cells *]
-unset_dont_touch [get_nets *]
-foreach inst $kept_cells {
-    $inst setDoNotTouch 1
-}
-foreach net $kept_nets {
-    $net setDoNotTouch 1
-}
-puts "Kept the dont_touch marks of [llength $kept_cells] cells and [llength $kept_nets] nets"
+restore_marks $kept
 report_endpoints "after repair"
 write_db $results/8_5_repair.odb
 
@@ -582,51 +513,8 @@ global_connect
 check_placement
 
 # List the cells added, removed, resized and moved against the start database
-set listing [open $reports/8_eco_cells.tsv w]
-set counts {added 0 removed 0 resized 0 moved 0 fill_added 0 fill_removed 0}
-set end_cells {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    dict set end_cells $name 1
-    set fill [string match "FILLER*" $master]
-    if {![dict exists $start_cells $name]} {
-        dict incr counts [expr {$fill ? "fill_added" : "added"}]
-        if {!$fill} {
-            puts $listing "added\t$name\t$master"
-        }
-        continue
-    }
-    lassign [dict get $start_cells $name] start_master x y
-    if {$start_master ne $master} {
-        dict incr counts resized
-        puts $listing "resized\t$name\t$start_master\t$master"
-    }
-    if {[list $x $y] ne [$inst getLocation]} {
-        dict incr counts moved
-        puts $listing "moved\t$name\t$master"
-    }
-}
-dict for {name start} $start_cells {
-    if {![dict exists $end_cells $name]} {
-        set fill [string match "FILLER*" [lindex $start 0]]
-        dict incr counts [expr {$fill ? "fill_removed" : "removed"}]
-        puts $listing "removed\t$name\t[lindex $start 0]"
-    }
-}
-close $listing
+set counts [write_cell_changes $start_cells $reports/8_eco_cells.tsv]
 puts "Cells against the start: $counts"
-# Check the final wiring, and write the worst slacks of the router's view
-drt::check_drc -output_file $reports/8_6_drc.rpt
-set result [open $reports/8_eco_slack.txt w]
-puts $result [format "setup_ps %.1f" [sta::worst_slack -max]]
-puts $result [format "hold_ps %.1f" [sta::worst_slack -min]]
-close $result
 
-# Save the database, the DEF, the netlist and the parasitics
-write_db $results/6_final.odb
-write_def $results/6_final.def
-write_verilog $results/6_final.v
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/6_final.spef
-puts "Functional ECO written to $results/6_final.odb, .def, .v and .spef"
+# Check the wiring and save the final views
+write_final $results $reports "Functional ECO"

@@ -39,6 +39,7 @@ set_propagated_clock [all_clocks]
 source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 puts "Scan ECO, step $step, on $start_db with the constraints of $sdc"
+source [file join [file dirname [info script]] eco_steps.tcl]
 
 # Read the stitch list
 set plan {}
@@ -51,18 +52,6 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 puts "Stitch list: [llength $plan] flops"
-
-proc find_inst {name} {
-    global block
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-    }
-    if {$inst eq "NULL"} {
-        error "no cell $name in the database"
-    }
-    return $inst
-}
 
 # Time the new scan flops' pins
 proc report_new_flops {title} {
@@ -143,37 +132,10 @@ if {$step eq "stitch"} {
 
     # Free the fill and decap cells around each new flop and legalize the new
     # flops alone, with every other cell locked
-    set window_x [expr {int($::env(LIMIT_FILL_WINDOW_X) * 1000)}]
-    set window_y [expr {int($::env(LIMIT_FILL_WINDOW_Y) * 1000)}]
-    set freed 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
-            continue
-        }
-        set box [$inst getBBox]
-        foreach flop $new_insts {
-            lassign [$flop getLocation] x y
-            if {[$box xMax] > $x - $window_x && [$box xMin] < $x + $window_x
-                    && [$box yMax] > $y - $window_y && [$box yMin] < $y + $window_y} {
-                odb::dbInst_destroy $inst
-                incr freed
-                break
-            }
-        }
-    }
+    set freed [free_fill $new_insts [expr {int($::env(LIMIT_FILL_WINDOW_X) * 1000)}] \
+        [expr {int($::env(LIMIT_FILL_WINDOW_Y) * 1000)}]]
     puts "Removed $freed fill and decap cells in the windows of the new flops"
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[lsearch -exact $new_insts $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement
+    legalize_only $new_insts
     foreach flop $new_insts {
         lassign [$flop getLocation] x y
         puts [format "Placed %s (%s) at %.3f %.3f" [$flop getName] [[$flop getMaster] getName] \
@@ -236,20 +198,7 @@ if {$step eq "hold"} {
     # input, so the repair can only put delay cells in front of pins on
     # those nets. The cells of the layout stay where they are while it legalizes
     # them.
-    set kept_cells {}
-    foreach inst [$block getInsts] {
-        if {[$inst isDoNotTouch]} {
-            lappend kept_cells $inst
-        }
-    }
-    set kept_nets {}
-    foreach net [$block getNets] {
-        if {[$net isDoNotTouch]} {
-            lappend kept_nets $net
-        }
-    }
-    set_dont_touch [get_cells *]
-    set_dont_touch [get_nets *]
+    set kept [protect_all]
     set opened {}
     foreach entry $plan {
         foreach pin {SI QN} {
@@ -280,14 +229,7 @@ if {$step eq "hold"} {
             $inst setPlacementStatus PLACED
         }
     }
-    unset_dont_touch [get_cells *]
-    unset_dont_touch [get_nets *]
-    foreach inst $kept_cells {
-        $inst setDoNotTouch 1
-    }
-    foreach net $kept_nets {
-        $net setDoNotTouch 1
-    }
+    restore_marks $kept
     report_new_flops "after the hold repair"
     write_db $results/9_2_hold.odb
 }
@@ -306,55 +248,11 @@ if {$step eq "finish"} {
         dict set start_cells $name [list $master $x $y]
     }
     close $handle
-    set listing [open $reports/9_scan_cells.tsv w]
-    set counts {added 0 removed 0 resized 0 moved 0 fill_added 0 fill_removed 0}
-    set end_cells {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        set master [[$inst getMaster] getName]
-        dict set end_cells $name 1
-        set fill [string match "FILLER*" $master]
-        if {![dict exists $start_cells $name]} {
-            dict incr counts [expr {$fill ? "fill_added" : "added"}]
-            if {!$fill} {
-                puts $listing "added\t$name\t$master"
-            }
-            continue
-        }
-        lassign [dict get $start_cells $name] start_master x y
-        if {$start_master ne $master} {
-            dict incr counts resized
-            puts $listing "resized\t$name\t$start_master\t$master"
-        }
-        if {[list $x $y] ne [$inst getLocation]} {
-            dict incr counts moved
-            puts $listing "moved\t$name\t$master"
-        }
-    }
-    dict for {name start} $start_cells {
-        if {![dict exists $end_cells $name]} {
-            set fill [string match "FILLER*" [lindex $start 0]]
-            dict incr counts [expr {$fill ? "fill_removed" : "removed"}]
-            puts $listing "removed\t$name\t[lindex $start 0]"
-        }
-    }
-    close $listing
+    set counts [write_cell_changes $start_cells $reports/9_scan_cells.tsv]
     puts "Cells against the start: $counts"
 
-    # Check the final wiring, and write the worst slacks of the router's view
+    # Check the final wiring and save the final views
     extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
     report_new_flops "at the end"
-    drt::check_drc -output_file $reports/8_6_drc.rpt
-    set result [open $reports/8_eco_slack.txt w]
-    puts $result [format "setup_ps %.1f" [sta::worst_slack -max]]
-    puts $result [format "hold_ps %.1f" [sta::worst_slack -min]]
-    close $result
-
-    # Save the database, the DEF, the netlist and the parasitics
-    write_db $results/6_final.odb
-    write_def $results/6_final.def
-    write_verilog $results/6_final.v
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $results/6_final.spef
-    puts "Scan ECO written to $results/6_final.odb, .def, .v and .spef"
+    write_final $results $reports "Scan ECO"
 }
