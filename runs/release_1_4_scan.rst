@@ -75,7 +75,7 @@ Finish                       rows filled again; against the functional ECO 11 ce
 
 The two queue flags take their clock through the six-buffer chain of the functional ECO, 185 ps late at SS, so their scan inputs from ``commit_stream[4]`` and ``commit_valid`` missed hold by 52 to 69 ps in the flow's constraints until the hold sessions padded them with four delay cells each. The hold sessions may only pad the nets into the new scan inputs and out of the new flops' QN: every other cell and net is marked dont_touch and every placed cell locked. The scan mux in front of D cost the two flags a few ps of setup, which the move to SLVT gave back; the standard cells' leakage at TT rose by 0.06 uW.
 
-The final DEF was md5 1eb9714b in the project's build and in the clone below alike, and ``make repair-scan-eco`` run twice in the project's build wrote it both times.
+The final DEF was md5 1eb9714b in the project's build and in the clone below alike, and ``make repair-scan-eco`` run twice in the project's build wrote it both times. Commit b0fb5b6 then moved the steps that the scan ECO shares with the functional ECO script into ``eco/eco_steps.tcl``; with it, ``make limit-eco`` and ``make release-1.4-layout`` in the project's build wrote the same final DEFs (release 1.3 md5 2e05b2d6, the functional ECO a3a8da7d, the scan ECO 1eb9714b), the same cell lists and the same router slack. The GDS files differ only in their time stamps.
 
 Clean build
 -----------

@@ -64,7 +64,7 @@ A slack limit allows no negative slack. A bare check name is a sign-off check. S
 | 1.4 | 1.3's layout after a second functional ECO: a ready completion no longer waits behind queued streams with nothing ready, and `hresetn` no longer changes the configuration transfer under a load; then a scan ECO that chains the ECO's ten new registers | 51a2f67 (layouts of d9f4cd2 and 5d5820a replaced) | SIGNOFF OPEN | [release_1_4_scan](runs/release_1_4_scan.rst), [repair_eco](runs/repair_eco.rst), earlier layouts [release_1_4_flag](runs/release_1_4_flag.rst), [release_1_4](runs/release_1_4.rst) |
 | 2.0 | Compact derivative, 1.0's routed netlist in a 10.7% smaller outline, own swap margins, 1.2's clock repair | 9644d1c | SIGNOFF OPEN | [release_2_0_clean](runs/release_2_0_clean.rst), first build [release_2_0](runs/release_2_0.rst) |
 
-Release 1.4 meets every target of its table, full scan among them, and only the four timing audits stay open in sign-off, as for every release. It alone carries the repair of the completion queue and of the configuration transfer under `hresetn`: releases 1.0 to 1.3 and 2.0 keep both faults ([design review](doc/design_review.rst), rows Q1, Q2 and Q5). Release 1.4's patches also apply to release 2.0's files, which hold the same RTL, but release 2.0 has not been built with them. Release 1.4 was first laid out at commit d9f4cd2 with a queue flag that missed the completion bound behind streams queued again in their pop cycle (test `cpl_turns`, 24 cycles late), and then at commit 5d5820a with the exact flag but its ten new registers outside the scan chains (design review, row Q6). Both layouts are replaced, and `make signoff-repair` at either commit rebuilds that layout. Commits after 51a2f67 change only records, documents and comments.
+Release 1.4 meets every target of its table, full scan among them, and only the four timing audits stay open in sign-off, as for every release. It alone carries the repair of the completion queue and of the configuration transfer under `hresetn`: releases 1.0 to 1.3 and 2.0 keep both faults ([design review](doc/design_review.rst), rows Q1, Q2 and Q5). Release 1.4's patches also apply to release 2.0's files, which hold the same RTL, but release 2.0 has not been built with them. Release 1.4 was first laid out at commit d9f4cd2 with a queue flag that missed the completion bound behind streams queued again in their pop cycle (test `cpl_turns`, 24 cycles late), and then at commit 5d5820a with the exact flag but its ten new registers outside the scan chains (design review, row Q6). Both layouts are replaced, and `make signoff-repair` at either commit rebuilds that layout. Commits after 51a2f67 change records, documents and comments, and commit b0fb5b6 moves the ECO scripts' shared steps into one file; releases 1.3 and 1.4 rebuild from it with the same final DEFs.
 
 ## Using the repository
 
