@@ -80,7 +80,7 @@ You need the tools listed in [tools/README.rst](tools/README.rst), which also sa
 | `make bench`, `stagger-bench`, `reset-random`, `limit-bench`, `repair-bench` | Testbench runs, the last two on release 1.3's and 1.4's patched copies |
 | `make clock-check` and other own checks, `eco-own`, `clock-own`, `limit-own`, `repair-own`, `compact-own` | On the last layout, or on release 1.1, 1.2, 1.3, 1.4 or 2.0 |
 
-The last landing's CI run took 866 s (14 minutes), under the 60-minute bound and the 30-minute aim. CI runs sign-off's lock, design and bench on release 1.4's patched copy, and release 1.4's new tests on release 1.3's RTL, in its RTL lane beside the flow. `.ci/run` from a fresh clone passed on this machine at commit 7707835 in 1,225 s (20 minutes).
+The last landing's CI run took 866 s (14 minutes), under the 60-minute bound and the 30-minute aim. CI runs sign-off's lock, design and bench on release 1.4's patched copy, and release 1.4's new tests on release 1.3's RTL, in its RTL lane beside the flow. `.ci/run` from a fresh clone passed on this machine at commit 68d954e, with the shared ECO steps, in 1,213 s (20 minutes), as at commit 7707835 (1,225 s).
 
 ## Open items
 
